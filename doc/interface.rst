@@ -1,0 +1,156 @@
+Amber-OFU interface
+===================
+
+Amber-OFU takes tiles of luma on an AXI4-Stream input and returns one motion
+vector per pixel on an AXI4-Stream output. Software sets it up through an
+AXI4-Lite slave on ``clk_ctrl``. Every port is registered inside the block with
+no logic between the pin and the register. The function is described in the
+*Amber-OFU specification*.
+
+Ports
+-----
+
+=================== ===== ===== ========== ====== ==========================================
+Port                Dir   Width Clock      Edge   Description
+=================== ===== ===== ========== ====== ==========================================
+``clk_core``        in    1                north  Core clock, 1.125 GHz
+``clk_ctrl``        in    1                north  Control clock, ``clk_core`` divided by two
+``rst_core_n``      in    1     async      north  Core reset, active low
+``rst_ctrl_n``      in    1     async      north  Control reset, active low
+``pix_tdata``       in    128   clk_core   west   16 pixels, pixel i in bits 8i+7:8i
+``pix_tvalid``      in    1     clk_core   west
+``pix_tlast``       in    1     clk_core   west   Beat 337 of a tile
+``pix_tready``      out   1     clk_core   west   Low while the core is in reset
+``vec_tdata``       out   64    clk_core   east   One group word, four vectors
+``vec_tvalid``      out   1     clk_core   east   Low while the core is in reset
+``vec_tlast``       out   1     clk_core   east   Beat 256 of a tile
+``vec_tready``      in    1     clk_core   east
+``csr_awaddr``      in    8     clk_ctrl   north
+``csr_awvalid``     in    1     clk_ctrl   north
+``csr_awready``     out   1     clk_ctrl   north
+``csr_wdata``       in    32    clk_ctrl   north
+``csr_wstrb``       in    4     clk_ctrl   north
+``csr_wvalid``      in    1     clk_ctrl   north
+``csr_wready``      out   1     clk_ctrl   north
+``csr_bresp``       out   2     clk_ctrl   north  Always OKAY
+``csr_bvalid``      out   1     clk_ctrl   north
+``csr_bready``      in    1     clk_ctrl   north
+``csr_araddr``      in    8     clk_ctrl   north
+``csr_arvalid``     in    1     clk_ctrl   north
+``csr_arready``     out   1     clk_ctrl   north
+``csr_rdata``       out   32    clk_ctrl   north
+``csr_rresp``       out   2     clk_ctrl   north  Always OKAY
+``csr_rvalid``      out   1     clk_ctrl   north
+``csr_rready``      in    1     clk_ctrl   north
+``csr_irq``         out   1     clk_ctrl   north  Level, high while a masked status bit is set
+``scan_en``         in    1                north  Scan shift enable
+``scan_in``         in    8                north  Chain inputs
+``scan_out``        out   8                north  Chain outputs, tied low in the RTL
+=================== ===== ===== ========== ====== ==========================================
+
+Pixel stream
+------------
+
+A tile is 81 beats of the 36x36 current window in raster order, then 256
+beats of the 64x64 reference window, with ``pix_tlast`` on the last beat only.
+The tile proper is rows and columns 2 to 33 of the current window and 16 to
+47 of the reference window.
+
+A first beat is taken only while ``CTRL.ENABLE`` is set and a tile slot is
+free. In the current phase ``pix_tready`` is never high in two consecutive
+cycles. In the reference phase it falls while the loader waits for bank write
+cycles.
+
+Two framing errors are detected. A beat with ``pix_tlast`` before beat 337
+ends and drops the tile, and the next beat starts a new tile. A beat 337
+without ``pix_tlast`` drops the tile, and beats are discarded up to and
+including the next beat with ``pix_tlast``. Each error adds one to
+``ERRORS`` and sets ``IRQ_STATUS.ERROR``.
+
+Vector stream
+-------------
+
+Each beat is one 2x2 group: pixels (0,0), (1,0), (0,1) and (1,1) in bits 15:0
+upward. Groups leave in raster order of the 16x16 group grid, and
+``vec_tlast`` marks the 256th beat of a tile.
+
+==== ======== =======================================================
+Bits Field    Meaning
+==== ======== =======================================================
+4:0  dx       Horizontal motion, two's complement, -14 to 14
+9:5  dy       Vertical motion, two's complement, -14 to 14
+14:10 cost    Hamming cost of the winning candidate, 0 to 24
+15   valid    Cost at or below the tile's ``COST_LIMIT``
+==== ======== =======================================================
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers; bits 1:0 are ignored.
+Byte lanes whose ``csr_wstrb`` bit is low are not written. An address not
+listed reads as zero and ignores writes. Every response is OKAY.
+
+======= ============== ====== ============ ===============================================
+Address Name           Access Reset        Fields
+======= ============== ====== ============ ===============================================
+0x00    ``ID``         RO     0x4F465501   Identification
+0x04    ``CTRL``       RW     0            Bit 0 ENABLE: tiles may start loading
+0x08    ``STATUS``     RO     0            Bit 0 BUSY, bits 2:1 SLOTS (tile slots in use)
+0x0C    ``IRQ_STATUS`` W1C    0            Bit 0 DONE (a tile left), bit 1 ERROR (framing)
+0x10    ``IRQ_MASK``   RW     0            Bits 1:0, one for each status bit
+0x14    ``TILES_DONE`` RO     0            Bits 15:0, tiles whose last beat left
+0x18    ``ERRORS``     RO     0            Bits 15:0, framing errors
+0x1C    ``COST_LIMIT`` RW     24           Bits 4:0, sampled by a tile on its first beat
+======= ============== ====== ============ ===============================================
+
+BUSY is set while a slot is in use or a vector word of a tile has not left.
+``TILES_DONE``, ``ERRORS``, BUSY and SLOTS are counts and levels kept in
+``clk_core`` and read across as they stand. ``csr_irq`` is the OR of
+``IRQ_STATUS`` and ``IRQ_MASK``, registered.
+
+AXI4-Lite
+---------
+
+A write is taken when ``csr_awvalid`` and ``csr_wvalid`` are both high and no
+write response is waiting: ``csr_awready`` and ``csr_wready`` rise together for
+one cycle, and ``csr_bvalid`` follows in the next cycle. A read is taken when
+``csr_arvalid`` is high and no read response is waiting, and ``csr_rvalid``
+follows in the next cycle. Reads and writes are independent, and each has one
+transaction in flight.
+
+Collisions
+----------
+
+=========================================================== ===================================================
+Case                                                        Outcome
+=========================================================== ===================================================
+A read and a write of one register taken in the same cycle  The read returns the value before the write
+A write of one to an ``IRQ_STATUS`` bit in the cycle that   The bit stays set: the event is not lost
+an event sets it
+A read of ``IRQ_STATUS`` in the cycle that an event sets a  The read returns the old value; the bit is set
+bit                                                         after it
+``COST_LIMIT`` or ``CTRL`` written while the core samples   The core takes the value held at the ``clk_core``
+it on a first beat                                          edge that takes the beat; a write that completes
+                                                            at the same ``clk_ctrl`` edge is seen
+Two framing errors in consecutive core cycles               ``ERRORS`` rises by two and ERROR is set, in either
+                                                            phase of the clocks
+A reference bank wanted by a fetch read and a loader write  The read goes first; the write waits, and holds the
+                                                            next group back
+Vector store 1 wanted by a select write, a predictor read   Select write, then predictor read, then the median
+and the median
+Vector store 0 wanted by a select write and the output      Select write, then the output
+A current store wanted by the loader and the census unit    Cannot happen: a slot is either loading or searched
+=========================================================== ===================================================
+
+Resets
+------
+
+Either reset must be held low for at least eight ``clk_ctrl`` cycles. A
+reset of the core alone drops the tiles in flight, clears the counts and
+holds ``pix_tready`` and ``vec_tvalid`` low. A reset of the control side
+alone returns the registers to their reset values, holds the AXI4-Lite ready
+and valid outputs and ``csr_irq`` low, and lets the core finish the tiles it
+has taken. Neither reset alone raises an interrupt status bit. The reset
+synchronizer releases the control logic two ``clk_ctrl`` cycles after
+``rst_ctrl_n`` rises, so an access presented in the first cycle after the
+rise waits with its ready low for those cycles and is then served normally.

@@ -1,0 +1,420 @@
+Amber-OFU specification
+=======================
+
+Amber-OFU computes a dense motion field for 32x32-pixel tiles of 8-bit luma.
+For each tile it builds a three-level pyramid of the current and reference
+windows, runs a 5x5 census search at level 2 with a zero predictor, filters
+that field with a 3x3 median, doubles it as the predictor for level 1, and
+repeats down to level 0. Level 0 gives one vector per pixel, which leaves on
+the vector stream. The block is hardened flat on ASAP7 as one level,
+``amber_ofu``, with ``clk_core`` at 1.125 GHz (888.889 ps) and ``clk_ctrl`` at
+half that rate.
+
+The ports and registers are in the interface specification
+(*Amber-OFU interface*). This document gives the function, bit for bit, and
+the micro-architecture that the RTL, the reference model and the testbench
+share.
+
+Function
+--------
+
+Tiles and windows
+~~~~~~~~~~~~~~~~~
+
+A tile arrives as 337 beats of 16 pixels, pixel *i* of a beat in bits
+``8i+7:8i``. The first 81 beats carry the 36x36 current window in raster
+order, and the next 256 beats the 64x64 reference window. The tile itself is
+current rows and columns 2 to 33 and reference rows and columns 16 to 47. We
+write tile pixels as (x, y) with x the column, both from 0 to 31.
+
+Pyramid
+~~~~~~~
+
+Levels 1 and 2 are rounded 2x2 means, ``(a + b + c + d + 2) >> 2``, each of
+the level below. Level 1 of the reference is 32x32 and level 2 is 16x16. The
+current pyramid is tile-aligned: level 1 of the current window covers the
+tile alone (16x16, from current rows and columns 2 to 33) and level 2 is 8x8.
+At level L the tile starts at reference offset o = 16, 8, 4 for L = 0, 1, 2.
+
+Census
+~~~~~~
+
+The census of a pixel is 24 bits, one for each neighbour of its 5x5
+neighbourhood in raster order (dy from -2 to 2, then dx from -2 to 2), the
+centre left out. Bit 0 is the neighbour at (-2, -2) and bit 23 the one at
+(2, 2). A bit is set when the neighbour is below the centre.
+
+At level 0 the current census reads real neighbours from the 36x36 window. At
+levels 1 and 2 the current image is the tile alone, and a neighbour outside
+it takes the nearest edge pixel (each coordinate clamped to 0..N-1). The
+reference census never needs replication, because the search range plus the
+census radius lands exactly inside the 64x64, 32x32 and 16x16 reference
+images.
+
+Search
+~~~~~~
+
+Pixels are searched in 2x2 groups that share one predictor P. Group (gx, gy)
+holds tile pixels (2gx + px, 2gy + py) with px and py in {0, 1}. Each pixel
+compares 25 candidates, at offsets (dx, dy) from -2 to 2 around P. The cost of
+a candidate is the population count of the XOR of the current census of the
+pixel and the reference census at (o + x + Px + dx, o + y + Py + dy).
+
+The least cost wins. Ties go to the smaller |dx| + |dy|, then to raster
+order, dy first and then dx. Both tie-breaks use the offset from the
+predictor, not the final vector. In hardware the winner is the least key
+``{cost[4:0], |dx|+|dy| [2:0], (dy+2)*5 + (dx+2) [4:0]}``. The vector is
+P + (dx, dy).
+
+The predictor is zero at level 2. At levels 1 and 0 it is twice the filtered
+vector of the pixel at (gx, gy) of the level above, so all four pixels of a
+group share it. The vector ranges are +-2, +-6 and +-14 at levels 2, 1 and 0.
+
+Median
+~~~~~~
+
+Each coarse field (8x8 at level 2, 16x16 at level 1) is filtered by a 3x3
+median, dx and dy apart. A neighbour outside the field takes the nearest edge
+vector. The filtered field is what the level below reads as its predictor.
+Level 0 is not filtered.
+
+Vector word
+~~~~~~~~~~~
+
+A vector is 16 bits: dx in bits 4:0 and dy in bits 9:5 (two's complement),
+the cost in bits 14:10, and bit 15 valid, set when the cost is at or below
+the cost limit that the tile sampled when it started loading. A group word
+holds pixels (0,0), (1,0), (0,1) and (1,1) of the group in bits 15:0 upward.
+Every level writes this format. The median writes dx and dy and zeros in bits
+15:10.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``LANES`` is 20 or 16, and the RTL refuses any other value. Each pixel of a
+group has LANES/4 lanes, so a lane never mixes pixels. At 20 lanes lane
+(p, dx) takes pixel p = 2py + px and one column offset, and the five
+candidate rows pass through it in five cycles. At 16 lanes the four lanes of a
+pixel take its candidates n = 4c + k in raster order, lane k in search cycle c
+(seven cycles, the last with one candidate). The block is built at
+``LANES = 20``: at 16 lanes a tile takes about 2,580 cycles, which misses the
+2,200-cycle throughput limit.
+
+Micro-architecture
+------------------
+
+Units
+~~~~~
+
+=================== =========================================================
+Module              Function
+=================== =========================================================
+``ofu_csr``         AXI4-Lite slave, registers and interrupt (``clk_ctrl``)
+``ofu_loader``      Tile framing and unpacking, writes to the stores
+``ofu_decimator``   Level 1 and 2 rows of the current and reference windows
+``ofu_scheduler``   Tile slots, level order, group issue, memory port grants
+``ofu_fetch``       Predictor read, bank addresses, row alignment
+``ofu_census``      Current strips and census, reference census
+``ofu_lane``        One candidate lane
+``ofu_select``      Per-pixel minimum, vector word, write
+``ofu_median``      3x3 median of a coarse field
+``ofu_output``      Drains the level 0 field to ``vec_``
+``ofu_sram_256x128`` Wrapper of ``fakeram_256x128``
+``ofu_sram_256x64`` Wrapper of ``fakeram_256x64``
+``ofu_clock_gate``  Wrapper of the ICG cell, open during reset
+``ofu_reset_sync``  Two-flop reset synchronizer
+=================== =========================================================
+
+Search pipeline
+~~~~~~~~~~~~~~~
+
+Cycle 0 is the first reference read of a group. The scheduler starts the
+group three cycles earlier: the predictor word is read from vector store 1 in
+cycle -3 and registered in cycle -2, and the window origin and the bank
+addresses are registered in cycle -1. A group issues only as a whole, so the
+pipeline never stalls inside it, and its word is written to a vector store in
+cycle 15, a fixed latency of 16 cycles from the first read.
+
+The 10x10 reference window of group (gx, gy) starts at column
+C0 = o + 2gx + Px - 4 and row R0 = o + 2gy + Py - 4. In read cycle i the
+window rows R0 + 2i and R0 + 2i + 1 are read, one from each row-parity pair of
+banks. Each row reads word C0 >> 4 and the next word, which lie in opposite
+column banks, and the alignment stage takes pixels (C0 & 15) to (C0 & 15) + 9
+of the 32 read. The second word is needed only when (C0 & 15) is 7 or more,
+and it then always exists.
+
+The reference census is taken at the 6x6 candidate grid, grid position (i, j)
+being reference pixel (C0 + 2 + i, R0 + 2 + j). Pixel (px, py) at offset
+(dx, dy) uses grid position (px + dx + 2, py + dy + 2). Census row j needs
+window rows j to j + 4.
+
+At 20 lanes:
+
+========== ================================================================
+Cycle      Stage
+========== ================================================================
+-3         Predictor read from vector store 1 (levels 1 and 0)
+-2         Predictor word registered
+-1         Window origin and bank addresses registered
+0 to 4     Row-pair reads from the four reference banks
+1 to 5     Read words registered
+2 to 6     Aligned rows registered, 10 pixels a row, two rows a cycle
+5 to 7     Reference census rows registered, two a cycle; current census
+           of the group's four pixels registered by cycle 5
+6 to 10    Lanes, first stage: XOR and population count, one candidate row
+           a cycle
+7 to 11    Lanes, second stage: key compared with the lane's best
+12 to 13   Per-pixel 5-way minimum of the lanes' keys, in two steps
+14         Vector word assembled
+15         Word written to vector store 0 (level 0) or 1 (levels 2 and 1)
+========== ================================================================
+
+At 16 lanes the reference census is computed in the alignment cycle, so its
+rows are registered in cycles 4 to 6 and the current census by cycle 4. The
+lanes' first stage runs in cycles 5 to 11 and the second in 6 to 12. The
+per-pixel 4-way minimum takes cycle 13, and cycles 14 and 15 are as above.
+
+Current strips
+~~~~~~~~~~~~~~
+
+The current census of a group needs a 6x6 block of current pixels. The census
+unit keeps them in two strips of eight rows, loaded from the current stores.
+Rows are counted in window coordinates: at level 0 these are the 36 rows of
+the current window, and at levels 1 and 2 the N tile rows with two
+replicated rows above and below (N + 4 rows, each N + 4 pixels wide with two
+replicated pixels at each end). Group row gy needs rows 2gy to 2gy + 5. Row r
+lives in strip slot r mod 8.
+
+The level 0 strip serves the older tile's level 0 and the coarse strip serves
+the newer tile's levels 2 and 1, so a switch between them needs no reload.
+A strip first loads rows 0 to 7. When the first group of group row gy (gy of
+1 or more) has taken its census, rows 2gy + 6 and 2gy + 7 replace rows 2gy - 2
+and 2gy - 1, if they exist. The two rows take 9 reads of the current store at
+level 0, 4 at level 1 and 2 at level 2, well inside the 80, 40 and 20 search
+cycles of a group row. A group issues only when its six rows are in the
+strip.
+
+Lanes and selection
+~~~~~~~~~~~~~~~~~~~
+
+A lane holds its best key. Its first stage registers the 5-bit cost of the
+candidate of the cycle, and its second stage replaces the best key when the
+new key is smaller. The selection unit takes the least key of each pixel's
+lanes, forms the vector as P plus the offset that the key encodes, sets the
+valid bit from the tile's cost limit, and writes the group word.
+
+Memories
+--------
+
+Every macro is single-ported with one cycle of read latency (address in
+cycle t, data registered at the end of cycle t + 1). A tile occupies one of
+two slots, and tiles take the slots in turn, so the slot also picks the
+current store and the filtered level 1 area of vector store 1.
+
+========================= ============ ================================== =============
+Instances                 Macro        Holds                              Per tile
+========================= ============ ================================== =============
+``u_ref_bank[0..3]``      256x128      Reference pyramid, two slots       88 words a bank
+``u_cur_store[0..1]``     256x64       Current pyramid, one slot each     202 words
+``u_vec_store0``          256x64       Level 0 field, a FIFO of group     256 words
+                                       words
+``u_vec_store1``          256x64       Coarse fields                      224 words in all
+========================= ============ ================================== =============
+
+Reference banks
+~~~~~~~~~~~~~~~
+
+Bank b = 2p + c holds the rows of parity p and the 16-pixel words of parity c.
+A row of level L has 4, 2 or 1 words. Within slot s the address of word w of
+reference row r is:
+
+===== ============================================== ====================
+Level Address                                        Banks
+===== ============================================== ====================
+0     128s + 2 (r >> 1) + (w >> 1)                   all four, 64 words
+1     128s + 64 + (r >> 1)                           all four, 16 words
+2     128s + 80 + (r >> 1)                           c = 0 only, 8 words
+===== ============================================== ====================
+
+Current stores
+~~~~~~~~~~~~~~
+
+Store s holds the tile of slot s. Level 0 is packed linearly as it arrives,
+eight pixels a word, pixel k of a word in bits ``8k+7:8k``: the 1,296 pixels
+of the window fill words 0 to 161. Level 1 row r fills words 162 + 2r and
+163 + 2r, and level 2 row r fills word 194 + r.
+
+Vector stores
+~~~~~~~~~~~~~
+
+Vector store 0 holds level 0 group words at address 16gy + gx, written in
+group order and drained by ``ofu_output`` behind the writer. A level 0 group
+of a tile issues only when the previous tile's word at the same address has
+been drained.
+
+Vector store 1 holds the coarse fields, by group word 4gy + gx at level 2 and
+8gy + gx at level 1:
+
+=========== ========================================================
+Words       Contents
+=========== ========================================================
+0 to 63     Filtered level 1 field of the tile in slot 0
+64 to 127   Filtered level 1 field of the tile in slot 1
+128 to 191  Raw level 1 field of the newer tile
+192 to 207  Raw level 2 field of the newer tile
+208 to 223  Filtered level 2 field of the newer tile
+=========== ========================================================
+
+The predictor of a level 1 group (gx, gy) is vector (gy & 1) * 2 + (gx & 1) of
+word 208 + 4 (gy >> 1) + (gx >> 1). The predictor of a level 0 group is
+vector (gy & 1) * 2 + (gx & 1) of word 64s + 8 (gy >> 1) + (gx >> 1).
+
+Port arbitration
+~~~~~~~~~~~~~~~~
+
+Each macro has one fixed priority. The scheduler plans the fixed-latency
+users ahead, so that they never meet.
+
+============== ========================================================= =================================
+Macro          Users, highest priority first                             How a conflict is avoided
+============== ========================================================= =================================
+Reference bank Fetch reads (cycles 0 to 4), loader writes                A write takes a cycle with no
+                                                                         read; a due write holds the next
+                                                                         group back
+Current store  Loader writes (slot loading), census reads (slot searched) Never both: a slot loads or is
+                                                                         searched
+Vector store 1 Select writes (cycle 15), predictor reads (cycle -3),     A group starts only when its
+               median                                                    predictor read meets no select
+                                                                         write; the median waits
+Vector store 0 Select writes (cycle 15), output reads                    The output waits
+============== ========================================================= =================================
+
+Loader
+------
+
+The loader takes a tile's first beat only when ``CTRL.ENABLE`` is set and a
+slot is free, and samples ``COST_LIMIT`` for the tile on that beat.
+
+In the current phase each beat takes two writes to the current store of its
+slot, and each finished level 1 or level 2 current word takes one more. The
+loader takes a beat only when no store write is due after the cycle, so
+``pix_tready`` is never high in two consecutive current-phase cycles, and
+with the input always valid the 81 current beats take 202 store write
+cycles.
+
+In the reference phase the loader pairs the words of a row, 0 with 1 and 2
+with 3, and writes each pair to the two banks of the row's parity in one
+cycle. Level 1 reference rows (two words, both banks of the row's parity) and
+level 2 rows (one word, column bank 0) are written in cycles of their own. A
+tile takes 128 + 32 + 16 = 176 bank write cycles. The loader holds two
+pending writes, and ``pix_tready`` falls while both are taken.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+``pix_tlast`` is due exactly on beat 337 of a tile.
+
+- A beat with ``pix_tlast`` before beat 337 ends the tile there. The tile is
+  dropped and the next beat starts a new tile.
+- A 337th beat without ``pix_tlast`` drops the tile, and the loader discards
+  beats up to and including the next beat with ``pix_tlast``. The next beat
+  then starts a new tile.
+
+Either error adds one to the 16-bit error count, which is kept in
+``clk_core``. A dropped tile frees its slot and nothing of it is searched.
+
+Scheduler
+---------
+
+Each slot goes through loading, level 2, the level 2 median, level 1, the
+level 1 median and level 0, and is free again once its last level 0 group has
+finished its reference reads. The rules are:
+
+1. A tile's level 2 starts once it is loaded and the previous tile's level 1
+   median has ended, because vector store 1 holds the coarse fields of one
+   tile in progress.
+2. A median starts when the last word of its level has been written, and the
+   next level starts when the median has ended.
+3. A tile's level 0 starts once its level 1 median has ended, the previous
+   tile's level 0 groups have all issued, and the level 0 strip holds its
+   first rows.
+4. A level 0 group issues only when the previous tile's word at its address
+   in vector store 0 has been drained.
+5. Groups issue at most once in five cycles, since each holds the banks for
+   five read cycles. A due loader write goes first. Then a coarse group of
+   the newer tile goes ahead of a level 0 group of the older one, so the
+   newer tile's coarse levels fill the gaps in the older tile's level 0.
+6. Groups within a level issue in raster order of the group grid.
+
+Output
+------
+
+``ofu_output`` reads vector store 0 in order, at most one word a cycle, into
+a two-entry skid buffer ahead of the ``vec_`` register. ``vec_tlast`` marks
+word 255 of each tile. The tile-done count in ``clk_core`` rises when that
+beat is taken.
+
+Cycle budget
+------------
+
+=================================================== ==========
+Work per tile at 20 lanes                           Cycles
+=================================================== ==========
+Level 2, 16 groups                                  80
+Level 1, 64 groups                                  320
+Level 0, 256 groups                                 1,280
+Reference bank writes                               176
+Level switches and strip fills not hidden by the    about 60
+other tile
+Total, steady state                                 about 1,920
+=================================================== ==========
+
+The limit is 2,200 cycles a tile, input loading included. The sustained
+workload measures ``tile_cycles``, the mean interval between the ends of
+consecutive tiles (the cycle in which ``vec_tlast`` is taken) after the first
+two, with the input always valid and the output always ready.
+
+Clocks and resets
+-----------------
+
+``clk_ctrl`` is divided by two from the source of ``clk_core`` at the SoC top,
+with rising edges aligned. Paths between the domains are synchronous and
+timed, with no synchronizer. Signals that cross are levels, never one-cycle
+pulses: the tile-done and error counts are kept in ``clk_core`` and read
+across as levels, and the configuration is read by the core as levels.
+
+The control side keeps a copy of each count. An interrupt status bit is set
+when the count differs from its copy at a ``clk_ctrl`` edge, and the copy
+then follows the count. Two events in consecutive core cycles therefore
+raise the bit in either phase of the clocks. While either domain is in reset
+the copies follow the counts and no bit is set, so a reset of one side alone
+gives no false event.
+
+Each reset enters through a two-flop synchronizer in its own domain and then
+acts synchronously. The minimum reset length is eight ``clk_ctrl`` cycles
+(16 ``clk_core`` cycles) for either reset.
+
+================ ==============================================================
+Reset alone      Effect
+================ ==============================================================
+``rst_core_n``   Empties both slots, drops tiles in flight and groups in the
+                 pipeline, empties the output and vector store 0 FIFO, clears
+                 both counts, and holds ``pix_tready`` and ``vec_tvalid`` low
+``rst_ctrl_n``   Returns every register to its reset value and holds
+                 ``csr_awready``, ``csr_wready``, ``csr_bvalid``,
+                 ``csr_arready``, ``csr_rvalid`` and ``csr_irq`` low. The
+                 core finishes the tiles it has accepted and takes no new
+                 tile, since ``CTRL.ENABLE`` is clear
+================ ==============================================================
+
+Clock gating and scan
+---------------------
+
+Clock gates are ICG cells behind ``ofu_clock_gate``, with ``scan_en`` on the
+test enable. A gate opens while its domain is in reset, so that every
+register behind it sees the synchronous reset. Every flip-flop becomes a scan
+flop after the floorplan, and eight chains are stitched by location after
+global placement: chain 0 holds the ``clk_ctrl`` registers and chains 1 to 7
+the ``clk_core`` registers, so no chain crosses clocks. The macros are not on
+a chain. In the ``shift`` mode both clocks run at 5 ns and ``scan_en`` is held
+at 1. In ``func`` it is held at 0.
