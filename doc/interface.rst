@@ -105,8 +105,9 @@ Address Name           Access Reset        Fields
 
 BUSY is set while a slot is in use or a vector word of a tile has not left.
 ``TILES_DONE``, ``ERRORS``, BUSY and SLOTS are counts and levels kept in
-``clk_core`` and read across as they stand. ``csr_irq`` is the OR of
-``IRQ_STATUS`` and ``IRQ_MASK``, registered.
+``clk_core`` and read across as they stand. ``csr_irq`` is the OR of the
+bits of ``IRQ_STATUS`` AND ``IRQ_MASK``, registered, so a mask bit of 1
+enables its status bit.
 
 AXI4-Lite
 ---------
@@ -129,9 +130,11 @@ A write of one to an ``IRQ_STATUS`` bit in the cycle that   The bit stays set: t
 an event sets it
 A read of ``IRQ_STATUS`` in the cycle that an event sets a  The read returns the old value; the bit is set
 bit                                                         after it
-``COST_LIMIT`` or ``CTRL`` written while the core samples   The core takes the value held at the ``clk_core``
-it on a first beat                                          edge that takes the beat; a write that completes
-                                                            at the same ``clk_ctrl`` edge is seen
+``COST_LIMIT`` or ``CTRL`` written while the core samples   A first beat taken at core edge E needs ENABLE set
+it on a first beat                                          before edge E-1 (``pix_tready`` is a register) and
+                                                            takes ``COST_LIMIT`` as held before E. A write
+                                                            that completes at E-1 (ENABLE) or at E
+                                                            (``COST_LIMIT``) is not seen by that tile
 Two framing errors in consecutive core cycles               ``ERRORS`` rises by two and ERROR is set, in either
                                                             phase of the clocks
 A reference bank wanted by a fetch read and a loader write  The read goes first; the write waits, and holds the

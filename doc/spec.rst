@@ -97,8 +97,10 @@ group has LANES/4 lanes, so a lane never mixes pixels. At 20 lanes lane
 candidate rows pass through it in five cycles. At 16 lanes the four lanes of a
 pixel take its candidates n = 4c + k in raster order, lane k in search cycle c
 (seven cycles, the last with one candidate). The block is built at
-``LANES = 20``: at 16 lanes a tile takes about 2,580 cycles, which misses the
-2,200-cycle throughput limit.
+``LANES = 20``. At 16 lanes a group takes seven search cycles and a tile about
+2,580 cycles. That meets the statement of work's limit stretched in proportion
+(about 2,620), but not the sign-off goal, which is held at 2,200 cycles for
+both values, so 16 lanes stay a tested fallback only.
 
 Micro-architecture
 ------------------
@@ -306,8 +308,11 @@ In the reference phase the loader pairs the words of a row, 0 with 1 and 2
 with 3, and writes each pair to the two banks of the row's parity in one
 cycle. Level 1 reference rows (two words, both banks of the row's parity) and
 level 2 rows (one word, column bank 0) are written in cycles of their own. A
-tile takes 128 + 32 + 16 = 176 bank write cycles. The loader holds two
-pending writes, and ``pix_tready`` falls while both are taken.
+tile takes 128 + 32 + 16 = 176 bank write cycles. The last word of a row can
+complete up to three writes at once (the level 0 pair, a level 1 row and a
+level 2 row, on word 3 of rows 4k + 3), so the loader holds up to four pending
+writes and takes a reference beat only when the free entries cover the writes
+that the beat completes.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -340,8 +345,8 @@ finished its reference reads. The rules are:
    first rows.
 4. A level 0 group issues only when the previous tile's word at its address
    in vector store 0 has been drained.
-5. Groups issue at most once in five cycles, since each holds the banks for
-   five read cycles. A due loader write goes first. Then a coarse group of
+5. Groups issue at most once in five cycles (seven at 16 lanes), since each
+   holds the banks for five read cycles and the lanes for five (seven). A due loader write goes first. Then a coarse group of
    the newer tile goes ahead of a level 0 group of the older one, so the
    newer tile's coarse levels fill the gaps in the older tile's level 0.
 6. Groups within a level issue in raster order of the group grid.
@@ -391,7 +396,10 @@ the copies follow the counts and no bit is set, so a reset of one side alone
 gives no false event.
 
 Each reset enters through a two-flop synchronizer in its own domain and then
-acts synchronously. The minimum reset length is eight ``clk_ctrl`` cycles
+acts synchronously. The control side learns that the core is in reset from
+the core's own synchronized reset, read across as a level like the counts.
+That reset rises one core edge before the counts clear, so the copies already
+follow when the counts change. The minimum reset length is eight ``clk_ctrl`` cycles
 (16 ``clk_core`` cycles) for either reset.
 
 ================ ==============================================================

@@ -1,0 +1,43 @@
+{
+  "top": "amber_ofu",
+  "files": [
+    "rtl/ofu_reset_sync.sv",
+    "rtl/ofu_clock_gate.sv",
+    "rtl/ofu_sram_256x128.sv",
+    "rtl/ofu_sram_256x64.sv",
+    "rtl/ofu_csr.sv",
+    "rtl/ofu_decimator.sv",
+    "rtl/ofu_loader.sv",
+    "rtl/ofu_scheduler.sv",
+    "rtl/ofu_fetch.sv",
+    "rtl/ofu_census.sv",
+    "rtl/ofu_lane.sv",
+    "rtl/ofu_select.sv",
+    "rtl/ofu_median.sv",
+    "rtl/ofu_output.sv",
+    "rtl/amber_ofu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.888889, "target_ns": 0.888889},
+    {"port": "clk_ctrl", "period_ns": 1.777778, "target_ns": 1.777778}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ctrl_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "amber_ofu_tb",
+    "files": ["model/ofu_model.sv", "tb/amber_ofu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ofu_model.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_tile_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

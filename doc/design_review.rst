@@ -1,0 +1,182 @@
+Amber-OFU design review
+=======================
+
+The plan was reviewed before design work by reviewers who got only the
+statement of work and the plan, and who worked concrete cases through it. Each
+confirmed fault below changed the plan. Later changes to the architecture got
+the same kind of review, and cases raised against the plan after it was fixed
+are listed with their outcome. The last column names the test or run that
+covers each row.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 16 lanes a group takes seven search cycles. Lanes starting in
+       cycle 6 put the word in memory in cycle 17, a latency of 18, and 17
+       to 19 lanes would spread one lane over two pixels.
+     - high
+     - LANES/4 lanes a pixel, only 16 and 20 accepted. At 16 lanes the
+       census moves into the alignment cycle and the per-pixel minimum takes
+       one cycle.
+     - Search-pipeline test at 16 and 20 lanes, with an assertion that each
+       word is written 15 cycles after the group's first read
+   * - R2
+     - After a reset, tile A loads and tile B loads while A is still in
+       level 1. B's level 2 and median write the one coarse area of vector
+       store 1, and A's last level 1 groups read B's vectors as predictors.
+     - medium
+     - A tile's level 2 starts only after the previous tile's level 1
+       median has ended.
+     - Bench runs of back-to-back tiles from reset and after an idle gap,
+       checked against the model
+   * - R3
+     - The core has finished three tiles, so a done toggle is 1. A control
+       reset alone clears the control copy, and the first cycle after it
+       sees a change: status set, interrupt raised, no tile finished.
+     - high
+     - Counts are kept in ``clk_core`` and read as levels, and the control
+       copies follow the counts while either domain is in reset.
+     - Bench reset runs with events pending, checking status, counts and
+       ``csr_irq`` after each reset alone
+   * - R4
+     - An early ``pix_tlast`` started a discard up to the next
+       ``pix_tlast``, which threw away the next, good tile uncounted. Two
+       errors in consecutive core cycles flipped an error toggle twice
+       between control edges.
+     - medium
+     - An early ``pix_tlast`` ends the bad tile and the next beat starts a
+       new one. Only a missing ``pix_tlast`` starts a discard. The error
+       count is kept in ``clk_core``.
+     - Bench framing run: early and missing ``pix_tlast`` and two errors in
+       consecutive cycles, each followed by a good tile
+   * - R5
+     - The ``vec_`` register behind a clock gate enabled by "valid low or
+       ready high" never clocks during reset while the sink holds
+       ``vec_tready`` low, so from an all-ones start ``vec_tvalid`` leaves
+       reset at 1.
+     - medium
+     - ``ofu_clock_gate`` opens while its domain is in reset.
+     - Four-state reset simulation with ``vec_tready`` low, and the
+       gate-level bench runs from all ones
+   * - R6
+     - A six-row strip takes its two new rows only after the last group of
+       the row has read the old ones, about six cycles a row, and each
+       return to level 0 reloaded 30 words: about 160 cycles, not 60.
+     - medium
+     - An eight-row level 0 strip with two rows prefetched and a separate
+       coarse strip, so a level switch needs no reload.
+     - Sustained workload, ``tile_cycles`` against the cycle budget
+   * - R7
+     - 36 rows of five words put parts of three words into one beat, 2.7
+       writes a beat against the stated two. A level 2 reference row cannot
+       be paired, so the stolen cycles are 176, not 168.
+     - medium
+     - Level 0 of the current store packed linearly, two writes a beat, and
+       176 bank write cycles in the budget.
+     - Bench check of the ``pix_tready`` pattern, and the workload figure
+   * - R8
+     - Eight 16.72 um macros in one row with the west strip, two channels
+       and side-by-side stores came to about 230 um against a 210 um core.
+     - medium
+     - Current stores stacked in one column and vector stores stacked at
+       the east edge, 20 um bank channels, halos stated in the script.
+     - First floorplan run and the floorplan check
+   * - R9
+     - Flush on the south edge in R0 and MY, the banks' read data pins sit
+       at the bottom, 80 to 115 um from the census registers above them.
+     - medium
+     - Each bank pair flipped top to bottom (R180 and MX), so that the read
+       data pins face the centre band.
+     - Placement run's bank-to-census paths and the layout picture
+
+The reviews also worked through, and found sound, the search ranges and
+census radius inside the reference windows, the decimation alignment, the
+10-pixel span over two words of opposite column parity, the store
+capacities, the vector and cost field widths, the 20-lane stage table, the
+port budgets (462, 417 and 771 ps inside the block), the 3:2 outline at 52%,
+the pin counts per edge, and the throughput at 16 lanes (about 2,580 cycles
+against 2,750).
+
+Architecture change review
+--------------------------
+
+The specification changed the plan in seven places: current-window level 1
+and 2 words written during the current phase with a paced ``pix_tready``,
+interrupt status set from counts read across as levels, a group start three
+cycles ahead of its first read, current strips with the edge replication
+already applied, ``LANES`` fixed at 20, a queue of pending bank writes in the
+loader, and a stated skew between the two clock ports. A review that got only
+the statement of work and the changed specification worked cases through it
+by hand. No simulation was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Level 0 groups issue back to back, so every bank cycle is a read.
+       Beat 95 (reference row 3, word 1) leaves one write pending, the
+       ready stays high, and beat 97 completes the pair of words 2 and 3, a
+       level 1 row and a level 2 row: four writes for a queue of two, and a
+       reference word is lost.
+     - high
+     - The loader holds up to four pending writes and takes a reference
+       beat only when the free entries cover the writes it completes.
+     - Bench workload with the input always valid during level 0, checked
+       against the model, and the loader's queue assertion
+   * - A2
+     - At 16 lanes a group holds the lanes for seven cycles, but the issue
+       rule allowed a group every five, so two groups met in the lanes. The
+       reason given for 20 lanes also misread the limit, which the
+       statement of work stretches in proportion for fewer lanes.
+     - medium
+     - Groups issue at most once in seven cycles at 16 lanes. The block is
+       built at 20 lanes because the sign-off goal is 2,200 cycles for
+       both values, and 16 lanes stay a tested fallback.
+     - Search-pipeline test at 16 lanes with groups issued every seven
+       cycles
+   * - A3
+     - If the control side synchronized ``rst_core_n`` itself, it would see
+       the core out of reset one edge after the counts had cleared, and a
+       false DONE event would be raised in one clock phase.
+     - low
+     - The control side reads the core's own synchronized reset as a
+       level, which rises one core edge before the counts clear.
+     - Bench core reset run with counts pending, in both phases
+   * - A4
+     - ``csr_irq`` was described once as the OR of status and mask, which
+       is 1 with the mask set and no event.
+     - low
+     - ``csr_irq`` is the OR of status AND mask, registered.
+     - Bench register run: ``csr_irq`` low with the mask set and status
+       clear
+   * - A5
+     - With a registered ``pix_tready`` a first beat at core edge E cannot
+       see an ENABLE written at E-1, nor a ``COST_LIMIT`` written at E, as
+       the collision table claimed.
+     - low
+     - The interface specification states the outcome that the registered
+       ready gives.
+     - Bench register run around a first beat
+
+The review found sound the 202 current-store writes a tile and the pacing,
+the steady state of about 1,900 cycles with the longer load hidden, the
+one-cycle delay that clears a predictor read from a coarse group's write, the
+strip slot arithmetic and refill counts, the count comparison in both clock
+phases, the inter-clock uncertainty of 47 ps setup and 28 ps hold within a
+full core period, the 20-lane latency and the address maps.
