@@ -57,8 +57,9 @@ Plan review
      - An early ``pix_tlast`` ends the bad tile and the next beat starts a
        new one. Only a missing ``pix_tlast`` starts a discard. The error
        count is kept in ``clk_core``.
-     - Bench framing run: early and missing ``pix_tlast`` and two errors in
-       consecutive cycles, each followed by a good tile
+     - Bench framing run: early and missing ``pix_tlast`` and two errors as
+       close as the loader allows (two core cycles apart), in both clock
+       phases, each followed by a good tile
    * - R5
      - The ``vec_`` register behind a clock gate enabled by "valid low or
        ready high" never clocks during reset while the sink holds
@@ -180,3 +181,42 @@ one-cycle delay that clears a predictor read from a coarse group's write, the
 strip slot arithmetic and refill counts, the count comparison in both clock
 phases, the inter-clock uncertainty of 47 ps setup and 28 ps hold within a
 full core period, the 20-lane latency and the address maps.
+
+Cases raised after the review
+-----------------------------
+
+Two further cases were raised by reading the plan and the statement of work.
+Each was checked against the design as specified, with the test named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - C1
+     - With a one-bit error toggle, two framing errors in consecutive core
+       cycles flip it back before the control side samples it, so in one
+       clock phase ERROR and ``csr_irq`` are never set although the count
+       rose by two.
+     - high
+     - Already handled: ERROR is set when the error count, read across as
+       a level, differs from its control-side copy, so any number of errors
+       between two control edges sets it. ``pix_tready`` is never high two
+       cycles running, so two errors are at least two core cycles apart.
+     - Bench framing run: the closest pair of errors in both clock phases,
+       each followed by a good tile, with ``ERRORS`` and ERROR checked
+   * - C2
+     - Skew between the ``clk_core`` and ``clk_ctrl`` ports is not limited.
+       A count bit captured in ``clk_ctrl`` with zero hold slack at FF fails
+       by 12 ps if the SoC delivers ``clk_ctrl`` 20 ps late, and the
+       Liberty view does not show these internal paths to the SoC.
+     - medium
+     - Fixed: the integration notes allow at most 20 ps between the two
+       clock ports, and the constraints add it to the uncertainty of every
+       path between the clocks (47 ps setup and 28 ps hold).
+     - Sign-off timing in ``func`` at both corners, with the inter-clock
+       uncertainty in the constraints

@@ -3,8 +3,12 @@ Amber-OFU interface
 
 Amber-OFU takes tiles of luma on an AXI4-Stream input and returns one motion
 vector per pixel on an AXI4-Stream output. Software sets it up through an
-AXI4-Lite slave on ``clk_ctrl``. Every port is registered inside the block with
-no logic between the pin and the register. The function is described in the
+AXI4-Lite slave on ``clk_ctrl``. Every output is driven by a register, and
+every data, valid and address input is registered with no logic ahead of the
+register. The three ready inputs of the block's own outputs (``vec_tready``,
+``csr_bready`` and ``csr_rready``) drive the enables of their output
+registers directly, because a registered ready would repeat a beat. Their
+logic fits inside the port budget. The function is described in the
 *Amber-OFU specification*.
 
 Ports
@@ -57,9 +61,8 @@ The tile proper is rows and columns 2 to 33 of the current window and 16 to
 47 of the reference window.
 
 A first beat is taken only while ``CTRL.ENABLE`` is set and a tile slot is
-free. In the current phase ``pix_tready`` is never high in two consecutive
-cycles. In the reference phase it falls while the loader waits for bank write
-cycles.
+free. ``pix_tready`` is never high in two consecutive cycles. In the
+reference phase it also falls while the loader waits for bank write cycles.
 
 Two framing errors are detected. A beat with ``pix_tlast`` before beat 337
 ends and drops the tile, and the next beat starts a new tile. A beat 337
@@ -135,8 +138,10 @@ it on a first beat                                          before edge E-1 (``p
                                                             takes ``COST_LIMIT`` as held before E. A write
                                                             that completes at E-1 (ENABLE) or at E
                                                             (``COST_LIMIT``) is not seen by that tile
-Two framing errors in consecutive core cycles               ``ERRORS`` rises by two and ERROR is set, in either
-                                                            phase of the clocks
+Two framing errors as close as the loader allows (two     ``ERRORS`` rises by two and ERROR is set, in either
+core cycles apart)                                          phase of the clocks. Errors in consecutive cycles
+                                                            cannot occur, since ``pix_tready`` is never high
+                                                            two cycles running
 A reference bank wanted by a fetch read and a loader write  The read goes first; the write waits, and holds the
                                                             next group back
 Vector store 1 wanted by a select write, a predictor read   Select write, then predictor read, then the median

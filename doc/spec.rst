@@ -312,7 +312,10 @@ tile takes 128 + 32 + 16 = 176 bank write cycles. The last word of a row can
 complete up to three writes at once (the level 0 pair, a level 1 row and a
 level 2 row, on word 3 of rows 4k + 3), so the loader holds up to four pending
 writes and takes a reference beat only when the free entries cover the writes
-that the beat completes.
+that the beat completes. The pending writes are kept as two entries of paired
+words, one level 1 row and one level 2 row. In both phases ``pix_tready`` is
+never high in two consecutive cycles, so two beats, and two framing errors,
+are at least two core cycles apart.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -426,3 +429,144 @@ global placement: chain 0 holds the ``clk_ctrl`` registers and chains 1 to 7
 the ``clk_core`` registers, so no chain crosses clocks. The macros are not on
 a chain. In the ``shift`` mode both clocks run at 5 ns and ``scan_en`` is held
 at 1. In ``func`` it is held at 0.
+
+Floorplan
+---------
+
+The block is one flat level with its eight memories in a single row along
+the south edge of the core. Pixels come in on the west edge, vectors leave
+on the east edge, and everything else enters from the north. Standard cells
+fill a west strip beside the memories, the channels between them and the
+centre band above them, where the window and census registers, the lanes,
+the select stage and the scheduler sit. The floorplan script places the
+memories by finding them by master and instance name, so it follows the
+netlist without a list of coordinates.
+
+Outline
+~~~~~~~
+
+The core is a 3:2 rectangle, wider than tall, sized so that the synthesized
+netlist fills 52 % of it, memories included. The floorplan command reads the
+area of every cell and memory in the netlist and derives the core from that
+figure and the aspect ratio. The die adds a margin of 2.16 um (eight rows)
+on each side for the pins.
+
+For the netlist of the first placement run (run record place-1) the sum is
+as follows.
+
+=================================== ===============
+Item                                Value
+=================================== ===============
+Standard cells, as synthesized      6,364 um2
+Memories, 4 x 16.72 x 84 and
+4 x 16.72 x 42                      8,427 um2
+Core at 52 %                        28,444 um2
+Core, width x height                206.6 x 137.7 um
+Die, width x height                 210.9 x 142.0 um
+=================================== ===============
+
+The width follows from the area as sqrt(1.5 x 28,444) = 206.6 um, and the
+height is two thirds of it. The
+outline is frozen at RTL freeze. Until then the floorplan check holds the
+utilization of the synthesized netlist to 52 % within one point.
+
+South macro row
+~~~~~~~~~~~~~~~
+
+Every memory is 16.72 um wide and has all its signal pins on one long edge
+on M4, with the read data in the lower part and the address and control at
+the top. The row is built from the west as follows.
+
+========================= ================ ===========================================
+Part                      Width (um)       Contents and orientation
+========================= ================ ===========================================
+West strip                35.0             ``pix_`` port registers, loader, decimator
+Current stores            16.72            ``u_cur_store1`` on ``u_cur_store0``, MY,
+                                           pins facing east
+Pin channel               15.6             Census strip reads and loader writes
+Banks 0 and 1             53.44            Bank 0 in R180, a 20 um channel, bank 1 in MX
+Banks 2 and 3             53.44            Bank 2 in R180, a 20 um channel, bank 3 in MX
+Pin channel               15.6             Median and output logic
+Vector stores             16.72            ``u_vec_store0`` on ``u_vec_store1``, R0,
+                                           pins facing west, flush with the east edge
+========================= ================ ===========================================
+
+The banks of a pair face each other across their 20 um channel, which holds
+the row aligners. Both banks of a pair are flipped top to bottom, so that
+their read data pins sit at the top of the channel, next to the census
+registers in the centre band, and the address pins, which have a spare
+cycle, sit at the bottom. Banks 1 and 2 stand back to back with no gap. The
+two pin channels share what is left of the core width after the fixed parts
+(175.3 um). The floorplan script stops with an error when either would be
+narrower than 10 um, or when the centre band above the banks would be lower
+than 40 um. With the current core both channels are 15.6 um and the centre
+band is about 51 um high.
+
+Halos, rows and taps
+~~~~~~~~~~~~~~~~~~~~
+
+Every memory has a halo of 2 um on each side, in which no row and no
+standard cell is placed. Rows are 0.27 um high on the 0.054 um site. Each
+column of memories starts on the site grid, and the placement command then
+moves each memory so that its M4 pins lie on the M4 tracks (0.048 um pitch).
+This lifts the flipped banks by 24 nm, which is the only departure from a
+flush south edge.
+
+Well taps are placed every 25 um along each row, with a tap as the end cap
+at both ends of every row segment. The rows in the pin channels are only
+11.6 um long after the halos, which is too short for the tap pattern alone,
+and the end caps tap them.
+
+Pins
+~~~~
+
+All signal pins are on M4 (west and east edges) or M5 (north edge). The pin
+placer orders them along their edge after a first global placement.
+
+================================================ ===== ======================================
+Ports                                            Pins  Edge
+================================================ ===== ======================================
+``pix_tdata``, ``pix_tvalid``, ``pix_tlast``,    131   West
+``pix_tready``
+``vec_tdata``, ``vec_tvalid``, ``vec_tlast``,    67    East, above the vector stores
+``vec_tready``
+``csr_*``                                        100   North
+``clk_core``, ``clk_ctrl``, ``rst_core_n``,      21    North
+``rst_ctrl_n``, ``scan_en``, ``scan_in``,
+``scan_out``
+================================================ ===== ======================================
+
+Power grid
+~~~~~~~~~~
+
+The grid carries VDD and VSS from M1 to M7. Nothing of the block is drawn on
+M8 or M9, which carry the top's grid, and signals are routed on M2 to M7.
+
+======= ========== ======== ========== ==========================================
+Layer   Width (um) Pitch    Direction  Use
+======= ========== ======== ========== ==========================================
+M1, M2  0.018      0.54     Horizontal Rails along the rows
+M5      0.12       5.4      Vertical   Straps, VDD and VSS 0.072 um apart
+M6      0.288      5.4      Horizontal Straps, VDD and VSS 0.096 um apart
+M7      0.544      10.8     Vertical   Straps and the block's supply pins
+======= ========== ======== ========== ==========================================
+
+The top lands its M8 straps on the M7 straps. The vias between M6 and M7 are
+spaced at 80 nm in both directions, because the default via array puts its
+cuts 34 nm apart and the rules want 45 nm. Over each memory, M5 straps at a
+pitch of 2.16 um cross the memory's own M4 supply stripes, with vias down to
+them and up to the M6 straps.
+
+Scan chains
+~~~~~~~~~~~
+
+Chains are stitched by location after the first global placement. The
+``clk_ctrl`` flops form chain 0. The ``clk_core`` flops are cut into seven
+columns of equal count, one chain each, and each chain runs down the west
+half of its column and back up the east half, so that both of its ends lie
+near the scan pins on the north edge. The first flop of each reset
+synchronizer is scanned straight into its second flop, so that no chain ends
+on it. The scan enable reaches the flops through a buffer tree: a leaf buffer
+drives 24 consecutive flops of a chain, a branch buffer drives 12 leaves, and
+the port drives the branches. The clock gates' test enables join the
+nearest leaf.
