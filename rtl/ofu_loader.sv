@@ -215,7 +215,11 @@ module ofu_loader (
     if (rst) begin
       slot_cost_limit <= {2{5'd24}};
     end else if (tile_end) begin
-      slot_cost_limit[5 * load_slot +: 5] <= tile_cost_limit;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (load_slot == 1'(slot)) begin
+          slot_cost_limit[5 * slot +: 5] <= tile_cost_limit;
+        end
+      end
     end
   end
 

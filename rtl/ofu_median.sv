@@ -490,8 +490,14 @@ module ofu_median (
   );
 
   always_ff @(posedge word_clock) begin
+    // Each vector slot is written under its own constant index, because
+    // synthesis read a variable part-select here as a write of the whole word.
     if (result_valid) begin
-      word_data[16 * sort_index[STAGES-1] +: 16] <= {6'd0, median_y, median_x};
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        if (sort_index[STAGES-1] == 2'(pixel)) begin
+          word_data[16 * pixel +: 16] <= {6'd0, median_y, median_x};
+        end
+      end
       word_address <= sort_address[STAGES-1];
     end
     if (move) begin
