@@ -19,25 +19,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "clk_ctrl", "period_ns": 1.777778, "target_ns": 1.777778}
+    {
+      "port": "clk_core",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "clk_ctrl",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ctrl_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ctrl_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "amber_ofu_tb",
-    "files": ["model/ofu_model.sv", "tb/amber_ofu_tb.sv"],
+    "files": [
+      "model/ofu_model.sv",
+      "tb/ofu_tb_pkg.sv",
+      "tb/amber_ofu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=motion",
+      "+test=texture",
+      "+test=back_to_back",
+      "+test=framing",
+      "+test=loader",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ofu_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_tile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

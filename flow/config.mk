@@ -1,0 +1,68 @@
+# Layout settings of amber_ofu on ASAP7, by stage
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = amber_ofu
+export DESIGN_NICKNAME = amber_ofu
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/amber_ofu.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# The flow leaves scan_en switching, so that hold repair also covers the shift paths
+export SCAN_EN_FREE = 1
+
+# Libraries
+# Every Vt that synthesis may use, RVT first: it gives the taps, ties, fillers and hold buffers.
+export ASAP7_USE_VT ?= RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Every flop must keep a scan twin, and the platform's list would bar the scan flops and clock gates.
+# The platform sets this variable after us, so only an override holds.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# Floorplan
+# The core is sized by the floorplan command from the netlist's cells and macros at 52 %, 3 wide by 2 high.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 2.16
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Taps and power grid
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# Clock trees
+# Low-Vt buffers bring the insertion of the 11,600 flops under the limit at the slow corner.
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L
+export CTS_BALANCE_STEP = 20
+
+# Repair after the tree
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10

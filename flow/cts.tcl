@@ -1,0 +1,169 @@
+# Clock trees of amber_ofu, then the port budgets and the repairs that follow them
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform prices clock wires at 51 ohm/um, far above the M5 that the trunks are routed on
+set_wire_rc -clock -layer M5
+
+# Memories off the tree
+# The memory clock pins are taken off before the tree is built and hung on its leaves afterwards, so that the
+# memories get no tree of their own, balanced apart from the flops.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend memories [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+utl::report "Memory clock pins taken off the tree: [llength $memories]"
+
+# Trees
+# Both clocks come in on the north edge. The router's own options (CTS_TOOL_ARGS) bound the skew, so that no
+# register is skewed on purpose.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  {*}$::env(CTS_TOOL_ARGS)
+
+# Memories on the register tree
+# Each memory gets a leaf buffer of its own beside its clock pin. It is driven from the net above the leaf
+# buffer that stands nearest the pin, so that the memory is clocked at the depth of the flops around it. Leaves
+# behind a clock gate are passed over.
+proc ungated_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set flops 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops == 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set clock [ungated_source $net]
+  if {$clock ne ""} {
+    lappend leaves [list $driver $clock {*}[$driver getLocation]]
+  }
+}
+
+foreach entry $memories {
+  lassign $entry memory clock
+  set pin [$memory findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf driver leaf_clock x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$leaf_clock eq $clock && ($best eq "" || $distance < $best_distance)} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 941 "No leaf of $clock for [$memory getName]"
+  }
+  set parent [[$best findITerm A] getNet]
+  set name "[$memory getName]_clock_leaf"
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set leaf_net [odb::dbNet_create $block "${name}_net"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  $pin connect $leaf_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::report [format "%s clocked from %s, beside leaf %s" [$memory getName] [$parent getName] [$best getName]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# clk_ctrl delayed to the insertion of clk_core
+# Both clocks come from one source at the top, and paths between them are timed. The small clk_ctrl tree gets
+# buffers at its root until its mean arrival at the registers is within one buffer of that of clk_core.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set core_latency [mean_clock_arrival clk_core slow]
+set ctrl_port [$block findBTerm clk_ctrl]
+lassign [$ctrl_port getFirstPinLocation] found port_x port_y
+set delay_buffers 0
+while {[set ctrl_latency [mean_clock_arrival clk_ctrl slow]] < $core_latency - $::env(CTS_BALANCE_STEP) / 2.0} {
+  if {$delay_buffers >= 40} {
+    utl::error FLW 942 "clk_ctrl still [expr {$core_latency - $ctrl_latency}] ps early after 40 buffers"
+  }
+  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net clk_ctrl \
+    -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu - 2.0}]] \
+    -buffer_name clk_ctrl_balance -net_name clk_ctrl_balance
+  detailed_placement
+  estimate_parasitics -placement
+  incr delay_buffers
+}
+utl::report [format "Mean insertion at the slow corner: clk_core %.1f ps, clk_ctrl %.1f ps after %d buffers" \
+  $core_latency $ctrl_latency $delay_buffers]
+
+# Port budgets against the tree
+# The SDC counts the port delays from the mean clock arrival at the registers, which exists only now.
+source $::env(FLOW_SDC_FILE)
+
+# The SDC leaves scan_en switching here for the hold repair of the shift paths. Its setup paths belong to the
+# shift mode at 5 ns, and the functional period would only pull repair onto them.
+set_false_path -setup -from [get_ports scan_en]
+
+# Repair, setup at the slow corner and hold at the fast one
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner
+  report_clock_skew -scenes $corner
+}
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

@@ -1,0 +1,247 @@
+# Layout stages of amber_ofu, from the synthesized netlist to the GDS
+
+include tools/layout.mk
+
+FLOW_WORK := build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results
+FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_SDC := constraints/func.sdc
+FLOW_THREADS ?= 8
+FLOW_SETTINGS = threads=$(FLOW_THREADS) vt=$(SYNTH_VT) tools=$(TOOL_VERSIONS)
+
+# Files that other targets use
+FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+FLOW_PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
+FLOW_PLACED_IMAGE := $(FLOW_WORK)/amber_ofu_placed.png
+
+# Each stage is a run of the stock flow's steps on our settings and hooks. The SDC enters every
+# stage's stamp, since the steps read their own copies of it.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	RESULTS_DIR=$(abspath $(FLOW_RESULTS)) \
+	LOG_DIR=$(abspath $(FLOW_WORK)/logs) \
+	REPORTS_DIR=$(abspath $(FLOW_WORK)/reports) \
+	OBJECTS_DIR=$(abspath $(FLOW_WORK)/objects) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	ASAP7_USE_VT='$(SYNTH_VT)' \
+	OPENROAD_EXE=$(ROUTER_EXE) \
+	NUM_CORES=$(FLOW_THREADS)
+
+# $(1): script, $(2): log name, $(3): variables for the script
+define flow_script
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null \
+	  || { tail -20 $(FLOW_WORK)/logs/$(2).log; exit 1; }
+endef
+
+# $(1): stem of a result, written as DEF beside its database
+define flow_def
+	$(call flow_script,$(FLOW_HOME)/scripts/write_def.tcl,$(1)_def,\
+	  ODB_FILE=$(abspath $(FLOW_RESULTS)/$(1).odb) DEF_FILE=$(abspath $(FLOW_RESULTS)/$(1).def))
+endef
+
+.PHONY: floorplan pdn scan-swap global-place scan-stitch place place-image check-floorplan cts global-route route final
+
+# Floorplan
+floorplan: $(FLOW_RESULTS)/2_2_floorplan_macro.def
+
+$(FLOW_WORK)/floorplan.sha256: $(FLOW_NETLIST) FORCE
+	$(call stamp,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_RESULTS)/2_2_floorplan_macro.def &: $(FLOW_WORK)/floorplan.sha256
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro
+	$(call flow_def,2_2_floorplan_macro)
+
+# Taps and power grid
+pdn: $(FLOW_RESULTS)/2_4_floorplan_pdn.def
+
+$(FLOW_WORK)/pdn.sha256: $(FLOW_RESULTS)/2_2_floorplan_macro.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) flow/config.mk flow/tapcell.tcl flow/pdn.tcl,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/2_4_floorplan_pdn.odb $(FLOW_RESULTS)/2_4_floorplan_pdn.def &: $(FLOW_WORK)/pdn.sha256
+	$(FLOW_MAKE) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn
+	$(call flow_def,2_4_floorplan_pdn)
+
+# Scan flops in place of the plain ones
+scan-swap: $(FLOW_RESULTS)/2_floorplan.def
+
+$(FLOW_WORK)/scan_swap.sha256: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) flow/config.mk flow/scan_swap.tcl,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.def &: $(FLOW_WORK)/scan_swap.sha256
+	$(FLOW_MAKE) do-2_floorplan.sdc
+	$(call flow_script,flow/scan_swap.tcl,2_5_scan_swap)
+
+# First global placement, without the pins
+# Its database is renamed, because the stitched one takes the name that the next step reads.
+global-place: $(FLOW_RESULTS)/3_1_place_gp_first.def
+
+$(FLOW_WORK)/global_place.sha256: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) flow/config.mk,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/3_1_place_gp_first.odb $(FLOW_RESULTS)/3_1_place_gp_first.def &: $(FLOW_WORK)/global_place.sha256
+	$(FLOW_MAKE) do-3_1_place_gp_skip_io
+	mv $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_1_place_gp_first.odb
+	$(call flow_def,3_1_place_gp_first)
+
+# Scan chains by location
+scan-stitch: $(FLOW_RESULTS)/3_1_place_gp_skip_io.def
+
+$(FLOW_WORK)/scan_stitch.sha256: $(FLOW_RESULTS)/3_1_place_gp_first.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) flow/config.mk flow/scan_stitch.tcl,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_1_place_gp_skip_io.def &: $(FLOW_WORK)/scan_stitch.sha256
+	$(call flow_script,flow/scan_stitch.tcl,3_1_scan_stitch)
+
+# Pins, timing-driven global placement, repair and detailed placement
+place: $(FLOW_PLACED_DEF) $(FLOW_PLACED_NETLIST)
+
+$(FLOW_WORK)/place.sha256: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) flow/config.mk,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/3_place.odb $(FLOW_PLACED_DEF) $(FLOW_PLACED_NETLIST) &: $(FLOW_WORK)/place.sha256
+	$(FLOW_MAKE) do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call flow_def,3_3_place_gp)
+	$(call flow_def,3_place)
+	$(call flow_script,$(FLOW_HOME)/scripts/write_verilog.tcl,3_place_verilog,\
+	  ODB_FILE=$(abspath $(FLOW_RESULTS)/3_place.odb) VERILOG_FILE=$(abspath $(FLOW_PLACED_NETLIST)))
+
+# Picture of the placed block
+FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(subst VT,,$(SYNTH_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+place-image: $(FLOW_PLACED_IMAGE)
+
+$(FLOW_PLACED_IMAGE): $(FLOW_PLACED_DEF) flow/image.tcl
+	mkdir -p $(FLOW_WORK)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(FLOW_LEFS)' IMAGE_DEF=$< IMAGE_FILE=$@ \
+	  openroad -exit -no_init -no_splash flow/image.tcl > $(FLOW_WORK)/logs/image.log 2>&1
+
+# Floorplan and scan targets
+# The check is also run on a case with a bank turned the wrong way, which it must reject.
+FLOW_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --lef $(FLOW_LEFS)
+
+check-floorplan: $(FLOW_PLACED_DEF) $(FLOW_RESULTS)/2_2_floorplan_macro.def
+	$(FLOW_CHECK) --netlist $(FLOW_NETLIST) --floorplan $(FLOW_RESULTS)/2_2_floorplan_macro.def \
+	  --placed $(FLOW_PLACED_DEF) | tee $(FLOW_WORK)/check_floorplan.txt
+	if $(FLOW_CHECK) --placed tests/cases/floorplan_bank_turned.def > $(FLOW_WORK)/check_bank_turned.txt; then \
+	  echo "check_floorplan.py passed a bank turned the wrong way"; exit 1; fi
+	grep '^FAIL u_ref_bank1.* in R0, expected fakeram_256x128 in MX' $(FLOW_WORK)/check_bank_turned.txt
+
+# Clock trees, port budgets and repair
+cts: $(FLOW_RESULTS)/4_cts.def
+
+$(FLOW_WORK)/cts.sha256: $(FLOW_RESULTS)/3_place.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) flow/config.mk flow/cts.tcl $(ROUTER_SETTINGS_FILES),$(FLOW_SETTINGS) $(ROUTER_CTS_ARGS))
+
+$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_RESULTS)/4_cts.def &: $(FLOW_WORK)/cts.sha256
+	$(call flow_script,flow/cts.tcl,4_cts,FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) CTS_TOOL_ARGS='$(ROUTER_CTS_ARGS)')
+	$(call flow_def,4_cts)
+
+# Global routing, with repair on its parasitics
+global-route: $(FLOW_RESULTS)/5_1_grt.def
+
+$(FLOW_WORK)/global_route.sha256: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$< $(FLOW_RESULTS)/4_cts.sdc flow/config.mk,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.def &: $(FLOW_WORK)/global_route.sha256
+	$(FLOW_MAKE) do-5_1_grt
+	$(call flow_def,5_1_grt)
+
+# Detailed routing, antenna repair and filler
+route: $(FLOW_RESULTS)/5_route.def
+
+$(FLOW_WORK)/route.sha256: $(FLOW_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$< $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def &: $(FLOW_WORK)/route.sha256
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_def,5_route)
+
+# Final database, DEF, netlist and GDS
+# The sign-off reads the DEF and the GDS under the names below. The GDS is streamed by KLayout from the
+# flow's own DEF, since its technology file finds the LEFs from that folder.
+FLOW_FINAL_DEF := $(FLOW_WORK)/final.def
+FLOW_FINAL_GDS := $(FLOW_WORK)/final.gds
+FLOW_FINAL_NETLIST := $(FLOW_WORK)/final.v
+FLOW_FINAL_TARGETS := $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS) $(FLOW_FINAL_NETLIST)
+
+final: $(FLOW_FINAL_TARGETS)
+
+$(FLOW_WORK)/final.sha256: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call stamp,$< $(FLOW_RESULTS)/5_route.sdc flow/config.mk,$(FLOW_SETTINGS))
+
+$(FLOW_FINAL_TARGETS) &: $(FLOW_WORK)/final.sha256
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW_MAKE) do-gds
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL_GDS)
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL_NETLIST)
+
+# Picture of the routed block
+FLOW_ROUTED_IMAGE := $(FLOW_WORK)/amber_ofu_routed.png
+
+route-image: $(FLOW_ROUTED_IMAGE)
+
+$(FLOW_ROUTED_IMAGE): $(FLOW_FINAL_DEF) flow/image.tcl
+	mkdir -p $(FLOW_WORK)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(FLOW_LEFS)' IMAGE_DEF=$< IMAGE_FILE=$@ \
+	  openroad -exit -no_init -no_splash flow/image.tcl > $(FLOW_WORK)/logs/image_routed.log 2>&1
+
+# Supply feed points for the drop analysis, where the top's M8 straps cross the block's M7 straps
+feed-points: $(FLOW_FINAL_DEF)
+	python3 scripts/feed_points.py $< | tee $(FLOW_WORK)/feed_points.toml
+
+# Own checks of the routed block
+# Each check is also run on a bad case of its own in tests/cases, which it must reject.
+FIGURES_DIR := $(FLOW_WORK)/figures
+figure_libs = $(foreach vt,$(SYNTH_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+$(FIGURES_DIR)/clock_slow.tsv: FIGURES_LIBS = $(call figure_libs,SS)
+$(FIGURES_DIR)/clock_fast.tsv: FIGURES_LIBS = $(call figure_libs,FF)
+$(FIGURES_DIR)/clock_typical.tsv: FIGURES_LIBS = $(call figure_libs,TT)
+$(FIGURES_DIR)/power_typical.txt: $(FIGURES_DIR)/clock_typical.tsv
+
+$(FIGURES_DIR)/clock_%.tsv: $(FLOW_FINAL_DEF) scripts/block_figures.tcl $(FLOW_SDC)
+	mkdir -p $(FIGURES_DIR)
+	FIGURES_DIR=$(FIGURES_DIR) FIGURES_CORNER=$* FIGURES_DEF=$(FLOW_FINAL_DEF) FIGURES_SDC=$(FLOW_SDC) \
+	  FIGURES_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FIGURES_LEFS='$(FLOW_LEFS)' FIGURES_LIBS='$(FIGURES_LIBS)' \
+	  $(ROUTER_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/block_figures.tcl > $(FIGURES_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(FIGURES_DIR)/$*.log; exit 1; }
+
+.PHONY: route-image feed-points block-checks check-clocks check-utilization check-vt-mix report-leakage
+block-checks: check-clocks check-utilization check-vt-mix report-leakage
+
+check-clocks: $(FIGURES_DIR)/clock_slow.tsv $(FIGURES_DIR)/clock_fast.tsv
+	python3 scripts/check_clocks.py slow=$(FIGURES_DIR)/clock_slow.tsv fast=$(FIGURES_DIR)/clock_fast.tsv \
+	  | tee $(FLOW_WORK)/check_clocks.txt
+	if python3 scripts/check_clocks.py slow=tests/cases/clock_late_memory.tsv > $(FLOW_WORK)/check_clocks_bad.txt; then \
+	  echo "check_clocks.py passed a memory clocked 95 ps after the flops"; exit 1; fi
+	grep '^FAIL clk_core at slow: skew' $(FLOW_WORK)/check_clocks_bad.txt
+
+check-utilization: $(FLOW_FINAL_DEF)
+	python3 scripts/check_utilization.py $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) --netlist $(FLOW_NETLIST) \
+	  | tee $(FLOW_WORK)/check_utilization.txt
+	if python3 scripts/check_utilization.py tests/cases/utilization_square_core.def --lef $(FLOW_LEFS) \
+	  > $(FLOW_WORK)/check_utilization_bad.txt; then echo "check_utilization.py passed a square core"; exit 1; fi
+	grep '^FAIL core aspect' $(FLOW_WORK)/check_utilization_bad.txt
+
+check-vt-mix: $(FLOW_FINAL_NETLIST)
+	python3 scripts/check_vt_mix.py $(FLOW_FINAL_NETLIST) | tee $(FLOW_WORK)/check_vt_mix.txt
+	if python3 scripts/check_vt_mix.py tests/cases/vt_mix_fast_cells.v > $(FLOW_WORK)/check_vt_mix_bad.txt; then \
+	  echo "check_vt_mix.py passed a netlist of mostly SLVT cells"; exit 1; fi
+	grep '^FAIL SLVT is' $(FLOW_WORK)/check_vt_mix_bad.txt
+
+report-leakage: $(FIGURES_DIR)/power_typical.txt
+	python3 scripts/report_leakage.py $< | tee $(FLOW_WORK)/leakage.txt
+	if python3 scripts/report_leakage.py tests/cases/power_without_macros.txt > $(FLOW_WORK)/leakage_bad.txt; then \
+	  echo "report_leakage.py read a power report without its memory row"; exit 1; fi
+	grep '^FAIL .*no leakage row for Macro' $(FLOW_WORK)/leakage_bad.txt
+
+# The sign-off run also takes these checks
+signoff: block-checks

@@ -1,0 +1,253 @@
+# Scan chains by location, after the first global placement
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_1_place_gp_first.odb 2_floorplan.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set core_chains 7
+set leaf_size 24
+set branch_size 12
+
+# Net tracing
+# Both follow a net back to its driver through buffers, inverters and clock gates.
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list inst [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  return ""
+}
+proc source_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [driver_of $net] kind object
+    if {$kind ne "inst"} {
+      return [list $kind $object]
+    }
+    set master [[$object getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$object findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$object findITerm A] getNet]
+    } else {
+      return [list inst $object]
+    }
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Scan flops by clock
+set domain_flops [dict create clk_core {} clk_ctrl {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [source_of [$inst findITerm CLK]] kind clock
+  if {$kind ne "port" || ![dict exists $domain_flops $clock]} {
+    utl::error FLW 921 "[$inst getName] is not clocked from clk_core or clk_ctrl"
+  }
+  dict lappend domain_flops $clock $inst
+}
+
+# Chain order
+# Each chain takes a column of flops of equal count, down its west half and up its east half, so that
+# both of its ends lie near the north edge with the scan pins.
+proc order_column {flops} {
+  set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
+  set half [expr {[llength $by_x] / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set up [lsort -integer -index 2 [lrange $by_x $half end]]
+  return [lmap entry [concat $down $up] {lindex $entry 0}]
+}
+set chains [list [order_column [dict get $domain_flops clk_ctrl]]]
+set core_flops [lsort -integer -index 1 \
+  [lmap inst [dict get $domain_flops clk_core] {list $inst {*}[centre $inst]}]]
+set count [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  lappend chains [order_column [lmap entry [lrange $core_flops $first $last] {lindex $entry 0}]]
+}
+
+# Reset synchronizers
+# A first stage is scanned straight into its second stage, so that no chain ends on it and its output
+# reaches no other register.
+set first_stages {}
+foreach inst [concat {*}$chains] {
+  lassign [source_of [$inst findITerm D]] kind port
+  if {$kind eq "port" && $port in {rst_core_n rst_ctrl_n}} {
+    lappend first_stages $inst
+  }
+}
+set moved 0
+foreach second [concat {*}$chains] {
+  lassign [source_of [$second findITerm D]] kind first
+  if {$kind ne "inst" || $first ni $first_stages} {
+    continue
+  }
+  set chains [lmap chain $chains {lsearch -all -inline -not -exact $chain $first}]
+  set chains [lmap chain $chains {
+    set at [lsearch -exact $chain $second]
+    if {$at >= 0} {
+      set chain [linsert $chain $at $first]
+    }
+    set chain
+  }]
+  incr moved
+}
+if {$moved != [llength $first_stages]} {
+  utl::error FLW 922 "[llength $first_stages] synchronizer first stages, of which $moved have a second stage"
+}
+
+# Stitching
+# SDFH has QN only, so every chain inverts at each flop. The last flop reaches scan_out through a buffer
+# in place of the RTL's tie-off. Where synthesis already drives the port from a tie cell through a
+# buffer, that buffer is kept and only its input moves.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set index 0
+foreach chain $chains {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$index"]
+    $scan_in connect $net
+  }
+  foreach inst $chain {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+
+  set out_net [$scan_out getNet]
+  lassign [driver_of $out_net] kind driver
+  if {$kind eq "inst" && [string match TIE* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm Y] connect $out_net
+  } elseif {$kind eq "inst" && [string match BUF* [[$driver getMaster] getName]] \
+      && [lindex [source_of [$driver findITerm A]] 0] eq "inst" \
+      && [string match TIE* [[[lindex [source_of [$driver findITerm A]] 1] getMaster] getName]]} {
+    set buffer $driver
+    set tie_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    if {[llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbNet_destroy $tie_net
+    }
+  } else {
+    utl::error FLW 924 "scan_out\[$index\] is not tied off"
+  }
+  [$buffer findITerm A] connect $net
+  lassign [centre [lindex $chain end]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  utl::report "Chain $index: [llength $chain] flops"
+  incr index
+}
+utl::report "Synchronizer first stages scanned into their second stage: $moved"
+
+# Scan enable tree
+# Leaves take runs of consecutive flops along the chains, branches take runs of leaves, and the port
+# drives the branches. The buffers are kept as built, so that later repair leaves the tree in place.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set leaf_master [$db findMaster BUFx4_ASAP7_75t_R]
+set branch_master [$db findMaster BUFx8_ASAP7_75t_R]
+proc drive {loads master name} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+    lassign [centre [$iterm getInst]] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set count [llength $loads]
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set flop_enables [lmap inst [concat {*}$chains] {$inst findITerm SE}]
+set leaves {}
+for {set first 0} {$first < [llength $flop_enables]} {incr first $leaf_size} {
+  set loads [lrange $flop_enables $first [expr {$first + $leaf_size - 1}]]
+  lappend leaves [drive $loads $leaf_master "scan_enable_leaf_[llength $leaves]"]
+}
+
+# Clock gates join the nearest leaf
+foreach iterm [$scan_enable getITerms] {
+  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [centre [$iterm getInst]] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [centre $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect [[$best findITerm Y] getNet]
+}
+
+set branches {}
+for {set first 0} {$first < [llength $leaves]} {incr first $branch_size} {
+  set loads [lmap leaf [lrange $leaves $first [expr {$first + $branch_size - 1}]] {$leaf findITerm A}]
+  set branch [drive $loads $branch_master "scan_enable_branch_[llength $branches]"]
+  [$branch findITerm A] connect $scan_enable
+  lappend branches $branch
+}
+foreach buffer [concat $leaves $branches] {
+  $buffer setDoNotTouch 1
+}
+utl::report "Scan enable tree: [llength $leaves] leaves, [llength $branches] branches"
+
+# Every scan flop and clock gate is reached
+set open 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] || [string match ICG* $master]} {
+    lassign [source_of [$inst findITerm SE]] kind port
+    if {$kind ne "port" || $port ne "scan_en"} {
+      incr open
+    }
+  }
+  if {[string match SDFH* $master] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    incr open
+  }
+}
+if {$open} {
+  utl::error FLW 923 "$open scan or enable pins are not stitched"
+}
+
+write_db $::env(RESULTS_DIR)/3_1_place_gp_skip_io.odb
+write_def $::env(RESULTS_DIR)/3_1_place_gp_skip_io.def
