@@ -50,3 +50,13 @@ SIM_SEED ?= 1
 define run_simulation
 	$(SIMULATOR_EXE) sim -f $(1) --top $(2) --timescale $(3) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(4)
 endef
+
+# Four-state simulation of a file list, for the reset check
+FOUR_STATE_SIM := tools/sim4.sh
+
+# The tools that the build needs, each answering for its version
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  $$tool --version > /dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
