@@ -92,12 +92,49 @@ sim:
 	$(call run_simulation,$(SIM_DIR)/files.f,$(BENCH_TOP),$(BENCH_TIMESCALE),+test=$(TEST)) | tee $(SIM_DIR)/$(TEST).log
 	tail -1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
 
-# Continuous integration
+# Health of the placed block: unconstrained endpoints, constraints that match nothing, illegal
+# macros and unconnected supplies. The check must also reject a constraint file with clocks only.
+CHECK_DIR := build/check
+CHECK_LIBS = $(foreach vt,$(SYNTH_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export CHECK_LEFS = $(FLOW_LEFS)
+export CHECK_LIBS
+
+.PHONY: check-placed
+check-placed: $(FLOW_PLACED_DEF)
+	mkdir -p $(CHECK_DIR)
+	scripts/check_placed.sh $(FLOW_PLACED_DEF) constraints/func.sdc $(CHECK_DIR)/placed.log
+	if scripts/check_placed.sh $(FLOW_PLACED_DEF) tests/cases/sdc_unconstrained.sdc $(CHECK_DIR)/placed_bad.log; then \
+	  echo "check_placed.sh passed a constraint file with clocks only"; exit 1; fi
+	grep -q 'not found' $(CHECK_DIR)/placed_bad.log
+
+# Search pipeline alone at both lane counts, with the 16-cycle latency assertion
+SEARCH_SEEDS ?= 1 2 3
+.PHONY: search-test
+search-test:
+	mkdir -p $(SIM_DIR)
+	for lanes in 16 20; do for seed in $(SEARCH_SEEDS); do \
+	  $(call run_simulation,tests/search/search_tb.f,search_tb,1ns/1ps,-GLANES=$$lanes +seed=$$seed) \
+	    > $(SIM_DIR)/search_$${lanes}_$$seed.log 2>&1 || { tail -20 $(SIM_DIR)/search_$${lanes}_$$seed.log; exit 1; }; \
+	  tail -1 $(SIM_DIR)/search_$${lanes}_$$seed.log | grep -qx 'BENCH PASS' || { tail -20 $(SIM_DIR)/search_$${lanes}_$$seed.log; exit 1; }; \
+	  echo "search test, $$lanes lanes, seed $$seed: BENCH PASS"; \
+	done; done
+
+# Four-state reset run: no control output unknown after reset
+.PHONY: xreset
+xreset:
+	FOUR_STATE_SIM=$(FOUR_STATE_SIM) tests/xreset/run.sh build/xreset
+
+# Continuous integration: every check that needs no routed block. scripts/run_checks.sh runs the
+# steps in three lanes side by side and ends with a count of the steps passed and failed.
+SIGNOFF_SOURCES := lock,design,bench,coverage,mutants
 .PHONY: test signoff-sources signoff-early
-test: signoff-sources equiv-placed signoff-early check-floorplan
+test:
+	scripts/run_checks.sh
 
 signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_SOURCES) --out build/signoff/sources
 
 signoff-early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)

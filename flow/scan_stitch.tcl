@@ -249,5 +249,8 @@ if {$open} {
   utl::error FLW 923 "$open scan or enable pins are not stitched"
 }
 
+# The enable tree's buffers are new cells, so their supply pins join the grid's nets here
+global_connect
+
 write_db $::env(RESULTS_DIR)/3_1_place_gp_skip_io.odb
 write_def $::env(RESULTS_DIR)/3_1_place_gp_skip_io.def
