@@ -30,6 +30,7 @@ endif
 
 include tools/tools.mk
 -include flow/flow.mk
+include tests/scan/scan.mk
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a
@@ -141,8 +142,15 @@ signoff-early: $(FLOW_PLACED_DEF)
 
 # Sign-off of the whole block, from the sources to the GDS
 .PHONY: signoff
+# The command runs first and the project's own checks after it, whatever its verdict; either
+# failing fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+OWN_CHECKS := block-checks scan-sim scan-sim-case check-floorplan check-placed search-test xreset
 signoff: $(FLOW_FINAL_TARGETS)
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) --no-print-directory $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:

@@ -243,5 +243,3 @@ report-leakage: $(FIGURES_DIR)/power_typical.txt
 	  echo "report_leakage.py read a power report without its memory row"; exit 1; fi
 	grep '^FAIL .*no leakage row for Macro' $(FLOW_WORK)/leakage_bad.txt
 
-# The sign-off run also takes these checks
-signoff: block-checks

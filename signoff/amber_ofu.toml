@@ -79,6 +79,23 @@ sources.VSS = [
   ["M7", 198.560, 104.760], ["M7", 198.560, 126.360],
 ]
 
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp"]
+reason = "every access answers OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "csr_wdata[5]", "csr_wdata[6]",
+  "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]",
+  "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]",
+  "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]",
+  "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]",
+  "csr_wdata[31]", "csr_wstrb[1]", "csr_wstrb[2]", "csr_wstrb[3]",
+]
+reason = "registers are word-aligned and all their fields lie in bits 4:0, so the byte offset, the upper data bits and the upper strobes are ignored"
+
 [[macro]]
 name = "fakeram_256x128"
 
