@@ -446,29 +446,38 @@ Outline
 ~~~~~~~
 
 The core is a 3:2 rectangle, wider than tall, sized so that the synthesized
-netlist fills 52 % of it, memories included. The floorplan command reads the
-area of every cell and memory in the netlist and derives the core from that
-figure and the aspect ratio. The die adds a margin of 2.16 um (eight rows)
-on each side for the pins.
+netlist fills 52 % of it, memories included. The die adds a margin of
+2.16 um (eight rows) on each side for the pins. The outline was derived from
+the netlist with this rule until RTL freeze and is now fixed in the flow's
+settings. The floorplan check still holds the frozen netlist in the fixed
+core to 52 % within one point.
 
-For the netlist of the first placement run (run record place-1) the sum is
-as follows.
+The frozen netlist (39,107 cells, run record signoff-1) gives these figures.
 
-=================================== ===============
+=================================== =======================
 Item                                Value
-=================================== ===============
-Standard cells, as synthesized      6,364 um2
+=================================== =======================
+Standard cells, as synthesized      6,528 um2
 Memories, 4 x 16.72 x 84 and
 4 x 16.72 x 42                      8,427 um2
-Core at 52 %                        28,444 um2
-Core, width x height                206.6 x 137.7 um
-Die, width x height                 210.9 x 142.0 um
-=================================== ===============
+Utilization of the core             52.1 %
+Core, width x height                207.684 x 138.24 um
+Core area                           28,710.2 um2
+Die, width x height                 212.011 x 142.788 um
+Die area                            30,272.6 um2
+=================================== =======================
 
-The width follows from the area as sqrt(1.5 x 28,444) = 206.6 um, and the
-height is two thirds of it. The
-outline is frozen at RTL freeze. Until then the floorplan check holds the
-utilization of the synthesized netlist to 52 % within one point.
+The width follows from the area as sqrt(1.5 x 28,710) = 207.5 um, rounded
+up to whole placement sites (0.054 um), and the height is 512 rows of
+0.27 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands at the first full sign-off of the routed
+block (run record signoff-1), together with the outline above. Later RTL
+changes need a reason from a report, a review or a failing test, and are
+recorded with it.
 
 South macro row
 ~~~~~~~~~~~~~~~
@@ -483,15 +492,17 @@ Part                      Width (um)       Contents and orientation
 West strip                35.0             ``pix_`` port registers, loader, decimator
 Current stores            16.72            ``u_cur_store1`` on ``u_cur_store0``, MY,
                                            pins facing east
-Pin channel               15.6             Census strip reads and loader writes
+Pin channel               16.18            Census strip reads and loader writes
 Banks 0 and 1             53.44            Bank 0 in R180, a 20 um channel, bank 1 in MX
 Banks 2 and 3             53.44            Bank 2 in R180, a 20 um channel, bank 3 in MX
-Pin channel               15.6             Median and output logic
+Pin channel               16.18            Median and output logic
 Vector stores             16.72            ``u_vec_store0`` on ``u_vec_store1``, R0,
                                            pins facing west, flush with the east edge
 ========================= ================ ===========================================
 
-The banks of a pair face each other across their 20 um channel, which holds
+The stacked stores stand 96 nm (two M4 tracks) apart, because their wide M4
+obstructions need 72 nm between them. The banks of a pair face each other
+across their 20 um channel, which holds
 the row aligners. Both banks of a pair are flipped top to bottom, so that
 their read data pins sit at the top of the channel, next to the census
 registers in the centre band, and the address pins, which have a spare
@@ -499,8 +510,8 @@ cycle, sit at the bottom. Banks 1 and 2 stand back to back with no gap. The
 two pin channels share what is left of the core width after the fixed parts
 (175.3 um). The floorplan script stops with an error when either would be
 narrower than 10 um, or when the centre band above the banks would be lower
-than 40 um. With the current core both channels are 15.6 um and the centre
-band is about 51 um high.
+than 40 um. In the frozen core both channels are 16.18 um and the centre
+band is about 52 um high.
 
 Halos, rows and taps
 ~~~~~~~~~~~~~~~~~~~~
@@ -514,7 +525,7 @@ flush south edge.
 
 Well taps are placed every 25 um along each row, with a tap as the end cap
 at both ends of every row segment. The rows in the pin channels are only
-11.6 um long after the halos, which is too short for the tap pattern alone,
+12.2 um long after the halos, which is too short for the tap pattern alone,
 and the end caps tap them.
 
 Pins

@@ -29,10 +29,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
 # Floorplan
-# The core is sized by the floorplan command from the netlist's cells and macros at 52 %, 3 wide by 2 high.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 2.16
+# The outline is frozen with the RTL: a 3:2 core that the frozen netlist, cells and memories, fills to 52.1 %
+# (6,528 + 8,427 um2 over 207.684 x 138.24 um), and a margin of 2.16 um (eight rows) for the pins.
+export DIE_AREA = 0 0 212.011 142.788
+export CORE_AREA = 2.16 2.16 209.844 140.4
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

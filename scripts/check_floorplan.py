@@ -167,11 +167,13 @@ def core_box(design):
 def check_settings(report, settings):
     report.check(settings.get("MAX_ROUTING_LAYER") == "M7",
                  f"routing layers end at M7 (MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')})")
-    report.check(settings.get("CORE_UTILIZATION") == str(int(UTILIZATION)),
-                 f"core sized at {UTILIZATION:.0f} % (CORE_UTILIZATION {settings.get('CORE_UTILIZATION')})")
-    aspect = float(settings.get("CORE_ASPECT_RATIO", "0") or 0)
-    report.check(aspect > 0 and abs(1.0 / aspect - ASPECT) < 0.01,
-                 f"core 3 wide by 2 high (CORE_ASPECT_RATIO {settings.get('CORE_ASPECT_RATIO')})")
+    # The outline is frozen: the utilization of the netlist in it is checked on the floorplan
+    core = [float(word) for word in settings.get("CORE_AREA", "").split()]
+    report.check(len(core) == 4 and bool(settings.get("DIE_AREA")),
+                 f"outline frozen (DIE_AREA {settings.get('DIE_AREA')}, CORE_AREA {settings.get('CORE_AREA')})")
+    if len(core) == 4:
+        aspect = (core[2] - core[0]) / (core[3] - core[1])
+        report.check(abs(aspect - ASPECT) < 0.01, f"core 3 wide by 2 high (CORE_AREA aspect {aspect:.3f})")
     for name in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
         value = settings.get(name)
         report.check(value is not None and float(value) >= HALO, f"macro keep-out {name} {value} um")
