@@ -30,6 +30,7 @@ endif
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 include tests/scan/scan.mk
 
 # Content stamps
@@ -145,7 +146,7 @@ signoff-early: $(FLOW_PLACED_DEF)
 # The command runs first and the project's own checks after it, whatever its verdict; either
 # failing fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := block-checks scan-sim scan-sim-case check-floorplan check-placed search-test xreset
+OWN_CHECKS := block-checks scan-sim scan-sim-case check-floorplan check-placed check-views search-test xreset
 signoff: $(FLOW_FINAL_TARGETS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \

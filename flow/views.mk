@@ -1,0 +1,92 @@
+# Hand-off views of the routed amber_ofu for the top
+
+VIEWS_DIR := build/views
+VIEWS_WORK := build/viewswork
+VIEWS_THREADS ?= 4
+VIEWS_CORNERS := slow typical fast
+VIEWS_SETTINGS = threads=$(VIEWS_THREADS) vt=$(SYNTH_VT) tools=$(TOOL_VERSIONS)
+VIEWS_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+VIEWS_LEF := $(VIEWS_DIR)/$(TOP).lef
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS_COPIES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+
+.PHONY: views check-views
+views: $(VIEWS_COPIES) $(VIEWS_SPEF) check-views
+	ls -l $(VIEWS_DIR)
+
+# Copies of the final layout, netlist and constraints
+# $(1): stamp name, $(2): source, $(3): view
+define view_copy
+$(VIEWS_WORK)/$(1).sha256: $(2) FORCE
+	$$(call stamp,$(2),)
+
+$(3): $(VIEWS_WORK)/$(1).sha256
+	mkdir -p $$(@D)
+	cp $(2) $$@
+endef
+
+$(eval $(call view_copy,gds,$(FLOW_FINAL_GDS),$(VIEWS_DIR)/$(TOP).gds))
+$(eval $(call view_copy,netlist,$(FLOW_FINAL_NETLIST),$(VIEWS_DIR)/$(TOP).v))
+$(eval $(call view_copy,func_sdc,constraints/func.sdc,$(VIEWS_DIR)/$(TOP)_func.sdc))
+$(eval $(call view_copy,shift_sdc,constraints/shift.sdc,$(VIEWS_DIR)/$(TOP)_shift.sdc))
+
+# LEF abstract
+$(VIEWS_WORK)/lef.sha256: $(FLOW_FINAL_DEF) FORCE
+	$(call stamp,$(FLOW_FINAL_DEF) $(FLOW_LEFS) flow/views_abstract.tcl,$(VIEWS_SETTINGS))
+
+$(VIEWS_LEF): $(VIEWS_WORK)/lef.sha256
+	mkdir -p $(@D)
+	VIEWS_LEFS='$(FLOW_LEFS)' VIEWS_DEF=$(FLOW_FINAL_DEF) VIEWS_LEF_FILE=$@ \
+	  $(ROUTER_EXE) -exit -no_init -no_splash -threads $(VIEWS_THREADS) flow/views_abstract.tcl \
+	  > $(VIEWS_WORK)/lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/lef.log; exit 1; }
+
+# Constraints for the timing models
+# write_timing_model adds the clock port's driving cell to every arc (25 ps on ASAP7), so the models are
+# written from a copy of the functional SDC without set_driving_cell.
+VIEWS_MODEL_SDC := $(VIEWS_WORK)/func_undriven.sdc
+
+$(VIEWS_MODEL_SDC): constraints/func.sdc
+	mkdir -p $(@D)
+	grep -q '^set_driving_cell ' $<
+	{ echo "# constraints/func.sdc without the port drive, made by flow/views.mk"; \
+	  grep -v '^set_driving_cell ' $<; } > $@.new
+	! grep -q 'set_driving_cell' $@.new
+	mv $@.new $@
+
+# Timing models and parasitics, one session a corner
+# With several corners loaded, the fast model would get the slow corner's clock-to-output, which hides hold misses at
+# the top. The memories have a typical view only, which serves every corner.
+VIEWS_LIBS_slow = $(call figure_libs,SS)
+VIEWS_LIBS_typical = $(call figure_libs,TT)
+VIEWS_LIBS_fast = $(call figure_libs,FF)
+VIEWS_CORNER_STAMPS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/$(corner).sha256)
+
+$(VIEWS_CORNER_STAMPS): $(VIEWS_WORK)/%.sha256: $(FLOW_FINAL_DEF) $(VIEWS_MODEL_SDC) FORCE
+	$(call stamp,$(FLOW_FINAL_DEF) $(VIEWS_MODEL_SDC) $(FLOW_LEFS) $(VIEWS_LIBS_$*) $(VIEWS_RC_RULES) \
+	  /opt/signoff/sdc.tcl flow/views_timing.tcl,$* $(VIEWS_SETTINGS))
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/%.sha256
+	mkdir -p $(@D)
+	VIEWS_CORNER=$* VIEWS_LEFS='$(FLOW_LEFS)' VIEWS_LIBS='$(VIEWS_LIBS_$*)' VIEWS_DEF=$(FLOW_FINAL_DEF) \
+	  VIEWS_RC_RULES=$(VIEWS_RC_RULES) VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_TOP=$(TOP) \
+	  VIEWS_LIBERTY_FILE=$(VIEWS_DIR)/$(TOP)_$*.lib VIEWS_SPEF_FILE=$(VIEWS_DIR)/$(TOP)_$*.spef \
+	  $(ROUTER_EXE) -exit -no_init -no_splash -threads $(VIEWS_THREADS) flow/views_timing.tcl \
+	  > $(VIEWS_WORK)/$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
+	grep -A2 "^worst slack at" $(VIEWS_WORK)/$*.log
+
+# Ports of the views against the final netlist
+# The check is also run on a fast model that lacks scan_en and has csr_irq as an input, which it must reject.
+# $(1): Liberty files, $(2): report
+check_views = CHECK_TOP=$(TOP) CHECK_NETLIST=$(FLOW_FINAL_NETLIST) CHECK_TECH_LEF=$(firstword $(FLOW_LEFS)) \
+	CHECK_LEF=$(VIEWS_LEF) CHECK_LIBS='$(1)' openroad -exit -no_init -no_splash -threads 1 scripts/check_views.tcl > $(2) 2>&1
+
+check-views: $(VIEWS_LEF) $(VIEWS_LIBERTY) $(FLOW_FINAL_NETLIST)
+	mkdir -p $(VIEWS_WORK)
+	$(call check_views,$(VIEWS_LIBERTY),$(VIEWS_WORK)/check_views.txt) || { cat $(VIEWS_WORK)/check_views.txt; exit 1; }
+	grep -E '^(PASS|FAIL)' $(VIEWS_WORK)/check_views.txt
+	if $(call check_views,$(filter-out %_fast.lib,$(VIEWS_LIBERTY)) tests/cases/views_fast_stale.lib,$(VIEWS_WORK)/check_views_bad.txt); then \
+	  echo "check_views.tcl passed a fast model without scan_en"; exit 1; fi
+	grep '^FAIL amber_ofu_fast: scan_en missing' $(VIEWS_WORK)/check_views_bad.txt
+	grep '^FAIL amber_ofu_fast: csr_irq is input, the top has output' $(VIEWS_WORK)/check_views_bad.txt
