@@ -118,7 +118,7 @@ place-image: $(FLOW_PLACED_IMAGE)
 
 $(FLOW_PLACED_IMAGE): $(FLOW_PLACED_DEF) flow/image.tcl
 	mkdir -p $(FLOW_WORK)/logs
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(FLOW_LEFS)' IMAGE_DEF=$< IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(FLOW_LEFS)' IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.24 \
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(FLOW_WORK)/logs/image.log 2>&1
 
 # Floorplan and scan targets

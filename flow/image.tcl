@@ -5,7 +5,12 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution 0.4 \
+# Coarser than about 0.25 um a pixel, the viewer stops drawing standard cells
+set resolution 0.4
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M7 false} \

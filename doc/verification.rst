@@ -1,0 +1,80 @@
+Amber-OFU verification
+======================
+
+The testbench checks the block at its ports against the reference model, an
+untimed class written from the specification. It drives tiles on ``pix_``,
+takes vectors on ``vec_`` and programs the registers over AXI4-Lite, and
+every vector word is compared with the model. The sign-off command runs the
+same twelve runs on the RTL, on the synthesized and the final netlists from
+random and all-ones start states, and on its mutants.
+
+Bench runs
+----------
+
+================ ==============================================================
+Run              What it covers
+================ ==============================================================
+workload         Ten tiles, input always valid and output always ready; prints
+                 ``FIGURE tile_cycles`` (1,813 in run signoff-2, limit 2,200)
+random, seed 1   Random tiles with random gaps on ``pix_tvalid`` and random
+random, seed 2   ``vec_tready``
+motion           Reference windows shifted so that the true motion lies at the
+                 corners of the +-14 range
+texture          Flat and repeated textures, which reach every tie-break rule
+back_to_back     Tiles back to back from reset and after an idle gap, where two
+                 tiles' coarse levels would otherwise collide in vector store 1
+framing          Early and missing ``pix_tlast``, and two errors as close as the
+                 loader allows in both clock phases, each followed by a good
+                 tile; ``ERRORS`` and ``IRQ_STATUS.ERROR`` checked
+loader           The ``pix_tready`` pattern, and tiles taken only with
+                 ``CTRL.ENABLE``
+registers        Every register, reset values, write-one-to-clear, strobes,
+                 unmapped addresses, the mask and ``csr_irq``, and a read and a
+                 write of one register in the same cycle
+reset_core       Core reset alone at the minimum length, in mid-traffic, with
+                 events pending, in both phases, with an access right after
+reset_ctrl       Control reset alone, the same cases, and the core finishing
+                 the tiles it has taken
+reset_both       Both resets together at the minimum length
+================ ==============================================================
+
+Run signoff-2 measured 99.9 % of lines and 99.4 % of branches, and the
+mutant check caught 29 of 30 mutants over all modules and 18 of 20 in
+control logic.
+
+Other tests
+-----------
+
+- ``make search-test`` runs the search pipeline alone at 16 and 20 lanes
+  against the model, with an assertion that every word is written 15 cycles
+  after its group's first bank read.
+- ``make xreset`` runs the design four-state from reset, once with
+  ``vec_tready`` held low, and fails if a control output is unknown after
+  reset has acted.
+- ``make scan-sim`` shifts a pattern through every scan chain of the placed
+  or final netlist, with the chain lengths traced from the netlist.
+
+Known gaps
+----------
+
+Three mutants survive, and no port sequence can make any of them change an
+output. Each was shown so by a proof on its unit alone, with the clock gates
+taken as enables and a start from zeros. The step from the unit to the whole
+design rests on the argument below, not on a proof of the whole design.
+
+- ``ofu_loader``, the beat index on a framing error: the mutant advances an
+  index that the dropped tile no longer reads, and the next tile's first
+  beat loads the same value in both designs.
+- ``ofu_scheduler``, bit 1 of the group level between group starts: every
+  reader of the level takes it only in the start cycle, when the mutant has
+  not changed it.
+- ``ofu_median``, the stall of the median network: the network stalls only
+  when its write to vector store 1 is refused for four cycles running. The
+  port is taken only by single-cycle select writes and predictor reads at
+  least five cycles apart, so it is refused for two cycles at most, and one
+  while a median runs. The stall logic, which coverage also lists as the one
+  branch not taken in ``ofu_median``, is therefore never used in this design.
+
+The bench does not wrap the 16-bit counts, and checks BUSY and SLOTS only
+when the block is quiet. Two framing errors in consecutive core cycles cannot
+be sent, because ``pix_tready`` is never high two cycles running.
