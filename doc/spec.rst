@@ -142,8 +142,9 @@ C0 = o + 2gx + Px - 4 and row R0 = o + 2gy + Py - 4. In read cycle i the
 window rows R0 + 2i and R0 + 2i + 1 are read, one from each row-parity pair of
 banks. Each row reads word C0 >> 4 and the next word, which lie in opposite
 column banks, and the alignment stage takes pixels (C0 & 15) to (C0 & 15) + 9
-of the 32 read. The second word is needed only when (C0 & 15) is 7 or more,
-and it then always exists.
+of the 32 read. C0 is always even, since the predictor is twice a vector and
+the group's column is even, so the aligner shifts by pixel pairs. The second
+word is needed only when (C0 & 15) is 8 or more, and it then always exists.
 
 The reference census is taken at the 6x6 candidate grid, grid position (i, j)
 being reference pixel (C0 + 2 + i, R0 + 2 + j). Pixel (px, py) at offset
