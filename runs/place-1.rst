@@ -27,3 +27,10 @@ tree. The worst functional path was a current-census register through the
 XOR and population count into a lane's key. The bank read paths had about
 580 ps of slack, which answers the review's question on the bank-to-census
 distance.
+
+At RTL freeze the committed flow's placement (frozen outline, 39,107 cells)
+reads -28.0 ps WNS and -2,511 ps TNS as the flow times it, again all
+``scan_en`` paths. Timed as sign-off reads ``func``, with ``scan_en`` held
+at 0 and parasitics estimated from the placement, it meets setup with
+0 TNS. Its worst path runs from ``u_loader.in_reference`` to the
+``pix_tready`` register, at +21.9 ps.
