@@ -89,7 +89,7 @@ unconnected supplies), equivalence of the placed netlist with the RTL,
 `signoff run --early` on the placed DEF and the scan shift through every
 chain; and the 16- and 20-lane search-pipeline test and the four-state reset
 run. Each of the project's own checks is also run on a bad case in
-`tests/cases/`, which it must reject. It takes about 15 minutes on 15 cores.
+`tests/cases/`, which it must reject. It takes about 11 minutes on 15 cores.
 
 `build/` may be a link to a cache folder; the Makefile creates a plain one
 when it is absent. Each stage is redone when the content of its inputs
