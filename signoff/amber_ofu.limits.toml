@@ -1,7 +1,7 @@
 # Amber-OFU targets, from the specification
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 80000
 
 [limits]
 ir_drop_pct = 2
@@ -75,3 +75,8 @@ load_ff = 8
 [[goal]]
 figure = "bench_tile_cycles"
 max = 2200
+
+# Outline fixed at RTL freeze: 212.011 x 142.788 um die, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30273
