@@ -167,6 +167,7 @@ module amber_ofu_tb;
   bit discarding;
   logic [4:0] tile_limit;
   int unsigned tile_first_edge;
+  int unsigned tile_start_edges[$];
   int tiles_started;
   int tiles_accepted;
   int expected_errors;
@@ -296,6 +297,7 @@ module amber_ofu_tb;
     model.run_beats(tile_beats, tile_limit);
     for (int w = 0; w < GROUP_WORDS; w++)
       expected_words.push_back(model.words[w]);
+    tile_start_edges.push_back(tile_first_edge);
     tiles_accepted++;
   endfunction
 
@@ -917,30 +919,56 @@ module amber_ofu_tb;
 
   task automatic test_workload();
     int tiles;
-    int unsigned first;
-    int unsigned last;
-    tiles = 10;
-    watchdog_edges = 40000;
+    int counted;
+    int unsigned longest;
+    tiles = 12;
+    // Twice the 2,200-cycle limit a tile, so a slow design still prints its figure
+    watchdog_edges = 2000 + 4400 * tiles;
     start_up(1'b0);
     configure(5'd12, 2'b01, 1'b1);
     for (int t = 0; t < tiles; t++)
       queue_tile(t % 3 == 2 ? TEXTURE_NOISE : TEXTURE_BLOBS, source_tiles.between(-14, 14),
                  source_tiles.between(-14, 14), 2);
-    wait_idle(35000);
+    wait_idle(4400 * tiles);
     check_counts("workload");
     check_irq_status(2'b01, 2'b00, "workload");
     check_irq_line(1'b1, "workload");
     check_register(ADDR_STATUS, 32'h0, "idle after the workload");
-    if (tile_end_edges.size() != tiles) begin
-      fail($sformatf("%0d tiles ended, expected %0d", tile_end_edges.size(), tiles));
-    end else begin
-      first = tile_end_edges[1];
-      last = tile_end_edges[tiles - 1];
-      note($sformatf("tile ends: first %0d, second %0d, last %0d", tile_end_edges[0], first, last));
-      if (current_phase_edges.size() > 0)
-        note($sformatf("current phase of the last tile: %0d cycles", current_phase_edges[current_phase_edges.size() - 1]));
-      $display("FIGURE tile_cycles %0d", (last - first + (tiles - 2) / 2) / (tiles - 2));
+    if (tile_end_edges.size() != tiles || tile_start_edges.size() != tiles) begin
+      fail($sformatf("%0d tiles loaded and %0d ended, expected %0d", tile_start_edges.size(),
+                     tile_end_edges.size(), tiles));
+      return;
     end
+    if (current_phase_edges.size() > 0)
+      note($sformatf("current phase of the last tile: %0d cycles", current_phase_edges[current_phase_edges.size() - 1]));
+
+    // Only a tile with a newer one loading behind it counts, because a tile
+    // that ends with nothing behind it has the banks to itself and ends early.
+    counted = 0;
+    longest = 0;
+    for (int t = 1; t < tiles; t++) begin
+      int unsigned interval;
+      bit next_loading;
+      string answer;
+      interval = tile_end_edges[t] - tile_end_edges[t - 1];
+      next_loading = 1'b0;
+      if (t + 1 < tiles)
+        next_loading = tile_start_edges[t + 1] < tile_end_edges[t];
+      answer = "no";
+      if (next_loading)
+        answer = "yes";
+      note($sformatf("tile %0d interval %0d cycles, next tile loading: %s, ended at edge %0d", t, interval,
+                     answer, tile_end_edges[t]));
+      if (t >= 2 && next_loading) begin
+        counted++;
+        if (interval > longest)
+          longest = interval;
+      end
+    end
+    if (counted < 3)
+      fail($sformatf("%0d tile intervals with a newer tile loading, at least 3 needed", counted));
+    else
+      $display("FIGURE tile_cycles %0d", longest);
   endtask
 
   task automatic test_random();
