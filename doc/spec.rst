@@ -366,24 +366,33 @@ beat is taken.
 Cycle budget
 ------------
 
-=================================================== ==========
-Work per tile at 20 lanes                           Cycles
-=================================================== ==========
+=================================================== ========== ==========
+Work per tile at 20 lanes                           Planned    Measured
+=================================================== ========== ==========
 Level 2, 16 groups                                  80
 Level 1, 64 groups                                  320
 Level 0, 256 groups                                 1,280
 Reference bank writes                               176
 Level switches and strip fills not hidden by the    about 60
 other tile
-Total, steady state                                 about 1,920
-=================================================== ==========
+Total, steady state                                 about 1,920 1,885
+=================================================== ========== ==========
 
 The limit is 2,200 cycles a tile, input loading included. The sustained
-workload measures ``tile_cycles``, the mean interval between the ends of
-consecutive tiles (the cycle in which ``vec_tlast`` is taken) after the first
-two, with the input always valid and the output always ready. The workload
-of run signoff-2 measured 1,813 cycles, below the budget because the last
-tile of the run has no newer tile competing for the banks.
+workload runs twelve tiles with the input always valid and the output
+always ready, and measures ``tile_cycles``, the largest interval between the
+ends of consecutive tiles (the cycle in which ``vec_tlast`` is taken). Only
+tiles past the first two count, and only those with a newer tile already
+loading behind them, because a tile with nothing behind it has the banks to
+itself and ends early. The bench prints every interval.
+
+In the workload run of the bench (seed 1) every counted interval is
+1,885 cycles, so the steady state sets in by the second tile. The last tile,
+with nothing behind it, ends 1,309 cycles after the one before. The
+measurement is 35 cycles under the planned total. The search and bank
+writes are fixed at 1,856 cycles, so the level switches and strip fills cost
+29 cycles a tile where 60 were allowed. The remaining 315 cycles below the
+limit are left as margin.
 
 Clocks and resets
 -----------------
@@ -473,6 +482,20 @@ Die area                            30,272.6 um2
 The width follows from the area as sqrt(1.5 x 28,710) = 207.5 um, rounded
 up to whole placement sites (0.054 um), and the height is 512 rows of
 0.27 um.
+
+The die area of 30,273 um2 is a goal of the sign-off from RTL freeze on, so
+that a later netlist must fit the frozen outline.
+
+Planned size
+~~~~~~~~~~~~
+
+The first estimate of about 48,000 cells assumed larger lanes. A lane is
+about 110 cells, so the lane count cannot bring the netlist near that
+figure, and the planned size is about 40,000 synthesized cells at
+``LANES = 20`` (39,107 in the frozen netlist). The sign-off's cell ceiling is
+twice the planned size, 80,000 cells. Scan, the clock trees and repair add
+about a third after synthesis (52,749 placed cells in the layout of the
+release, run record release-1.0).
 
 RTL freeze
 ~~~~~~~~~~
