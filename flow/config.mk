@@ -64,5 +64,7 @@ export CTS_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L
 export CTS_BALANCE_STEP = 20
 
 # Repair after the tree
+# The router's timer reads hold at the fast corner up to 11 ps more optimistic than sign-off on the routed block,
+# mostly on scan-in pins behind a gated branch, so hold is repaired to 18 ps.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 18
