@@ -144,12 +144,18 @@ signoff-early: $(FLOW_PLACED_DEF)
 # Sign-off of the whole block, from the sources to the GDS
 .PHONY: signoff
 # The command runs first and the project's own checks after it, whatever its verdict; either
-# failing fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# failing fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv. RELEASE=1 also holds the
+# same build to the release bars, in a second run with a folder of its own.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := block-checks scan-sim scan-sim-case check-floorplan check-placed check-views search-test xreset
+RELEASE ?= 0
+SIGNOFF_RELEASE_DIR := build/signoff/release
+OWN_CHECKS := block-checks check-vt-twins scan-sim scan-sim-case check-floorplan check-placed check-views search-test xreset
 signoff: $(FLOW_FINAL_TARGETS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
+	if [ "$(RELEASE)" = 1 ]; then \
+	  signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_RELEASE_DIR) || status=$$?; \
+	fi; \
 	$(MAKE) --no-print-directory $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -40,7 +40,8 @@ define flow_def
 	  ODB_FILE=$(abspath $(FLOW_RESULTS)/$(1).odb) DEF_FILE=$(abspath $(FLOW_RESULTS)/$(1).def))
 endef
 
-.PHONY: floorplan pdn scan-swap global-place scan-stitch place place-image check-floorplan cts global-route route final
+.PHONY: floorplan pdn scan-swap global-place scan-stitch place place-image check-floorplan cts global-route route recover \
+	check-vt-twins final
 
 # Floorplan
 floorplan: $(FLOW_RESULTS)/2_2_floorplan_macro.def
@@ -153,14 +154,62 @@ $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.def &: $(FLOW_WORK)/global_r
 	$(call flow_def,5_1_grt)
 
 # Detailed routing, antenna repair and filler
-route: $(FLOW_RESULTS)/5_route.def
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
 
 $(FLOW_WORK)/route.sha256: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$< $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk,$(FLOW_SETTINGS))
 
-$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def &: $(FLOW_WORK)/route.sha256
-	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_WORK)/route.sha256
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
+
+# Leakage recovery
+# LVT and SLVT cells go back to RVT where timing keeps these guard bands (ps) on top of the SDC's uncertainty.
+# The router's timer read setup at SS up to 12.2 ps and hold at FF up to 10.9 ps more optimistic than sign-off on
+# the same routed block, endpoint by endpoint, so the bands are 15 and 12 ps. Insertion and skew keep 10 ps below
+# their limits of 350 and 80 ps.
+RECOVER_SETUP_GUARD := 15
+RECOVER_HOLD_GUARD := 12
+RECOVER_LATENCY_LIMIT := 340
+RECOVER_SKEW_LIMIT := 70
+RECOVER_SETTINGS = setup=$(RECOVER_SETUP_GUARD) hold=$(RECOVER_HOLD_GUARD) latency=$(RECOVER_LATENCY_LIMIT) skew=$(RECOVER_SKEW_LIMIT)
+RECOVER_DIR := $(FLOW_WORK)/recover
+RECOVER_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+VT_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+recover: $(FLOW_RESULTS)/5_route.def
+
+$(FLOW_WORK)/recover.sha256: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
+	$(call stamp,$< constraints/func.sdc constraints/shift.sdc flow/recover_leakage.tcl scripts/check_vt_twins.py \
+	  $(RECOVER_RC_RULES),$(FLOW_SETTINGS) $(RECOVER_SETTINGS))
+
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route.def &: $(FLOW_WORK)/recover.sha256
+	python3 scripts/check_vt_twins.py $(VT_LEFS) > $(FLOW_WORK)/check_vt_twins.txt || { cat $(FLOW_WORK)/check_vt_twins.txt; exit 1; }
+	rm -rf $(RECOVER_DIR)
+	mkdir -p $(RECOVER_DIR) $(FLOW_WORK)/logs
+	RECOVER_DB_IN=$(FLOW_RESULTS)/5_3_fillcell.odb RECOVER_DB_OUT=$(FLOW_RESULTS)/5_route.odb \
+	  RECOVER_REPORT_DIR=$(RECOVER_DIR) RECOVER_RC_RULES=$(RECOVER_RC_RULES) \
+	  RECOVER_LIBS_SLOW='$(call figure_libs,SS)' RECOVER_LIBS_FAST='$(call figure_libs,FF)' \
+	  RECOVER_LIBS_TYPICAL='$(call figure_libs,TT)' \
+	  RECOVER_SDC_FUNC=constraints/func.sdc RECOVER_SDC_SHIFT=constraints/shift.sdc \
+	  RECOVER_SETUP_GUARD=$(RECOVER_SETUP_GUARD) RECOVER_HOLD_GUARD=$(RECOVER_HOLD_GUARD) \
+	  RECOVER_LATENCY_LIMIT=$(RECOVER_LATENCY_LIMIT) RECOVER_SKEW_LIMIT=$(RECOVER_SKEW_LIMIT) \
+	  $(ROUTER_EXE) -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/recover_leakage.tcl \
+	  > $(FLOW_WORK)/logs/5_4_recover.log 2>&1 || { tail -20 $(FLOW_WORK)/logs/5_4_recover.log; exit 1; }
+	rm -f $(RECOVER_DIR)/*.spef
+	$(FLOW_MAKE) do-5_route.sdc
 	$(call flow_def,5_route)
+	cat $(RECOVER_DIR)/recovery.txt
+
+# The twin check is also run on a copy of the LVT LEF with one pin moved, which it must reject.
+check-vt-twins:
+	mkdir -p $(FLOW_WORK)
+	python3 scripts/check_vt_twins.py $(VT_LEFS) | tail -2
+	awk '/^MACRO AND2x2_ASAP7_75t_L/ {cell = 1} cell && /RECT 0.126 0.07 0.144 0.2/ {sub(/0.126 0.07 0.144 0.2/, "0.144 0.07 0.162 0.2"); cell = 0} {print}' \
+	  $(word 2,$(VT_LEFS)) > $(FLOW_WORK)/vt_twin_moved_pin.lef
+	if python3 scripts/check_vt_twins.py $(firstword $(VT_LEFS)) $(FLOW_WORK)/vt_twin_moved_pin.lef > $(FLOW_WORK)/check_vt_twins_bad.txt; then \
+	  echo "check_vt_twins.py passed an LVT cell with a pin moved"; exit 1; fi
+	grep '^FAIL AND2x2_ASAP7_75t_L against AND2x2_ASAP7_75t_R: pin A shapes differ' $(FLOW_WORK)/check_vt_twins_bad.txt
 
 # Final database, DEF, netlist and GDS
 # The sign-off reads the DEF and the GDS under the names below. The GDS is streamed by KLayout from the
