@@ -77,7 +77,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/%.sha256
 	grep -A2 "^worst slack at" $(VIEWS_WORK)/$*.log
 
 # Ports of the views against the final netlist
-# The check is also run on a fast model that lacks scan_en and has csr_irq as an input, which it must reject.
+# Each check is also run on a fast model that lacks scan_en and has csr_irq as an input, which it must reject.
 # $(1): Liberty files, $(2): report
 check_views = CHECK_TOP=$(TOP) CHECK_NETLIST=$(FLOW_FINAL_NETLIST) CHECK_TECH_LEF=$(firstword $(FLOW_LEFS)) \
 	CHECK_LEF=$(VIEWS_LEF) CHECK_LIBS='$(1)' openroad -exit -no_init -no_splash -threads 1 scripts/check_views.tcl > $(2) 2>&1
@@ -90,3 +90,14 @@ check-views: $(VIEWS_LEF) $(VIEWS_LIBERTY) $(FLOW_FINAL_NETLIST)
 	  echo "check_views.tcl passed a fast model without scan_en"; exit 1; fi
 	grep '^FAIL amber_ofu_fast: scan_en missing' $(VIEWS_WORK)/check_views_bad.txt
 	grep '^FAIL amber_ofu_fast: csr_irq is input, the top has output' $(VIEWS_WORK)/check_views_bad.txt
+	$(call check_view_pins,$(VIEWS_LEF),$(VIEWS_LIBERTY)) | tee $(VIEWS_WORK)/check_view_pins.txt
+	sed '/^  PIN pix_tvalid/,/^  END pix_tvalid/ s/RECT  0 /RECT  100 /' $(VIEWS_LEF) > $(VIEWS_WORK)/pix_tvalid_inside.lef
+	if $(call check_view_pins,$(VIEWS_WORK)/pix_tvalid_inside.lef,tests/cases/views_fast_stale.lib) \
+	  > $(VIEWS_WORK)/check_view_pins_bad.txt; then echo "check_view_pins.py passed a pin inside the block"; exit 1; fi
+	grep '^FAIL LEF: pix_tvalid on the inside edge on M4, expected west on M4' $(VIEWS_WORK)/check_view_pins_bad.txt
+	grep '^FAIL tests/cases/views_fast_stale.lib: scan_en missing' $(VIEWS_WORK)/check_view_pins_bad.txt
+
+# Pin edges and layers of the LEF, supply pins on M7, and the timing of every port in each Liberty view
+# $(1): LEF, $(2): Liberty files
+check_view_pins = python3 scripts/check_view_pins.py --top $(TOP) --netlist $(FLOW_FINAL_NETLIST) --lef $(1) \
+	--config $(SIGNOFF_CONFIG) $(2)

@@ -18,10 +18,13 @@ write_spef $::env(VIEWS_SPEF_FILE)
 read_spef $::env(VIEWS_SPEF_FILE)
 
 # Functional mode, with the tree built
+# scan_en is left switching, so that the model carries its setup and hold for the shift mode. In the
+# functional mode the top holds it at 0.
 set ::clock_tree_built 1
+set ::env(SCAN_EN_FREE) 1
 read_sdc $::env(VIEWS_SDC)
 
-puts "worst slack at $corner without the port drive, setup and hold (ps)"
+puts "worst slack at $corner without the port drive, scan_en paths at the functional period included, setup and hold (ps)"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
