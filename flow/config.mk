@@ -55,7 +55,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # Clock trees
-# Low-Vt buffers bring the insertion of the 11,600 flops under the limit at the slow corner.
+# Low-Vt buffers bring the insertion of the 12,249 registers under the limit at the slow corner.
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
@@ -64,7 +64,7 @@ export CTS_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L
 export CTS_BALANCE_STEP = 20
 
 # Repair after the tree
-# The router's timer reads hold at the fast corner up to 11 ps more optimistic than sign-off on the routed block,
-# mostly on scan-in pins behind a gated branch, so hold is repaired to 18 ps.
+# The router's timer read hold at the fast corner up to 10.9 ps more optimistic than sign-off on the routed block
+# (run margin-1), and a repair to 10 ps left scan-in pins at +1.9 ps, so hold is repaired to 18 ps.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 18

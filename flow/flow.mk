@@ -165,7 +165,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_WORK)/route.sha256
 # Leakage recovery
 # LVT and SLVT cells go back to RVT where timing keeps these guard bands (ps) on top of the SDC's uncertainty.
 # The router's timer read setup at SS up to 12.2 ps and hold at FF up to 10.9 ps more optimistic than sign-off on
-# the same routed block, endpoint by endpoint, so the bands are 15 and 12 ps. Insertion and skew keep 10 ps below
+# the same routed block, endpoint by endpoint (run margin-1), so the bands are 15 and 12 ps. Insertion and skew keep 10 ps below
 # their limits of 350 and 80 ps.
 RECOVER_SETUP_GUARD := 15
 RECOVER_HOLD_GUARD := 12
