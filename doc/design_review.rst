@@ -176,7 +176,7 @@ by hand. No simulation was run for it.
      - Bench register run around a first beat
 
 The review found sound the 202 current-store writes a tile and the pacing,
-the steady state of about 1,900 cycles with the longer load hidden, the
+the planned steady state of about 1,920 cycles with the longer load hidden, the
 one-cycle delay that clears a predictor read from a coarse group's write, the
 strip slot arithmetic and refill counts, the count comparison in both clock
 phases, the inter-clock uncertainty of 47 ps setup and 28 ps hold within a

@@ -97,10 +97,12 @@ group has LANES/4 lanes, so a lane never mixes pixels. At 20 lanes lane
 candidate rows pass through it in five cycles. At 16 lanes the four lanes of a
 pixel take its candidates n = 4c + k in raster order, lane k in search cycle c
 (seven cycles, the last with one candidate). The block is built at
-``LANES = 20``. At 16 lanes a group takes seven search cycles and a tile about
-2,580 cycles. That meets the statement of work's limit stretched in proportion
-(about 2,620), but not the sign-off goal, which is held at 2,200 cycles for
-both values, so 16 lanes stay a tested fallback only.
+``LANES = 20``. At 16 lanes a group takes seven search cycles, so a tile
+takes about 336 x 7 + 176 + 60 = 2,588 cycles by the cycle budget below (no
+16-lane workload has been run). That meets the statement of work's limit
+stretched in proportion (2,200 x 20 / 16 = 2,750), but not the sign-off goal,
+which is held at 2,200 cycles for both values, so 16 lanes stay a fallback
+that only the search test exercises.
 
 Micro-architecture
 ------------------
@@ -464,7 +466,8 @@ the netlist with this rule until RTL freeze and is now fixed in the flow's
 settings. The floorplan check still holds the frozen netlist in the fixed
 core to 52 % within one point.
 
-The frozen netlist (39,107 cells, run record signoff-1) gives these figures.
+The frozen netlist (39,107 cells) gives these figures, as the floorplan step
+reports them.
 
 =================================== =======================
 Item                                Value
@@ -479,9 +482,10 @@ Die, width x height                 212.011 x 142.788 um
 Die area                            30,272.6 um2
 =================================== =======================
 
-The width follows from the area as sqrt(1.5 x 28,710) = 207.5 um, rounded
-up to whole placement sites (0.054 um), and the height is 512 rows of
-0.27 um.
+The area follows as (6,527.6 + 8,426.9) / 0.52 = 28,759 um2. A 3:2 core of
+that area is 207.70 x 138.46 um, which is rounded down to whole placement
+sites (3,846 of 0.054 um, 207.684 um) and whole rows (512 of 0.27 um,
+138.24 um).
 
 The die area of 30,273 um2 is a goal of the sign-off from RTL freeze on, so
 that a later netlist must fit the frozen outline.
@@ -567,7 +571,7 @@ Ports                                            Pins  Edge
 ``pix_tready``
 ``vec_tdata``, ``vec_tvalid``, ``vec_tlast``,    67    East, above the vector stores
 ``vec_tready``
-``csr_*``                                        100   North
+``csr_*``                                        99    North
 ``clk_core``, ``clk_ctrl``, ``rst_core_n``,      21    North
 ``rst_ctrl_n``, ``scan_en``, ``scan_in``,
 ``scan_out``

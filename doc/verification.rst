@@ -14,8 +14,10 @@ Bench runs
 ================ ==============================================================
 Run              What it covers
 ================ ==============================================================
-workload         Ten tiles, input always valid and output always ready; prints
-                 ``FIGURE tile_cycles`` (1,813 in run signoff-2, limit 2,200)
+workload         Twelve tiles, input always valid and output always ready;
+                 prints every interval between tile ends and
+                 ``FIGURE tile_cycles``, the largest steady-state interval
+                 (1,885 in run release-1.0, limit 2,200)
 random, seed 1   Random tiles with random gaps on ``pix_tvalid`` and random
 random, seed 2   ``vec_tready``
 motion           Reference windows shifted so that the true motion lies at the
@@ -57,10 +59,15 @@ Other tests
 Known gaps
 ----------
 
-Three mutants survive, and no port sequence can make any of them change an
-output. Each was shown so by a proof on its unit alone, with the clock gates
-taken as enables and a start from zeros. The step from the unit to the whole
-design rests on the argument below, not on a proof of the whole design.
+Three mutants survive. The argument below says why no port sequence can make
+any of them change an output. Proofs on the units alone, with the clock gates
+taken as enables and a start from zeros, were run while the survivors were
+studied, but their scripts are not kept in the repository, so they are not
+part of any check. For the loader and the scheduler the unit proofs closed.
+For the median the direct proof of the mutant was undecided after 60 s, and
+what closed was a weaker property of the original unit under an assumed bound
+on the grants. The step from the unit to the whole design is the argument
+below, not a proof.
 
 - ``ofu_loader``, the beat index on a framing error: the mutant advances an
   index that the dropped tile no longer reads, and the next tile's first

@@ -5,7 +5,9 @@ cts-1 and cts-2: clock trees
 341 ps of insertion in eight levels but ``clk_ctrl`` only 82 ps. The
 memories, hung straight on the nearest leaf nets, reached 467 ps, because
 one leaf drove two banks over 44 to 61 um. Port budgets count from the mean
-clock arrival, so every path between the clocks lost about 250 ps.
+clock arrival, so every path between the clocks lost about 250 ps. The
+lines below summarize the tree step's log, which is not kept: the latency
+lines are shortened and the worst path is written out by hand.
 
 ::
 

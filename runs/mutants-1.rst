@@ -20,4 +20,6 @@ the same form. Both now write under constant indices selected in a loop.
 With that the mutant check passed: 29 of 30 mutants over all modules and
 18 of 20 in control logic were caught, with three survivors (one in the
 median's stall path, one in the loader's drop path, one in the scheduler's
-level register) taken up by further bench work.
+level register) studied further. No bench change followed. The
+*Amber-OFU verification*, section Known gaps, lists the three survivors and the
+reasons that no port sequence reaches them.

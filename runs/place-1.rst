@@ -26,7 +26,9 @@ of the constraints therefore gained a setup-only false path from
 tree. The worst functional path was a current-census register through the
 XOR and population count into a lane's key. The bank read paths had about
 580 ps of slack, which answers the review's question on the bank-to-census
-distance.
+distance. The report with that figure is not kept, and it rests on the
+typical-only memory views, so it is an estimate. Run release-1.0 gives the
+same paths' slack on the released layout.
 
 At RTL freeze the committed flow's placement (frozen outline, 39,107 cells)
 reads -28.0 ps WNS and -2,511 ps TNS as the flow times it, again all

@@ -24,4 +24,4 @@ functional cycle. Both are now bounded at one shift cycle (5 ns) in
 
 **hold-20.** A hold margin of 20 ps in place of 10 raised sign-off hold to
 +7.7 ps, but setup fell to +46.9 ps and the tree step took 8,837 hold
-buffers instead of 4,276. The margin stays at 10 ps.
+buffers instead of 4,276. The margin stayed at 10 ps until run margin-1 raised it to 18 ps.

@@ -32,7 +32,6 @@ Mutants caught, all and control           96.7%, 90.0%
 ========================================= =================
 
 The memory power and timing rest on the fakeram abstracts, which have a
-typical view only, so those figures are estimates. Hold at FF leaves 2 ps,
-against the 4 to 6 ps that flat timing at a top has been seen to cost; a
-hold fix on the few thin endpoints would be an ECO on the routed block and
-is not built.
+typical view only, so those figures are estimates. Hold at FF leaves 2 ps.
+Run margin-1 later traced that to the router's timer reading hold up to
+10.9 ps more optimistic than sign-off, and raised the flow's hold repair.

@@ -29,6 +29,7 @@ on a census path with a fanout-38 inverter that placement buffers.
 The count is 10,000 below the 48,000 that the statement of work estimates.
 ``LANES`` can only be 16 or 20, and 20 is the larger, so the block is built
 at 20. At 16 lanes the four search units came to 21,602 cells against
-22,849, which moves the total the wrong way, and the throughput goal of
+22,849 at 20 in a trial synthesis whose log is not kept, which moves the
+total the wrong way, and the throughput goal of
 2,200 cycles would be missed. Nothing was padded. The later netlist of
 signoff-1, after the RTL fixes, has 39,107 cells.
