@@ -98,7 +98,9 @@ Plan review
      - medium
      - Each bank pair flipped top to bottom (R180 and MX), so that the read
        data pins face the centre band.
-     - Placement run's bank-to-census paths and the layout picture
+     - Sign-off's memory read paths (worst +521 ps at SS in run
+       release-1.0, an estimate on typical-only memory views) and the
+       layout picture
 
 The reviews also worked through, and found sound, the search ranges and
 census radius inside the reference windows, the decimation alignment, the

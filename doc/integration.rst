@@ -48,8 +48,9 @@ Port timing
 
 The budgets below are the delays outside the block, counted from the mean
 clock arrival at the block's registers. Every output leaves a register and
-every data input enters one, so the remaining time inside the block is
-spent on wiring and the port buffers.
+every data input enters one. What is left inside the block is the period
+less the outside delay and the 27 ps of setup uncertainty, and it is spent
+on wiring and the port buffers.
 
 =================== ========== =============== ======================
 Ports               Clock      Outside delay   Left inside the block
@@ -63,6 +64,32 @@ Others              clk_core   445 ps          417 ps
 Every input is driven as by a ``BUFx2_ASAP7_75t_R`` and every output sees
 8 fF.
 
+Hold at the ports is judged with a minimum outside delay of 0 ps, counted
+from the same mean clock arrival, at the fast corner with 8 ps of hold
+uncertainty. The slack below is what run release-1.0 left at each group of
+ports in both modes. A top whose launching or capturing registers are
+clocked earlier or later than the block's mean arrival moves these figures
+by that difference, so a top must keep its clock at the block's pins
+balanced to the insertion in the Liberty views, within the smallest of these
+figures.
+
+=========================== ========================================================
+Ports                       Hold slack at FF, worst endpoint
+=========================== ========================================================
+``scan_in`` into the chains 8.4 ps, ``scan_in[1]`` to the first flop of chain 1
+``csr_*`` inputs            16.5 ps, ``csr_awaddr[6]``
+``pix_*`` inputs            16.9 ps, ``pix_tlast``
+``vec_tready``              34.6 ps
+``scan_out``                47.9 ps, ``scan_out[1]``
+``csr_*`` outputs           51.6 ps, ``csr_rdata[27]``
+``vec_*`` outputs           63.1 ps, ``vec_tdata[55]``
+``pix_tready``              129.3 ps
+=========================== ========================================================
+
+The reset inputs are false paths for hold, and ``scan_en`` is held by the
+modes (0 in ``func``, 1 in ``shift``). The Liberty views still carry a setup
+and a hold check for ``scan_en``, for the top's own shift mode.
+
 Power
 -----
 
@@ -75,9 +102,12 @@ net every 21.6 um, VDD first at 7.56 um above the die's lower edge and VSS
 half a pitch (10.8 um) above each VDD strap. The block's static IR drop is
 judged with feed points at exactly those crossings. The limit is 2% of the
 supply for each rail, counting 3 mW for each 256x128 memory and 2 mW for
-each 256x64. Since the drops of the levels add, the 2% is the block's share
-from the M8 landing downwards, and the top's grid must keep its own drop to
-the M8 straps within the SoC's remaining budget.
+each 256x64 on top of what their typical-only abstracts give, so the
+memory currents, and the drop that follows from them, are estimates. Since
+the drops of the levels add, the 2% is the block's share from the M8 landing
+downwards. Run release-1.0 measured 1.05 % (7.3 mV) of it, an estimate,
+and the top's grid must keep its own drop to the M8 straps within the SoC's
+remaining budget.
 
 Layers
 ------
@@ -99,8 +129,57 @@ also opens every clock gate, through the gates' test enable.
 Hand-off views
 --------------
 
-``make views`` writes the views that the top reads, from the routed block:
-the GDS, the LEF abstract, Liberty timing models for the slow, typical and
-fast corners (each written in a session with that corner alone), the final
-netlist, the parasitics of each corner as SPEF, and the functional and shift
-constraints.
+``make views`` writes the views into ``build/views/`` from the routed block
+after leakage recovery, the database that the sign-off judges. Each Liberty
+view and its SPEF are written in a session with that corner's libraries
+alone, because with several corners loaded a fast view would take the slow
+clock-to-output and hide hold misses at the top. The views are written from
+the functional constraints without the port drive, since the model would
+otherwise count the driving cell into every arc, and with ``scan_en``
+switching, so that it has its own checks.
+
+=========================== ====================== =========== =========================================
+View                        Built from             Corner      Read by the top
+=========================== ====================== =========== =========================================
+``amber_ofu.gds``           final GDS, cells and   none        stream merge, DRC and LVS of the top
+                            memories merged
+``amber_ofu.lef``           final DEF              none        placement and routing; every layer that
+                                                               the block uses is closed over the die,
+                                                               pins and the M7 supply straps excepted
+``amber_ofu_slow.lib``      final DEF, extracted   SS, 0.63 V, timing at the slow corner (setup)
+                                                   100 C
+``amber_ofu_typical.lib``   final DEF, extracted   TT          timing and power at the typical corner
+``amber_ofu_fast.lib``      final DEF, extracted   FF          timing at the fast corner (hold)
+``amber_ofu.v``             final netlist          none        flat timing and gate-level simulation
+``amber_ofu_*.spef``        extraction of the      SS, TT, FF  flat timing with ``read_spef -path``;
+                            final DEF                          the kit has one set of RC rules, so the
+                                                               three files hold the same wire values
+``amber_ofu_func.sdc``,     the block's            none        the modes of the block, for flat timing
+``amber_ofu_shift.sdc``     constraints
+=========================== ====================== =========== =========================================
+
+The memories have typical timing views only, so every figure of the Liberty
+views on a path through a memory, and the memories' power, are estimates.
+``make views`` ends with two checks. One compares the ports of the LEF and of
+each Liberty view with the final netlist. The other holds each LEF pin to its
+edge and layer (``pix_`` west and ``vec_`` east on M4, the rest north on M5),
+the supply pins to M7, and every port to a timing check or arc against a
+clock in each Liberty view, except the constant response codes and the
+ignored write bits that the sign-off configuration lists.
+
+What the top must keep
+----------------------
+
+The block's figures hold only while the top keeps these:
+
+- ``clk_core`` and ``clk_ctrl`` from one source, rising edges aligned, at most
+  20 ps apart at the block's pins.
+- Its clock arrival at the block's pins balanced to the insertion in the
+  Liberty views, within the smallest port hold slack above (8.4 ps).
+- Horizontal M8 straps landing on the block's M7 straps, each net every
+  21.6 um from 7.56 um above the die's lower edge, VSS half a pitch above
+  VDD, and nothing else of the top drawn on M1 to M7 over the block.
+- Its own drop down to the M8 straps within what the SoC leaves after the
+  block's 2 %.
+- The port drive and load of the constraints: a ``BUFx2_ASAP7_75t_R`` at each
+  input and 8 fF at each output, or the block is timed again.

@@ -40,7 +40,7 @@ reset_ctrl       Control reset alone, the same cases, and the core finishing
 reset_both       Both resets together at the minimum length
 ================ ==============================================================
 
-Run signoff-2 measured 99.9 % of lines and 99.4 % of branches, and the
+Run release-1.0 measured 99.9 % of lines and 99.4 % of branches, and the
 mutant check caught 29 of 30 mutants over all modules and 18 of 20 in
 control logic.
 
