@@ -17,52 +17,66 @@ provide is in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Figures are from run signoff-2 (`make signoff` on a clean checkout of
-commit c3ce34a, record in [runs/signoff-2.rst](runs/signoff-2.rst)), which
-ended in **SIGNOFF PASS**. Setup is at the slow corner (SS, 0.63 V, 100 C,
-5 % OCV), hold at the fast corner (FF). Memory figures rest on the fakeram
-abstracts, which have a typical view only, and are estimates.
+Release 1.0 is commit 3f36c37 (tag `v1.0`). Its figures are from run
+release-1.0 (`make signoff RELEASE=1` on a clean checkout of that commit,
+record in [runs/release-1.0.rst](runs/release-1.0.rst)), which ended in
+**SIGNOFF PASS**, under the release bars too. Setup is at the slow corner
+(SS, 0.63 V, 100 C, 5 % OCV), hold at the fast corner (FF). Memory figures
+rest on the fakeram abstracts, which have a typical view only, and are
+estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `clk_core` | 888.889 ps (1.125 GHz) | setup +94.2 ps (SS), hold +1.9 ps (FF) |
+| `clk_core` | 888.889 ps (1.125 GHz) | setup +18.9 ps (SS), hold +8.4 ps (FF) |
 | `clk_ctrl` | 1,777.778 ps, divided by two, synchronous | timed with `clk_core`, 20 ps port skew allowed |
-| Scan shift mode | 5 ns | setup +2,653 ps (SS), hold +1.9 ps (FF); all 8 chains shift |
-| Throughput | at most 2,200 cycles a tile | 1,813 (`FIGURE tile_cycles`, workload run) |
+| Scan shift mode | 5 ns | setup +2,580.6 ps (SS), hold +8.4 ps (FF); all 8 chains shift |
+| Throughput | at most 2,200 cycles a tile | 1,885, the largest steady-state interval of the twelve-tile workload |
 | Search latency | 16 cycles, first read to word in memory | 16 at 20 and at 16 lanes (assertion) |
-| Insertion delay | at most 350 ps, both clocks | `clk_core` 245 to 295 ps, `clk_ctrl` 278 to 281 ps (SS) |
-| Skew | at most 80 ps, both clocks | `clk_core` 49.8 ps, `clk_ctrl` 3.0 ps (SS); 35.3 and 3.3 ps (FF) |
-| Static IR drop | at most 2 % per rail | 1.03 % (7.2 mV), fed at the M8 crossings every 21.6 um |
-| Vt mix, routed block | SLVT at most 32 %, RVT at least 30 % | SLVT 2.3 %, RVT 89.8 %, LVT 8.0 % of 49,780 cells |
-| TT leakage | reported before and after recovery | 1,055 uW (23.9 uW cells, 1,031 uW memories, estimate); no recovery was needed, so before and after are equal |
-| Outline | 3:2 from 52 % starting utilization | core 207.684 x 138.24 um (28,710 um2), die 212.011 x 142.788 um (30,273 um2), 52.1 % at the frozen netlist, 59.1 % routed |
+| Insertion delay | at most 350 ps, both clocks | `clk_core` 245.4 to 302.8 ps, `clk_ctrl` 277.7 to 280.6 ps (SS, own clock check, memory clock pins included) |
+| Skew | at most 80 ps, both clocks | `clk_core` 57.4 ps, `clk_ctrl` 2.9 ps (SS); 40.6 and 3.2 ps (FF); sign-off's own figure 31.1 ps over the flops |
+| Static IR drop | at most 2 % per rail | 1.05 % (7.3 mV, estimate), fed at the M8 crossings every 21.6 um |
+| Vt mix, routed block | SLVT at most 32 %, RVT at least 30 % | SLVT 0.5 %, RVT 97.3 %, LVT 2.2 % of 52,749 cells |
+| TT leakage | reported before and after recovery | before 1,052.9 uW, after 1,045.5 uW (standard cells 21.7 and 14.3 uW, memories 1,031.2 uW, an estimate) |
+| Die area | at most 30,273 um2, outline frozen at RTL freeze | die 212.011 x 142.788 um (30,273 um2), core 207.684 x 138.24 um, 52.1 % at the frozen netlist, 59.9 % routed |
 | Routing layers | signals on M1 to M7 | M2 to M7; supply pins on M7; nothing on M8, M9 |
-| DRC, LVS | no class of error beyond a stock block's | 0 router violations, DRC pass (30,910 stock markers), LVS pass |
-| Cells | about 48,000 estimated | 39,107 synthesized at `LANES = 20`, 49,780 placed with scan, tree and repair |
+| DRC, LVS | no class of error beyond a stock block's | 0 router violations; the deck on 66 of 330 windows found only the 30,985 markers of rules that stock blocks break too; metal and vias traced to the cells' pins (no LVS deck for the kit), memories as black boxes |
+| Cells | planned about 40,000, ceiling 80,000 | 39,107 synthesized at `LANES = 20`, 52,749 placed with scan, tree and repair |
 | Coverage, mutants | 90 % lines and branches; 26 of 30 and 14 of 20 | 99.9 % and 99.4 %; 29 of 30 and 18 of 20 |
-| Power, workload | reported | 61.3 mW, of which 45.4 mW memories (estimate) |
+| Power, workload | reported | 61.5 mW, of which 45.4 mW memories (estimate, 20 mW of it the memory power that the specification adds to the abstracts) |
 
 ## Status
 
-The block is signed off: one `make signoff` run from a clean checkout
-gave SIGNOFF PASS and every own check passed, in 33 minutes on 15 cores.
-The RTL and the outline are frozen (specification, section RTL freeze).
+Release 1.0 is signed off: one `make signoff RELEASE=1` run from a clean
+checkout gave SIGNOFF PASS in the normal run and under the release bars,
+and every own check passed. The RTL and the outline are frozen
+(specification, section RTL freeze). Nothing is listed in
+`signoff/pending`.
+
+Closed since the first sign-off: the steady-state throughput figure, hold
+repair to 18 ps (run margin-1), leakage recovery as a flow stage (run
+recovery-1), the views' pin and timing check, and the release bars.
 
 Open and known weaknesses:
 
-- Hold at FF has 1.9 ps of margin, on `scan_in[1]` into an SI pin. A top
-  that times the block flat has been seen to lose 4 to 6 ps of hold inside
-  a block, so a hold ECO on the few thin endpoints may be needed at
-  integration. It is not built.
-- Three mutants survive that no port sequence can expose; the reasons are
-  in [doc/verification.rst](doc/verification.rst). One of them marks the
-  median's stall logic, which this design never uses.
-- The locked planned size (96,000 cells) is twice the statement of work's
-  estimate; the design meets both, and `signoff/pending` lists the point.
+- Setup at SS has +18.9 ps after leakage recovery, which spends setup down
+  to a guard band of 15 ps in the router's timer. A later ECO on a timing
+  path has that much room.
+- The thinnest hold figures, +8.4 ps at FF, are scan shift paths into the
+  SI pins of flops on gated clock branches. Stitching the chains so that
+  they do not hop from a free into a gated branch would widen them. It was
+  not done, because 8.4 ps is met at sign-off with the 8 ps of hold
+  uncertainty on top and shift runs at 5 ns.
+- No clock-tree cell was swapped to RVT: each level failed its trial on
+  setup or hold (run recovery-1), so 1,025 clock cells stay low-Vt.
+- Three mutants survive that no port sequence can expose, by the argument
+  in [doc/verification.rst](doc/verification.rst). The unit proofs used in
+  studying them are not in the repository.
 - The three SPEF views hold the same wire values, because the kit has one
   set of RC rules.
-- The cell count stays below the 48,000 estimate: `LANES` is already at
-  its larger value, and nothing was added to reach a size.
+- Memory timing, power and the drop that follows from them are estimates
+  from typical-only abstracts.
+- No 16-lane workload has been run; the 16-lane tile figure in the
+  specification is derived.
 
 ## Building
 
@@ -77,8 +91,9 @@ tool runs each step.
 | `make test` | The CI checks (see below); `.ci/run` calls it |
 | `make synth` | Synthesis, with a cell count per unit in `build/synth/cells_by_unit.txt` |
 | `make place`, `make final` | The layout through detailed placement, or to the GDS |
+| `make recover` | The layout through leakage recovery on the routed block |
 | `make views` | The hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/amber_ofu.toml` and the project's own checks |
+| `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/amber_ofu.toml` and the project's own checks; `RELEASE=1` adds a second run under the release bars (`--release`) into `build/signoff/release` |
 | `make sim TEST=workload` | One bench run on the RTL in the simulator |
 
 `make test` runs, in three lanes side by side: `signoff run --only
@@ -88,8 +103,9 @@ placement, the floorplan and scan check, the placed-block check
 unconnected supplies), equivalence of the placed netlist with the RTL,
 `signoff run --early` on the placed DEF and the scan shift through every
 chain; and the 16- and 20-lane search-pipeline test and the four-state reset
-run. Each of the project's own checks is also run on a bad case in
-`tests/cases/`, which it must reject. It takes about 11 minutes on 15 cores.
+run. Each of the project's own checks is also run on a bad case of its
+own (in `tests/cases/`, or made from a built file), which it must reject. It took 15 minutes on 15 cores in a
+clean clone of commit 95b1a33, with a sign-off run beside it.
 
 `build/` may be a link to a cache folder; the Makefile creates a plain one
 when it is absent. Each stage is redone when the content of its inputs
