@@ -110,24 +110,24 @@ Micro-architecture
 Units
 ~~~~~
 
-=================== =========================================================
-Module              Function
-=================== =========================================================
-``ofu_csr``         AXI4-Lite slave, registers and interrupt (``clk_ctrl``)
-``ofu_loader``      Tile framing and unpacking, writes to the stores
-``ofu_decimator``   Level 1 and 2 rows of the current and reference windows
-``ofu_scheduler``   Tile slots, level order, group issue, memory port grants
-``ofu_fetch``       Predictor read, bank addresses, row alignment
-``ofu_census``      Current strips and census, reference census
-``ofu_lane``        One candidate lane
-``ofu_select``      Per-pixel minimum, vector word, write
-``ofu_median``      3x3 median of a coarse field
-``ofu_output``      Drains the level 0 field to ``vec_``
+==================== =========================================================
+Module               Function
+==================== =========================================================
+``ofu_csr``          AXI4-Lite slave, registers and interrupt (``clk_ctrl``)
+``ofu_loader``       Tile framing and unpacking, writes to the stores
+``ofu_decimator``    Level 1 and 2 rows of the current and reference windows
+``ofu_scheduler``    Tile slots, level order, group issue, memory port grants
+``ofu_fetch``        Predictor read, bank addresses, row alignment
+``ofu_census``       Current strips and census, reference census
+``ofu_lane``         One candidate lane
+``ofu_select``       Per-pixel minimum, vector word, write
+``ofu_median``       3x3 median of a coarse field
+``ofu_output``       Drains the level 0 field to ``vec_``
 ``ofu_sram_256x128`` Wrapper of ``fakeram_256x128``
-``ofu_sram_256x64`` Wrapper of ``fakeram_256x64``
-``ofu_clock_gate``  Wrapper of the ICG cell, open during reset
-``ofu_reset_sync``  Two-flop reset synchronizer
-=================== =========================================================
+``ofu_sram_256x64``  Wrapper of ``fakeram_256x64``
+``ofu_clock_gate``   Wrapper of the ICG cell, open during reset
+``ofu_reset_sync``   Two-flop reset synchronizer
+==================== =========================================================
 
 Search pipeline
 ~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 margin-1: the router's timer against sign-off, and hold repair to 18 ps
-=====================================================================
+=======================================================================
 
 After signoff-2 the thinnest figure of the block was hold at FF, +1.9 ps
 from ``scan_in[1]`` into the SI pin of ``u_decimator.upper_sum[5][5]``. The
