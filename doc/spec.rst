@@ -611,3 +611,27 @@ on it. The scan enable reaches the flops through a buffer tree: a leaf buffer
 drives 24 consecutive flops of a chain, a branch buffer drives 12 leaves, and
 the port drives the branches. The clock gates' test enables join the
 nearest leaf.
+
+Threshold voltages and margins
+------------------------------
+
+Synthesis may use RVT, LVT and SLVT cells, and the clock trees are built
+from LVT buffers to keep insertion under 350 ps. The routed block must keep
+at most 32 % SLVT and at least 30 % RVT by cell count, with all timing met.
+
+The router's timer and sign-off extract and time the routed block
+differently. On the layout of run signoff-2 the router's timer read setup at
+SS up to 12.2 ps and hold at FF up to 10.9 ps more optimistic than sign-off,
+endpoint by endpoint (run margin-1). Two margins follow from that:
+
+- Hold is repaired to 18 ps after the clock tree and after global routing,
+  so that sign-off sees about 8 ps on the thinnest endpoint.
+- A leakage recovery stage after detailed routing swaps LVT and SLVT cells
+  to RVT, most slack first, while setup at SS keeps 15 ps and hold at FF
+  keeps 12 ps (or the slack it had, if lower) in both modes, on top of the
+  constraints' uncertainty. Clock-tree cells are swapped by whole levels,
+  and only while insertion stays within 340 ps and skew within 70 ps at SS,
+  10 ps inside their limits. The three flavours of a cell share footprint,
+  pins and pin shapes, so the swaps need no routing.
+
+Run recovery-1 gives what the stage achieved on the released layout.
