@@ -104,8 +104,8 @@ unconnected supplies), equivalence of the placed netlist with the RTL,
 `signoff run --early` on the placed DEF and the scan shift through every
 chain; and the 16- and 20-lane search-pipeline test and the four-state reset
 run. Each of the project's own checks is also run on a bad case of its
-own (in `tests/cases/`, or made from a built file), which it must reject. It took 15 minutes on 15 cores in a
-clean clone of commit 95b1a33, with a sign-off run beside it.
+own (in `tests/cases/`, or made from a built file), which it must reject. It took 9 minutes on 15 cores in a
+clean clone of commit 9c41fb0.
 
 `build/` may be a link to a cache folder; the Makefile creates a plain one
 when it is absent. Each stage is redone when the content of its inputs
