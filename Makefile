@@ -8,13 +8,33 @@ SHELL := /bin/bash
 TOP := amber_ofu
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Speed grade
+# GRADE=1125 is the level amber_ofu at 1.125 GHz, GRADE=1250 the level amber_ofu_1250 at 1.25 GHz. Both come
+# from the same RTL, flow and constraints. The grade's sign-off configuration gives the core clock period, as the
+# variable CORE_PERIOD_PS of its functional mode, and the constraints read it from the environment.
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
+LEVEL := amber_ofu
+GRADE_BUILD := build
+else ifeq ($(GRADE),1250)
+LEVEL := amber_ofu_1250
+GRADE_BUILD := build/$(LEVEL)
+else
+$(error GRADE is 1125 or 1250, not $(GRADE))
+endif
+GRADES := 1125 1250
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+export CORE_PERIOD_PS := $(shell python3 scripts/grade_period.py $(SIGNOFF_CONFIG))
+ifeq ($(CORE_PERIOD_PS),)
+$(error $(SIGNOFF_CONFIG) gives no CORE_PERIOD_PS for the mode func)
+endif
 
 # build/ is a link to a cache folder on our machines; a clean clone gets a plain folder
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -f build)"; elif [ ! -e build ]; then mkdir build; fi)
 
-SYNTH_DIR := build/synth
-EQUIV_DIR := build/equiv
+SYNTH_DIR := $(GRADE_BUILD)/synth
+EQUIV_DIR := $(GRADE_BUILD)/equiv
 SIM_DIR := build/sim
 
 # Entries of design.json, such as $(call design_json,bench top)
@@ -34,11 +54,11 @@ include tools/tools.mk
 include tests/scan/scan.mk
 
 # Content stamps
-# A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a
-# stage is redone when its inputs' content changes, not their dates. $(1): files, $(2): settings.
+# A stamp holds the hashes of a stage's inputs and settings, the grade's period among them, and is rewritten only
+# when they change, so a stage is redone when its inputs' content changes, not their dates. $(1): files, $(2): settings.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+	@{ sha256sum $(1); printf '%s\n' '$(2)' 'core period $(CORE_PERIOD_PS) ps'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -96,7 +116,7 @@ sim:
 
 # Health of the placed block: unconstrained endpoints, constraints that match nothing, illegal
 # macros and unconnected supplies. The check must also reject a constraint file with clocks only.
-CHECK_DIR := build/check
+CHECK_DIR := $(GRADE_BUILD)/check
 CHECK_LIBS = $(foreach vt,$(SYNTH_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
@@ -141,6 +161,36 @@ signoff-sources:
 signoff-early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)
 
+# Speed grades
+# The 1.25 GHz grade's limits are the locked limits with the two functional periods changed, and its LEF abstract
+# equals the 1.125 GHz one in size, pins and supply shapes. Each check also rejects a bad copy of its own.
+GRADE_CHECK_DIR := build/grades
+GRADE_LIMITS := signoff/amber_ofu.limits.toml signoff/amber_ofu_1250.limits.toml
+GRADE_1250_PERIOD := $(shell python3 scripts/grade_period.py signoff/amber_ofu_1250.toml)
+GRADE_LEFS := build/views/$(TOP).lef build/amber_ofu_1250/views/$(TOP).lef
+
+.PHONY: check-grade-limits check-grade-abstracts
+check-grade-limits:
+	mkdir -p $(GRADE_CHECK_DIR)
+	python3 scripts/check_grade_limits.py $(GRADE_LIMITS) --period-ps $(GRADE_1250_PERIOD)
+	sed 's/^ir_drop_pct = 2$$/ir_drop_pct = 2.5/' $(lastword $(GRADE_LIMITS)) > $(GRADE_CHECK_DIR)/limits_ir_drop_changed.toml
+	! cmp -s $(lastword $(GRADE_LIMITS)) $(GRADE_CHECK_DIR)/limits_ir_drop_changed.toml
+	if python3 scripts/check_grade_limits.py $(firstword $(GRADE_LIMITS)) $(GRADE_CHECK_DIR)/limits_ir_drop_changed.toml \
+	  --period-ps $(GRADE_1250_PERIOD) > $(GRADE_CHECK_DIR)/check_limits_bad.txt; then \
+	  echo "check_grade_limits.py passed a copy with the drop limit changed"; exit 1; fi
+	grep '^FAIL limits.ir_drop_pct is 2.5, the locked limits give 2$$' $(GRADE_CHECK_DIR)/check_limits_bad.txt
+
+check-grade-abstracts:
+	$(MAKE) --no-print-directory GRADE=1125 views-lef
+	$(MAKE) --no-print-directory GRADE=1250 views-lef
+	mkdir -p $(GRADE_CHECK_DIR)
+	python3 scripts/check_grade_abstracts.py --top $(TOP) $(GRADE_LEFS) | tee $(GRADE_CHECK_DIR)/check_abstracts.txt
+	sed '/^  PIN pix_tvalid/,/^  END pix_tvalid/ s/RECT  0 /RECT  0.2 /' $(lastword $(GRADE_LEFS)) > $(GRADE_CHECK_DIR)/pix_tvalid_moved.lef
+	if python3 scripts/check_grade_abstracts.py --top $(TOP) $(firstword $(GRADE_LEFS)) $(GRADE_CHECK_DIR)/pix_tvalid_moved.lef \
+	  > $(GRADE_CHECK_DIR)/check_abstracts_bad.txt; then \
+	  echo "check_grade_abstracts.py passed an abstract with pix_tvalid moved"; exit 1; fi
+	grep '^FAIL pin pix_tvalid shapes differ' $(GRADE_CHECK_DIR)/check_abstracts_bad.txt
+
 # Sign-off of the whole block, from the sources to the GDS
 .PHONY: signoff
 # The command runs first and the project's own checks after it, whatever its verdict; either
@@ -148,7 +198,7 @@ signoff-early: $(FLOW_PLACED_DEF)
 # same build to the release bars, in a second run with a folder of its own.
 SIGNOFF_ARGS ?=
 RELEASE ?= 0
-SIGNOFF_RELEASE_DIR := build/signoff/release
+SIGNOFF_RELEASE_DIR := build/signoff/$(LEVEL).release
 OWN_CHECKS := block-checks check-vt-twins scan-sim scan-sim-case check-floorplan check-placed check-views search-test xreset
 signoff: $(FLOW_FINAL_TARGETS)
 	status=0; \

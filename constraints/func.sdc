@@ -1,8 +1,12 @@
 # Amber-OFU, functional mode (ps, fF)
 
 # Clocks
-create_clock -name clk_core -period 888.889 [get_ports clk_core]
-create_clock -name clk_ctrl -period 1777.778 [get_ports clk_ctrl]
+# The speed grade's sign-off configuration and the Makefile set CORE_PERIOD_PS (888.889 or 800). clk_ctrl runs at
+# half the core clock.
+set core_period $::env(CORE_PERIOD_PS)
+set ctrl_period [expr {2 * $core_period}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ctrl -period $ctrl_period [get_ports clk_ctrl]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -87,10 +91,10 @@ set_input_delay {*}$ctrl_clock -max 445 [get_ports rst_ctrl_n]
 set_input_delay {*}$ctrl_clock -min 0 [get_ports rst_ctrl_n]
 # rst_core_n is asynchronous: bound it to one core cycle, so that it acts well inside its minimum length of
 # 16 core cycles, whatever the clock tree does.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # The synchronizer takes a release of rst_core_n at any time, so a hold check on it means nothing.
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_ctrl_n is asynchronous: bound it to one control cycle, well inside its minimum length of 8 cycles.
-set_max_delay 1777.778 -ignore_clock_latency -from [get_ports rst_ctrl_n]
+set_max_delay $ctrl_period -ignore_clock_latency -from [get_ports rst_ctrl_n]
 # The synchronizer takes a release of rst_ctrl_n at any time, so a hold check on it means nothing.
 set_false_path -hold -from [get_ports rst_ctrl_n]

@@ -7,7 +7,6 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 export DESIGN_NAME = amber_ofu
 export DESIGN_NICKNAME = amber_ofu
 export PLATFORM = asap7
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/amber_ofu.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # The flow leaves scan_en switching, so that hold repair also covers the shift paths

@@ -2,7 +2,7 @@
 
 include tools/layout.mk
 
-FLOW_WORK := build/flow
+FLOW_WORK := $(GRADE_BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results
 FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC := constraints/func.sdc

@@ -1,7 +1,7 @@
 # Hand-off views of the routed amber_ofu for the top
 
-VIEWS_DIR := build/views
-VIEWS_WORK := build/viewswork
+VIEWS_DIR := $(GRADE_BUILD)/views
+VIEWS_WORK := $(GRADE_BUILD)/viewswork
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := slow typical fast
 VIEWS_SETTINGS = threads=$(VIEWS_THREADS) vt=$(SYNTH_VT) tools=$(TOOL_VERSIONS)
@@ -12,7 +12,9 @@ VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEWS_COPIES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 
-.PHONY: views check-views
+.PHONY: views views-lef check-views
+views-lef: $(VIEWS_LEF)
+
 views: $(VIEWS_COPIES) $(VIEWS_SPEF) check-views
 	ls -l $(VIEWS_DIR)
 
@@ -29,7 +31,18 @@ endef
 
 $(eval $(call view_copy,gds,$(FLOW_FINAL_GDS),$(VIEWS_DIR)/$(TOP).gds))
 $(eval $(call view_copy,netlist,$(FLOW_FINAL_NETLIST),$(VIEWS_DIR)/$(TOP).v))
-$(eval $(call view_copy,func_sdc,constraints/func.sdc,$(VIEWS_DIR)/$(TOP)_func.sdc))
+
+# The functional constraints of the grade, with its period written in
+$(VIEWS_WORK)/func_sdc.sha256: constraints/func.sdc FORCE
+	$(call stamp,constraints/func.sdc,)
+
+$(VIEWS_DIR)/$(TOP)_func.sdc: $(VIEWS_WORK)/func_sdc.sha256
+	mkdir -p $(@D)
+	sed 's/^set core_period $$::env(CORE_PERIOD_PS)$$/set core_period $(CORE_PERIOD_PS)/' constraints/func.sdc > $@.new
+	grep -qx 'set core_period $(CORE_PERIOD_PS)' $@.new
+	! grep -q '::env(CORE_PERIOD_PS)' $@.new
+	mv $@.new $@
+
 $(eval $(call view_copy,shift_sdc,constraints/shift.sdc,$(VIEWS_DIR)/$(TOP)_shift.sdc))
 
 # LEF abstract

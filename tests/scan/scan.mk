@@ -1,6 +1,6 @@
 # Scan shift simulation of the placed or final netlist
 
-SCAN_DIR := build/scan
+SCAN_DIR := $(GRADE_BUILD)/scan
 SCAN_FINAL_NETLIST ?= $(or $(FLOW_FINAL_NETLIST),$(FLOW_RESULTS)/6_final.v)
 SCAN_NETLIST ?= $(firstword $(wildcard $(SCAN_FINAL_NETLIST)) $(FLOW_PLACED_NETLIST))
 SCAN_STITCH_REPORT := $(FLOW_WORK)/logs/3_1_scan_stitch.log

@@ -1,0 +1,17 @@
+# Amber-OFU at 1.25 GHz
+include = ["signoff/amber_ofu_1250.limits.toml", "signoff/parts/block.toml"]
+
+[files]
+synth = "build/amber_ofu_1250/synth/amber_ofu.v"
+def = "build/amber_ofu_1250/flow/final.def"
+gds = "build/amber_ofu_1250/flow/final.gds"
+
+# The constraints read the core clock period from CORE_PERIOD_PS, and the Makefile takes it from here.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
