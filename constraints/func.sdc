@@ -41,6 +41,10 @@ set_load 8 [all_outputs]
 if {!([info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE))} {
     # Scan shift is off in this mode, so the scan multiplexers and clock-gate test enables are static.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The layout flow leaves scan_en free for hold repair only. It switches in the shift mode alone, whose
+    # constraints time its setup at 5 ns, so its setup at the functional period is left out here.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Port budgets count from the mean clock arrival at the registers
