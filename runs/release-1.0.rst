@@ -1,8 +1,8 @@
 release-1.0: make signoff RELEASE=1 from a clean checkout
 =========================================================
 
-``make signoff RELEASE=1`` ran in a fresh clone of commit 3f36c37 (tag
-``v1.0``), with an empty build folder and an empty home folder, on 15 cores.
+``make signoff RELEASE=1`` ran in a fresh clone of commit 3f36c37, with an
+empty build folder and an empty home folder, on 15 cores.
 It took 50 min 31 s in all: synthesis and the layout to GDS, with leakage
 recovery, in about 6 minutes, the sign-off command in 20 min 6 s, the same build
 under the release bars in 19 min 28 s, and the project's own checks in

@@ -17,7 +17,7 @@ provide is in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Release 1.0 is commit 3f36c37 (tag `v1.0`). Its figures are from run
+Release 1.0 is commit 3f36c37. Its figures are from run
 release-1.0 (`make signoff RELEASE=1` on a clean checkout of that commit,
 record in [runs/release-1.0.rst](runs/release-1.0.rst)), which ended in
 **SIGNOFF PASS**, under the release bars too. Setup is at the slow corner
