@@ -601,11 +601,16 @@ them and up to the M6 straps.
 Scan chains
 ~~~~~~~~~~~
 
-Chains are stitched by location after the first global placement. The
-``clk_ctrl`` flops form chain 0. The ``clk_core`` flops are cut into seven
-columns of equal count, one chain each, and each chain runs down the west
-half of its column and back up the east half, so that both of its ends lie
-near the scan pins on the north edge. The first flop of each reset
+Chains are stitched by clock branch and location after the first global
+placement. A branch is the set of flops behind one clock gate, or on the free
+tree of a clock. The flops of one branch form a run, ordered inside it down
+and up bands 8 um wide, and the runs follow each other from west to east by
+their centres. The ``clk_ctrl`` flops form chain 0, and the ``clk_core`` order
+is cut into seven chains of equal count. A hop between two branches shares
+little of the clock path, so its skew at FF needs hold buffers, where a hop
+inside one branch needs almost none. Stitching by location alone had put 6,681
+hold buffers on such hops (run baseline-800), and the order by branch leaves
+84 hops between branches in all. The first flop of each reset
 synchronizer is scanned straight into its second flop, so that no chain ends
 on it. The scan enable reaches the flops through a buffer tree: a leaf buffer
 drives 24 consecutive flops of a chain, a branch buffer drives 12 leaves, and

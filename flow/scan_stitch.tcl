@@ -1,4 +1,4 @@
-# Scan chains by location, after the first global placement
+# Scan chains by clock branch and location, after the first global placement
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_1_place_gp_first.odb 2_floorplan.sdc
@@ -64,25 +64,96 @@ foreach inst [$block getInsts] {
   dict lappend domain_flops $clock $inst
 }
 
-# Chain order
-# Each chain takes a column of flops of equal count, down its west half and up its east half, so that
-# both of its ends lie near the north edge with the scan pins.
-proc order_column {flops} {
-  set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
-  set half [expr {[llength $by_x] / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set up [lsort -integer -index 2 [lrange $by_x $half end]]
-  return [lmap entry [concat $down $up] {lindex $entry 0}]
+# Clock branch of a flop: the last clock gate on its clock path, or the port for a flop on the free tree
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [driver_of $net] kind object
+    if {$kind eq "port"} {
+      return "free $object"
+    }
+    if {$kind ne "inst"} {
+      break
+    }
+    set master [[$object getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$object getName]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$object findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  utl::error FLW 925 "no clock branch found for [[$iterm getInst] getName]"
 }
-set chains [list [order_column [dict get $domain_flops clk_ctrl]]]
-set core_flops [lsort -integer -index 1 \
-  [lmap inst [dict get $domain_flops clk_core] {list $inst {*}[centre $inst]}]]
-set count [llength $core_flops]
+
+# Chain order
+# A hop between two clock branches shares little of the clock path, so its skew at the fast corner costs a hold
+# buffer or two, where a hop inside a branch costs almost none (run baseline-800). The flops are therefore
+# taken branch by branch, branches from west to east by their centre, and inside a branch in bands 8 um wide,
+# down one band and up the next. That order is then cut into chains of equal count.
+set band_width [expr {8 * [$block getDbUnitsPerMicron]}]
+proc order_branch {flops} {
+  global band_width
+  set bands [dict create]
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    dict lappend bands [expr {$x / $band_width}] [list $inst $x $y]
+  }
+  set order {}
+  set down 1
+  foreach band [lsort -integer [dict keys $bands]] {
+    set entries [lsort -integer -index 2 [dict get $bands $band]]
+    if {$down} {
+      set entries [lreverse $entries]
+    }
+    lappend order {*}[lmap entry $entries {lindex $entry 0}]
+    set down [expr {!$down}]
+  }
+  return $order
+}
+proc order_domain {flops} {
+  set branches [dict create]
+  foreach inst $flops {
+    dict lappend branches [branch_of [$inst findITerm CLK]] $inst
+  }
+  set by_centre {}
+  dict for {branch members} $branches {
+    set x 0
+    foreach inst $members {
+      incr x [lindex [centre $inst] 0]
+    }
+    lappend by_centre [list $branch [expr {$x / [llength $members]}]]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 1 [lsort -index 0 $by_centre]] {
+    lappend order {*}[order_branch [dict get $branches [lindex $entry 0]]]
+  }
+  utl::report "[dict size $branches] clock branches in a domain of [llength $flops] flops"
+  return $order
+}
+set chains [list [order_domain [dict get $domain_flops clk_ctrl]]]
+set core_order [order_domain [dict get $domain_flops clk_core]]
+set count [llength $core_order]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [order_column [lmap entry [lrange $core_flops $first $last] {lindex $entry 0}]]
+  lappend chains [lrange $core_order $first $last]
 }
+
+# Hops between branches, for the record
+set crossings 0
+foreach chain $chains {
+  set previous ""
+  foreach inst $chain {
+    set branch [branch_of [$inst findITerm CLK]]
+    if {$previous ne "" && $branch ne $previous} {
+      incr crossings
+    }
+    set previous $branch
+  }
+}
+utl::report "Hops between clock branches: $crossings"
 
 # Reset synchronizers
 # A first stage is scanned straight into its second stage, so that no chain ends on it and its output
