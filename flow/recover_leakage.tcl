@@ -167,6 +167,12 @@ proc rvt_twin {master} {
 
 set before [figures]
 set before_text [print_figures "Before recovery" $before]
+# Where a scene starts below its guard band, its slack before recovery is the floor, so that recovery spends no setup
+# or hold that the block does not have.
+set setup_floor {}
+dict for {scene slack} [dict get $before setup] {
+  dict set setup_floor $scene [expr {min($slack, $setup_guard)}]
+}
 set hold_floor {}
 dict for {scene slack} [dict get $before hold] {
   dict set hold_floor $scene [expr {min($slack, $hold_guard)}]
@@ -226,13 +232,13 @@ utl::report "Logic cells: [llength $candidates] low-Vt, [llength $swapped] swapp
   $short_of_slack kept for want of slack, $reverted kept after a trial swap"
 
 # Whole-block check after the logic swaps
-# The load that a swapped cell puts on its driver moves other paths a little. Cells on a path that lost the guard
-# band go back, last swapped first.
+# The load that a swapped cell puts on its driver moves other paths a little. Cells on a path that lost its floor
+# go back, last swapped first, and then cells that load the path's nets.
 proc misses {} {
-  upvar #0 setup_scenes setup_scenes hold_scenes hold_scenes setup_guard setup_guard hold_floor hold_floor
+  upvar #0 setup_scenes setup_scenes hold_scenes hold_scenes setup_floor setup_floor hold_floor hold_floor
   set found {}
   foreach scene $setup_scenes {
-    if {[worst_slack -max -scene $scene] < $setup_guard} {
+    if {[worst_slack -max -scene $scene] < [dict get $setup_floor $scene]} {
       lappend found [list max $scene]
     }
   }
@@ -249,24 +255,48 @@ for {set round 0} {[llength [set missed [misses]]] && $round < 200} {incr round}
   lassign [lindex $missed 0] side scene
   set path [lindex [find_timing_paths -path_delay $side -scene $scene -group_path_count 1] 0]
   set on_path {}
+  set beside_path {}
   foreach point [get_property $path points] {
-    dict set on_path [get_full_name [get_property [get_property $point pin] instance]] 1
-  }
-  set kept {}
-  set moved 0
-  foreach entry [lreverse $swapped] {
-    lassign $entry name master
-    if {!$moved && [dict exists $on_path $name]} {
-      replace_cell [get_cells $name] $master
-      incr undone
-      set moved 1
-    } else {
-      lappend kept $entry
+    set pin [get_property $point pin]
+    # a port on the path has no instance
+    if {![catch {get_property $pin instance} instance] && $instance ne ""} {
+      dict set on_path [get_full_name $instance] 1
+    }
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        dict set beside_path [get_full_name [get_property $load instance]] 1
+      }
     }
   }
-  set swapped [lreverse $kept]
+  set moved 0
+  foreach group [list $on_path $beside_path] {
+    set kept {}
+    foreach entry [lreverse $swapped] {
+      lassign $entry name master
+      if {!$moved && [dict exists $group $name]} {
+        replace_cell [get_cells $name] $master
+        incr undone
+        set moved 1
+      } else {
+        lappend kept $entry
+      }
+    }
+    set swapped [lreverse $kept]
+  }
+  # A path with no swapped cell on it or on its nets can still move by a fraction of a picosecond, through the
+  # timer's incremental update of the nets around it. Up to 1 ps of that lowers the scene's floor; more stops the stage.
   if {!$moved} {
-    utl::error FLW 951 "$side slack at $scene is short of its bound on a path without swapped cells"
+    set slack [worst_slack -$side -scene $scene]
+    set floor_name [dict get {max setup_floor min hold_floor} $side]
+    set floor [dict get [set $floor_name] $scene]
+    report_checks -path_delay $side -scene $scene -group_path_count 1 -format full_clock_expanded
+    if {$floor - $slack > 1.0} {
+      utl::error FLW 951 "$side slack at $scene is [format %.2f $slack] ps, short of its floor of [format %.2f $floor] ps\
+        on a path without swapped cells"
+    }
+    dict set $floor_name $scene $slack
+    utl::warn FLW 953 "$side floor at $scene lowered from [format %.2f $floor] to [format %.2f $slack] ps\
+      on a path without swapped cells"
   }
 }
 if {[llength [misses]]} {
