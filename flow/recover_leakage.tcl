@@ -233,7 +233,7 @@ utl::report "Logic cells: [llength $candidates] low-Vt, [llength $swapped] swapp
 
 # Whole-block check after the logic swaps
 # The load that a swapped cell puts on its driver moves other paths a little. Cells on a path that lost its floor
-# go back, last swapped first, and then cells that load the path's nets.
+# go back, last swapped first, then cells that load the path's nets, then registers on the clock leaf of its ends.
 proc misses {} {
   upvar #0 setup_scenes setup_scenes hold_scenes hold_scenes setup_floor setup_floor hold_floor hold_floor
   set found {}
@@ -253,7 +253,8 @@ proc misses {} {
 set undone 0
 for {set round 0} {[llength [set missed [misses]]] && $round < 200} {incr round} {
   lassign [lindex $missed 0] side scene
-  set path [lindex [find_timing_paths -path_delay $side -scene $scene -group_path_count 1] 0]
+  # one path for each clock group, the worst first
+  set path [lindex [find_timing_paths -path_delay $side -scene $scene -group_path_count 1 -sort_by_slack] 0]
   set on_path {}
   set beside_path {}
   foreach point [get_property $path points] {
@@ -268,8 +269,22 @@ for {set round 0} {[llength [set missed [misses]]] && $round < 200} {incr round}
       }
     }
   }
+  # A swapped register changes the load of its clock leaf, and so the clock arrival of every register on that leaf
+  set on_leaf {}
+  foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+    if {[catch {get_property $end instance} instance] || $instance eq ""} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $instance -filter "is_clock"] {
+      foreach net [get_nets -quiet -of_objects $clock_pin] {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          dict set on_leaf [get_full_name [get_property $load instance]] 1
+        }
+      }
+    }
+  }
   set moved 0
-  foreach group [list $on_path $beside_path] {
+  foreach group [list $on_path $beside_path $on_leaf] {
     set kept {}
     foreach entry [lreverse $swapped] {
       lassign $entry name master
