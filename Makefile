@@ -52,6 +52,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
 include tests/scan/scan.mk
+include tests/proofs/proofs.mk
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and settings, the grade's period among them, and is rewritten only
@@ -207,6 +208,19 @@ signoff: $(FLOW_FINAL_TARGETS)
 	  signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_RELEASE_DIR) || status=$$?; \
 	fi; \
 	$(MAKE) --no-print-directory $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# Both grades: the layouts side by side, then each grade's sign-off in turn, and the checks between the grades.
+# RELEASE and SIGNOFF_ARGS pass on to each grade.
+.PHONY: signoff-grades
+signoff-grades:
+	status=0; \
+	$(MAKE) --no-print-directory GRADE=1125 final > build/final_1125.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory GRADE=1250 final > build/final_1250.log 2>&1 & second=$$!; \
+	wait $$first || { status=1; tail -20 build/final_1125.log; }; \
+	wait $$second || { status=1; tail -20 build/final_1250.log; }; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; \
+	$(MAKE) --no-print-directory check-grade-limits check-grade-abstracts mutant-proofs || status=1; \
 	exit $$status
 
 .PHONY: clean

@@ -60,14 +60,17 @@ Known gaps
 ----------
 
 Three mutants survive. The argument below says why no port sequence can make
-any of them change an output. Proofs on the units alone, with the clock gates
-taken as enables and a start from zeros, were run while the survivors were
-studied, but their scripts are not kept in the repository, so they are not
-part of any check. For the loader and the scheduler the unit proofs closed.
-For the median the direct proof of the mutant was undecided after 60 s, and
-what closed was a weaker property of the original unit under an assumed bound
-on the grants. The step from the unit to the whole design is the argument
-below, not a proof.
+any of them change an output. The make target ``mutant-proofs`` proves it on
+the units, which it takes from the RTL with the clock gates as enables, every
+input free and a start from zeros. Each proof also runs on a bad variant, on
+which it must find a counterexample. In run *mutant-proofs: unit proofs of the
+three surviving mutants* all six proofs closed and none was undecided: mutant
+101 matches the RTL of the loader, mutant 105 that of the scheduler except in
+``grp_level[1]`` between group starts, the fetch and census units ignore that
+bit there, and mutant 30 matches the RTL of the median, whose network then
+never stalls. The median proofs hold while vector store 1 refuses the unit for
+at most three cycles in a row, and fail at four. The step from the units to
+the whole design, that bound included, is the argument below, not a proof.
 
 - ``ofu_loader``, the beat index on a framing error: the mutant advances an
   index that the dropped tile no longer reads, and the next tile's first
