@@ -222,3 +222,73 @@ Each was checked against the design as specified, with the test named.
        path between the clocks (47 ps setup and 28 ps hold).
      - Sign-off timing in ``func`` at both corners, with the inter-clock
        uncertainty in the constraints
+
+Speed grade review
+------------------
+
+The plan for the 1.25 GHz grade (800 ps core clock, the 1.125 GHz grade
+kept) got the same kind of review, by reading the plan against the budgets
+and the release 1.0 records. Its figures at 800 ps were derived from the
+888.889 ps records, so each fix names the run that measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan expected a scan stitch order to give back much of the setup
+       spent on the 18 ps hold margin. The margin rests on the router's
+       timer reading hold up to 10.9 ps optimistic at a functional endpoint
+       (``g_lane[3].u_lane.key[9]/D``, run margin-1), and hold buffers on a
+       path from a QN into an SI lie on no functional setup path.
+     - medium
+     - The 18 ps margin stays unless the same correlation on an 800 ps
+       layout allows less. A stitch order that never hops from a free into
+       a gated clock branch counts as a hold fix for the scan paths only.
+     - Run baseline-800 (hold buffers by family) and the correlation in
+       run grade1250-1
+   * - S2
+     - The plan allowed retiming inside the 16-cycle latency, but no cycle
+       is free: at 20 lanes cycles 0 to 15 are all used, at 16 lanes the
+       census shares the alignment cycle, and the search-pipeline test
+       asserts the write in cycle 15. A register on the census-to-key path
+       makes the latency 17.
+     - high
+     - The specification gets the 800 ps stage table for both lane counts
+       before any RTL change, and changes that add no cycle come first.
+     - Search-pipeline test at 16 and 20 lanes, the bench unchanged, and
+       the stage table in the specification
+   * - S3
+     - The setup gap was counted from the figure after leakage recovery,
+       which charges recovery's own spending to the grade. Recovery stops
+       each path at its 15 ps band, so that figure says nothing about which
+       paths fail at 800 ps.
+     - medium
+     - The release 1.0 block before recovery is timed by sign-off at
+       800 ps, and the work is planned from its failing endpoints by family.
+     - Run baseline-800
+   * - S4
+     - The plan said that an equal LEF lets the top take either grade in
+       the same place. The top balances its clock pins to the Liberty
+       insertion, and port hold at FF is as thin as 8.4 ps (``scan_in``), so
+       a tree 10 ps later than release 1.0's fails ``scan_in`` hold at a top
+       balanced for 1.0.
+     - high
+     - The grades share outline, pins and supply shapes, not timing views.
+       Each grade's Liberty gives its own figures, and the integration notes
+       say that the top re-times and re-balances with the views of the grade
+       it takes, with both grades' port hold side by side.
+     - The views check on both grades and the port hold table in the
+       integration notes
+
+The review found sound the time left inside the block for the ports at 800
+and 1,600 ps (373 ps for ``pix_``, 328 ps for ``vec_`` and the other ports
+after uncertainty, 593 ps for ``csr_``), the memory read paths (+521 ps
+becoming about +432 ps), the drop scaled with frequency (about 1.17 %
+against 2 %), and the Vt mix, insertion and skew limits, which do not depend
+on the period.

@@ -15,3 +15,7 @@ vars = { CORE_PERIOD_PS = "800" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The workload's activity is taken at the grade's own core period
+[power]
+workload = "test=workload +period_ns=0.8"
