@@ -165,7 +165,22 @@ proc rvt_twin {master} {
   return $twin
 }
 
+# Pins over their slew limit at SS, in both modes
+proc slew_violators {} {
+  set found {}
+  foreach scene {func_slow shift_slow} {
+    with_output_to_variable text {report_check_types -max_slew -violators -scene $scene}
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+        dict set found $pin 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 set before [figures]
+set slew_before [llength [slew_violators]]
 set before_text [print_figures "Before recovery" $before]
 # Where a scene starts below its guard band, its slack before recovery is the floor, so that recovery spends no setup
 # or hold that the block does not have.
@@ -310,7 +325,7 @@ for {set round 0} {[llength [set missed [misses]]] && $round < 200} {incr round}
         on a path without swapped cells"
     }
     dict set $floor_name $scene $slack
-    utl::warn FLW 953 "$side floor at $scene lowered from [format %.2f $floor] to [format %.2f $slack] ps\
+    utl::warn FLW 954 "$side floor at $scene lowered from [format %.2f $floor] to [format %.2f $slack] ps\
       on a path without swapped cells"
   }
 }
@@ -318,6 +333,40 @@ if {[llength [misses]]} {
   utl::error FLW 952 "timing still short of the guard bands after 200 cells were put back"
 }
 utl::report "Logic cells put back after the whole-block check: $undone"
+
+# Slew limits
+# An RVT cell drives a slower edge, so a swapped cell that drives a pin over its slew limit goes back to its flavour.
+set slew_undone 0
+for {set round 0} {$round < 50} {incr round} {
+  set drivers {}
+  foreach name [slew_violators] {
+    foreach net [get_nets -quiet -of_objects [get_pins -quiet $name]] {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_property $driver instance]] 1
+      }
+    }
+  }
+  set kept {}
+  set moved 0
+  foreach entry $swapped {
+    lassign $entry name master
+    if {[dict exists $drivers $name]} {
+      replace_cell [get_cells $name] $master
+      incr slew_undone
+      incr moved
+    } else {
+      lappend kept $entry
+    }
+  }
+  set swapped $kept
+  if {!$moved} {
+    break
+  }
+}
+if {[llength [slew_violators]] > $slew_before} {
+  utl::error FLW 955 "[llength [slew_violators]] pins over their slew limit after the logic swaps, $slew_before before"
+}
+utl::report "Logic cells put back for slew: $slew_undone"
 
 # Clock cells, by levels
 # The cells of one clock at one height above the flops are swapped together, so that the branches stay balanced.
@@ -379,6 +428,9 @@ foreach key [lsort [dict keys $levels]] {
       append reason [format " %s skew %.1f ps" $clock [expr {$latest - $earliest}]]
     }
   }
+  if {[llength [slew_violators]] > $slew_before} {
+    append reason " slew limits"
+  }
   foreach miss [misses] {
     lassign $miss side scene
     append reason [format " %s slack %.1f ps at %s" [expr {$side eq "max" ? "setup" : "hold"}] \
@@ -407,12 +459,16 @@ set after_text [print_figures "After recovery" $after]
 if {[llength [misses]]} {
   utl::error FLW 953 "timing short of the guard bands after the new extraction"
 }
+if {[llength [slew_violators]] > $slew_before} {
+  utl::error FLW 956 "pins over their slew limit after the new extraction: [llength [slew_violators]], $slew_before before"
+}
 
 set report [open $out/recovery.txt w]
 puts $report "Guard bands: setup $setup_guard ps at SS, hold $hold_guard ps at FF (or the slack before, if lower)"
 puts $report "Clock limits: insertion $latency_limit ps, skew $skew_limit ps at SS"
 puts $report "Logic cells: [llength $candidates] low-Vt, [expr {[llength $swapped]}] swapped to RVT,\
-  $short_of_slack kept for want of slack, $reverted kept after a trial swap, $undone put back"
+  $short_of_slack kept for want of slack, $reverted kept after a trial swap, $undone put back for timing,\
+  $slew_undone for slew"
 puts $report "Clock cells: $clock_swapped swapped"
 puts $report [join $clock_lines "\n"]
 puts $report $before_text
