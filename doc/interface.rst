@@ -77,14 +77,14 @@ Each beat is one 2x2 group: pixels (0,0), (1,0), (0,1) and (1,1) in bits 15:0
 upward. Groups leave in raster order of the 16x16 group grid, and
 ``vec_tlast`` marks the 256th beat of a tile.
 
-==== ======== =======================================================
-Bits Field    Meaning
-==== ======== =======================================================
-4:0  dx       Horizontal motion, two's complement, -14 to 14
-9:5  dy       Vertical motion, two's complement, -14 to 14
-14:10 cost    Hamming cost of the winning candidate, 0 to 24
-15   valid    Cost at or below the tile's ``COST_LIMIT``
-==== ======== =======================================================
+===== ======== =======================================================
+Bits  Field    Meaning
+===== ======== =======================================================
+4:0   dx       Horizontal motion, two's complement, -14 to 14
+9:5   dy       Vertical motion, two's complement, -14 to 14
+14:10 cost     Hamming cost of the winning candidate, 0 to 24
+15    valid    Cost at or below the tile's ``COST_LIMIT``
+===== ======== =======================================================
 
 Registers
 ---------
