@@ -138,7 +138,7 @@ it on a first beat                                          before edge E-1 (``p
                                                             takes ``COST_LIMIT`` as held before E. A write
                                                             that completes at E-1 (ENABLE) or at E
                                                             (``COST_LIMIT``) is not seen by that tile
-Two framing errors as close as the loader allows (two     ``ERRORS`` rises by two and ERROR is set, in either
+Two framing errors as close as the loader allows (two        ``ERRORS`` rises by two and ERROR is set, in either
 core cycles apart)                                          phase of the clocks. Errors in consecutive cycles
                                                             cannot occur, since ``pix_tready`` is never high
                                                             two cycles running
