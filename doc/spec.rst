@@ -60,7 +60,7 @@ compares 25 candidates, at offsets (dx, dy) from -2 to 2 around P. The cost of
 a candidate is the population count of the XOR of the current census of the
 pixel and the reference census at (o + x + Px + dx, o + y + Py + dy).
 
-The least cost wins. Ties go to the smaller |dx| + |dy|, then to raster
+The least cost wins. Ties go to the smaller ``|dx| + |dy|``, then to raster
 order, dy first and then dx. Both tie-breaks use the offset from the
 predictor, not the final vector. In hardware the winner is the least key
 ``{cost[4:0], |dx|+|dy| [2:0], (dy+2)*5 + (dx+2) [4:0]}``. The vector is
@@ -280,19 +280,19 @@ Port arbitration
 Each macro has one fixed priority. The scheduler plans the fixed-latency
 users ahead, so that they never meet.
 
-============== ========================================================= =================================
-Macro          Users, highest priority first                             How a conflict is avoided
-============== ========================================================= =================================
-Reference bank Fetch reads (cycles 0 to 4), loader writes                A write takes a cycle with no
-                                                                         read; a due write holds the next
-                                                                         group back
+============== ========================================================== =================================
+Macro          Users, highest priority first                              How a conflict is avoided
+============== ========================================================== =================================
+Reference bank Fetch reads (cycles 0 to 4), loader writes                 A write takes a cycle with no
+                                                                          read; a due write holds the next
+                                                                          group back
 Current store  Loader writes (slot loading), census reads (slot searched) Never both: a slot loads or is
-                                                                         searched
-Vector store 1 Select writes (cycle 15), predictor reads (cycle -3),     A group starts only when its
-               median                                                    predictor read meets no select
-                                                                         write; the median waits
-Vector store 0 Select writes (cycle 15), output reads                    The output waits
-============== ========================================================= =================================
+                                                                          searched
+Vector store 1 Select writes (cycle 15), predictor reads (cycle -3),      A group starts only when its
+               median                                                     predictor read meets no select
+                                                                          write; the median waits
+Vector store 0 Select writes (cycle 15), output reads                     The output waits
+============== ========================================================== =================================
 
 Loader
 ------
@@ -368,9 +368,9 @@ beat is taken.
 Cycle budget
 ------------
 
-=================================================== ========== ==========
-Work per tile at 20 lanes                           Planned    Measured
-=================================================== ========== ==========
+=================================================== =========== ==========
+Work per tile at 20 lanes                           Planned     Measured
+=================================================== =========== ==========
 Level 2, 16 groups                                  80
 Level 1, 64 groups                                  320
 Level 0, 256 groups                                 1,280
@@ -378,7 +378,7 @@ Reference bank writes                               176
 Level switches and strip fills not hidden by the    about 60
 other tile
 Total, steady state                                 about 1,920 1,885
-=================================================== ========== ==========
+=================================================== =========== ==========
 
 The limit is 2,200 cycles a tile, input loading included. The sustained
 workload runs twelve tiles with the input always valid and the output
@@ -508,6 +508,11 @@ The RTL is frozen as it stands at the first full sign-off of the routed
 block (run record signoff-1), together with the outline above. Later RTL
 changes need a reason from a report, a review or a failing test, and are
 recorded with it.
+
+The 1.25 GHz grade made no RTL change. Its 800 ps timing report met setup
+and hold at sign-off with the frozen RTL (runs grade1250-1 and
+grade1250-2), so the search pipeline, the bench and the proofs stand as
+released.
 
 South macro row
 ~~~~~~~~~~~~~~~
@@ -640,3 +645,95 @@ endpoint by endpoint (run margin-1). Two margins follow from that:
   pins and pin shapes, so the swaps need no routing.
 
 Run recovery-1 gives what the stage achieved on the released layout.
+
+Speed grades
+------------
+
+The block is built in two speed grades from one RTL, one flow and one set of
+constraints. They differ only in the two functional clock periods. Each
+grade has its own sign-off configuration, limits and build folder, and its
+own netlist, clock tree and layout.
+
+==================== ======================= ===================================
+Item                 1.125 GHz grade         1.25 GHz grade
+==================== ======================= ===================================
+Sign-off level       ``amber_ofu``           ``amber_ofu_1250``
+``clk_core``         888.889 ps              800 ps
+``clk_ctrl``         1,777.778 ps            1,600 ps
+Build folder         ``build``               ``build/amber_ofu_1250``
+Make                 ``make ...``            ``make GRADE=1250 ...``
+==================== ======================= ===================================
+
+Every other target is the same in both grades: the corners and OCV, the
+uncertainties, the I/O delays in picoseconds, scan shift at 5 ns, insertion
+and skew, the drop, the Vt mix, the layers, the cell ceiling, the 16-cycle
+search latency and 2,200 cycles a tile. The 1.25 GHz grade's limits are the
+locked limits with the two periods changed, which a check holds. Both grades
+keep the outline, the pin positions and the supply shapes of release 1.0, so
+that the top can place either in the same spot, and a second check compares
+their LEF abstracts. Their timing views differ (see the integration notes).
+
+The cycle counts do not depend on the grade, so a tile of the steady state
+takes 1,885 cycles, 1.68 us at 1.125 GHz and 1.51 us at 1.25 GHz. The I/O
+delays leave less time inside the block at 800 ps: 373 ps for ``pix_``,
+328 ps for ``vec_`` and the other ports, and 593 ps for ``csr_`` at
+1,600 ps.
+
+Timing at 800 ps
+~~~~~~~~~~~~~~~~
+
+Timed at 800 ps before leakage recovery, the layout of release 1.0 missed
+setup by 24.4 ps on 11 endpoints (run baseline-800): five lane keys behind
+one current-census bit, four paths from ``vec_tready`` into the tile-done
+count, one decimator mean and the scheduler's store-room flag. That set is
+small, so the first attempt was the flow at the grade's own period, with
+synthesis, placement and every repair aiming at 800 ps and no RTL change.
+It met setup with +16.9 ps and hold with +11.1 ps at sign-off before
+recovery (run grade1250-1). The scan chains were then stitched by clock
+branch for both grades, which took most of the hold buffers out (run
+grade1250-2).
+
+The search pipeline keeps its 16 cycles at both lane counts. No RTL change
+was made for the grade, so none is listed under RTL freeze. The stage table
+below gives the worst setup slack of each stage of the 20-lane pipeline at
+800 ps.
+
+=========== ============================================ ========= ============ ============
+Cycle       Stage at 20 lanes                            Endpoints grade1250-2  baseline-800
+=========== ============================================ ========= ============ ============
+-3          Predictor read from vector store 1           10        +130.7       +99.9
+-2          Predictor word registered                    32        +438.8       +432.5
+-1          Window origin and bank addresses registered  70        +98.1        +67.8
+0 to 4      Row-pair reads from the reference banks      40        +128.4       +24.9
+1 to 5      Read words registered                        512       +428.2       +432.8
+2 to 6      Aligned rows registered                      480       +112.9       +88.6
+4           Current block cut from a strip               288       +72.9        +13.5
+5           Current census registered                    96        +109.0       +79.6
+5 to 7      Reference census rows registered             1,440     +96.3        +64.0
+6 to 10     Lanes, first stage (XOR, population count)   300       +26.3        -24.4
+7 to 11     Lanes, second stage (key against the best)   260       +101.0       +26.1
+12          Minimum, first step                          104       +88.6        +49.3
+13          Minimum, second step and offset              60        +116.3       +105.5
+14          Vector word assembled                        72        +195.7       +161.4
+15          Word written to vector store 0 or 1          138       +225.0       +196.8
+=========== ============================================ ========= ============ ============
+
+The figures are sign-off's setup slack in ps at SS in ``func``, for the
+routed blocks before leakage recovery, printed by ``scripts/stage_slack.py``
+from each run's timing table. Register stages are timed at their D pins, and
+memory stages at the macro's input pins, so a memory row gives the worst
+path of any user of those pins, and the stage's own paths have at least that
+much. The lanes' first stage is the thinnest at 800 ps, as in release 1.0,
+and the census-to-key path is the one to move first if a later change costs
+setup there. Registered copies of the current census beside each lane
+cluster, loaded with ``current`` in cycle 5, would take the fan-out of the
+census out of that path without a new cycle. The decimator can register its
+window selection ahead of the mean in the same way.
+
+At 16 lanes the reference census is computed in the alignment cycle and
+registered in cycles 4 to 6, the lanes run in cycles 5 to 12, and the 4-way
+minimum with its offset takes cycle 13 alone. No 16-lane layout was built
+or timed, so those stages have no figure at 800 ps. Their logic is the
+aligner and the census comparisons in one cycle, which leave about 113 and
+96 ps in the 20-lane table, and a minimum with one more comparison than the
+20-lane first step. Whether they meet 800 ps is open.

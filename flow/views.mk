@@ -57,15 +57,19 @@ $(VIEWS_LEF): $(VIEWS_WORK)/lef.sha256
 
 # Constraints for the timing models
 # write_timing_model adds the clock port's driving cell to every arc (25 ps on ASAP7), so the models are
-# written from a copy of the functional SDC without set_driving_cell.
+# written from a copy of the functional SDC without set_driving_cell. The copy also keeps the setup of scan_en,
+# which the layout flow leaves out, so that the models give the top both checks for its own shift mode.
 VIEWS_MODEL_SDC := $(VIEWS_WORK)/func_undriven.sdc
+VIEWS_SCAN_EN_SETUP := set_false_path -setup -from [get_ports scan_en]
 
-$(VIEWS_MODEL_SDC): constraints/func.sdc
+$(VIEWS_MODEL_SDC): constraints/func.sdc flow/views.mk
 	mkdir -p $(@D)
 	grep -q '^set_driving_cell ' $<
-	{ echo "# constraints/func.sdc without the port drive, made by flow/views.mk"; \
-	  grep -v '^set_driving_cell ' $<; } > $@.new
+	grep -qF '$(VIEWS_SCAN_EN_SETUP)' $<
+	{ echo "# constraints/func.sdc without the port drive and with the setup of scan_en, made by flow/views.mk"; \
+	  grep -v '^set_driving_cell ' $< | grep -vF '$(VIEWS_SCAN_EN_SETUP)'; } > $@.new
 	! grep -q 'set_driving_cell' $@.new
+	! grep -qF '$(VIEWS_SCAN_EN_SETUP)' $@.new
 	mv $@.new $@
 
 # Timing models and parasitics, one session a corner

@@ -114,8 +114,14 @@ def untimed_ports(config):
     """Ports that the sign-off configuration lists as constant outputs or unread inputs, with the reason."""
     with open(config, "rb") as handle:
         settings = tomllib.load(handle)
+    # included files add their lists, with paths from the project's root
+    includes = settings.get("include", [])
+    entries = list(settings.get("allow", []))
+    for included in [includes] if isinstance(includes, str) else includes:
+        with open(included, "rb") as handle:
+            entries += tomllib.load(handle).get("allow", [])
     untimed = {}
-    for entry in settings.get("allow", []):
+    for entry in entries:
         if entry.get("what") not in ("constant_output", "unread_input"):
             continue
         for name in entry.get("names", []):
