@@ -35,6 +35,9 @@ export CORE_AREA = 2.16 2.16 209.844 140.4
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# Every signal pin stays where release 1.0 put it, so that the top can take either speed grade in the same place.
+# The pins are placed with the floorplan, and the flow's pin placer is then skipped.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

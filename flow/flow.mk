@@ -47,7 +47,7 @@ endef
 floorplan: $(FLOW_RESULTS)/2_2_floorplan_macro.def
 
 $(FLOW_WORK)/floorplan.sha256: $(FLOW_NETLIST) FORCE
-	$(call stamp,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl,$(FLOW_SETTINGS))
+	$(call stamp,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl,$(FLOW_SETTINGS))
 
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_RESULTS)/2_2_floorplan_macro.def &: $(FLOW_WORK)/floorplan.sha256
 	mkdir -p $(FLOW_RESULTS)
