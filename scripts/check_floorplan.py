@@ -15,7 +15,7 @@ BANK_CHANNEL = 20.0
 MIN_PIN_CHANNEL = 10.0
 TOP_LAYER = 7
 CHAINS = 8
-BUFFER = re.compile(r"^(BUF|HB|INV)")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINVDC)")
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 MACROS = {
     "cur_store0": ("fakeram_256x64", "MY"),

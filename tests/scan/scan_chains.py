@@ -78,7 +78,7 @@ class Netlist:
                 net = pins.get("SI", "")
             elif cell.startswith(("BUF", "HB")):
                 net = pins.get("A", "")
-            elif cell.startswith("INV"):
+            elif cell.startswith(("INV", "CKINVDC")):
                 inverters += 1
                 net = pins.get("A", "")
             else:
