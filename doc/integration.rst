@@ -2,7 +2,11 @@ Amber-OFU integration notes
 ===========================
 
 Amber-OFU is delivered as a hard block, ``amber_ofu``, routed on M1 to M7 of
-ASAP7 with its supply pins on M7. These notes give what the SoC top must
+ASAP7 with its supply pins on M7. It comes in two speed grades, 1.125 GHz
+and 1.25 GHz, which share the outline, the pins and the supply shapes, so
+that the top can place either in the same spot. They do not share timing:
+each grade has its own netlist and clock tree, and so its own insertion
+delay and port timing. These notes give what the SoC top must
 provide and what it can rely on. The ports and registers are in the
 *Amber-OFU interface*, and the function and floorplan in the *Amber-OFU
 specification*.
@@ -14,15 +18,15 @@ Clocks
 rising edges aligned at the block's pins. Paths between the two domains are
 timed as synchronous, with no synchronizer.
 
-============================================== ==========================
-Item                                           Value
-============================================== ==========================
-``clk_core`` period                            888.889 ps (1.125 GHz)
-``clk_ctrl`` period                            1,777.778 ps
-Skew between the two clock pins, either sign   at most 20 ps
-Insertion delay inside the block               at most 350 ps, both clocks
-Skew at the block's registers                  at most 80 ps, both clocks
-============================================== ==========================
+============================================== ========================== ==========================
+Item                                           1.125 GHz grade            1.25 GHz grade
+============================================== ========================== ==========================
+``clk_core`` period                            888.889 ps                 800 ps
+``clk_ctrl`` period                            1,777.778 ps               1,600 ps
+Skew between the two clock pins, either sign   at most 20 ps              at most 20 ps
+Insertion delay inside the block               at most 350 ps             at most 350 ps
+Skew at the block's registers                  at most 80 ps              at most 80 ps
+============================================== ========================== ==========================
 
 The 20 ps between the clock pins is added to the setup and hold uncertainty
 of every path between the domains in the block's constraints (47 ps and
@@ -31,8 +35,23 @@ to the top. A top that cannot hold 20 ps must tell the block owner, and the
 block is timed again with its figure.
 
 Both trees are built to the same insertion, so that the ISP and NoC
-neighbours can balance their port registers to it. The measured insertion
-and skew of the routed block are in the README's table of results.
+neighbours can balance their port registers to it. Each grade has its own
+tree, so its insertion differs. The mean clock arrival at the registers,
+which the Liberty views carry and the port budgets count from, was in run
+release-1.1:
+
+=============== ========= ================= ================
+Clock           Corner    1.125 GHz grade   1.25 GHz grade
+=============== ========= ================= ================
+``clk_core``    SS        250.8 ps          253.4 ps
+``clk_ctrl``    SS        260.9 ps          271.7 ps
+``clk_core``    FF        147.5 ps          153.3 ps
+``clk_ctrl``    FF        148.6 ps          155.9 ps
+=============== ========= ================= ================
+
+Release 1.0 had a latency of 257 ps at SS by the same measure. The README's
+table of results gives the earliest and latest arrival and the skew of each
+grade.
 
 Resets
 ------
@@ -52,39 +71,45 @@ every data input enters one. What is left inside the block is the period
 less the outside delay and the 27 ps of setup uncertainty, and it is spent
 on wiring and the port buffers.
 
-=================== ========== =============== ======================
-Ports               Clock      Outside delay   Left inside the block
-=================== ========== =============== ======================
-``pix_*``           clk_core   400 ps          462 ps
-``vec_*``           clk_core   445 ps          417 ps
-``csr_*``           clk_ctrl   980 ps          771 ps
-Others              clk_core   445 ps          417 ps
-=================== ========== =============== ======================
+=================== ========== =============== ================= =================
+Ports               Clock      Outside delay   Inside, 1.125 GHz Inside, 1.25 GHz
+=================== ========== =============== ================= =================
+``pix_*``           clk_core   400 ps          462 ps            373 ps
+``vec_*``           clk_core   445 ps          417 ps            328 ps
+``csr_*``           clk_ctrl   980 ps          771 ps            593 ps
+Others              clk_core   445 ps          417 ps            328 ps
+=================== ========== =============== ================= =================
 
 Every input is driven as by a ``BUFx2_ASAP7_75t_R`` and every output sees
 8 fF.
 
 Hold at the ports is judged with a minimum outside delay of 0 ps, counted
 from the same mean clock arrival, at the fast corner with 8 ps of hold
-uncertainty. The slack below is what run release-1.0 left at each group of
-ports in both modes. A top whose launching or capturing registers are
-clocked earlier or later than the block's mean arrival moves these figures
-by that difference, so a top must keep its clock at the block's pins
-balanced to the insertion in the Liberty views, within the smallest of these
-figures.
+uncertainty. The slack below is what each grade left at each group of ports
+in both modes, with release 1.0 beside them (runs release-1.0 and
+release-1.1). A top whose launching or capturing registers are clocked
+earlier or later than the block's mean arrival moves these figures by that
+difference, so a top must keep its clock at the block's pins balanced to the
+insertion in the Liberty views of the grade it takes, within the smallest of
+these figures.
 
-=========================== ========================================================
-Ports                       Hold slack at FF, worst endpoint
-=========================== ========================================================
-``scan_in`` into the chains 8.4 ps, ``scan_in[1]`` to the first flop of chain 1
-``csr_*`` inputs            16.5 ps, ``csr_awaddr[6]``
-``pix_*`` inputs            16.9 ps, ``pix_tlast``
-``vec_tready``              34.6 ps
-``scan_out``                47.9 ps, ``scan_out[1]``
-``csr_*`` outputs           51.6 ps, ``csr_rdata[27]``
-``vec_*`` outputs           63.1 ps, ``vec_tdata[55]``
-``pix_tready``              129.3 ps
-=========================== ========================================================
+=========================== =========== ================= ================
+Ports                       Release 1.0 1.125 GHz grade   1.25 GHz grade
+=========================== =========== ================= ================
+``scan_in`` into the chains 8.4 ps      12.5 ps           20.4 ps
+``csr_*`` inputs            16.5 ps     16.7 ps           18.2 ps
+``pix_*`` inputs            16.9 ps     20.3 ps           27.5 ps
+``vec_tready``              34.6 ps     40.5 ps           34.9 ps
+``scan_out``                47.9 ps     53.7 ps           49.2 ps
+``csr_*`` outputs           51.6 ps     51.8 ps           55.8 ps
+``vec_*`` outputs           63.1 ps     55.6 ps           55.0 ps
+``pix_tready``              129.3 ps    100.4 ps          102.7 ps
+=========================== =========== ================= ================
+
+The two grades' figures differ from each other and from release 1.0, since
+each layout has its own tree. A top that was balanced for release 1.0, or
+for the other grade, must be timed and balanced again with the views of the
+grade it takes before it can rely on these figures.
 
 The reset inputs are false paths for hold, and ``scan_en`` is held by the
 modes (0 in ``func``, 1 in ``shift``). The Liberty views still carry a setup
@@ -129,8 +154,15 @@ also opens every clock gate, through the gates' test enable.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/`` from the routed block
-after leakage recovery, the database that the sign-off judges. Each Liberty
+``make views`` writes the views of the 1.125 GHz grade into ``build/views/``
+and ``make GRADE=1250 views`` those of the 1.25 GHz grade into
+``build/amber_ofu_1250/views/``, each from its grade's routed block after
+leakage recovery, the database that the sign-off judges. Both sets have the
+same file names and the same cell name, ``amber_ofu``. The LEF abstracts of
+the two grades are equal in size, pins and supply shapes, which
+``make check-grade-abstracts`` holds, and the pins stand where release 1.0
+put them. Everything else differs between the grades: the GDS, the netlist,
+the Liberty views, the SPEF and the period in ``amber_ofu_func.sdc``. Each Liberty
 view and its SPEF are written in a session with that corner's libraries
 alone, because with several corners loaded a fast view would take the slow
 clock-to-output and hide hold misses at the top. The views are written from
@@ -175,7 +207,9 @@ The block's figures hold only while the top keeps these:
 - ``clk_core`` and ``clk_ctrl`` from one source, rising edges aligned, at most
   20 ps apart at the block's pins.
 - Its clock arrival at the block's pins balanced to the insertion in the
-  Liberty views, within the smallest port hold slack above (8.4 ps).
+  Liberty views of the grade it takes, within that grade's smallest port
+  hold slack above (12.5 ps at 1.125 GHz, 18.2 ps at 1.25 GHz). Moving from
+  one grade to the other means timing and balancing the top again.
 - Horizontal M8 straps landing on the block's M7 straps, each net every
   21.6 um from 7.56 um above the die's lower edge, VSS half a pitch above
   VDD, and nothing else of the top drawn on M1 to M7 over the block.
