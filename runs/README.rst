@@ -6,28 +6,30 @@ slow corner (SS) for setup and the fast corner (FF) for hold, in ps. Before
 the full sign-off they are the flow's own estimates at the stage reached.
 Cell area counts standard cells without the memories.
 
-================================== ============== ====== ======== ===== =================== === ===============
-Run                                Stage reached  WNS    TNS      Hold  Overflow            DRC Cell area (um2)
-================================== ============== ====== ======== ===== =================== === ===============
-`synth-1 <synth-1.rst>`_           synthesis      -97.6  -29,685  n/a   n/a                 n/a 6,341
-`place-1 <place-1.rst>`_           detailed place -30.8  -4,974   -1.7  n/a                 n/a not recorded
-`cts-1 <cts-1.rst>`_               clock tree     -138.4 not rec. met   n/a                 n/a not recorded
-`cts-2 <cts-1.rst>`_               clock tree     -19.7  not rec. met   n/a                 n/a not recorded
-`route-1 <route-1.rst>`_           detailed route 0      0        met   1 track, 1 edge     2   not recorded
-`route-2 <route-1.rst>`_           detailed route 0      0        met   not recorded        2   not recorded
-`route-3 <route-1.rst>`_           GDS            +87.7  0        +8.3  6 tracks, 6 edges   0   58.7 % util.
-`hold-20 <route-1.rst>`_           GDS (sign-off) +46.9  0        +7.7  not recorded        0   not recorded
-`mutants-1 <mutants-1.rst>`_       sources        n/a    n/a      n/a   n/a                 n/a n/a
-`signoff-1 <signoff-1.rst>`_       sign-off       +97.5  0        +2.2  5 tracks, 5 edges   0   8,398
-`signoff-2 <signoff-2.rst>`_       sign-off       +94.2  0        +1.9  1 track, 1 edge     0   8,398
-`margin-1 <margin-1.rst>`_         sign-off slack +64.5  0        +8.4  5 tracks, 5 edges   n/a 8,628
-`recovery-1 <recovery-1.rst>`_     recovery       +15.1  0        +8.5  n/a                 n/a 8,628
-`signoff-3 <signoff-3.rst>`_       sign-off       +18.9  0        +8.4  5 tracks, 5 edges   0   8,628
-`release-1.0 <release-1.0.rst>`_   sign-off       +18.9  0        +8.4  5 tracks, 5 edges   0   8,628
-`baseline-800 <baseline-800.rst>`_ sign-off slack -24.4  -107.4   +8.4  5 tracks, 5 edges   n/a 8,628
-`grade1250-1 <grade1250-1.rst>`_   sign-off       +9.5   0        +10.9 2 tracks, 2 edges   0   8,591
-`grade1250-2 <grade1250-2.rst>`_   sign-off       +10.9  0        +13.1 35 tracks, 35 edges 0   8,072
-================================== ============== ====== ======== ===== =================== === ===============
+============================================ ============== ====== ======== ===== =================== === ===============
+Run                                          Stage reached  WNS    TNS      Hold  Overflow            DRC Cell area (um2)
+============================================ ============== ====== ======== ===== =================== === ===============
+`synth-1 <synth-1.rst>`_                     synthesis      -97.6  -29,685  n/a   n/a                 n/a 6,341
+`place-1 <place-1.rst>`_                     detailed place -30.8  -4,974   -1.7  n/a                 n/a not recorded
+`cts-1 <cts-1.rst>`_                         clock tree     -138.4 not rec. met   n/a                 n/a not recorded
+`cts-2 <cts-1.rst>`_                         clock tree     -19.7  not rec. met   n/a                 n/a not recorded
+`route-1 <route-1.rst>`_                     detailed route 0      0        met   1 track, 1 edge     2   not recorded
+`route-2 <route-1.rst>`_                     detailed route 0      0        met   not recorded        2   not recorded
+`route-3 <route-1.rst>`_                     GDS            +87.7  0        +8.3  6 tracks, 6 edges   0   58.7 % util.
+`hold-20 <route-1.rst>`_                     GDS (sign-off) +46.9  0        +7.7  not recorded        0   not recorded
+`mutants-1 <mutants-1.rst>`_                 sources        n/a    n/a      n/a   n/a                 n/a n/a
+`signoff-1 <signoff-1.rst>`_                 sign-off       +97.5  0        +2.2  5 tracks, 5 edges   0   8,398
+`signoff-2 <signoff-2.rst>`_                 sign-off       +94.2  0        +1.9  1 track, 1 edge     0   8,398
+`margin-1 <margin-1.rst>`_                   sign-off slack +64.5  0        +8.4  5 tracks, 5 edges   n/a 8,628
+`recovery-1 <recovery-1.rst>`_               recovery       +15.1  0        +8.5  n/a                 n/a 8,628
+`signoff-3 <signoff-3.rst>`_                 sign-off       +18.9  0        +8.4  5 tracks, 5 edges   0   8,628
+`release-1.0 <release-1.0.rst>`_             sign-off       +18.9  0        +8.4  5 tracks, 5 edges   0   8,628
+`baseline-800 <baseline-800.rst>`_           sign-off slack -24.4  -107.4   +8.4  5 tracks, 5 edges   n/a 8,628
+`grade1250-1 <grade1250-1.rst>`_             sign-off       +9.5   0        +10.9 2 tracks, 2 edges   0   8,591
+`grade1250-2 <grade1250-2.rst>`_             sign-off       +10.9  0        +13.1 35 tracks, 35 edges 0   8,072
+`release-1.1 <release-1.1.rst>`_ (1.125 GHz) sign-off       +21.6  0        +12.0 19 tracks, 19 edges 0   8,061
+`release-1.1 <release-1.1.rst>`_ (1.25 GHz)  sign-off       +19.8  0        +11.9 1 track, 1 edge     0   8,067
+============================================ ============== ====== ======== ===== =================== === ===============
 
 The recovery-1 row is the recovery stage's own timing by the router's
 timer. Run release-1.0 was also held to the release bars. Run baseline-800
