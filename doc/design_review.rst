@@ -251,7 +251,7 @@ and the release 1.0 records. Its figures at 800 ps were derived from the
        layout allows less. A stitch order that never hops from a free into
        a gated clock branch counts as a hold fix for the scan paths only.
      - Run baseline-800 (hold buffers by family) and the correlation in
-       run grade1250-1
+       run grade1250-2
    * - S2
      - The plan allowed retiming inside the 16-cycle latency, but no cycle
        is free: at 20 lanes cycles 0 to 15 are all used, at 16 lanes the
