@@ -130,7 +130,7 @@ unconnected supplies), equivalence of the placed netlist with the RTL and
 chain for the 1.125 GHz grade; and the 16- and 20-lane search-pipeline
 test, the four-state reset run and the check of the grade's limits. Each of
 the project's own checks is also run on a bad case of its own (in
-`tests/cases/`, or made from a built file), which it must reject. It took 11 min on 15 cores in a clean clone of commit 646f9ae, the last whose CI run was timed.
+`tests/cases/`, or made from a built file), which it must reject. It took 12 min on 15 cores in a clean clone of commit c2a4efa (18 checks passed).
 
 `build/` may be a link to a cache folder; the Makefile creates a plain one
 when it is absent. Each stage is redone when the content of its inputs
