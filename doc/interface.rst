@@ -68,7 +68,9 @@ Two framing errors are detected. A beat with ``pix_tlast`` before beat 337
 ends and drops the tile, and the next beat starts a new tile. A beat 337
 without ``pix_tlast`` drops the tile, and beats are discarded up to and
 including the next beat with ``pix_tlast``. Each error adds one to
-``ERRORS`` and sets ``IRQ_STATUS.ERROR``.
+``ERRORS`` and sets ``IRQ_STATUS.ERROR``. From release 1.2, ``ERRORS`` holds
+at 65,535 once it is reached, and every further error still sets
+``IRQ_STATUS.ERROR``; in release 1.1 the count wraps to 0 after 65,535.
 
 Vector stream
 -------------
@@ -102,11 +104,14 @@ Address Name           Access Reset        Fields
 0x0C    ``IRQ_STATUS`` W1C    0            Bit 0 DONE (a tile left), bit 1 ERROR (framing)
 0x10    ``IRQ_MASK``   RW     0            Bits 1:0, one for each status bit
 0x14    ``TILES_DONE`` RO     0            Bits 15:0, tiles whose last beat left
-0x18    ``ERRORS``     RO     0            Bits 15:0, framing errors
+0x18    ``ERRORS``     RO     0            Bits 15:0, framing errors, held at 65,535 (1.2)
 0x1C    ``COST_LIMIT`` RW     24           Bits 4:0, sampled by a tile on its first beat
 ======= ============== ====== ============ ===============================================
 
 BUSY is set while a slot is in use or a vector word of a tile has not left.
+``ERRORS`` counts framing errors since the core's reset and, from release
+1.2, holds at 65,535 (release 1.1 wraps to 0); the specification's section
+Saturating error count gives both behaviours side by side.
 ``TILES_DONE``, ``ERRORS``, BUSY and SLOTS are counts and levels kept in
 ``clk_core`` and read across as they stand. ``csr_irq`` is the OR of the
 bits of ``IRQ_STATUS`` AND ``IRQ_MASK``, registered, so a mask bit of 1
@@ -138,10 +143,10 @@ it on a first beat                                          before edge E-1 (``p
                                                             takes ``COST_LIMIT`` as held before E. A write
                                                             that completes at E-1 (ENABLE) or at E
                                                             (``COST_LIMIT``) is not seen by that tile
-Two framing errors as close as the loader allows (two        ``ERRORS`` rises by two and ERROR is set, in either
-core cycles apart)                                          phase of the clocks. Errors in consecutive cycles
-                                                            cannot occur, since ``pix_tready`` is never high
-                                                            two cycles running
+Two framing errors as close as the loader allows (two        ``ERRORS`` rises by two, up to 65,535, and ERROR is
+core cycles apart)                                          set, in either phase of the clocks. Errors in
+                                                            consecutive cycles cannot occur, since
+                                                            ``pix_tready`` is never high two cycles running
 A reference bank wanted by a fetch read and a loader write  The read goes first; the write waits, and holds the
                                                             next group back
 Vector store 1 wanted by a select write, a predictor read   Select write, then predictor read, then the median

@@ -514,6 +514,14 @@ and hold at sign-off with the frozen RTL (runs grade1250-1 and
 grade1250-2), so the search pipeline, the bench and the proofs stand as
 released.
 
+Release 1.2 makes one change after the freeze, as an ECO on the routed
+layouts of both grades. Reason: ``ERRORS`` wrapped to zero after 65,536
+framing errors and then read as a healthy count to the SoC's safety
+monitor (section Saturating error count). The change adds the loader's
+saturation flag and ORs it into the read data of ``ERRORS``. The released
+RTL and bench stay locked as they are; the change is a patch in ``eco/``
+that the build applies to a copy of them.
+
 South macro row
 ~~~~~~~~~~~~~~~
 
@@ -737,3 +745,55 @@ or timed, so those stages have no figure at 800 ps. Their logic is the
 aligner and the census comparisons in one cycle, which leave about 113 and
 96 ps in the 20-lane table, and a minimum with one more comparison than the
 20-lane first step. Whether they meet 800 ps is open.
+
+Saturating error count (release 1.2)
+------------------------------------
+
+Release 1.2 changes one behaviour, by an ECO on the routed layout of each
+speed grade. ``ERRORS`` is a health figure that the SoC's safety monitor
+reads, and a count that wraps after 65,536 framing errors reads as a healthy
+one, so the count now holds at 65,535.
+
+==================== ============================================ ============================================
+Item                 Release 1.1                                  Release 1.2
+==================== ============================================ ============================================
+``ERRORS`` (0x18)    Bits 15:0 count framing errors modulo        Bits 15:0 count framing errors up to
+                     65,536: error 65,536 reads 0                 65,535 and then hold at 65,535
+``IRQ_STATUS.ERROR`` Set by every framing error                   Set by every framing error, after
+                                                                  saturation too
+Reset of the core    Clears the count                             Clears the count and the saturation
+                                                                  flag
+==================== ============================================ ============================================
+
+Event design. The control side raises ``IRQ_STATUS.ERROR`` when the error
+count that it reads across differs from its copy (see Clocks and resets). A
+count that stops at 65,535 would stop raising the bit, so the loader keeps
+its 16-bit count running as before, wrapping after 65,535, and adds one
+register beside it, the sticky saturation flag ``error_saturated``. The
+flag is set by the framing error that takes the running count from 65,535
+to 0, and only a core reset clears it. The control side reads two things
+across:
+
+- the running count, into its copy, exactly as in release 1.1, so every
+  framing error still changes what it compares and sets ERROR at the next
+  ``clk_ctrl`` edge, in either phase of the clocks;
+- the flag, into the read data of ``ERRORS``, which is the running count
+  OR 65,535 while the flag is set.
+
+Both are ``clk_core`` registers that change on the same core edge, so a
+read never sees the wrapped count without the flag. The new crossing is one
+level from a core register into the control side's read data, timed in one
+core period like the count's. No register, port, pin, clock or memory is
+added or removed beyond the flag, and every other register and field is
+unchanged.
+
+A read of ``ERRORS`` returns, for ``n`` framing errors since the core's
+reset: ``n`` for ``n`` up to 65,535, and 65,535 for every ``n`` above. A
+core reset alone clears the count and the flag together; a reset of the
+control side alone clears neither.
+
+The RTL change and the bench's saturation phase are patches that the build
+applies to a copy of the released sources, and the change is made as an ECO
+on each grade's routed database of release 1.1; the ECO's sources, database
+script and sign-off are described in the verification plan and the run
+record eco-1.
