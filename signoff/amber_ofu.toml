@@ -1,5 +1,6 @@
 # Amber-OFU at 1.125 GHz
 include = ["signoff/amber_ofu.limits.toml", "signoff/parts/block.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/amber_ofu.v"

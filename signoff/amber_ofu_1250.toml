@@ -1,5 +1,6 @@
 # Amber-OFU at 1.25 GHz
 include = ["signoff/amber_ofu_1250.limits.toml", "signoff/parts/block.toml"]
+design = "design.json"
 
 [files]
 synth = "build/amber_ofu_1250/synth/amber_ofu.v"

@@ -1,7 +1,5 @@
-# Amber-OFU sign-off settings that both speed grades share: supply feed points, allowed cases, memories,
-# crossings and scan ports
-
-design = "design.json"
+# Amber-OFU sign-off settings that both speed grades and their ECOs share: supply feed points, allowed cases,
+# memories, crossings and scan ports. Each configuration names its own design description.
 
 # The SoC divides clk_ctrl by two from the source of clk_core, rising edges aligned
 related_clocks = [["clk_core", "clk_ctrl"]]
