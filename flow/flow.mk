@@ -4,7 +4,7 @@ include tools/layout.mk
 
 FLOW_WORK := $(GRADE_BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results
-FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_NETLIST := $(RELEASE_SYNTH_DIR)/$(TOP).v
 FLOW_SDC := constraints/func.sdc
 FLOW_THREADS ?= 8
 FLOW_SETTINGS = threads=$(FLOW_THREADS) vt=$(SYNTH_VT) tools=$(TOOL_VERSIONS)
@@ -214,40 +214,47 @@ check-vt-twins:
 # Final database, DEF, netlist and GDS
 # The sign-off reads the DEF and the GDS under the names below. The GDS is streamed by KLayout from the
 # flow's own DEF, since its technology file finds the LEFs from that folder.
-FLOW_FINAL_DEF := $(FLOW_WORK)/final.def
-FLOW_FINAL_GDS := $(FLOW_WORK)/final.gds
-FLOW_FINAL_NETLIST := $(FLOW_WORK)/final.v
+# With ECO=1 the final layout is the ECO's (flow/eco.mk), and the checks below read it.
+ifeq ($(ECO),1)
+FLOW_FINAL_DIR := $(ECO_DIR)/flow
+else
+FLOW_FINAL_DIR := $(FLOW_WORK)
+endif
+FLOW_FINAL_DEF := $(FLOW_FINAL_DIR)/final.def
+FLOW_FINAL_GDS := $(FLOW_FINAL_DIR)/final.gds
+FLOW_FINAL_NETLIST := $(FLOW_FINAL_DIR)/final.v
 FLOW_FINAL_TARGETS := $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS) $(FLOW_FINAL_NETLIST)
+RELEASE_FINAL_TARGETS := $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.v
 
 final: $(FLOW_FINAL_TARGETS)
 
 $(FLOW_WORK)/final.sha256: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call stamp,$< $(FLOW_RESULTS)/5_route.sdc flow/config.mk,$(FLOW_SETTINGS))
 
-$(FLOW_FINAL_TARGETS) &: $(FLOW_WORK)/final.sha256
+$(RELEASE_FINAL_TARGETS) &: $(FLOW_WORK)/final.sha256
 	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_MAKE) do-gds
-	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL_DEF)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL_GDS)
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL_NETLIST)
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/final.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/final.v
 
 # Picture of the routed block
-FLOW_ROUTED_IMAGE := $(FLOW_WORK)/amber_ofu_routed.png
+FLOW_ROUTED_IMAGE := $(FLOW_FINAL_DIR)/amber_ofu_routed.png
 
 route-image: $(FLOW_ROUTED_IMAGE)
 
 $(FLOW_ROUTED_IMAGE): $(FLOW_FINAL_DEF) flow/image.tcl
 	mkdir -p $(FLOW_WORK)/logs
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(FLOW_LEFS)' IMAGE_DEF=$< IMAGE_FILE=$@ \
-	  openroad -exit -no_init -no_splash flow/image.tcl > $(FLOW_WORK)/logs/image_routed.log 2>&1
+	  openroad -exit -no_init -no_splash flow/image.tcl > $(FLOW_FINAL_DIR)/image_routed.log 2>&1
 
 # Supply feed points for the drop analysis, where the top's M8 straps cross the block's M7 straps
 feed-points: $(FLOW_FINAL_DEF)
-	python3 scripts/feed_points.py $< | tee $(FLOW_WORK)/feed_points.toml
+	python3 scripts/feed_points.py $< | tee $(FLOW_FINAL_DIR)/feed_points.toml
 
 # Own checks of the routed block
 # Each check is also run on a bad case of its own in tests/cases, which it must reject.
-FIGURES_DIR := $(FLOW_WORK)/figures
+FIGURES_DIR := $(FLOW_FINAL_DIR)/figures
 figure_libs = $(foreach vt,$(SYNTH_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
@@ -268,27 +275,27 @@ block-checks: check-clocks check-utilization check-vt-mix report-leakage
 
 check-clocks: $(FIGURES_DIR)/clock_slow.tsv $(FIGURES_DIR)/clock_fast.tsv
 	python3 scripts/check_clocks.py slow=$(FIGURES_DIR)/clock_slow.tsv fast=$(FIGURES_DIR)/clock_fast.tsv \
-	  | tee $(FLOW_WORK)/check_clocks.txt
-	if python3 scripts/check_clocks.py slow=tests/cases/clock_late_memory.tsv > $(FLOW_WORK)/check_clocks_bad.txt; then \
+	  | tee $(FLOW_FINAL_DIR)/check_clocks.txt
+	if python3 scripts/check_clocks.py slow=tests/cases/clock_late_memory.tsv > $(FLOW_FINAL_DIR)/check_clocks_bad.txt; then \
 	  echo "check_clocks.py passed a memory clocked 95 ps after the flops"; exit 1; fi
-	grep '^FAIL clk_core at slow: skew' $(FLOW_WORK)/check_clocks_bad.txt
+	grep '^FAIL clk_core at slow: skew' $(FLOW_FINAL_DIR)/check_clocks_bad.txt
 
 check-utilization: $(FLOW_FINAL_DEF)
 	python3 scripts/check_utilization.py $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) --netlist $(FLOW_NETLIST) \
-	  | tee $(FLOW_WORK)/check_utilization.txt
+	  | tee $(FLOW_FINAL_DIR)/check_utilization.txt
 	if python3 scripts/check_utilization.py tests/cases/utilization_square_core.def --lef $(FLOW_LEFS) \
-	  > $(FLOW_WORK)/check_utilization_bad.txt; then echo "check_utilization.py passed a square core"; exit 1; fi
-	grep '^FAIL core aspect' $(FLOW_WORK)/check_utilization_bad.txt
+	  > $(FLOW_FINAL_DIR)/check_utilization_bad.txt; then echo "check_utilization.py passed a square core"; exit 1; fi
+	grep '^FAIL core aspect' $(FLOW_FINAL_DIR)/check_utilization_bad.txt
 
 check-vt-mix: $(FLOW_FINAL_NETLIST)
-	python3 scripts/check_vt_mix.py $(FLOW_FINAL_NETLIST) | tee $(FLOW_WORK)/check_vt_mix.txt
-	if python3 scripts/check_vt_mix.py tests/cases/vt_mix_fast_cells.v > $(FLOW_WORK)/check_vt_mix_bad.txt; then \
+	python3 scripts/check_vt_mix.py $(FLOW_FINAL_NETLIST) | tee $(FLOW_FINAL_DIR)/check_vt_mix.txt
+	if python3 scripts/check_vt_mix.py tests/cases/vt_mix_fast_cells.v > $(FLOW_FINAL_DIR)/check_vt_mix_bad.txt; then \
 	  echo "check_vt_mix.py passed a netlist of mostly SLVT cells"; exit 1; fi
-	grep '^FAIL SLVT is' $(FLOW_WORK)/check_vt_mix_bad.txt
+	grep '^FAIL SLVT is' $(FLOW_FINAL_DIR)/check_vt_mix_bad.txt
 
 report-leakage: $(FIGURES_DIR)/power_typical.txt
-	python3 scripts/report_leakage.py $< | tee $(FLOW_WORK)/leakage.txt
-	if python3 scripts/report_leakage.py tests/cases/power_without_macros.txt > $(FLOW_WORK)/leakage_bad.txt; then \
+	python3 scripts/report_leakage.py $< | tee $(FLOW_FINAL_DIR)/leakage.txt
+	if python3 scripts/report_leakage.py tests/cases/power_without_macros.txt > $(FLOW_FINAL_DIR)/leakage_bad.txt; then \
 	  echo "report_leakage.py read a power report without its memory row"; exit 1; fi
-	grep '^FAIL .*no leakage row for Macro' $(FLOW_WORK)/leakage_bad.txt
+	grep '^FAIL .*no leakage row for Macro' $(FLOW_FINAL_DIR)/leakage_bad.txt
 

@@ -1,7 +1,8 @@
 # Hand-off views of the routed amber_ofu for the top
 
-VIEWS_DIR := $(GRADE_BUILD)/views
-VIEWS_WORK := $(GRADE_BUILD)/viewswork
+VIEWS_BUILD := $(if $(filter 1,$(ECO)),$(ECO_DIR),$(GRADE_BUILD))
+VIEWS_DIR := $(VIEWS_BUILD)/views
+VIEWS_WORK := $(VIEWS_BUILD)/viewswork
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := slow typical fast
 VIEWS_SETTINGS = threads=$(VIEWS_THREADS) vt=$(SYNTH_VT) tools=$(TOOL_VERSIONS)

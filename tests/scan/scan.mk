@@ -1,9 +1,16 @@
 # Scan shift simulation of the placed or final netlist
 
+# With ECO=1 the chains are those of the ECO's layout, whose report gives each chain's length and polarity.
+ifeq ($(ECO),1)
+SCAN_DIR := $(ECO_DIR)/scan
+SCAN_NETLIST ?= $(FLOW_FINAL_NETLIST)
+SCAN_STITCH_REPORT := $(ECO_DIR)/flow/chains.txt
+else
 SCAN_DIR := $(GRADE_BUILD)/scan
 SCAN_FINAL_NETLIST ?= $(or $(FLOW_FINAL_NETLIST),$(FLOW_RESULTS)/6_final.v)
 SCAN_NETLIST ?= $(firstword $(wildcard $(SCAN_FINAL_NETLIST)) $(FLOW_PLACED_NETLIST))
 SCAN_STITCH_REPORT := $(FLOW_WORK)/logs/3_1_scan_stitch.log
+endif
 SCAN_CELLS := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x128.sv sim/fakeram_256x64.sv
 SCAN_PATTERN_SEED ?= 1

@@ -8,7 +8,7 @@ from pathlib import Path
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 VT_SUFFIX = re.compile(r"^(\w+_ASAP7_75t_)(L|SL)$")
-REPORT_LINE = re.compile(r"Chain (\d+): (\d+) flops")
+REPORT_LINE = re.compile(r"Chain (\d+): (\d+) flops(?:, (inverting|non-inverting))?")
 INSTANCE = re.compile(r"^([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*)\)$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 ASSIGN = re.compile(r"^assign\s+(\S+)\s*=\s*(\S+)$")
@@ -86,7 +86,9 @@ class Netlist:
 
 
 def stitch_report(path, chains):
+    """Length of each chain, and its polarity where the report gives it (an ECO's report does)."""
     lengths = {}
+    polarity = {}
     for line in Path(path).read_text().splitlines():
         match = REPORT_LINE.search(line)
         if match:
@@ -94,9 +96,13 @@ def stitch_report(path, chains):
             if chain in lengths:
                 raise ValueError(f"{path}: chain {chain} is reported twice")
             lengths[chain] = flops
+            if match.group(3):
+                polarity[chain] = int(match.group(3) == "inverting")
     if sorted(lengths) != list(range(chains)):
         raise ValueError(f"{path}: reports chains {sorted(lengths)}, the netlist has {chains}")
-    return [lengths[chain] for chain in range(chains)]
+    if polarity and sorted(polarity) != list(range(chains)):
+        raise ValueError(f"{path}: gives the polarity of chains {sorted(polarity)} only")
+    return [lengths[chain] for chain in range(chains)], [polarity.get(chain) for chain in range(chains)]
 
 
 def kit_ports(cell_dir):
@@ -177,7 +183,7 @@ def main():
         if netlist.scan_width == 0:
             raise ValueError(f"{args.netlist}: no scan_out port")
         chains = netlist.scan_width
-        reported = stitch_report(args.stitch_report, chains)
+        reported, reported_polarity = stitch_report(args.stitch_report, chains)
         wrappers = write_models(netlist, args.cells, args.models, out)
     except (OSError, ValueError) as error:
         sys.exit(f"scan chains: {error}")
@@ -189,8 +195,11 @@ def main():
     for chain in range(chains):
         flops, inverters, problem = netlist.trace(chain)
         traced.append(-1 if problem else len(flops))
-        # Every stitched flop inverts once (QN only), and repair may have added inverters on the way
+        # Every stitched flop inverts once (QN only), and repair may have added inverters on the way. A reported
+        # polarity is what the top shifts with, so the bench takes it as given.
         inverting = (reported[chain] + inverters) % 2
+        if reported_polarity[chain] is not None:
+            inverting = reported_polarity[chain]
         inverts.append(inverting)
         table.append(f"{chain:>5} {reported[chain]:>8} {len(flops):>8} {inverters:>9}  "
                      f"{'yes' if inverting else 'no':<9}  {problem or 'scan_in to scan_out'}")

@@ -1,0 +1,138 @@
+# Functional ECO of release 1.2 on the grade's routed database after leakage recovery
+
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_RESULTS := $(ECO_FLOW)/results
+ECO_START_DB := $(FLOW_RESULTS)/5_route.odb
+ECO_START_DEF := $(FLOW_RESULTS)/5_route.def
+ECO_REFERENCE := $(ECO_DIR)/synth/$(TOP).v
+ECO_FINAL_TARGETS := $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.v
+
+# Repair margins of the new logic
+# Setup keeps the recovery's 15 ps band, since the router's timer read setup up to 12.2 ps more optimistic than
+# sign-off (run margin-1), and hold the flow's 18 ps.
+ECO_SETUP_MARGIN := 15
+ECO_HOLD_MARGIN := 18
+ECO_SETTINGS = setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) threads=$(FLOW_THREADS) tools=$(TOOL_VERSIONS)
+ECO_LAYER_SETTINGS := $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
+	$(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk))
+ECO_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+# The stock flow's final steps, on the ECO's folders
+ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(ECO_FLOW)) \
+	RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
+	LOG_DIR=$(abspath $(ECO_FLOW)/logs) \
+	REPORTS_DIR=$(abspath $(ECO_FLOW)/reports) \
+	OBJECTS_DIR=$(abspath $(ECO_FLOW)/objects) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	ASAP7_USE_VT='$(SYNTH_VT)' \
+	OPENROAD_EXE=$(ROUTER_EXE) \
+	NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: eco eco-patch eco-place eco-route
+
+eco: $(ECO_FINAL_TARGETS)
+
+# Netlist of the start database
+$(ECO_FLOW)/start.sha256: $(ECO_START_DB) FORCE
+	$(call stamp,$(ECO_START_DB),$(FLOW_SETTINGS))
+
+$(ECO_FLOW)/start.v: $(ECO_FLOW)/start.sha256
+	$(call flow_script,$(FLOW_HOME)/scripts/write_verilog.tcl,eco_start_verilog,\
+	  ODB_FILE=$(abspath $(ECO_START_DB)) VERILOG_FILE=$(abspath $@))
+
+# Patch: the changed registers and the cells to copy from the ECO's netlist
+eco-patch: $(ECO_FLOW)/patch.txt
+
+$(ECO_FLOW)/patch.sha256: $(ECO_FLOW)/start.v $(ECO_REFERENCE) FORCE
+	$(call stamp,$(ECO_FLOW)/start.v $(ECO_REFERENCE) $(ECO_START_DEF) scripts/eco_patch.py,)
+
+$(ECO_FLOW)/patch.txt: $(ECO_FLOW)/patch.sha256
+	python3 scripts/eco_patch.py --old $(ECO_FLOW)/start.v --new $(ECO_REFERENCE) --def $(ECO_START_DEF) \
+	  --liberty $(call figure_libs,SS) --out $@ | tee $(ECO_FLOW)/patch.log
+
+# Netlist edits, placement of the new cells and their repair
+eco-place: $(ECO_FLOW)/eco_placed.def
+
+$(ECO_FLOW)/place.sha256: $(ECO_FLOW)/patch.txt FORCE
+	$(call stamp,$(ECO_START_DB) $(ECO_FLOW)/patch.txt flow/eco.tcl constraints/func.sdc,$(ECO_SETTINGS))
+
+$(ECO_FLOW)/eco_placed.def $(ECO_FLOW)/routed_nets.txt $(ECO_FLOW)/chains.txt &: $(ECO_FLOW)/place.sha256
+	ECO_OUT_DIR=$(ECO_FLOW) ECO_DB_IN=$(ECO_START_DB) ECO_PATCH=$(ECO_FLOW)/patch.txt \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SDC=constraints/func.sdc SCAN_EN_FREE=1 \
+	  ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_LIBS_SLOW='$(call figure_libs,SS)' ECO_LIBS_FAST='$(call figure_libs,FF)' \
+	  ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
+	  $(ROUTER_EXE) -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/eco.tcl > $(ECO_FLOW)/eco_place.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/eco_place.log; exit 1; }
+	grep -E '^(Patch|Chain|Dead|Fillers|Before|After|Nets)' $(ECO_FLOW)/eco_place.log
+
+# Routing of the changed nets, every other net held as special wiring in a scratch session
+# Where held wires shut the router out of a new cell's pin (DRT-0073) or hem in a violation that it leaves,
+# those wires are taken up, their nets join the nets to route, and the route runs again, four rounds at most.
+ECO_ROUTE_RUN = ECO_ROUTE_LEFS='$(FLOW_LEFS)' ECO_ROUTE_LIBS='$(call figure_libs,SS)' ECO_ROUTE_SDC=constraints/func.sdc \
+	ECO_ROUTE_DEF_IN=$(ECO_FLOW)/route_in.def ECO_ROUTE_NETS=$(ECO_FLOW)/route_nets.txt \
+	ECO_ROUTE_DEF_OUT=$(ECO_FLOW)/eco_scratch.def $(ECO_LAYER_SETTINGS) \
+	$(ROUTER_EXE) -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/eco_route.tcl
+ECO_ACCESS_RUN = ECO_ACCESS_LEFS='$(FLOW_LEFS)' ECO_ACCESS_DEF_IN=$(ECO_FLOW)/route_in.def \
+	ECO_ACCESS_PINS=$(ECO_FLOW)/pins_without_access.txt ECO_ACCESS_BOXES=$(ECO_FLOW)/violations.txt \
+	ECO_ACCESS_NETS=$(ECO_FLOW)/route_nets.txt \
+	ECO_ACCESS_DEF_OUT=$(ECO_FLOW)/route_in.def \
+	$(ROUTER_EXE) -exit -no_init -no_splash flow/eco_access.tcl
+
+eco-route: $(ECO_FLOW)/eco_routed.def
+
+$(ECO_FLOW)/route.sha256: $(ECO_FLOW)/eco_placed.def FORCE
+	$(call stamp,$(ECO_FLOW)/eco_placed.def $(ECO_FLOW)/routed_nets.txt flow/eco_route.tcl flow/eco_access.tcl \
+	  scripts/splice_routes.py flow/config.mk,$(ECO_SETTINGS))
+
+$(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/route_nets.txt &: $(ECO_FLOW)/route.sha256
+	cp $(ECO_FLOW)/eco_placed.def $(ECO_FLOW)/route_in.def
+	cp $(ECO_FLOW)/routed_nets.txt $(ECO_FLOW)/route_nets.txt
+	for round in 1 2 3 4; do \
+	  rm -f $(ECO_FLOW)/eco_scratch_drc.rpt; \
+	  if $(ECO_ROUTE_RUN) > $(ECO_FLOW)/eco_route_$$round.log 2>&1; then break; fi; \
+	  sed -n 's/.*DRT-007[34]\] No access point for \([^ ]*\) (.*/\1/p' $(ECO_FLOW)/eco_route_$$round.log \
+	    | sort -u > $(ECO_FLOW)/pins_without_access.txt; \
+	  sed -n 's/.*bbox = (\([-0-9.]*\), \([-0-9.]*\)) - (\([-0-9.]*\), \([-0-9.]*\)).*/\1 \2 \3 \4/p' \
+	    $(ECO_FLOW)/eco_scratch_drc.rpt > $(ECO_FLOW)/violations.txt 2> /dev/null || true; \
+	  if [ $$round = 4 ] || [ ! -s $(ECO_FLOW)/pins_without_access.txt -a ! -s $(ECO_FLOW)/violations.txt ]; then \
+	    tail -20 $(ECO_FLOW)/eco_route_$$round.log; exit 1; fi; \
+	  echo "route round $$round: $$(wc -l < $(ECO_FLOW)/pins_without_access.txt) pins without access," \
+	    "$$(wc -l < $(ECO_FLOW)/violations.txt) violations"; \
+	  $(ECO_ACCESS_RUN) > $(ECO_FLOW)/eco_access_$$round.log 2>&1 || { tail -20 $(ECO_FLOW)/eco_access_$$round.log; exit 1; }; \
+	  grep 'Nets taken up' $(ECO_FLOW)/eco_access_$$round.log; \
+	done
+	grep 'detailed route violations' $(ECO_FLOW)/eco_route_*.log | tail -1
+	python3 scripts/splice_routes.py $(ECO_FLOW)/route_in.def $(ECO_FLOW)/eco_scratch.def $(ECO_FLOW)/route_nets.txt \
+	  $(ECO_FLOW)/eco_routed.def
+
+# Database of the routed ECO, then the stock flow's fill, report and GDS steps
+$(ECO_RESULTS)/5_route.odb: $(ECO_FLOW)/eco_routed.def $(FLOW_RESULTS)/5_route.sdc
+	mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/logs
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_LEFS='$(FLOW_LEFS)' ECO_DEF=$(ECO_FLOW)/eco_routed.def ECO_DB=$@ \
+	  $(ROUTER_EXE) -exit -no_init -no_splash flow/eco_database.tcl > $(ECO_FLOW)/logs/5_eco_database.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/5_eco_database.log; exit 1; }
+
+$(ECO_FINAL_TARGETS) &: $(ECO_RESULTS)/5_route.odb
+	$(ECO_FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO_FLOW_MAKE) do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FLOW)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FLOW)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FLOW)/final.v
+
+# Wiring of every net against release 1.1's final layout
+# Only the nets that the ECO rerouted or removed may differ. The check must also reject a copy of the start
+# with one held signal net and one clock net moved.
+.PHONY: check-wiring
+check-wiring: $(ECO_FLOW)/final.def $(FLOW_WORK)/final.def
+	cat $(ECO_FLOW)/route_nets.txt $(ECO_FLOW)/removed_nets.txt > $(ECO_FLOW)/declared_nets.txt
+	python3 scripts/compare_wiring.py --start $(FLOW_WORK)/final.def --final $(ECO_FLOW)/final.def \
+	  --allowed $(ECO_FLOW)/declared_nets.txt --report $(ECO_FLOW)/wiring.tsv | tee $(ECO_FLOW)/check_wiring.txt \
+	  | grep -v '^NOTE'
+	python3 tests/cases/wiring_moved_net.py $(FLOW_WORK)/final.def $(ECO_FLOW)/wiring_moved.def $(ECO_FLOW)/wiring_moved_declared.txt
+	if python3 scripts/compare_wiring.py --start $(FLOW_WORK)/final.def --final $(ECO_FLOW)/wiring_moved.def \
+	  --allowed $(ECO_FLOW)/wiring_moved_declared.txt > $(ECO_FLOW)/check_wiring_bad.txt; then \
+	  echo "compare_wiring.py passed a layout with a held net moved"; exit 1; fi
+	grep '^FAIL wiring: 2 of 2 differing nets not declared' $(ECO_FLOW)/check_wiring_bad.txt
