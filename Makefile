@@ -266,7 +266,7 @@ RELEASE ?= 0
 SIGNOFF_RELEASE_DIR := build/signoff/$(LEVEL).release
 OWN_CHECKS := block-checks check-vt-twins scan-sim scan-sim-case check-floorplan check-placed check-views search-test xreset
 ifeq ($(ECO),1)
-OWN_CHECKS += check-wiring
+OWN_CHECKS += check-wiring scan-sim-polarity-case
 endif
 signoff: $(FLOW_FINAL_TARGETS)
 	status=0; \
