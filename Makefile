@@ -222,6 +222,13 @@ test:
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_SOURCES) --out build/signoff/sources
 
+# Sources of both grades' ECOs: the lock, the design description and the bench on the patched copy. The bench
+# is the same at both grades, so it runs once.
+.PHONY: eco-signoff-sources
+eco-signoff-sources: $(ECO_SOURCES)/patched
+	signoff run signoff/amber_ofu_eco1.toml --only lock,design,bench --out build/signoff/eco_sources
+	signoff run signoff/amber_ofu_1250_eco1.toml --only lock,design --out build/signoff/eco_1250_sources
+
 signoff-early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)
 

@@ -56,6 +56,57 @@ Other tests
 - ``make scan-sim`` shifts a pattern through every scan chain of the placed
   or final netlist, with the chain lengths traced from the netlist.
 
+ECO of release 1.2
+------------------
+
+The released RTL and bench are locked. The ECO's bench is the released one
+with ``eco/tb.patch`` applied to a copy, and it runs against the patched RTL
+named by ``eco/design.json``. Every release 1.1 check runs unchanged, and the
+framing run gets one more phase after them, the saturation test.
+
+#. The watchdog of the framing run is raised for that run only.
+#. One-beat tiles with ``pix_tlast`` on the first beat go out at the loader's
+   full rate, one error every two core cycles, in batches of up to 16,384,
+   until 65,532 errors have been made since reset. ``ERRORS`` is read after
+   each batch (16,420, 32,804, 49,188 and 65,532).
+#. Errors 65,533 to 65,538 are made one at a time, each from a two-beat tile
+   with ``pix_tlast`` on beat 2, and alternately in the cycle of a
+   ``clk_ctrl`` edge and between two edges. After each, ``ERRORS`` must read
+   65,533, 65,534 and then 65,535 four times, ``IRQ_STATUS`` must be exactly
+   ERROR with ``csr_irq`` high, and a write of one clears it again. The run
+   fails if either phase is missing at or above 65,535.
+#. A good tile is checked against the model while the count holds, then a
+   reset of the control side alone (``ERRORS`` stays 65,535) and a core reset
+   (``ERRORS`` reads 0, and one more error reads 1, so the flag was cleared).
+#. A last good tile is checked against the model.
+
+The phase takes the framing run from 0.97 s to 4.45 s of CPU time on the RTL,
+and to 10.3 to 11.8 s on the ECO's synthesized netlist from each of the four
+starts of the gate-level check. A copy of the patched bench on the released
+RTL, which wraps, fails at error 65,536 (``register 18 reads 00000000,
+expected 0000ffff``). Coverage on the patched copy is 99.9 % of lines and
+99.4 % of branches, and the mutant check caught 29 of 30 mutants and 18 of 20
+in control logic; it drew none in the new logic. Four hand-made mutants of
+the new logic were run in the framing run and each was caught: a count that
+stops at 65,535 (ERROR is then lost), the flag without its reset, the flag
+set at 65,533 and bit 15 of the OR held low. A flag set one error early
+(at count 65,534) cannot be told apart at the ports, since ``ERRORS`` reads
+65,535 either way.
+
+The ECO's own checks:
+
+- ``make ECO=1 check-wiring`` compares the wiring of every net with release
+  1.1's final layout and lists each net that differs. It fails unless each is
+  one that the ECO routed or removed (the supply nets may differ only in their
+  pins), and it is run on a copy with one held signal net and one clock net
+  moved, which it must reject.
+- ``make ECO=1 scan-sim`` shifts through the eight chains with the lengths
+  and polarity that the ECO writes, and ``scan-sim-polarity-case`` turns
+  chain 1's polarity in that report, which must fail that chain alone.
+- ``make check-start-digests`` holds the rebuilt release 1.1 layouts to the
+  digests of release 1.1's final DEFs, and rejects a changed digest.
+- ``make ECO=1 xreset`` runs the four-state reset check on the patched RTL.
+
 Known gaps
 ----------
 
@@ -85,6 +136,6 @@ the whole design, that bound included, is the argument below, not a proof.
   while a median runs. The stall logic, which coverage also lists as the one
   branch not taken in ``ofu_median``, is therefore never used in this design.
 
-The bench does not wrap the 16-bit counts, and checks BUSY and SLOTS only
+The bench does not wrap ``TILES_DONE``, and checks BUSY and SLOTS only
 when the block is quiet. Two framing errors in consecutive core cycles cannot
 be sent, because ``pix_tready`` is never high two cycles running.
