@@ -412,7 +412,7 @@ utl::report "Fillers taken out: [dict size $fillers_removed]"
 
 # Timing repair
 # Old cells and nets are held, so repair can only size or add new cells: setup to the margin on every
-# path through new logic, hold to the flow's margin.
+# path through new logic, hold to the flow's margin. Sizing keeps the new cells RVT.
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -459,6 +459,7 @@ proc new_logic_slack {label} {
   return $result
 }
 lassign [new_logic_slack "Before repair"] setup_slack hold_slack
+set_opt_config -keep_sizing_vt 1
 repair_design
 if {$setup_slack < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_gate_cloning \
@@ -485,6 +486,18 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
+}
+
+# Supplies of the new cells and fillers
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 974 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
 }
 
 # Cells added and removed
