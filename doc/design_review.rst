@@ -292,3 +292,141 @@ after uncertainty, 593 ps for ``csr_``), the memory read paths (+521 ps
 becoming about +432 ps), the drop scaled with frequency (about 1.17 %
 against 2 %), and the Vt mix, insertion and skew limits, which do not depend
 on the period.
+
+Functional ECO review
+---------------------
+
+The plan for release 1.2, a functional change made as an ECO on the routed
+databases of both grades of release 1.1, got a reading review across the
+RTL, the crossing, scan, timing at both periods, the database script and
+sign-off, against the release 1.1 records. Nothing was run in that review;
+the last column names the test or run that now covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan rerouted only the nets whose pins change and touched no
+       clock wire. The router also moves neighbours and clock trunks, and the
+       frozen clock-tree check covers the tree's cells, places and sinks, not
+       its wires. A register placed beside ``u_csr`` joins the leaf of
+       ``done_copy`` and ``error_copy``, the thinnest hold of both grades,
+       whose D nets are not changed nets and would not be timed by a repair
+       on changed nets.
+     - high
+     - Every other net is held as special wiring in a scratch session and
+       the new routes are spliced back. A project check compares each net's
+       wiring with release 1.1's. The whole block is timed by sign-off, and
+       the views, insertion and port hold are issued again.
+     - ``make ECO=1 check-wiring`` (and its bad case) and the views check
+       on both ECO layouts, run eco-1
+   * - E2
+     - The plan added the saturation test as a bench run of its own. The
+       bench already has twelve runs, the most that sign-off takes, and
+       65,536 errors at two core cycles each are beyond the framing run's
+       watchdog.
+     - high
+     - A phase appended to the framing run of the patched bench, after its
+       release 1.1 checks, with one-beat tiles at the loader's full rate,
+       checks from 65,533 to 65,538 in both phases of ``clk_ctrl``, then a
+       good tile. The watchdog is raised and the run times recorded.
+     - The ECO bench on RTL and both netlists (verification plan, section
+       ECO of release 1.2)
+   * - E3
+     - The plan let a new register join a scan chain but kept the chain
+       checks. The shift check takes each chain's length from the stitch
+       report, which the ECO does not rewrite, so the changed chain traces
+       one flop longer and its polarity flips with the scan flop's inverted
+       output.
+     - medium
+     - The ECO writes each chain's length and polarity and the scan check
+       reads them. The register joins its neighbours' clock branch, never
+       between a synchronizer's two stages, with scan enable from the tree.
+       The integration notes give the changed chain.
+     - ``make ECO=1 scan-sim`` on both layouts, and
+       ``scan-sim-polarity-case``
+   * - E4
+     - The plan gave the ECO a configuration but not its own sources. The
+       shared part of the configurations named the released design
+       description, so the ECO's RTL check would fail on the saturated count
+       and its bench would never run the new phase; the four-state run and
+       equivalence read the released RTL too.
+     - high
+     - An ECO design description names the patched copies, which make
+       builds before any check. Each configuration sets its own design, and
+       the project's scripts take their file lists from the description in
+       use.
+     - The ECO configurations' bench, equivalence and RTL checks and
+       ``make ECO=1 xreset``
+   * - E5
+     - The plan repaired setup on the changed nets with the flow's margin
+       of zero. At 800 ps a branch on the loader flops that also feed the
+       ``pix_tready`` logic, placed beside ``u_csr``, is over 100 um long,
+       the old drivers may not be resized, and the router's timer reads
+       setup up to 12.2 ps optimistic.
+     - medium
+     - Cones are placed beside the old flops they read, new branches are
+       buffered at the old driver, setup is repaired to 15 ps on every path
+       through new logic and hold to 18 ps, with new cells only.
+     - Sign-off's worst setup and hold on the changed paths of both grades,
+       run eco-1
+
+The review found sound the spacing of framing errors (two core cycles at
+least, so the count changes at most once per ``clk_ctrl`` edge), the reset of
+one domain alone, the new crossing path (one core period, like the count's),
+the register map, the interrupt path, the Vt mix and the drop.
+
+Review of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL change and its specification section were then given, with the
+statement of work alone, to a reviewer who had no part in them. It worked
+cases cycle by cycle and ran its own short bench on the patched RTL (errors
+65,535 to 65,540 in both phases, reads across four wraps, each reset alone
+and both together).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - No test reached saturation: the released bench makes at most 36
+       framing errors in a run, and a mutant that reads ``errors`` without
+       the flag (release 1.1's behaviour) passed every released run.
+     - high
+     - The saturation phase in ``eco/tb.patch`` drives real errors, so it
+       also runs on netlists, and checks after each error from 65,533.
+     - The phase fails on the released RTL at error 65,536
+   * - R2
+     - The new flop enters after scan stitching, and the shift check would
+       either miss it (left off the chains) or fail on its length and
+       polarity.
+     - medium
+     - As E3.
+     - As E3
+   * - R3
+     - The specification named only the flag-to-read-data crossing as new
+       timing; the flag's own D input, ``tile_drop`` ANDed with a full
+       count, is the path that matters, since ``tile_drop`` is the thinnest
+       path outside the lanes (+54.6 ps into the count at 800 ps).
+     - low
+     - The ECO times every path through new logic, the flag's D included,
+       and the run record gives the worst of them.
+     - Run eco-1
+   * - R4
+     - The interface's collision table said that two close errors raise
+       ``ERRORS`` by two, which is false from 65,534 on.
+     - low
+     - The row says "by two, up to 65,535".
+     - Interface specification, section Collisions
