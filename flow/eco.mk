@@ -67,45 +67,33 @@ $(ECO_FLOW)/eco_placed.def $(ECO_FLOW)/routed_nets.txt $(ECO_FLOW)/chains.txt &:
 	  || { tail -20 $(ECO_FLOW)/eco_place.log; exit 1; }
 	grep -E '^(Patch|Chain|Dead|Fillers|Before|After|Nets)' $(ECO_FLOW)/eco_place.log
 
-# Routing of the changed nets, every other net held as special wiring in a scratch session
-# Where held wires shut the router out of a new cell's pin (DRT-0073) or hem in a violation that it leaves,
-# those wires are taken up, their nets join the nets to route, and the route runs again, four rounds at most.
-ECO_ROUTE_RUN = ECO_ROUTE_LEFS='$(FLOW_LEFS)' ECO_ROUTE_LIBS='$(call figure_libs,SS)' ECO_ROUTE_SDC=constraints/func.sdc \
-	ECO_ROUTE_DEF_IN=$(ECO_FLOW)/route_in.def ECO_ROUTE_NETS=$(ECO_FLOW)/route_nets.txt \
-	ECO_ROUTE_DEF_OUT=$(ECO_FLOW)/eco_scratch.def $(ECO_LAYER_SETTINGS) \
-	$(ROUTER_EXE) -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/eco_route.tcl
-ECO_ACCESS_RUN = ECO_ACCESS_LEFS='$(FLOW_LEFS)' ECO_ACCESS_DEF_IN=$(ECO_FLOW)/route_in.def \
-	ECO_ACCESS_PINS=$(ECO_FLOW)/pins_without_access.txt ECO_ACCESS_BOXES=$(ECO_FLOW)/violations.txt \
-	ECO_ACCESS_NETS=$(ECO_FLOW)/route_nets.txt \
-	ECO_ACCESS_DEF_OUT=$(ECO_FLOW)/route_in.def \
-	$(ROUTER_EXE) -exit -no_init -no_splash flow/eco_access.tcl
+# Routing rounds, every other net held as special wiring in a scratch session
+ECO_ROUTE_ENV = ECO_FLOW=$(ECO_FLOW) ROUTER_EXE=$(ROUTER_EXE) ECO_THREADS=$(FLOW_THREADS) \
+	ECO_ROUTE_LEFS='$(FLOW_LEFS)' ECO_ACCESS_LEFS='$(FLOW_LEFS)' ECO_ROUTE_LIBS='$(call figure_libs,SS)' \
+	ECO_ROUTE_SDC=constraints/func.sdc $(ECO_LAYER_SETTINGS)
 
 eco-route: $(ECO_FLOW)/eco_routed.def
 
 $(ECO_FLOW)/route.sha256: $(ECO_FLOW)/eco_placed.def FORCE
 	$(call stamp,$(ECO_FLOW)/eco_placed.def $(ECO_FLOW)/routed_nets.txt flow/eco_route.tcl flow/eco_access.tcl \
-	  scripts/splice_routes.py flow/config.mk,$(ECO_SETTINGS))
+	  flow/eco_route_rounds.sh flow/eco_hold.tcl scripts/splice_routes.py flow/config.mk,$(ECO_SETTINGS))
 
-$(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/route_nets.txt &: $(ECO_FLOW)/route.sha256
-	cp $(ECO_FLOW)/eco_placed.def $(ECO_FLOW)/route_in.def
-	cp $(ECO_FLOW)/routed_nets.txt $(ECO_FLOW)/route_nets.txt
-	for round in 1 2 3 4; do \
-	  rm -f $(ECO_FLOW)/eco_scratch_drc.rpt; \
-	  if $(ECO_ROUTE_RUN) > $(ECO_FLOW)/eco_route_$$round.log 2>&1; then break; fi; \
-	  sed -n 's/.*DRT-007[34]\] No access point for \([^ ]*\) (.*/\1/p' $(ECO_FLOW)/eco_route_$$round.log \
-	    | sort -u > $(ECO_FLOW)/pins_without_access.txt; \
-	  sed -n 's/.*bbox = (\([-0-9.]*\), \([-0-9.]*\)) - (\([-0-9.]*\), \([-0-9.]*\)).*/\1 \2 \3 \4/p' \
-	    $(ECO_FLOW)/eco_scratch_drc.rpt > $(ECO_FLOW)/violations.txt 2> /dev/null || true; \
-	  if [ $$round = 4 ] || [ ! -s $(ECO_FLOW)/pins_without_access.txt -a ! -s $(ECO_FLOW)/violations.txt ]; then \
-	    tail -20 $(ECO_FLOW)/eco_route_$$round.log; exit 1; fi; \
-	  echo "route round $$round: $$(wc -l < $(ECO_FLOW)/pins_without_access.txt) pins without access," \
-	    "$$(wc -l < $(ECO_FLOW)/violations.txt) violations"; \
-	  $(ECO_ACCESS_RUN) > $(ECO_FLOW)/eco_access_$$round.log 2>&1 || { tail -20 $(ECO_FLOW)/eco_access_$$round.log; exit 1; }; \
-	  grep 'Nets taken up' $(ECO_FLOW)/eco_access_$$round.log; \
-	done
-	grep 'detailed route violations' $(ECO_FLOW)/eco_route_*.log | tail -1
-	python3 scripts/splice_routes.py $(ECO_FLOW)/route_in.def $(ECO_FLOW)/eco_scratch.def $(ECO_FLOW)/route_nets.txt \
-	  $(ECO_FLOW)/eco_routed.def
+# First the changed nets; then the hold and setup buffers that the extracted route needs, and their nets
+$(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/declared_routes.txt &: $(ECO_FLOW)/route.sha256
+	$(ECO_ROUTE_ENV) flow/eco_route_rounds.sh $(ECO_FLOW)/eco_placed.def $(ECO_FLOW)/routed_nets.txt \
+	  $(ECO_FLOW)/first_routed.def route
+	ECO_LEFS='$(FLOW_LEFS)' ECO_LIBS_SLOW='$(call figure_libs,SS)' ECO_LIBS_FAST='$(call figure_libs,FF)' \
+	  ECO_DEF_IN=$(ECO_FLOW)/first_routed.def ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_SDC=constraints/func.sdc SCAN_EN_FREE=1 \
+	  ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_NETS=$(ECO_FLOW)/route_nets.txt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_OUT_DIR=$(ECO_FLOW) ECO_HOLD_NETS=$(ECO_FLOW)/hold_changed_nets.txt \
+	  ECO_DEF_OUT=$(ECO_FLOW)/hold_placed.def \
+	  $(ROUTER_EXE) -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/eco_hold.tcl > $(ECO_FLOW)/eco_hold.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/eco_hold.log; exit 1; }
+	grep -E '^(Hold endpoints|Hold at|Setup through)' $(ECO_FLOW)/eco_hold.log
+	$(ECO_ROUTE_ENV) flow/eco_route_rounds.sh $(ECO_FLOW)/hold_placed.def $(ECO_FLOW)/hold_changed_nets.txt \
+	  $(ECO_FLOW)/eco_routed.def hold
+	cat $(ECO_FLOW)/route_nets.txt $(ECO_FLOW)/hold_nets.txt | sort -u > $(ECO_FLOW)/declared_routes.txt
 
 # Database of the routed ECO, then the stock flow's fill, report and GDS steps
 $(ECO_RESULTS)/5_route.odb: $(ECO_FLOW)/eco_routed.def $(FLOW_RESULTS)/5_route.sdc
@@ -128,7 +116,7 @@ $(ECO_FINAL_TARGETS) &: $(ECO_RESULTS)/5_route.odb
 # clock net moved.
 .PHONY: check-wiring
 check-wiring: $(ECO_FLOW)/final.def $(FLOW_WORK)/final.def
-	{ cat $(ECO_FLOW)/route_nets.txt $(ECO_FLOW)/removed_nets.txt; printf '%s\n' VDD VSS; } > $(ECO_FLOW)/declared_nets.txt
+	{ cat $(ECO_FLOW)/declared_routes.txt $(ECO_FLOW)/removed_nets.txt; printf '%s\n' VDD VSS; } > $(ECO_FLOW)/declared_nets.txt
 	python3 scripts/compare_wiring.py --start $(FLOW_WORK)/final.def --final $(ECO_FLOW)/final.def \
 	  --allowed $(ECO_FLOW)/declared_nets.txt --report $(ECO_FLOW)/wiring.tsv | tee $(ECO_FLOW)/check_wiring.txt \
 	  | grep -v '^NOTE'
@@ -137,3 +125,18 @@ check-wiring: $(ECO_FLOW)/final.def $(FLOW_WORK)/final.def
 	  --allowed $(ECO_FLOW)/wiring_moved_declared.txt > $(ECO_FLOW)/check_wiring_bad.txt; then \
 	  echo "compare_wiring.py passed a layout with a held net moved"; exit 1; fi
 	grep '^FAIL wiring: 2 of 2 differing nets not declared' $(ECO_FLOW)/check_wiring_bad.txt
+
+# Worst setup at SS and hold at FF of the paths that the ECO changed, in the functional mode
+ECO_SLACK_DIR := $(ECO_FLOW)/slack
+.PHONY: eco-slack
+eco-slack: $(ECO_SLACK_DIR)/max.txt $(ECO_SLACK_DIR)/min.txt
+	cat $^
+
+$(ECO_SLACK_DIR)/%.txt: $(ECO_FLOW)/final.def scripts/eco_slack.tcl
+	mkdir -p $(ECO_SLACK_DIR)
+	SLACK_DEF=$(ECO_FLOW)/final.def SLACK_LEFS='$(FLOW_LEFS)' SLACK_KIND=$* \
+	  SLACK_LIBS='$(if $(filter max,$*),$(call figure_libs,SS),$(call figure_libs,FF))' \
+	  SLACK_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SLACK_SDC=constraints/func.sdc \
+	  SLACK_CELLS=$(ECO_FLOW)/cells.tsv SLACK_PATCH=$(ECO_FLOW)/patch.txt SLACK_OUT=$(ECO_SLACK_DIR)/$* \
+	  $(ROUTER_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/eco_slack.tcl > $(ECO_SLACK_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(ECO_SLACK_DIR)/$*.log; exit 1; }

@@ -228,7 +228,8 @@ close $report
 
 # New registers: clock, scan enable and chain
 # A new flop takes the clock leaf, the scan enable and the chain of the nearest flop on the free tree of its
-# clock, and is stitched in after it. Synchronizer stages are never split.
+# clock, and is stitched in ahead of it: it takes over that flop's scan input, and drives it. No functional net
+# gains a load that way. Synchronizer stages are never split.
 proc clock_source {iterm} {
   set net [$iterm getNet]
   set gated 0
@@ -254,41 +255,6 @@ proc clock_source {iterm} {
   return ""
 }
 
-# The load on a flop's QN net that carries its chain on
-proc scan_successor {flop} {
-  set net [[$flop findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "SI"} {
-      return [list $iterm $inst]
-    }
-    if {[regexp {^(BUF|INV|HB|CKINV)} $master] && $pin eq "A"} {
-      set follow $inst
-      for {set depth 0} {$depth < 64} {incr depth} {
-        set next [[$follow findITerm Y] getNet]
-        set reached ""
-        foreach load [$next getITerms] {
-          set load_master [[[$load getInst] getMaster] getName]
-          set load_pin [[$load getMTerm] getName]
-          if {[string match SDFH* $load_master] && $load_pin eq "SI"} {
-            return [list $iterm [$load getInst]]
-          }
-          if {[regexp {^(BUF|INV|HB|CKINV)} $load_master] && $load_pin eq "A"} {
-            set reached [$load getInst]
-          }
-        }
-        if {$reached eq ""} {
-          break
-        }
-        set follow $reached
-      }
-    }
-  }
-  return ""
-}
-
 set chain_edits {}
 foreach name $added {
   set flop [$block findInst $name]
@@ -309,8 +275,8 @@ foreach name $added {
     if {$best ne "" && $distance >= $best_distance} {
       continue
     }
-    set successor [scan_successor $inst]
-    if {$successor eq "" || [string match *reset_sync* [[lindex $successor 1] getName]]} {
+    set scan_net [[$inst findITerm SI] getNet]
+    if {$scan_net eq "NULL" || [llength [$scan_net getBTerms]]} {
       continue
     }
     set best $inst
@@ -321,13 +287,13 @@ foreach name $added {
   }
   [$flop findITerm CLK] connect [[$best findITerm CLK] getNet]
   [$flop findITerm SE] connect [branch_of [[[$best findITerm SE] getNet] getName]]
-  lassign [scan_successor $best] load successor
-  set scan_net [[$best findITerm QN] getNet]
-  [$flop findITerm SI] connect [branch_of [$scan_net getName]]
-  $load disconnect
-  $load connect [[$flop findITerm QN] getNet]
-  lappend chain_edits "$name after [$best getName], before [$successor getName], clock leaf [[[$best findITerm CLK] getNet] getName]"
-  utl::report "Chain: $name after [$best getName], before [$successor getName]"
+  set scan_input [$best findITerm SI]
+  set scan_net [$scan_input getNet]
+  $scan_input disconnect
+  [$flop findITerm SI] connect $scan_net
+  $scan_input connect [[$flop findITerm QN] getNet]
+  lappend chain_edits "$name before [$best getName], clock leaf [[[$best findITerm CLK] getNet] getName]"
+  utl::report "Chain: $name before [$best getName]"
 }
 foreach buffer $branch_insts {
   if {![dict exists $target [$buffer getName]] || [dict get $target [$buffer getName]] eq ""} {
@@ -386,11 +352,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set row_height 270
-set reach 3000
 set fillers_removed [dict create]
-foreach inst $new_insts {
-  lassign [dict get $target [$inst getName]] x y
+proc clear_fillers {x y} {
+  global fillers_by_row fillers_removed block
+  set row_height 270
+  set reach 3000
   foreach row_y [dict keys $fillers_by_row] {
     if {abs($row_y + $row_height / 2 - $y) > 2 * $row_height} {
       continue
@@ -404,6 +370,10 @@ foreach inst $new_insts {
       }
     }
   }
+}
+foreach inst $new_insts {
+  lassign [dict get $target [$inst getName]] x y
+  clear_fillers $x $y
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
@@ -470,6 +440,7 @@ if {$hold_slack < $hold_margin} {
 }
 detailed_placement
 new_logic_slack "After repair"
+
 filler_placement -prefix ${prefix}fill_ $::env(ECO_FILL_CELLS)
 
 # Old cells must stand exactly as they did
