@@ -137,6 +137,7 @@ $(ECO_SLACK_DIR)/%.txt: $(ECO_FLOW)/final.def scripts/eco_slack.tcl
 	SLACK_DEF=$(ECO_FLOW)/final.def SLACK_LEFS='$(FLOW_LEFS)' SLACK_KIND=$* \
 	  SLACK_LIBS='$(if $(filter max,$*),$(call figure_libs,SS),$(call figure_libs,FF))' \
 	  SLACK_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SLACK_SDC=constraints/func.sdc \
-	  SLACK_CELLS=$(ECO_FLOW)/cells.tsv SLACK_PATCH=$(ECO_FLOW)/patch.txt SLACK_OUT=$(ECO_SLACK_DIR)/$* \
+	  SLACK_CELLS=$(ECO_FLOW)/cells.tsv SLACK_PATCH=$(ECO_FLOW)/patch.txt SLACK_ROUTED=$(ECO_FLOW)/declared_routes.txt \
+	  SLACK_OUT=$(ECO_SLACK_DIR)/$* \
 	  $(ROUTER_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/eco_slack.tcl > $(ECO_SLACK_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(ECO_SLACK_DIR)/$*.log; exit 1; }

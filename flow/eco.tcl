@@ -228,8 +228,8 @@ close $report
 
 # New registers: clock, scan enable and chain
 # A new flop takes the clock leaf, the scan enable and the chain of the nearest flop on the free tree of its
-# clock, and is stitched in ahead of it: it takes over that flop's scan input, and drives it. No functional net
-# gains a load that way. Synchronizer stages are never split.
+# clock whose scan input is a hop of its own, and is stitched in ahead of it: it takes over that hop and drives
+# the flop's scan input. No functional net gains or loses a load that way. Synchronizer stages are never split.
 proc clock_source {iterm} {
   set net [$iterm getNet]
   set gated 0
@@ -275,8 +275,10 @@ foreach name $added {
     if {$best ne "" && $distance >= $best_distance} {
       continue
     }
+    # Only a scan hop of its own (driver and this SI alone) is taken over, since a functional net that also
+    # carries the chain would be rerouted under its timing-critical loads.
     set scan_net [[$inst findITerm SI] getNet]
-    if {$scan_net eq "NULL" || [llength [$scan_net getBTerms]]} {
+    if {$scan_net eq "NULL" || [llength [$scan_net getBTerms]] || [llength [$scan_net getITerms]] != 2} {
       continue
     }
     set best $inst

@@ -118,11 +118,18 @@ foreach name $routed {
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
     lappend loads [list [get_property $load slack_max] $load]
   }
-  set loads [lsort -real -index 0 $loads]
-  if {[llength $loads] < 3} {
+  # Only loads with room to spare move, so that no late load gets the buffer's delay
+  set path_slack [get_property [lindex $paths 0] slack]
+  set others {}
+  foreach entry $loads {
+    lassign $entry slack load
+    if {$slack >= $path_slack + 2 * $setup_margin} {
+      lappend others $load
+    }
+  }
+  if {[llength $others] < 2} {
     continue
   }
-  set others [lmap entry [lrange $loads 1 end] {lindex $entry 1}]
   set first [get_cells -of_objects [lindex $others 0]]
   set box [[$block findInst [get_full_name $first]] getBBox]
   incr isolated

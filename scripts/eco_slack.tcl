@@ -1,6 +1,6 @@
 # Worst slack of the paths that an ECO changed: through the output of every added cell, through the driver of
-# every old net that gained a branch, and into the D pin of every changed register, at one corner in the
-# functional mode
+# every old net that gained a branch or was routed again, and into the D pin of every changed register, at one
+# corner in the functional mode
 
 foreach lef $::env(SLACK_LEFS) {
   read_lef $lef
@@ -36,6 +36,16 @@ foreach line [lrange [split [read $file] \n] 1 end] {
       lappend pins $driver
     }
     foreach driver [get_ports -quiet -of_objects $net -filter "direction == input"] {
+      lappend pins $driver
+    }
+  }
+}
+close $file
+set file [open $::env(SLACK_ROUTED)]
+foreach name [split [read $file] \n] {
+  set net [get_nets -quiet $name]
+  if {$name ne "" && $net ne ""} {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       lappend pins $driver
     }
   }
