@@ -30,7 +30,7 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(ROUTER_EXE) \
 	NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: eco eco-patch eco-place eco-route
+.PHONY: eco eco-patch eco-place eco-route eco-image
 
 eco: $(ECO_FINAL_TARGETS)
 
@@ -141,3 +141,12 @@ $(ECO_SLACK_DIR)/%.txt: $(ECO_FLOW)/final.def scripts/eco_slack.tcl
 	  SLACK_OUT=$(ECO_SLACK_DIR)/$* \
 	  $(ROUTER_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/eco_slack.tcl > $(ECO_SLACK_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(ECO_SLACK_DIR)/$*.log; exit 1; }
+
+# Picture of the ECO around the control registers: copied cells, branch buffers, hold and split buffers and the
+# new flop in highlight groups 0 to 3
+ECO_IMAGE_AREA := 130 100 200 142.788
+eco-image: $(ECO_FLOW)/amber_ofu_eco.png
+
+$(ECO_FLOW)/amber_ofu_eco.png: $(ECO_FLOW)/final.def flow/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(FLOW_LEFS)' IMAGE_DEF=$< IMAGE_AREA='$(ECO_IMAGE_AREA)' IMAGE_FILE=$@ \
+	  openroad -gui -exit -no_init -no_splash flow/eco_image.tcl > $(ECO_FLOW)/image.log 2>&1

@@ -1,4 +1,5 @@
-# Clock arrivals and power of the routed block at one corner, for the checks beside this script
+# Clock arrivals and power of the routed block at one corner, for the checks beside this script and the
+# integration notes
 
 set out $::env(FIGURES_DIR)
 set corner $::env(FIGURES_CORNER)
@@ -45,6 +46,13 @@ foreach clock {clk_core clk_ctrl} {
   }
 }
 close $table
+
+# Mean clock arrival at the registers, as the port budgets count from it
+set means [open $out/mean_arrival_$corner.tsv w]
+foreach clock {clk_core clk_ctrl} {
+  puts $means [format "%s\t%.1f" $clock [mean_clock_arrival $clock]]
+}
+close $means
 
 # Power
 # Leakage needs no activity, so the default toggle rates serve.
