@@ -27,3 +27,31 @@ amber_ofu_1250,setup_slack_ns,0.019827
 amber_ofu_1250,synth_cells,39086
 amber_ofu_1250,timed_endpoints,51074
 amber_ofu_1250,wire_length_um,391075
+amber_ofu_1250_eco1,bench_tile_cycles,1885
+amber_ofu_1250_eco1,cell_area_um2,8076.28
+amber_ofu_1250_eco1,core_area_um2,28710.2
+amber_ofu_1250_eco1,die_area_um2,30272.6
+amber_ofu_1250_eco1,excepted_endpoints,8
+amber_ofu_1250_eco1,exceptions,10
+amber_ofu_1250_eco1,hold_slack_ns,0.016008
+amber_ofu_1250_eco1,max_delays_ns,7.4
+amber_ofu_1250_eco1,period_ns,0.8
+amber_ofu_1250_eco1,power_mw,65.682
+amber_ofu_1250_eco1,setup_slack_ns,0.019376
+amber_ofu_1250_eco1,synth_cells,40016
+amber_ofu_1250_eco1,timed_endpoints,51078
+amber_ofu_1250_eco1,wire_length_um,392488
+amber_ofu_eco1,bench_tile_cycles,1885
+amber_ofu_eco1,cell_area_um2,8069.83
+amber_ofu_eco1,core_area_um2,28710.2
+amber_ofu_eco1,die_area_um2,30272.6
+amber_ofu_eco1,excepted_endpoints,8
+amber_ofu_eco1,exceptions,10
+amber_ofu_eco1,hold_slack_ns,0.012088
+amber_ofu_eco1,max_delays_ns,7.66667
+amber_ofu_eco1,period_ns,0.888889
+amber_ofu_eco1,power_mw,61.1689
+amber_ofu_eco1,setup_slack_ns,0.021712
+amber_ofu_eco1,synth_cells,39154
+amber_ofu_eco1,timed_endpoints,51078
+amber_ofu_eco1,wire_length_um,394345
