@@ -19,7 +19,12 @@ provide is in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Release 1.1 is commit c2a4efa. Its figures are from run release-1.1
+Release 1.1 is commit be3e610. Its sources, flow and scripts equal those of
+c2a4efa, which was first named as the release, and it is the first commit that
+also holds release 1.1's own sign-off record in `runs/signoff.csv`: at
+c2a4efa the record still had release 1.0's rows for `amber_ofu` and none for
+`amber_ofu_1250`, so `make signoff-grades RELEASE=1` failed the record check
+there. Its figures are from run release-1.1
 (`make signoff-grades RELEASE=1 SIGNOFF_ARGS=--record` on a clean checkout of
 commit d12830e, whose flow and sources c2a4efa keeps, with the project's own
 checks run again on c2a4efa; record in
@@ -55,6 +60,20 @@ clock pins, and from sign-off's skew over the flops. The 1.25 GHz grade's
 pins and supply shapes equal those of release 1.0.
 
 ## Status
+
+Release 1.2 (ERRORS saturates, as an ECO on both grades' release 1.1
+databases) is built by `make eco` and signed off at each ECO level in the
+development build: `make ECO=1 signoff SIGNOFF_ARGS=--record` gave SIGNOFF
+PASS, 29 passed, for `amber_ofu_eco1` (setup +21.7 ps, hold +12.1 ps, 141
+cells added, 39 removed, 304 nets rerouted) and `amber_ofu_1250_eco1` (setup
++19.4 ps, hold +16.0 ps, 157 added, 34 removed, 308 rerouted), with frozen
+judged and every own check passing, the wiring comparison and the scan
+shift through all eight chains included. The record of those runs is
+committed. Not yet done: the release run (`make signoff-grades RELEASE=1`
+from a clean checkout, without `--record`), the run records eco-1 and
+release-1.2, the ECO columns of the table above and the ECO section of the
+integration notes; release 1.2 is therefore not yet named.
+
 
 Release 1.1 is signed off for both grades: one `make signoff-grades
 RELEASE=1` run from a clean checkout gave SIGNOFF PASS for each grade in the
