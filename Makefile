@@ -81,8 +81,12 @@ ECO_SOURCE_STAMP := $(ECO_SOURCES)/inputs.sha256
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)/patched
 
+# The copies serve both grades, so their stamp holds no period: a change of grade must not patch them again while
+# the other grade's build reads them.
 $(ECO_SOURCE_STAMP): FORCE
-	$(call stamp,$(RELEASE_RTL_FILES) tb/*.sv $(ECO_PATCHES),)
+	@mkdir -p $(@D)
+	@sha256sum $(RELEASE_RTL_FILES) tb/*.sv $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 
 $(ECO_SOURCES)/patched: $(ECO_SOURCE_STAMP)
 	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $@
@@ -285,11 +289,13 @@ signoff: $(FLOW_FINAL_TARGETS)
 	exit $$status
 
 # Release 1.2: both grades' ECOs
-# The release 1.1 layouts are rebuilt side by side, each with its ECO, and must equal release 1.1's. Each ECO's
+# The patched sources are made once, ahead of the two grades' builds, which both read them. The release 1.1 layouts
+# are rebuilt side by side, each with its ECO, and must equal release 1.1's. Each ECO's
 # sign-off follows in turn, then the checks between the grades. RELEASE and SIGNOFF_ARGS pass on to each.
 .PHONY: signoff-grades check-start-digests
 signoff-grades:
 	status=0; \
+	$(MAKE) --no-print-directory eco-sources || exit 1; \
 	$(MAKE) --no-print-directory GRADE=1125 final eco > build/final_1125.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory GRADE=1250 final eco > build/final_1250.log 2>&1 & second=$$!; \
 	wait $$first || { status=1; tail -20 build/final_1125.log; }; \
