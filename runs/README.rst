@@ -29,12 +29,20 @@ Run                                          Stage reached  WNS    TNS      Hold
 `grade1250-2 <grade1250-2.rst>`_             sign-off       +10.9  0        +13.1 35 tracks, 35 edges 0   8,072
 `release-1.1 <release-1.1.rst>`_ (1.125 GHz) sign-off       +21.6  0        +12.0 19 tracks, 19 edges 0   8,061
 `release-1.1 <release-1.1.rst>`_ (1.25 GHz)  sign-off       +19.8  0        +11.9 1 track, 1 edge     0   8,067
+`eco-1 <eco-1.rst>`_ (1.125 GHz)             ECO, sign-off  +21.7  0        +12.1 n/a                 0   8,070
+`eco-1 <eco-1.rst>`_ (1.25 GHz)              ECO, sign-off  +19.4  0        +16.0 n/a                 0   8,076
+`release-1.2 <release-1.2.rst>`_ (1.125 GHz) sign-off       +21.7  0        +12.1 n/a                 0   8,070
+`release-1.2 <release-1.2.rst>`_ (1.25 GHz)  sign-off       +19.4  0        +16.0 n/a                 0   8,076
 ============================================ ============== ====== ======== ===== =================== === ===============
 
 The recovery-1 row is the recovery stage's own timing by the router's
 timer. Run release-1.0 was also held to the release bars. Run baseline-800
 times the layout of release 1.0 before recovery with the 1.25 GHz grade's
 800 ps core clock, and later rows name their grade.
+
+The eco-1 and release-1.2 rows are the ECO layouts of release 1.2. Their
+changed nets were routed in a scratch session with every other net held, so
+no global-route overflow of the whole block applies.
 
 Overflow is the global router's count of tracks over capacity, each on a
 gcell edge whose neighbours still had free tracks. DRC is the router's
