@@ -199,6 +199,95 @@ the supply pins to M7, and every port to a timing check or arc against a
 clock in each Liberty view, except the constant response codes and the
 ignored write bits that the sign-off configuration lists.
 
+Release 1.2: the ECO layouts
+----------------------------
+
+Release 1.2 makes ``ERRORS`` saturate (specification, section *Saturating
+error count (release 1.2)*) by an ECO on each grade's routed layout of
+release 1.1. ``make ECO=1 views`` (with ``GRADE=1250`` for the 1.25 GHz
+grade) writes the ECO layout's views into ``build/eco/views/`` or
+``build/amber_ofu_1250/eco/views/``, with the same file names, the same
+checks and the same rules as above. The outline, pins, supply shapes and
+every old cell's place and clock branch are those of release 1.1: sign-off's
+frozen check judged placement, clock tree, ports, pins and outline
+unchanged, apart from the new flop and the removed gates that it lists. The
+figures below are from run release-1.2; the port hold of both releases is
+from the project's port-hold script (``make port-hold``, and ``ECO=1``),
+which extracts on its own. Its release 1.1 figures differ from the port-hold
+table above by up to 19.4 ps (``vec_*`` outputs), so each table compares only
+within itself.
+
+Mean clock arrival at the registers, from sign-off's reports:
+
+=============== ====== ================= ================= ================= =================
+Clock           Corner 1.125 GHz, 1.1    1.125 GHz, ECO    1.25 GHz, 1.1     1.25 GHz, ECO
+=============== ====== ================= ================= ================= =================
+``clk_core``    SS     250.8 ps          250.9 ps          253.4 ps          253.4 ps
+``clk_ctrl``    SS     260.9 ps          261.8 ps          271.7 ps          272.3 ps
+``clk_core``    FF     147.5 ps          147.5 ps          153.3 ps          153.3 ps
+``clk_ctrl``    FF     148.6 ps          149.0 ps          155.9 ps          156.2 ps
+=============== ====== ================= ================= ================= =================
+
+The earliest and latest arrival at SS, memories' clock pins included, moved
+by at most 1.1 ps (``clk_ctrl``, 282.3 to 283.9 ps in release 1.1, 283.4 to
+284.7 ps in the ECO at 1.125 GHz).
+
+Hold at FF by port group, the worse of both modes:
+
+=========================== ================= ================= ================= =================
+Ports                       1.125 GHz, 1.1    1.125 GHz, ECO    1.25 GHz, 1.1     1.25 GHz, ECO
+=========================== ================= ================= ================= =================
+``scan_in`` into the chains 13.3 ps           13.6 ps           18.4 ps           18.4 ps
+``csr_*`` inputs            16.2 ps           16.2 ps           17.8 ps           17.8 ps
+``pix_*`` inputs            21.6 ps           21.8 ps           25.2 ps           25.3 ps
+``vec_tready``              38.3 ps           38.5 ps           31.9 ps           32.0 ps
+``scan_out``                45.3 ps           45.4 ps           45.2 ps           39.1 ps
+``csr_*`` outputs           49.0 ps           49.7 ps           54.0 ps           54.0 ps
+``vec_*`` outputs           36.9 ps           37.1 ps           35.6 ps           35.6 ps
+``pix_tready``              84.4 ps           89.3 ps           87.3 ps           87.3 ps
+=========================== ================= ================= ================= =================
+
+The 1.25 GHz ECO's ``scan_out`` figure comes from a new worst start point,
+``u_census.g_level0_pair[3].g_word[8].pixels[45]`` (release 1.1:
+``u_output.skid_second[0]``); that path was not traced to a rerouted net. Each grade's smallest
+figures, at the ``scan_in`` and ``csr_*`` inputs, moved by 0.3 ps at most.
+
+Scan chains, from the chain report that the ECO writes (release 1.1's from
+its stitch step):
+
+===== ========================== ==========================
+Chain Release 1.1, both grades   ECO, both grades
+===== ========================== ==========================
+0     102 flops, non-inverting   the same
+1     1,735 flops, inverting     1,736 flops, non-inverting
+2, 3  1,735 flops, inverting     the same
+4     1,736 flops, non-inverting the same
+5, 6  1,735 flops, inverting     the same
+7     1,736 flops, non-inverting the same
+===== ========================== ==========================
+
+The new flop, ``u_loader.error_saturated``, is in chain 1 of both grades,
+ahead of ``g_lane[15].u_lane.key[10]`` at 1.125 GHz and
+``u_census.g_pixel[0].current[20]`` at 1.25 GHz, on that flop's clock leaf.
+Its ``SDFHx1`` has an inverting output, so chain 1 changes polarity.
+
+What the top must redo for release 1.2:
+
+- Replace the block's GDS, netlist, SPEF and Liberty views with the ECO's,
+  and run the top's merge, DRC and LVS again. The LEF abstract is unchanged
+  (the abstract written from each ECO layout is identical, byte for byte,
+  to release 1.1's, in both grades), so the top's floorplan, placement and routing stay.
+- Time the top again, flat or with the new Liberty views. Its clock balance
+  to the block holds, since the mean arrivals moved by 0.9 ps at most, but
+  the port hold at FF moved by up to 6.1 ps at ``scan_out`` of the 1.25 GHz
+  grade, and must be judged again with the new views.
+- Regenerate the scan patterns and the shift test for chain 1: 1,736 flops
+  and non-inverting in both grades, one more flop and the opposite polarity
+  of release 1.1.
+- Simulate the top's tests that read ``ERRORS`` with the new netlist, and
+  tell the safety software that ``ERRORS`` holds at 65,535 rather than
+  wrapping.
+
 What the top must keep
 ----------------------
 
