@@ -174,8 +174,8 @@ ECO levels' source checks (`signoff run --only lock,design,bench` of
 `amber_ofu_eco1` on the patched copy, and `lock,design` of
 `amber_ofu_1250_eco1`). Each of the project's own checks is also run on a
 bad case of its own (in `tests/cases/`, or made from a built file), which it
-must reject. `.ci/run` took 692 s on 15 cores in a clean clone of commit
-a417b5d, and @CITIME@ on the last commit of release 1.2's documents.
+must reject. `.ci/run` took 750 s on 15 cores in a clean clone of commit
+0835f99, with an empty home folder (19 checks passed).
 
 `build/` may be a link to a cache folder; the Makefile creates a plain one
 when it is absent. Each stage is redone when the content of its inputs
