@@ -69,6 +69,7 @@ module amber_ofu #(
   logic [4:0]  cost_limit;
   logic [15:0] tiles_done;
   logic [15:0] error_count;
+  logic        error_saturated;
   logic        busy;
   logic [1:0]  slots_used;
 
@@ -96,6 +97,7 @@ module amber_ofu #(
     .core_reset  (rst_core),
     .tiles_done  (tiles_done),
     .errors      (error_count),
+    .errors_saturated (error_saturated),
     .busy        (busy),
     .slots       (slots_used),
     .ctrl_enable (ctrl_enable),
@@ -160,6 +162,7 @@ module amber_ofu #(
     .cost_limit        (cost_limit),
     .slot_cost_limit   (slot_cost_limit),
     .error_count       (error_count),
+    .error_saturated   (error_saturated),
     .slot_free         (slot_free),
     .tile_start        (tile_start),
     .tile_drop         (tile_drop),

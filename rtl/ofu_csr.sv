@@ -1,9 +1,10 @@
 // AXI4-Lite register block on clk_ctrl. The counts and status levels of the
 // core are read across as they stand, and we keep a copy of each count that
-// raises its interrupt status bit when the count moves. Every AXI4-Lite input
-// is registered before use except the two response ready inputs, which clear
-// their valid registers directly because a registered ready would repeat a
-// response.
+// raises its interrupt status bit when the count moves. The error count runs
+// on past 65,535, so every error still moves it, and ERRORS reads 65,535 once
+// the loader's saturation flag is set. Every AXI4-Lite input is registered
+// before use except the two response ready inputs, which clear their valid
+// registers directly because a registered ready would repeat a response.
 
 module ofu_csr (
   input  logic        clk,
@@ -32,6 +33,7 @@ module ofu_csr (
   input  logic        core_reset,
   input  logic [15:0] tiles_done,
   input  logic [15:0] errors,
+  input  logic        errors_saturated,
   input  logic        busy,
   input  logic [1:0]  slots,
 
@@ -168,7 +170,7 @@ module ofu_csr (
       ADDR_IRQ_STATUS: read_value[1:0] = irq_status;
       ADDR_IRQ_MASK:   read_value[1:0] = irq_mask;
       ADDR_TILES_DONE: read_value[15:0] = tiles_done;
-      ADDR_ERRORS:     read_value[15:0] = errors;
+      ADDR_ERRORS:     read_value[15:0] = errors | {16{errors_saturated}};
       ADDR_COST_LIMIT: read_value[4:0] = cost_limit;
       default:         read_value = '0;
     endcase

@@ -21,6 +21,7 @@ module ofu_loader (
   input  logic [4:0]   cost_limit,
   output logic [9:0]   slot_cost_limit,
   output logic [15:0]  error_count,
+  output logic         error_saturated,
 
   // tile slots
   input  logic [1:0]   slot_free,
@@ -181,6 +182,7 @@ module ofu_loader (
       finishing       <= 1'b0;
       finish_slot     <= 1'b0;
       error_count     <= '0;
+      error_saturated <= 1'b0;
     end else begin
       tile_active     <= tile_active_next;
       discard         <= discard_next;
@@ -194,8 +196,14 @@ module ofu_loader (
       if (tile_end) begin
         finish_slot <= load_slot;
       end
+      // The count runs on and wraps, so that the control side still sees
+      // every error as a change; the flag holds once the count has wrapped,
+      // and ERRORS then reads 65,535.
       if (tile_drop) begin
         error_count <= error_count + 16'd1;
+        if (error_count == 16'hFFFF) begin
+          error_saturated <= 1'b1;
+        end
       end
     end
   end
