@@ -56,6 +56,38 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
+# Spare cells for metal-only ECOs (flow/spares.tcl)
+# Clusters on a 20 um grid centred on the core, a line along the middle of each channel between the memories,
+# half the pitch beside the control registers and the loader's framing and error registers, and more clusters
+# wherever a row point is still over 18.5 um (x plus y) from a cluster's box, so that every register ends within
+# 20 um. A cluster is sized from release 1.2's ECO, which took about 50 gates, 30 hold buffers and 80 branch
+# buffers for one register change. Each kind and its reason, all of the library's usable cells:
+# - NAND2x1, NOR2x1 and two INVx1: the smallest usable two-input gates and inverter (the xp sizes are barred);
+# - AO22x1 and OA22x2: an AND-OR and an OR-AND of two pairs, the smallest usable of each, for a new mux or
+#   enable term, as release 1.2's AO and OA gates;
+# - XOR2x2: an XOR for a compare or a parity bit, the usable XOR of least area;
+# - three BUFx2: branches and hold delay, the size that release 1.2's branch and hold buffers took;
+# - BUFx6f: one strong buffer for a long net;
+# - BUFx2 and NAND2x1 in LVT: twins for a fix on a near-critical path;
+# - SDFHx1: the scan flop of every register, and beside the control registers a second one on clk_ctrl;
+# - TIEHIx1 and TIELOx1: the ties that hold the spares' inputs and give a new constant.
+export SPARE_PITCH = 20
+export SPARE_PLAN_REACH = 18.5
+export SPARE_SNAP_LIMIT = 3
+export SPARE_GAP_SITES = 2
+export SPARE_CELLS = nand2=NAND2x1_ASAP7_75t_R nor2=NOR2x1_ASAP7_75t_R inv=INVx1_ASAP7_75t_R inv=INVx1_ASAP7_75t_R \
+	ao22=AO22x1_ASAP7_75t_R oa22=OA22x2_ASAP7_75t_R xor2=XOR2x2_ASAP7_75t_R \
+	buf=BUFx2_ASAP7_75t_R buf=BUFx2_ASAP7_75t_R buf=BUFx2_ASAP7_75t_R buf-strong=BUFx6f_ASAP7_75t_R \
+	buf-lvt=BUFx2_ASAP7_75t_L nand2-lvt=NAND2x1_ASAP7_75t_L
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+# The NAND and AND-OR inputs take the tie-high, every other input the tie-low, so that both ties drive spares.
+export SPARE_HIGH_KINDS = nand2 nand2-lvt ao22
+export SPARE_CONTROL_REGISTERS = u_csr.*
+export SPARE_LOADER_REGISTERS = u_loader.error_* u_loader.tile_active* u_loader.pix_tready* u_loader.in_reference* \
+	u_loader.finishing* u_loader.beat_last* u_loader.discard* u_loader.ready_seen*
+
 # Clock trees
 # Low-Vt buffers bring the insertion of the 12,249 registers under the limit at the slow corner.
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L

@@ -37,7 +37,8 @@ clock_tree_synthesis \
 # Memories on the register tree
 # Each memory gets a leaf buffer of its own beside its clock pin. It is driven from the net above the leaf
 # buffer that stands nearest the pin, so that the memory is clocked at the depth of the flops around it. Leaves
-# behind a clock gate are passed over.
+# behind a clock gate are passed over, and so are leaves of spare flops alone, which stand in empty rows and are
+# clocked early.
 proc ungated_source {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver ""
@@ -68,7 +69,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] \
+        && ![string match spare_* [[$iterm getInst] getName]]} {
       incr flops
     }
   }

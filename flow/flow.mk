@@ -4,7 +4,7 @@ include tools/layout.mk
 
 FLOW_WORK := $(GRADE_BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results
-FLOW_NETLIST := $(RELEASE_SYNTH_DIR)/$(TOP).v
+FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC := constraints/func.sdc
 FLOW_THREADS ?= 8
 FLOW_SETTINGS = threads=$(FLOW_THREADS) vt=$(SYNTH_VT) tools=$(TOOL_VERSIONS)
@@ -13,6 +13,8 @@ FLOW_SETTINGS = threads=$(FLOW_THREADS) vt=$(SYNTH_VT) tools=$(TOOL_VERSIONS)
 FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 FLOW_PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 FLOW_PLACED_IMAGE := $(FLOW_WORK)/amber_ofu_placed.png
+SPARE_PLAN := $(FLOW_WORK)/spares/plan.tsv
+SPARE_MAP := $(FLOW_WORK)/spares/spare_map.tsv
 
 # Each stage is a run of the stock flow's steps on our settings and hooks. The SDC enters every
 # stage's stamp, since the steps read their own copies of it.
@@ -40,7 +42,7 @@ define flow_def
 	  ODB_FILE=$(abspath $(FLOW_RESULTS)/$(1).odb) DEF_FILE=$(abspath $(FLOW_RESULTS)/$(1).def))
 endef
 
-.PHONY: floorplan pdn scan-swap global-place scan-stitch place place-image check-floorplan cts global-route route recover \
+.PHONY: floorplan pdn scan-swap global-place spares scan-stitch place place-image check-floorplan cts global-route route recover \
 	check-vt-twins final
 
 # Floorplan
@@ -76,36 +78,47 @@ $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.def &: $(FLOW_WORK)/
 	$(FLOW_MAKE) do-2_floorplan.sdc
 	$(call flow_script,flow/scan_swap.tcl,2_5_scan_swap)
 
-# First global placement, without the pins
-# Its database is renamed, because the stitched one takes the name that the next step reads.
-global-place: $(FLOW_RESULTS)/3_1_place_gp_first.def
+# Global placement, timing-driven
+# The stock steps before it skip their own placements, since the floorplan places every pin. Its database is
+# renamed, because the stitched one takes the name that the next step reads.
+global-place: $(FLOW_RESULTS)/3_3_place_gp_first.def
 
 $(FLOW_WORK)/global_place.sha256: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$< $(FLOW_SDC) flow/config.mk,$(FLOW_SETTINGS))
 
-$(FLOW_RESULTS)/3_1_place_gp_first.odb $(FLOW_RESULTS)/3_1_place_gp_first.def &: $(FLOW_WORK)/global_place.sha256
-	$(FLOW_MAKE) do-3_1_place_gp_skip_io
-	mv $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_1_place_gp_first.odb
-	$(call flow_def,3_1_place_gp_first)
+$(FLOW_RESULTS)/3_3_place_gp_first.odb $(FLOW_RESULTS)/3_3_place_gp_first.def &: $(FLOW_WORK)/global_place.sha256
+	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mv $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_3_place_gp_first.odb
+	$(call flow_def,3_3_place_gp_first)
 
-# Scan chains by location
-scan-stitch: $(FLOW_RESULTS)/3_1_place_gp_skip_io.def
+# Spare cells, with their plan
+spares: $(FLOW_RESULTS)/3_3_place_gp_spares.def
 
-$(FLOW_WORK)/scan_stitch.sha256: $(FLOW_RESULTS)/3_1_place_gp_first.odb FORCE
-	$(call stamp,$< $(FLOW_SDC) flow/config.mk flow/scan_stitch.tcl,$(FLOW_SETTINGS))
+$(FLOW_WORK)/spares.sha256: $(FLOW_RESULTS)/3_3_place_gp_first.odb FORCE
+	$(call stamp,$< $(FLOW_SDC) flow/config.mk flow/spares.tcl,$(FLOW_SETTINGS))
 
-$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_1_place_gp_skip_io.def &: $(FLOW_WORK)/scan_stitch.sha256
-	$(call flow_script,flow/scan_stitch.tcl,3_1_scan_stitch)
+$(FLOW_RESULTS)/3_3_place_gp_spares.odb $(FLOW_RESULTS)/3_3_place_gp_spares.def $(SPARE_PLAN) &: $(FLOW_WORK)/spares.sha256
+	mkdir -p $(dir $(SPARE_PLAN))
+	$(call flow_script,flow/spares.tcl,3_3_spares,SPARE_PLAN=$(abspath $(SPARE_PLAN)))
+	grep '^Spare' $(FLOW_WORK)/logs/3_3_spares.log
 
-# Pins, timing-driven global placement, repair and detailed placement
+# Scan chains by location, and the spare map with the spare flops' places on them
+scan-stitch: $(FLOW_RESULTS)/3_3_place_gp.def
+
+$(FLOW_WORK)/scan_stitch.sha256: $(FLOW_RESULTS)/3_3_place_gp_spares.odb FORCE
+	$(call stamp,$< $(SPARE_PLAN) $(FLOW_SDC) flow/config.mk flow/scan_stitch.tcl,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_3_place_gp.def $(SPARE_MAP) &: $(FLOW_WORK)/scan_stitch.sha256
+	$(call flow_script,flow/scan_stitch.tcl,3_3_scan_stitch,SPARE_PLAN=$(abspath $(SPARE_PLAN)) SPARE_MAP=$(abspath $(SPARE_MAP)))
+
+# Repair and detailed placement
 place: $(FLOW_PLACED_DEF) $(FLOW_PLACED_NETLIST)
 
-$(FLOW_WORK)/place.sha256: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb FORCE
+$(FLOW_WORK)/place.sha256: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE
 	$(call stamp,$< $(FLOW_SDC) flow/config.mk,$(FLOW_SETTINGS))
 
 $(FLOW_RESULTS)/3_place.odb $(FLOW_PLACED_DEF) $(FLOW_PLACED_NETLIST) &: $(FLOW_WORK)/place.sha256
-	$(FLOW_MAKE) do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(call flow_def,3_3_place_gp)
+	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_def,3_place)
 	$(call flow_script,$(FLOW_HOME)/scripts/write_verilog.tcl,3_place_verilog,\
 	  ODB_FILE=$(abspath $(FLOW_RESULTS)/3_place.odb) VERILOG_FILE=$(abspath $(FLOW_PLACED_NETLIST)))
@@ -165,9 +178,11 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_WORK)/route.sha256
 # Leakage recovery
 # LVT and SLVT cells go back to RVT where timing keeps these guard bands (ps) on top of the SDC's uncertainty.
 # The router's timer read setup at SS up to 12.2 ps and hold at FF up to 10.9 ps more optimistic than sign-off on
-# the same routed block, endpoint by endpoint (run margin-1), so the bands are 15 and 12 ps. Insertion and skew keep 10 ps below
-# their limits of 350 and 80 ps.
-RECOVER_SETUP_GUARD := 15
+# the same routed block, endpoint by endpoint (run margin-1), so release 1.1 took bands of 15 and 12 ps. From
+# release 2.0 the setup band is 30 ps: a metal-only fix can neither put a faster Vt back nor resize a cell, so
+# recovery leaves it about 15 ps more setup on every path (design review B2). Insertion and skew keep 10 ps
+# below their limits of 350 and 80 ps.
+RECOVER_SETUP_GUARD := 30
 RECOVER_HOLD_GUARD := 12
 RECOVER_LATENCY_LIMIT := 340
 RECOVER_SKEW_LIMIT := 70
@@ -214,24 +229,18 @@ check-vt-twins:
 # Final database, DEF, netlist and GDS
 # The sign-off reads the DEF and the GDS under the names below. The GDS is streamed by KLayout from the
 # flow's own DEF, since its technology file finds the LEFs from that folder.
-# With ECO=1 the final layout is the ECO's (flow/eco.mk), and the checks below read it.
-ifeq ($(ECO),1)
-FLOW_FINAL_DIR := $(ECO_DIR)/flow
-else
 FLOW_FINAL_DIR := $(FLOW_WORK)
-endif
 FLOW_FINAL_DEF := $(FLOW_FINAL_DIR)/final.def
 FLOW_FINAL_GDS := $(FLOW_FINAL_DIR)/final.gds
 FLOW_FINAL_NETLIST := $(FLOW_FINAL_DIR)/final.v
 FLOW_FINAL_TARGETS := $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS) $(FLOW_FINAL_NETLIST)
-RELEASE_FINAL_TARGETS := $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.v
 
 final: $(FLOW_FINAL_TARGETS)
 
 $(FLOW_WORK)/final.sha256: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call stamp,$< $(FLOW_RESULTS)/5_route.sdc flow/config.mk,$(FLOW_SETTINGS))
 
-$(RELEASE_FINAL_TARGETS) &: $(FLOW_WORK)/final.sha256
+$(FLOW_FINAL_TARGETS) &: $(FLOW_WORK)/final.sha256
 	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_MAKE) do-gds
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/final.def
@@ -315,3 +324,27 @@ $(FIGURES_DIR)/port_hold_%.tsv: $(FLOW_FINAL_DEF) scripts/port_hold.tcl constrai
 $(FIGURES_DIR)/port_hold.tsv: $(FIGURES_DIR)/port_hold_func.tsv $(FIGURES_DIR)/port_hold_shift.tsv
 	awk -F'\t' 'FNR == 1 {next} !($$1 in slack) || $$2 < slack[$$1] {slack[$$1] = $$2; line[$$1] = $$0; if (!($$1 in seen)) {order[++count] = $$1; seen[$$1] = 1}} \
 	  END {print "ports\tslack_ps\tmode\tstartpoint"; for (i = 1; i <= count; i++) print line[order[i]]}' $^ | tee $@
+
+# Spare cells against their map: placement, ties, scan chains and reach. The check must also reject a spare moved
+# by one site, and a map and layout without one channel's clusters.
+# $(1): layout, $(2): folder for the reports and the cases
+define check_spares
+	mkdir -p $(2)/spare_cases
+	python3 scripts/check_spares.py --map $(SPARE_MAP) --def $(1) --lef $(FLOW_LEFS) | tee $(2)/check_spares.txt
+	python3 tests/cases/spare_cases.py --map $(SPARE_MAP) --def $(1) --lef $(FLOW_LEFS) --out $(2)/spare_cases
+	if python3 scripts/check_spares.py --map $(SPARE_MAP) --def $(2)/spare_cases/spare_moved.def --lef $(FLOW_LEFS) \
+	  > $(2)/check_spares_moved.txt; then echo "check_spares.py passed a spare moved by one site"; exit 1; fi
+	grep '^FAIL placement: spare_c0_nand2_0 moved' $(2)/check_spares_moved.txt
+	if python3 scripts/check_spares.py --map $(2)/spare_cases/spare_channel_removed.tsv \
+	  --def $(2)/spare_cases/spare_channel_removed.def --lef $(FLOW_LEFS) > $(2)/check_spares_channel.txt; then \
+	  echo "check_spares.py passed a layout without one channel's clusters"; exit 1; fi
+	grep '^FAIL reach' $(2)/check_spares_channel.txt
+	rm -f $(2)/spare_cases/*.def
+endef
+
+.PHONY: check-spares check-spares-placed
+check-spares: $(FLOW_FINAL_DEF) $(SPARE_MAP)
+	$(call check_spares,$(FLOW_FINAL_DEF),$(FLOW_FINAL_DIR))
+
+check-spares-placed: $(FLOW_PLACED_DEF) $(SPARE_MAP)
+	$(call check_spares,$(FLOW_PLACED_DEF),$(CHECK_DIR)/spares)

@@ -1,7 +1,7 @@
-# Scan chains by clock branch and location, after the first global placement
+# Scan chains by clock branch and location, after the first global placement and the spare cells
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_1_place_gp_first.odb 2_floorplan.sdc
+load_design 3_3_place_gp_spares.odb 2_floorplan.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -186,10 +186,44 @@ if {$moved != [llength $first_stages]} {
 }
 
 # Stitching
-# SDFH has QN only, so every chain inverts at each flop. The last flop reaches scan_out through a buffer
-# in place of the RTL's tie-off. Where synthesis already drives the port from a tie cell through a
-# buffer, that buffer is kept and only its input moves.
+# SDFH has QN only, so every chain inverts at each flop. The last flop reaches scan_out through a new buffer
+# in place of the RTL's tie-off.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+# A tied-off output is driven by a tie cell, directly or through buffers
+proc tied_off {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    lassign [driver_of $net] kind driver
+    if {$kind ne "inst"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+# A net left with its driver alone goes, with the tie cell or buffer that drives it
+proc drop_unused {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    set next "NULL"
+    if {[string match BUF* $master]} {
+      set next [[$driver findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      return
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
 set index 0
 foreach chain $chains {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -209,24 +243,16 @@ foreach chain $chains {
   }
 
   set out_net [$scan_out getNet]
-  lassign [driver_of $out_net] kind driver
-  if {$kind eq "inst" && [string match TIE* [[$driver getMaster] getName]]} {
-    odb::dbInst_destroy $driver
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-    [$buffer findITerm Y] connect $out_net
-  } elseif {$kind eq "inst" && [string match BUF* [[$driver getMaster] getName]] \
-      && [lindex [source_of [$driver findITerm A]] 0] eq "inst" \
-      && [string match TIE* [[[lindex [source_of [$driver findITerm A]] 1] getMaster] getName]]} {
-    set buffer $driver
-    set tie_net [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    if {[llength [$tie_net getITerms]] == 1} {
-      odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
-      odb::dbNet_destroy $tie_net
-    }
-  } else {
+  if {![tied_off $out_net]} {
     utl::error FLW 924 "scan_out\[$index\] is not tied off"
   }
+  # Placement may have joined the tied-off outputs on one net, so the port leaves it for a net of its own
+  $scan_out disconnect
+  drop_unused $out_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  $scan_out connect $port_net
+  [$buffer findITerm Y] connect $port_net
   [$buffer findITerm A] connect $net
   lassign [centre [lindex $chain end]] x y
   $buffer setLocation $x $y
@@ -320,8 +346,48 @@ if {$open} {
   utl::error FLW 923 "$open scan or enable pins are not stitched"
 }
 
+# Spare map: the spare plan with each spare flop's chain and place in it (1 next to scan_in), for the next ECO
+set place_in_chain [dict create]
+set index 0
+foreach chain $chains {
+  set position 0
+  foreach inst $chain {
+    dict set place_in_chain [$inst getName] "$index:[incr position]"
+  }
+  incr index
+}
+set plan [open $::env(SPARE_PLAN)]
+set map [open $::env(SPARE_MAP) w]
+puts $map "# Spare map of [$block getName], written by flow/scan_stitch.tcl from the plan of flow/spares.tcl. Tab-separated."
+puts $map "# cluster: id, region, centre x and y, box x0 y0 x1 y1 (um)"
+puts $map "# spare: instance, cluster, region, kind, master, x and y (um), orientation, clock, chain:place, tied pins"
+set spare_flops 0
+foreach line [split [read $plan] \n] {
+  set fields [split $line \t]
+  switch -- [lindex $fields 0] {
+    cluster {
+      puts $map $line
+    }
+    spare {
+      set name [lindex $fields 1]
+      set chain_place -
+      if {[lindex $fields 4] eq "flop"} {
+        if {![dict exists $place_in_chain $name]} {
+          utl::error FLW 926 "Spare flop $name is on no chain"
+        }
+        set chain_place [dict get $place_in_chain $name]
+        incr spare_flops
+      }
+      puts $map [join [linsert $fields 10 $chain_place] \t]
+    }
+  }
+}
+close $plan
+close $map
+utl::report "Spare flops on the chains: $spare_flops"
+
 # The enable tree's buffers are new cells, so their supply pins join the grid's nets here
 global_connect
 
-write_db $::env(RESULTS_DIR)/3_1_place_gp_skip_io.odb
-write_def $::env(RESULTS_DIR)/3_1_place_gp_skip_io.def
+write_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def

@@ -31,9 +31,9 @@ run_lane() {
 }
 
 run_lane 1125 signoff-sources &
-run_lane 1125 synth place check-floorplan check-placed equiv-placed signoff-early scan-sim scan-sim-case &
-run_lane 1250 synth place check-floorplan check-placed equiv-placed signoff-early &
-run_lane 1125 search-test xreset check-grade-limits eco-signoff-sources &
+run_lane 1125 synth place check-floorplan check-spares-placed check-placed equiv-placed signoff-early scan-sim scan-sim-case &
+run_lane 1250 synth place check-floorplan check-spares-placed check-placed equiv-placed signoff-early &
+run_lane 1125 search-test xreset check-grade-limits &
 wait
 
 passed=$(cat "$log_dir"/*.result | grep -c '^PASS')

@@ -1,0 +1,444 @@
+# Spare cells for metal-only ECOs, placed after global placement and ahead of the scan stitching
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_3_place_gp_first.odb 2_floorplan.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pitch [expr {$::env(SPARE_PITCH) * $dbu}]
+set dense_pitch [expr {$pitch / 2}]
+set reach [expr {$::env(SPARE_PLAN_REACH) * $dbu}]
+set snap_limit [expr {$::env(SPARE_SNAP_LIMIT) * $dbu}]
+set gap_sites $::env(SPARE_GAP_SITES)
+
+# Cluster contents
+# The tie cells and the flops are handled apart from the gates of SPARE_CELLS.
+set contents {}
+foreach entry $::env(SPARE_CELLS) {
+  lassign [split $entry =] kind master
+  if {[$db findMaster $master] eq "NULL"} {
+    utl::error FLW 960 "Spare master $master ($kind) is not in the libraries"
+  }
+  lappend contents [list $kind $master]
+}
+set tie_high_master [$db findMaster $::env(SPARE_TIE_HIGH)]
+set tie_low_master [$db findMaster $::env(SPARE_TIE_LOW)]
+set flop_master [$db findMaster $::env(SPARE_FLOP)]
+foreach {name master} [list tie-high $tie_high_master tie-low $tie_low_master flop $flop_master] {
+  if {$master eq "NULL"} {
+    utl::error FLW 961 "Spare $name master is not in the libraries"
+  }
+}
+# Inputs of these kinds take the tie-high cell, so that each tie drives some spare; all others take the tie-low.
+set high_kinds $::env(SPARE_HIGH_KINDS)
+
+# Rows, and the fixed cells that block them
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] $site_width [$box yMax]]
+}
+set row_ys [lsort -integer [dict keys $rows]]
+set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+set blocked [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER FIXED} || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend blocked $y [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc row_segment {y x0 x1} {
+  global rows
+  if {![dict exists $rows $y]} {
+    return ""
+  }
+  foreach segment [dict get $rows $y] {
+    lassign $segment lo hi
+    if {$x0 >= $lo && $x1 <= $hi} {
+      return $segment
+    }
+  }
+  return ""
+}
+proc is_free {y x0 x1} {
+  global blocked
+  if {[row_segment $y $x0 $x1] eq ""} {
+    return 0
+  }
+  if {[dict exists $blocked $y]} {
+    foreach interval [dict get $blocked $y] {
+      lassign $interval lo hi
+      if {$x0 < $hi && $x1 > $lo} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Cluster rows
+# The first row holds the flops and ties and the small gates, the second the wider gates and buffers, with a gap
+# of a few sites between cells for pin access.
+proc master_width {master} {
+  return [$master getWidth]
+}
+proc cluster_rows {flops} {
+  global contents tie_high_master tie_low_master flop_master
+  set first {}
+  for {set i 0} {$i < [llength $flops]} {incr i} {
+    lappend first [list flop $flop_master [lindex $flops $i]]
+  }
+  lappend first [list tie-high $tie_high_master ""] [list tie-low $tie_low_master ""]
+  set second {}
+  foreach entry $contents {
+    lassign $entry kind master_name
+    set master [[ord::get_db] findMaster $master_name]
+    if {[regexp {^(nand2|nor2|inv)} $kind]} {
+      lappend first [list $kind $master ""]
+    } else {
+      lappend second [list $kind $master ""]
+    }
+  }
+  return [list $first $second]
+}
+proc row_width {cells site_width} {
+  global gap_sites
+  set width 0
+  foreach cell $cells {
+    incr width [expr {[master_width [lindex $cell 1]] + $gap_sites * $site_width}]
+  }
+  return $width
+}
+
+# Legal spot for a cluster near (x, y): two adjacent rows, each free over its cells' width, searched outward
+# from the point in sites and rows up to the snap limit. Returns the lower row's y and the left x, or "".
+proc find_spot {x y widths} {
+  global row_ys row_height snap_limit rows
+  set best ""
+  set best_distance 0
+  foreach row_y $row_ys {
+    if {abs($row_y + $row_height - $y) > $snap_limit} {
+      continue
+    }
+    set upper [expr {$row_y + $row_height}]
+    if {![dict exists $rows $upper]} {
+      continue
+    }
+    set site_width [lindex [dict get $rows $row_y] 0 3]
+    set span [expr {max([lindex $widths 0], [lindex $widths 1])}]
+    set ideal [expr {$x - $span / 2}]
+    for {set step 0} {$step * $site_width <= $snap_limit} {incr step} {
+      foreach sign {1 -1} {
+        set left [expr {$ideal + $sign * $step * $site_width}]
+        set segment [row_segment $row_y $left [expr {$left + $span}]]
+        if {$segment eq ""} {
+          continue
+        }
+        # on the site grid of the row
+        set origin [lindex $segment 0]
+        set left [expr {$origin + (($left - $origin) / $site_width) * $site_width}]
+        if {![is_free $row_y $left [expr {$left + [lindex $widths 0]}]] \
+            || ![is_free $upper $left [expr {$left + [lindex $widths 1]}]]} {
+          continue
+        }
+        set distance [expr {abs($left + $span / 2 - $x) + abs($upper - $y)}]
+        if {$distance <= $snap_limit && ($best eq "" || $distance < $best_distance)} {
+          set best [list $row_y $left]
+          set best_distance $distance
+        }
+        break
+      }
+    }
+  }
+  return $best
+}
+
+# Cluster creation
+set clusters {}
+set spare_lines {}
+set clk_core_net [[$block findBTerm clk_core] getNet]
+set clk_ctrl_net [[$block findBTerm clk_ctrl] getNet]
+if {$clk_core_net eq "NULL" || $clk_ctrl_net eq "NULL"} {
+  utl::error FLW 962 "A clock port has no net"
+}
+
+proc place_cell {name master row_y x} {
+  global block rows
+  set inst [odb::dbInst_create $block $master $name]
+  set orient [lindex [dict get $rows $row_y] 0 2]
+  $inst setOrient $orient
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+proc add_cluster {x y region} {
+  global clusters spare_lines blocked block dbu high_kinds clk_core_net clk_ctrl_net row_height rows
+  set flops [list clk_core]
+  if {$region eq "control"} {
+    lappend flops clk_ctrl
+  }
+  lassign [cluster_rows $flops] first second
+  set any_row [lindex [dict keys $rows] 0]
+  set site_width [lindex [dict get $rows $any_row] 0 3]
+  set widths [list [row_width $first $site_width] [row_width $second $site_width]]
+  set spot [find_spot $x $y $widths]
+  if {$spot eq ""} {
+    return 0
+  }
+  lassign $spot row_y left
+  set id [llength $clusters]
+  set prefix "spare_c$id"
+  set span [expr {max([lindex $widths 0], [lindex $widths 1])}]
+  set centre_x [expr {$left + $span / 2}]
+  set centre_y [expr {$row_y + $row_height}]
+  lappend clusters [list $id $region $centre_x $centre_y \
+    [list $left $row_y [expr {$left + $span}] [expr {$row_y + 2 * $row_height}]]]
+
+  set high_net [odb::dbNet_create $block "${prefix}_tie_high"]
+  set low_net [odb::dbNet_create $block "${prefix}_tie_low"]
+  set cells {}
+  foreach cells_of_row [list $first $second] row [list $row_y [expr {$row_y + $row_height}]] {
+    set x $left
+    set counts [dict create]
+    foreach cell $cells_of_row {
+      lassign $cell kind master clock
+      set index [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+      dict set counts $kind [expr {$index + 1}]
+      set inst [place_cell "${prefix}_[string map {- _} $kind]_$index" $master $row $x]
+      lappend cells [list $inst $kind $clock]
+      incr x [expr {[$master getWidth] + $::gap_sites * $site_width}]
+    }
+    dict lappend blocked $row [list $left $x]
+  }
+
+  foreach cell $cells {
+    lassign $cell inst kind clock
+    set pins {}
+    switch -- $kind {
+      tie-high {
+        [$inst findITerm H] connect $high_net
+        $inst setDoNotTouch 1
+      }
+      tie-low {
+        [$inst findITerm L] connect $low_net
+        $inst setDoNotTouch 1
+      }
+      flop {
+        # D on the tie-low; CLK on the ungated clock port's net; SI, SE and QN are stitched by the next step
+        [$inst findITerm D] connect $low_net
+        [$inst findITerm CLK] connect [expr {$clock eq "clk_ctrl" ? $clk_ctrl_net : $clk_core_net}]
+        lappend pins "D=[$low_net getName]"
+      }
+      default {
+        set net [expr {$kind in $high_kinds ? $high_net : $low_net}]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $net
+            lappend pins "[[$iterm getMTerm] getName]=[$net getName]"
+          }
+        }
+        $inst setDoNotTouch 1
+      }
+    }
+    lassign [$inst getLocation] ix iy
+    lappend spare_lines [list [$inst getName] $id $region $kind [[$inst getMaster] getName] \
+      [format %.3f [expr {double($ix) / $dbu}]] [format %.3f [expr {double($iy) / $dbu}]] [$inst getOrient] \
+      [expr {$kind eq "flop" ? $clock : "-"}] \
+      [expr {$kind eq "tie-high" ? "H=[$high_net getName]" : ($kind eq "tie-low" ? "L=[$low_net getName]" : [join $pins ,])}]]
+  }
+  # the tie nets are marked once every spare is on them
+  $high_net setDoNotTouch 1
+  $low_net setDoNotTouch 1
+  return 1
+}
+
+# Registers that the dense regions surround
+proc register_centres {patterns} {
+  global block
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        break
+      }
+    }
+  }
+  return $centres
+}
+proc near_any {x y centres limit} {
+  foreach centre $centres {
+    lassign $centre cx cy
+    if {abs($cx - $x) <= $limit && abs($cy - $y) <= $limit} {
+      return 1
+    }
+  }
+  return 0
+}
+set control_centres [register_centres $::env(SPARE_CONTROL_REGISTERS)]
+set loader_centres [register_centres $::env(SPARE_LOADER_REGISTERS)]
+if {[llength $control_centres] == 0 || [llength $loader_centres] == 0} {
+  utl::error FLW 963 "No register matches the control or loader patterns of the dense regions"
+}
+
+# Memories and their channels
+# A channel is the gap between two memories side by side in the south row (or a memory and the core's east
+# edge is not one). Its clusters stand on its middle line, from half a pitch above the bottom, every pitch.
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set south [lsort -integer -index 0 [lmap box $macros {
+  if {[lindex $box 1] > [$core yMin] + $pitch} { continue }
+  set box
+}]]
+set channels {}
+for {set i 1} {$i < [llength $south]} {incr i} {
+  lassign [lindex $south [expr {$i - 1}]] ax0 ay0 ax1 ay1
+  lassign [lindex $south $i] bx0 by0 bx1 by1
+  if {$bx0 - $ax1 > 4 * $dbu} {
+    lappend channels [list $ax1 [$core yMin] $bx0 [expr {min($ay1, $by1)}]]
+  }
+}
+proc in_channel {x y} {
+  global channels
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# 1. Channel lines
+set channel_clusters 0
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  for {set y [expr {$y0 + $pitch / 2}]} {$y < $y1} {incr y $pitch} {
+    incr channel_clusters [add_cluster $x $y channel]
+  }
+}
+
+# 2. Grid, and 3. half the pitch in the dense regions
+# The grid is centred on the core, so that its margins to the core's edges are equal. Points of the half-pitch
+# lattice within the half pitch of a control or loader register (in x and in y) take a cluster; elsewhere only
+# the grid's own points do.
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set margin_x [expr {($core_width - ($core_width / $pitch) * $pitch) / 2}]
+set margin_y [expr {($core_height - ($core_height / $pitch) * $pitch) / 2}]
+set grid_clusters 0
+set dense_clusters 0
+for {set j 0} {[set y [expr {[$core yMin] + $margin_y + $j * $dense_pitch}]] <= [$core yMax]} {incr j} {
+  for {set i 0} {[set x [expr {[$core xMin] + $margin_x + $i * $dense_pitch}]] <= [$core xMax]} {incr i} {
+    if {[in_channel $x $y]} {
+      continue
+    }
+    if {[near_any $x $y $control_centres $dense_pitch]} {
+      incr dense_clusters [add_cluster $x $y control]
+    } elseif {[near_any $x $y $loader_centres $dense_pitch]} {
+      incr dense_clusters [add_cluster $x $y loader]
+    } elseif {$i % 2 == 0 && $j % 2 == 0} {
+      incr grid_clusters [add_cluster $x $y grid]
+    }
+  }
+}
+
+# 4. Fill
+# Points of the rows, every fourth row and every micron, each with its distance (x plus y) to the nearest
+# cluster's box. A cluster is added at the farthest point while it is beyond the planned reach.
+proc box_distance {x y box} {
+  lassign $box x0 y0 x1 y1
+  set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+  set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+  return [expr {$dx + $dy}]
+}
+set samples {}
+for {set i 0} {$i < [llength $row_ys]} {incr i 4} {
+  set y [expr {[lindex $row_ys $i] + $row_height / 2}]
+  foreach segment [dict get $rows [lindex $row_ys $i]] {
+    lassign $segment lo hi
+    for {set x $lo} {$x <= $hi} {incr x $dbu} {
+      set nearest -1
+      foreach cluster $clusters {
+        set distance [box_distance $x $y [lindex $cluster 4]]
+        if {$nearest < 0 || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      lappend samples [list $x $y $nearest]
+    }
+  }
+}
+proc farthest {} {
+  global samples
+  set worst {0 0 -1}
+  foreach sample $samples {
+    if {[lindex $sample 2] > [lindex $worst 2]} {
+      set worst $sample
+    }
+  }
+  return $worst
+}
+set fill_clusters 0
+while 1 {
+  lassign [farthest] x y distance
+  if {$distance <= $reach} {
+    break
+  }
+  if {$fill_clusters >= 60} {
+    utl::error FLW 964 [format "Still a point %.1f um from a cluster after 60 fill clusters" [expr {double($distance) / $dbu}]]
+  }
+  if {![add_cluster $x $y fill]} {
+    utl::error FLW 965 [format "No room for a cluster near (%.2f, %.2f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  incr fill_clusters
+  set box [lindex $clusters end 4]
+  set samples [lmap sample $samples {
+    lassign $sample sx sy nearest
+    list $sx $sy [expr {min($nearest, [box_distance $sx $sy $box])}]
+  }]
+}
+utl::report [format "Spare clusters: %d on channel lines, %d on the grid, %d in dense regions, %d fill; farthest row point %.1f um" \
+  $channel_clusters $grid_clusters $dense_clusters $fill_clusters [expr {double($distance) / $dbu}]]
+
+# The new cells' supply pins join the grid's nets
+global_connect
+
+# Plan for the spare map: one line a cluster and one a spare, tab-separated
+set plan [open $::env(SPARE_PLAN) w]
+puts $plan "# Spare plan of [$block getName], written by flow/spares.tcl: cluster lines give id, region, centre and box (um);"
+puts $plan "# spare lines give instance, cluster, region, kind, master, location (um), orientation, clock and tied pins."
+proc um {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+foreach cluster $clusters {
+  lassign $cluster id region cx cy box
+  puts $plan [join [concat cluster $id $region [um $cx] [um $cy] [lmap value $box {um $value}]] \t]
+}
+foreach line $spare_lines {
+  puts $plan [join [concat spare $line] \t]
+}
+close $plan
+utl::report "Spare cells: [llength $spare_lines] in [llength $clusters] clusters"
+
+write_db $::env(RESULTS_DIR)/3_3_place_gp_spares.odb
+write_def $::env(RESULTS_DIR)/3_3_place_gp_spares.def
