@@ -25,18 +25,7 @@ $(error GRADE is 1125 or 1250, not $(GRADE))
 endif
 GRADES := 1125 1250
 
-# ECO of release 1.2
-# ECO=1 takes the grade's functional ECO: its level (LEVEL_eco1), its sources (the released ones with the patches
-# in eco/ applied, named by eco/design.json) and its layout, made from the grade's release 1.1 database.
-ECO ?= 0
-ifeq ($(ECO),1)
-LEVEL := $(LEVEL)_eco1
-DESIGN_JSON := eco/design.json
-else ifeq ($(ECO),0)
 DESIGN_JSON := design.json
-else
-$(error ECO is 0 or 1, not $(ECO))
-endif
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 export CORE_PERIOD_PS := $(shell python3 scripts/grade_period.py $(SIGNOFF_CONFIG))
 ifeq ($(CORE_PERIOD_PS),)
@@ -46,18 +35,9 @@ endif
 # build/ is a link to a cache folder on our machines; a clean clone gets a plain folder
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -f build)"; elif [ ! -e build ]; then mkdir build; fi)
 
-# The layout always starts from the released netlist; the ECO's netlist is its reference.
-RELEASE_SYNTH_DIR := $(GRADE_BUILD)/synth
-ECO_DIR := $(GRADE_BUILD)/eco
-ifeq ($(ECO),1)
-SYNTH_DIR := $(ECO_DIR)/synth
-EQUIV_DIR := $(ECO_DIR)/equiv
-SIM_DIR := build/eco_sim
-else
-SYNTH_DIR := $(RELEASE_SYNTH_DIR)
+SYNTH_DIR := $(GRADE_BUILD)/synth
 EQUIV_DIR := $(GRADE_BUILD)/equiv
 SIM_DIR := build/sim
-endif
 
 # Entries of a design description, such as $(call design_entry,design.json,bench top)
 design_entry = $(shell python3 -c 'import functools, json, sys; \
@@ -65,48 +45,15 @@ design_entry = $(shell python3 -c 'import functools, json, sys; \
 	print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
 design_json = $(call design_entry,$(DESIGN_JSON),$(1))
 
-# RTL in the order of the design description in use, and of the released one
+# RTL in the order of the design description
 RTL_FILES := $(call design_json,files)
-RELEASE_RTL_FILES := $(call design_entry,design.json,files)
 ifeq ($(strip $(RTL_FILES)),)
 $(error $(DESIGN_JSON) lists no RTL files)
-endif
-
-# Patched sources of the ECO
-# The released RTL and bench are copied into build/eco_src and the patches of eco/ applied to the copies.
-ECO_SOURCES := build/eco_src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_SOURCE_STAMP := $(ECO_SOURCES)/inputs.sha256
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/patched
-
-# The copies serve both grades, so their stamp holds no period: a change of grade must not patch them again while
-# the other grade's build reads them.
-$(ECO_SOURCE_STAMP): FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(RELEASE_RTL_FILES) tb/*.sv $(ECO_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
-
-$(ECO_SOURCES)/patched: $(ECO_SOURCE_STAMP)
-	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $@
-	mkdir -p $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
-	cp $(RELEASE_RTL_FILES) $(ECO_SOURCES)/rtl/
-	cp tb/*.sv $(ECO_SOURCES)/tb/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-ECO_DESIGN := eco/design.json
-ECO_RTL_FILES := $(call design_entry,$(ECO_DESIGN),files)
-$(filter $(ECO_SOURCES)/%,$(ECO_RTL_FILES) $(call design_entry,$(ECO_DESIGN),bench files)): $(ECO_SOURCES)/patched ;
-ifeq ($(ECO),1)
-ECO_SOURCE_TARGET := $(ECO_SOURCES)/patched
 endif
 
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
--include flow/eco.mk
 include tests/scan/scan.mk
 include tests/proofs/proofs.mk
 
@@ -136,8 +83,7 @@ $(1)/$(TOP).v: $(1)/inputs.sha256
 	cat $(1)/cells_by_unit.txt
 endef
 
-$(eval $(call synthesis_rules,$(RELEASE_SYNTH_DIR),$(RELEASE_RTL_FILES),))
-$(eval $(call synthesis_rules,$(ECO_DIR)/synth,$(ECO_RTL_FILES),$(ECO_SOURCES)/patched))
+$(eval $(call synthesis_rules,$(SYNTH_DIR),$(RTL_FILES),))
 
 # Equivalence of the synthesized netlist with the RTL
 .PHONY: equiv
@@ -171,7 +117,7 @@ BENCH_FILES := $(call design_json,bench files)
 BENCH_TIMESCALE := $(call design_json,bench timescale)
 
 .PHONY: sim
-sim: $(ECO_SOURCE_TARGET)
+sim:
 	mkdir -p $(SIM_DIR)
 	printf '%s\n' $(wildcard sim/*.sv) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/files.f
 	$(call run_simulation,$(SIM_DIR)/files.f,$(BENCH_TOP),$(BENCH_TIMESCALE),+test=$(TEST)) | tee $(SIM_DIR)/$(TEST).log
@@ -208,10 +154,10 @@ search-test:
 
 # Four-state reset run: no control output unknown after reset
 .PHONY: xreset
-XRESET_DIR := $(if $(filter 1,$(ECO)),build/eco_xreset,build/xreset)
+XRESET_DIR := build/xreset
 
 # The RTL comes from the design description in use, the memories' and clock gate's models from sim/
-xreset: $(ECO_SOURCE_TARGET)
+xreset:
 	mkdir -p $(XRESET_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES) $(wildcard sim/*.sv) tests/xreset/xreset_tb.sv) > $(XRESET_DIR)/files.f
 	FOUR_STATE_SIM=$(FOUR_STATE_SIM) tests/xreset/run.sh $(XRESET_DIR) $(XRESET_DIR)/files.f
@@ -226,24 +172,18 @@ test:
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_SOURCES) --out build/signoff/sources
 
-# Sources of both grades' ECOs: the lock, the design description and the bench on the patched copy. The bench
-# is the same at both grades, so it runs once.
-.PHONY: eco-signoff-sources
-eco-signoff-sources: $(ECO_SOURCES)/patched
-	signoff run signoff/amber_ofu_eco1.toml --only lock,design,bench --out build/signoff/eco_sources
-	signoff run signoff/amber_ofu_1250_eco1.toml --only lock,design --out build/signoff/eco_1250_sources
-
 signoff-early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)
 
 # Speed grades
-# The 1.25 GHz grade's limits are the locked limits with the two functional periods changed, and its LEF abstract
-# equals the 1.125 GHz one in size, pins and supply shapes. Each check also rejects a bad copy of its own.
+# The 1.25 GHz grade's limits are the locked limits with the two functional periods changed. Both grades' LEF
+# abstracts equal release 1.1's in size, pins and supply shapes, as kept in tests/abstract/release-1.1.lef (made by
+# scripts/abstract_reference.py), and each other. Each check also rejects a bad copy of its own.
 GRADE_CHECK_DIR := build/grades
 GRADE_LIMITS := signoff/amber_ofu.limits.toml signoff/amber_ofu_1250.limits.toml
 GRADE_1250_PERIOD := $(shell python3 scripts/grade_period.py signoff/amber_ofu_1250.toml)
-GRADE_LEFS := $(if $(filter 1,$(ECO)),build/eco/views/$(TOP).lef build/amber_ofu_1250/eco/views/$(TOP).lef,\
-	build/views/$(TOP).lef build/amber_ofu_1250/views/$(TOP).lef)
+GRADE_LEFS := build/views/$(TOP).lef build/amber_ofu_1250/views/$(TOP).lef
+ABSTRACT_REFERENCE := tests/abstract/release-1.1.lef
 
 .PHONY: check-grade-limits check-grade-abstracts
 check-grade-limits:
@@ -257,9 +197,12 @@ check-grade-limits:
 	grep '^FAIL limits.ir_drop_pct is 2.5, the locked limits give 2$$' $(GRADE_CHECK_DIR)/check_limits_bad.txt
 
 check-grade-abstracts:
-	$(MAKE) --no-print-directory GRADE=1125 ECO=$(ECO) views-lef
-	$(MAKE) --no-print-directory GRADE=1250 ECO=$(ECO) views-lef
+	$(MAKE) --no-print-directory GRADE=1125 views-lef
+	$(MAKE) --no-print-directory GRADE=1250 views-lef
 	mkdir -p $(GRADE_CHECK_DIR)
+	for lef in $(GRADE_LEFS); do \
+	  python3 scripts/check_grade_abstracts.py --top $(TOP) $(ABSTRACT_REFERENCE) $$lef || exit 1; \
+	done | tee $(GRADE_CHECK_DIR)/check_abstracts_release.txt
 	python3 scripts/check_grade_abstracts.py --top $(TOP) $(GRADE_LEFS) | tee $(GRADE_CHECK_DIR)/check_abstracts.txt
 	sed '/^  PIN pix_tvalid/,/^  END pix_tvalid/ s/RECT  0 /RECT  0.2 /' $(lastword $(GRADE_LEFS)) > $(GRADE_CHECK_DIR)/pix_tvalid_moved.lef
 	if python3 scripts/check_grade_abstracts.py --top $(TOP) $(firstword $(GRADE_LEFS)) $(GRADE_CHECK_DIR)/pix_tvalid_moved.lef \
@@ -275,10 +218,8 @@ check-grade-abstracts:
 SIGNOFF_ARGS ?=
 RELEASE ?= 0
 SIGNOFF_RELEASE_DIR := build/signoff/$(LEVEL).release
-OWN_CHECKS := block-checks check-vt-twins scan-sim scan-sim-case check-floorplan check-placed check-views search-test xreset
-ifeq ($(ECO),1)
-OWN_CHECKS += check-wiring scan-sim-polarity-case
-endif
+OWN_CHECKS := block-checks check-vt-twins check-spares scan-sim scan-sim-case check-floorplan check-placed check-views \
+	search-test xreset
 signoff: $(FLOW_FINAL_TARGETS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
@@ -288,33 +229,24 @@ signoff: $(FLOW_FINAL_TARGETS)
 	$(MAKE) --no-print-directory $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-# Release 1.2: both grades' ECOs
-# The patched sources are made once, ahead of the two grades' builds, which both read them. The release 1.1 layouts
-# are rebuilt side by side, each with its ECO, and must equal release 1.1's. Each ECO's
-# sign-off follows in turn, then the checks between the grades. RELEASE and SIGNOFF_ARGS pass on to each.
-.PHONY: signoff-grades check-start-digests
+# Release of both grades
+# The two layouts are built side by side to the GDS, then each grade is signed off in turn, and every view of both
+# grades is built and checked, before the checks between the grades and the mutant proofs. RELEASE and
+# SIGNOFF_ARGS pass on to each sign-off.
+.PHONY: signoff-grades views
 signoff-grades:
 	status=0; \
-	$(MAKE) --no-print-directory eco-sources || exit 1; \
-	$(MAKE) --no-print-directory GRADE=1125 final eco > build/final_1125.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory GRADE=1250 final eco > build/final_1250.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory GRADE=1125 final > build/final_1125.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory GRADE=1250 final > build/final_1250.log 2>&1 & second=$$!; \
 	wait $$first || { status=1; tail -20 build/final_1125.log; }; \
 	wait $$second || { status=1; tail -20 build/final_1250.log; }; \
-	$(MAKE) --no-print-directory check-start-digests || status=1; \
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade ECO=1 signoff || status=1; done; \
-	$(MAKE) --no-print-directory ECO=1 check-grade-limits check-grade-abstracts mutant-proofs || status=1; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-grade-limits check-grade-abstracts mutant-proofs || status=1; \
 	exit $$status
 
-# The rebuilt start databases against release 1.1's final DEFs, and a digest list with one digit changed
-START_DIGESTS := eco/release-1.1.sha256
-check-start-digests:
-	sha256sum --check $(START_DIGESTS)
-	mkdir -p $(GRADE_CHECK_DIR)
-	sed '1 s/^./0/; 1 s/^00/11/' $(START_DIGESTS) > $(GRADE_CHECK_DIR)/digests_changed.sha256
-	! cmp -s $(START_DIGESTS) $(GRADE_CHECK_DIR)/digests_changed.sha256
-	if sha256sum --check $(GRADE_CHECK_DIR)/digests_changed.sha256 > $(GRADE_CHECK_DIR)/digests_bad.txt 2>&1; then \
-	  echo "the digest check passed a changed digest"; exit 1; fi
-	grep -q 'FAILED' $(GRADE_CHECK_DIR)/digests_bad.txt
+views:
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade views-grade || exit 1; done
 
 .PHONY: clean
 clean:

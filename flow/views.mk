@@ -1,6 +1,6 @@
 # Hand-off views of the routed amber_ofu for the top
 
-VIEWS_BUILD := $(if $(filter 1,$(ECO)),$(ECO_DIR),$(GRADE_BUILD))
+VIEWS_BUILD := $(GRADE_BUILD)
 VIEWS_DIR := $(VIEWS_BUILD)/views
 VIEWS_WORK := $(VIEWS_BUILD)/viewswork
 VIEWS_THREADS ?= 4
@@ -11,12 +11,14 @@ VIEWS_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 VIEWS_LEF := $(VIEWS_DIR)/$(TOP).lef
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEWS_COPIES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+VIEWS_COPIES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc \
+	$(VIEWS_DIR)/$(TOP)_spares.tsv
 
-.PHONY: views views-lef check-views
+.PHONY: views-grade views-lef check-views
 views-lef: $(VIEWS_LEF)
 
-views: $(VIEWS_COPIES) $(VIEWS_SPEF) check-views
+# Every view of the grade, checked; make views builds both grades'
+views-grade: $(VIEWS_COPIES) $(VIEWS_SPEF) check-views
 	ls -l $(VIEWS_DIR)
 
 # Copies of the final layout, netlist and constraints
@@ -32,6 +34,7 @@ endef
 
 $(eval $(call view_copy,gds,$(FLOW_FINAL_GDS),$(VIEWS_DIR)/$(TOP).gds))
 $(eval $(call view_copy,netlist,$(FLOW_FINAL_NETLIST),$(VIEWS_DIR)/$(TOP).v))
+$(eval $(call view_copy,spares,$(SPARE_MAP),$(VIEWS_DIR)/$(TOP)_spares.tsv))
 
 # The functional constraints of the grade, with its period written in
 $(VIEWS_WORK)/func_sdc.sha256: constraints/func.sdc FORCE

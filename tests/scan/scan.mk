@@ -1,16 +1,9 @@
 # Scan shift simulation of the placed or final netlist
 
-# With ECO=1 the chains are those of the ECO's layout, whose report gives each chain's length and polarity.
-ifeq ($(ECO),1)
-SCAN_DIR := $(ECO_DIR)/scan
-SCAN_NETLIST ?= $(FLOW_FINAL_NETLIST)
-SCAN_STITCH_REPORT ?= $(ECO_DIR)/flow/chains.txt
-else
 SCAN_DIR := $(GRADE_BUILD)/scan
 SCAN_FINAL_NETLIST ?= $(or $(FLOW_FINAL_NETLIST),$(FLOW_RESULTS)/6_final.v)
 SCAN_NETLIST ?= $(firstword $(wildcard $(SCAN_FINAL_NETLIST)) $(FLOW_PLACED_NETLIST))
-SCAN_STITCH_REPORT := $(FLOW_WORK)/logs/3_1_scan_stitch.log
-endif
+SCAN_STITCH_REPORT := $(FLOW_WORK)/logs/3_3_scan_stitch.log
 SCAN_CELLS := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x128.sv sim/fakeram_256x64.sv
 SCAN_PATTERN_SEED ?= 1
@@ -45,17 +38,3 @@ scan-sim-case: $(SCAN_NETLIST)
 	  echo "scan shift passed a netlist with chain 3 one flop short"; exit 1; fi
 	grep -q '^FAIL chain 3: .* bits wrong' $(SCAN_CASE_DIR)/sim.log
 	grep -qE '^scan: [1-9][0-9]* passed, 1 failed$$' $(SCAN_CASE_DIR)/sim.log
-
-# An ECO's chain report with chain 1's polarity turned must fail that chain alone
-SCAN_POLARITY_DIR := $(SCAN_DIR)/chain1_polarity
-
-.PHONY: scan-sim-polarity-case
-scan-sim-polarity-case: $(SCAN_NETLIST)
-	mkdir -p $(SCAN_POLARITY_DIR)
-	sed -e '/^Chain 1: /s/, inverting$$/, TURNED/' -e '/^Chain 1: /s/, non-inverting$$/, inverting/' \
-	  -e '/^Chain 1: /s/, TURNED$$/, non-inverting/' $(SCAN_STITCH_REPORT) > $(SCAN_POLARITY_DIR)/chains.txt
-	! cmp -s $(SCAN_STITCH_REPORT) $(SCAN_POLARITY_DIR)/chains.txt
-	if $(MAKE) --no-print-directory SCAN_STITCH_REPORT=$(SCAN_POLARITY_DIR)/chains.txt SCAN_RUN_DIR=$(SCAN_POLARITY_DIR) \
-	  scan-sim > $(SCAN_POLARITY_DIR)/make.log 2>&1; then echo "scan shift passed chain 1 with its polarity turned"; exit 1; fi
-	grep -q '^FAIL chain 1: ' $(SCAN_POLARITY_DIR)/sim.log
-	grep -qE '^scan: [1-9][0-9]* passed, 1 failed$$' $(SCAN_POLARITY_DIR)/sim.log
