@@ -248,7 +248,8 @@ utl::report "Logic cells: [llength $candidates] low-Vt, [llength $swapped] swapp
 
 # Whole-block check after the logic swaps
 # The load that a swapped cell puts on its driver moves other paths a little. Cells on a path that lost its floor
-# go back, last swapped first, then cells that load the path's nets, then registers on the clock leaf of its ends.
+# go back, last swapped first, then cells that load the path's nets, then registers on the clock leaf of its ends,
+# then cells that drive the side inputs of the path's cells.
 proc misses {} {
   upvar #0 setup_scenes setup_scenes hold_scenes hold_scenes setup_floor setup_floor hold_floor hold_floor
   set found {}
@@ -298,8 +299,19 @@ for {set round 0} {[llength [set missed [misses]]] && $round < 200} {incr round}
       }
     }
   }
+  # Cells that drive a side input of a cell on the path set its input slew
+  set side_drivers {}
+  foreach name [dict keys $on_path] {
+    foreach input [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"] {
+      foreach net [get_nets -quiet -of_objects $input] {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          dict set side_drivers [get_full_name [get_property $driver instance]] 1
+        }
+      }
+    }
+  }
   set moved 0
-  foreach group [list $on_path $beside_path $on_leaf] {
+  foreach group [list $on_path $beside_path $on_leaf $side_drivers] {
     set kept {}
     foreach entry [lreverse $swapped] {
       lassign $entry name master
