@@ -70,7 +70,10 @@ export TNS_END_PERCENT = 100
 # - BUFx6f: one strong buffer for a long net;
 # - BUFx2 and NAND2x1 in LVT: twins for a fix on a near-critical path;
 # - SDFHx1: the scan flop of every register, and beside the control registers a second one on clk_ctrl;
-# - TIEHIx1 and TIELOx1: the ties that hold the spares' inputs and give a new constant.
+# - TIEHIx1 and TIELOx1: the ties that hold the spares' inputs and give a new constant;
+# - eight more BUFx2 in each cluster beside the control and loader registers: with five buffers a cluster, the 14
+#   clusters within 40 um of the control registers held 70 buffers (run spares-1, attempt 1), short of the about
+#   110 hold and branch buffers of release 1.2's change.
 export SPARE_PITCH = 20
 export SPARE_PLAN_REACH = 18.5
 export SPARE_SNAP_LIMIT = 3
@@ -79,6 +82,7 @@ export SPARE_CELLS = nand2=NAND2x1_ASAP7_75t_R nor2=NOR2x1_ASAP7_75t_R inv=INVx1
 	ao22=AO22x1_ASAP7_75t_R oa22=OA22x2_ASAP7_75t_R xor2=XOR2x2_ASAP7_75t_R \
 	buf=BUFx2_ASAP7_75t_R buf=BUFx2_ASAP7_75t_R buf=BUFx2_ASAP7_75t_R buf-strong=BUFx6f_ASAP7_75t_R \
 	buf-lvt=BUFx2_ASAP7_75t_L nand2-lvt=NAND2x1_ASAP7_75t_L
+export SPARE_DENSE_EXTRA = $(foreach copy,1 2 3 4 5 6 7 8,buf=BUFx2_ASAP7_75t_R)
 export SPARE_FLOP = SDFHx1_ASAP7_75t_R
 export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
 export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R

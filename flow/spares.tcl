@@ -22,6 +22,15 @@ foreach entry $::env(SPARE_CELLS) {
   }
   lappend contents [list $kind $master]
 }
+# More cells in the clusters beside the control and loader registers
+set dense_extra {}
+foreach entry $::env(SPARE_DENSE_EXTRA) {
+  lassign [split $entry =] kind master
+  if {[$db findMaster $master] eq "NULL"} {
+    utl::error FLW 966 "Spare master $master ($kind) is not in the libraries"
+  }
+  lappend dense_extra [list $kind $master]
+}
 set tie_high_master [$db findMaster $::env(SPARE_TIE_HIGH)]
 set tie_low_master [$db findMaster $::env(SPARE_TIE_LOW)]
 set flop_master [$db findMaster $::env(SPARE_FLOP)]
@@ -88,15 +97,19 @@ proc is_free {y x0 x1} {
 proc master_width {master} {
   return [$master getWidth]
 }
-proc cluster_rows {flops} {
-  global contents tie_high_master tie_low_master flop_master
+proc cluster_rows {flops region} {
+  global contents dense_extra tie_high_master tie_low_master flop_master
   set first {}
   for {set i 0} {$i < [llength $flops]} {incr i} {
     lappend first [list flop $flop_master [lindex $flops $i]]
   }
   lappend first [list tie-high $tie_high_master ""] [list tie-low $tie_low_master ""]
   set second {}
-  foreach entry $contents {
+  set entries $contents
+  if {$region in {control loader}} {
+    set entries [concat $entries $dense_extra]
+  }
+  foreach entry $entries {
     lassign $entry kind master_name
     set master [[ord::get_db] findMaster $master_name]
     if {[regexp {^(nand2|nor2|inv)} $kind]} {
@@ -184,7 +197,7 @@ proc add_cluster {x y region} {
   if {$region eq "control"} {
     lappend flops clk_ctrl
   }
-  lassign [cluster_rows $flops] first second
+  lassign [cluster_rows $flops $region] first second
   set any_row [lindex [dict keys $rows] 0]
   set site_width [lindex [dict get $rows $any_row] 0 3]
   set widths [list [row_width $first $site_width] [row_width $second $site_width]]
