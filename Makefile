@@ -218,7 +218,7 @@ check-grade-abstracts:
 SIGNOFF_ARGS ?=
 RELEASE ?= 0
 SIGNOFF_RELEASE_DIR := build/signoff/$(LEVEL).release
-OWN_CHECKS := block-checks check-vt-twins check-spares scan-sim scan-sim-case check-floorplan check-placed check-views \
+OWN_CHECKS := block-checks check-vt-twins check-spares spare-figures scan-sim scan-sim-case check-floorplan check-placed check-views \
 	search-test xreset
 signoff: $(FLOW_FINAL_TARGETS)
 	status=0; \

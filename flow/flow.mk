@@ -348,3 +348,22 @@ check-spares: $(FLOW_FINAL_DEF) $(SPARE_MAP)
 
 check-spares-placed: $(FLOW_PLACED_DEF) $(SPARE_MAP)
 	$(call check_spares,$(FLOW_PLACED_DEF),$(CHECK_DIR)/spares)
+
+# Figures of the spares for the run records: counts, shares of the cells, area and TT leakage, reach, and the spares
+# near the control registers. The figures must fail on a power report that lacks one spare's row.
+.PHONY: spare-figures
+spare-figures: $(FIGURES_DIR)/spare_power.txt $(FIGURES_DIR)/power_typical.txt $(SPARE_MAP)
+	python3 scripts/spare_figures.py --map $(SPARE_MAP) --def $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) \
+	  --spare-power $(FIGURES_DIR)/spare_power.txt --block-power $(FIGURES_DIR)/power_typical.txt \
+	  | tee $(FLOW_FINAL_DIR)/spare_figures.txt
+	sed '$$d' $(FIGURES_DIR)/spare_power.txt > $(FIGURES_DIR)/spare_power_short.txt
+	if python3 scripts/spare_figures.py --map $(SPARE_MAP) --def $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) \
+	  --spare-power $(FIGURES_DIR)/spare_power_short.txt --block-power $(FIGURES_DIR)/power_typical.txt \
+	  > $(FLOW_FINAL_DIR)/spare_figures_bad.txt; then echo "spare_figures.py read a report without one spare"; exit 1; fi
+	grep '^FAIL power: no row for spare' $(FLOW_FINAL_DIR)/spare_figures_bad.txt
+
+$(FIGURES_DIR)/spare_power.txt: $(FLOW_FINAL_DEF) scripts/spare_power.tcl $(FLOW_SDC)
+	mkdir -p $(FIGURES_DIR)
+	SPARES_DEF=$(FLOW_FINAL_DEF) SPARES_SDC=$(FLOW_SDC) SPARES_LEFS='$(FLOW_LEFS)' SPARES_LIBS='$(call figure_libs,TT)' \
+	  SPARES_OUT=$@ $(ROUTER_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/spare_power.tcl \
+	  > $(FIGURES_DIR)/spare_power.log 2>&1 || { tail -20 $(FIGURES_DIR)/spare_power.log; exit 1; }
