@@ -367,3 +367,14 @@ $(FIGURES_DIR)/spare_power.txt: $(FLOW_FINAL_DEF) scripts/spare_power.tcl $(FLOW
 	SPARES_DEF=$(FLOW_FINAL_DEF) SPARES_SDC=$(FLOW_SDC) SPARES_LEFS='$(FLOW_LEFS)' SPARES_LIBS='$(call figure_libs,TT)' \
 	  SPARES_OUT=$@ $(ROUTER_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/spare_power.tcl \
 	  > $(FIGURES_DIR)/spare_power.log 2>&1 || { tail -20 $(FIGURES_DIR)/spare_power.log; exit 1; }
+
+# Picture of the spare clusters over the registers and memories, drawn by KLayout's Python module
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_SPARE_IMAGE := $(FLOW_FINAL_DIR)/amber_ofu_spares.png
+
+.PHONY: spare-image
+spare-image: $(FLOW_SPARE_IMAGE)
+
+$(FLOW_SPARE_IMAGE): $(FLOW_FINAL_DEF) $(SPARE_MAP) scripts/spare_picture.py scripts/check_spares.py
+	cd scripts && $(PICTURE_PYTHON) spare_picture.py --map $(abspath $(SPARE_MAP)) --def $(abspath $(FLOW_FINAL_DEF)) \
+	  --lef $(FLOW_LEFS) --out $(abspath $@)
