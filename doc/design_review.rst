@@ -300,7 +300,10 @@ The plan for release 1.2, a functional change made as an ECO on the routed
 databases of both grades of release 1.1, got a reading review across the
 RTL, the crossing, scan, timing at both periods, the database script and
 sign-off, against the release 1.1 records. Nothing was run in that review;
-the last column names the test or run that now covers each row.
+the last column names the test or run that covered each row in release 1.2.
+The ECO build, its patches and the make targets named below are those of
+release 1.2's commit; release 2.0 carries the change in its RTL and does
+not run them.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +433,159 @@ and both together).
      - low
      - The row says "by two, up to 65,535".
      - Interface specification, section Collisions
+
+Spare-cell base review
+----------------------
+
+The plan for release 2.0, a full-layer spin of both grades with spare cells
+for later metal-only fixes and with release 1.2's change in the RTL, got a
+reading review across the clock tree, scan, repair and recovery, the
+sign-off checks and a later metal-only fix under a frozen base, against the
+records of releases 1.1 and 1.2. Nothing was run in that review; its figures
+were derived from those records. The last column names the test or run that
+now covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The plan gave each cluster one buffer. Release 1.2's one register
+       change beside ``u_csr`` needed 5 and 30 hold buffers at the count
+       copies ``error_copy`` and ``done_copy`` (the thinnest hold of the
+       block) and 83 and 77 branch buffers. At a 20 um pitch about seven
+       clusters reach the control corner, so hold repair of a metal-only
+       fix there would run out after about seven endpoints.
+     - high
+     - Three small buffers and one strong buffer a cluster, the pitch halved
+       beside ``u_csr`` and the loader, and the counts sized from release
+       1.2's record.
+     - The spare counts by region and within 20 and 40 um of the control
+       registers (``make spare-figures``), run spares-1
+   * - B2
+     - The plan closed the base with release 1.1's 15 ps recovery band. A
+       metal-only fix can neither put back a faster Vt nor resize a cell,
+       and release 1.2's first attempt left +8.7 ps and +0.7 ps in the
+       router's timer where one net gained a branch.
+     - medium
+     - Recovery stops at 30 ps in the router's timer, each cluster holds LVT
+       twins of a buffer and of the NAND, and the leakage cost is reported.
+     - Setup at sign-off and TT leakage before and after recovery of both
+       grades beside release 1.1's, run spares-1
+   * - B3
+     - The plan left spare flops off the chains with SE tied. Using one
+       later would rewire SI and SE, lengthen a chain and flip its polarity,
+       so the SoC's patterns would be made again after every fix, and the
+       floorplan and scan check, which requires every scan flop on a chain,
+       would fail on the placed base.
+     - medium
+     - Spare flops are made before the stitch step and stitched into their
+       clock's free-tree run, with SE on the scan-enable tree and only D
+       tied, so a fix rewires D and the output load alone.
+     - The scan shift through all eight chains, and the floorplan and scan
+       check unchanged
+   * - B4
+     - The plan kept clusters out of the pin channels. The channels between
+       the south macros are about 84 um tall strips of cells, so a register
+       at a channel's south end would be 27 to 60 um from a cluster, while
+       the record only reported the largest distance.
+     - medium
+     - A line of clusters along the middle of each channel, clear of the pin
+       rows, and the largest register-to-cluster distance a pass-or-fail item
+       of the spare check.
+     - ``make check-spares`` on both grades' routed and placed layouts, and
+       its bad case without one channel's clusters
+
+The review found sound: spare gates left alone by repair and recovery, which
+swaps only LVT and SLVT cells; spare flops on no timed path; a spare flop
+that is a tree sink from the base adds no sink when used; about a thousand
+RVT cells moving the Vt mix by under a point; the outline, pins and supply
+shapes untouched.
+
+Review of the built base
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare step, the changed stitch, tree and recovery scripts and a first
+built base of the 1.125 GHz grade were then given, with the statement of work
+alone, to a reviewer who had no part in them. It read the scripts and the
+layout's reports and ran its own queries on the databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The stock steps before the stitch skip their own global placement when
+       every pin is placed, so the stitch ordered flops that all still sat at
+       the origin (as in releases 1.0 to 1.1), and the spares would be laid
+       out against a placement that was then thrown away.
+     - high
+     - The layout runs the stock global placement in full first; the spares
+       and the stitch follow it, and only repair and detailed placement come
+       after.
+     - Run spares-1: chain hops and the spares' places on the placed layout
+   * - S2
+     - The tree hung a memory on the leaf buffer nearest its pin, which
+       could be a leaf of spare flops alone in an empty row, clocked early:
+       91.6 ps of skew in a trial build.
+     - high
+     - Leaves whose only flops are spares are passed over when the memories
+       are hung on the tree.
+     - ``make check-clocks`` on both grades
+   * - S3
+     - The chain hops to spare flops are long (up to 188 um in the trial
+       build), and all core spare flops fall on chains 6 and 7 (52 and 10 of
+       them at 1.125 GHz in release 2.0), since the stitch takes them as one
+       free-tree run.
+     - low
+     - Not fixed: shift runs at 5 ns, and both modes close hold.
+     - Open weakness, listed in the README
+   * - S4
+     - Spare flops are not marked dont-touch (the tree must take them as
+       sinks), so repair could resize them.
+     - low
+     - The spare check requires every spare unsized against the map.
+     - ``make check-spares``: no spare was resized
+   * - S5
+     - Whether the clusters within reach of the control registers hold one
+       change of release 1.2's size was not measured.
+     - medium
+     - The figures count the spares within 20 and 40 um of the control
+       registers.
+     - ``make spare-figures``, run spares-1
+   * - S6
+     - The reach item measures to the cluster's box, not to a cell in it.
+     - low
+     - Kept: a cluster's box is about 4 um wide, and the record gives the
+       figure as measured.
+     - ``make check-spares``
+   * - S7
+     - Repair warned about the 124 tie outputs of the spares, which it left
+       unbuffered because they hold many pins.
+     - low
+     - Expected: the tie nets are marked dont-touch on purpose.
+     - The spare check's tie item
+   * - S8
+     - A 30 ps band is a ceiling on what recovery spends, not a floor on
+       slack: the record must give setup before recovery too.
+     - low
+     - The run record gives setup and leakage before and after recovery.
+     - Run spares-1
+   * - S9
+     - Equivalence, the scan shift and sign-off's fault checks must hold
+       with the spare registers, which have no RTL counterpart.
+     - medium
+     - Equivalence of the placed netlist, the scan shift through every
+       chain, and sign-off on both grades.
+     - ``make equiv-placed``, ``make scan-sim`` and the sign-off runs of
+       release 2.0

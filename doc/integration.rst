@@ -154,9 +154,10 @@ also opens every clock gate, through the gates' test enable.
 Hand-off views
 --------------
 
-``make views`` writes the views of the 1.125 GHz grade into ``build/views/``
-and ``make GRADE=1250 views`` those of the 1.25 GHz grade into
-``build/amber_ofu_1250/views/``, each from its grade's routed block after
+``make views`` writes the views of both grades, the 1.125 GHz grade's into
+``build/views/`` and the 1.25 GHz grade's into
+``build/amber_ofu_1250/views/`` (``make views-grade`` makes one grade's,
+``GRADE=1250`` for the faster), each from its grade's routed block after
 leakage recovery, the database that the sign-off judges. Both sets have the
 same file names and the same cell name, ``amber_ofu``. The LEF abstracts of
 the two grades are equal in size, pins and supply shapes, which
@@ -188,6 +189,8 @@ View                        Built from             Corner      Read by the top
                                                                three files hold the same wire values
 ``amber_ofu_func.sdc``,     the block's            none        the modes of the block, for flat timing
 ``amber_ofu_shift.sdc``     constraints
+``amber_ofu_spares.tsv``    the spare map of the   none        a later metal-only fix: where each spare
+                            layout                             cell is and what it is tied to
 =========================== ====================== =========== =========================================
 
 The memories have typical timing views only, so every figure of the Liberty

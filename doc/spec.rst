@@ -518,9 +518,14 @@ Release 1.2 makes one change after the freeze, as an ECO on the routed
 layouts of both grades. Reason: ``ERRORS`` wrapped to zero after 65,536
 framing errors and then read as a healthy count to the SoC's safety
 monitor (section Saturating error count). The change adds the loader's
-saturation flag and ORs it into the read data of ``ERRORS``. The released
-RTL and bench stay locked as they are; the change is a patch in ``eco/``
-that the build applies to a copy of them.
+saturation flag and ORs it into the read data of ``ERRORS``. In release 1.2
+the released RTL and bench stayed locked as they were, and the change was a
+patch that the build applied to a copy of them.
+
+From release 2.0 the change is in the RTL and the bench themselves: the
+locked sources are release 1.2's, and both grades are built from them in a
+full-layer spin (section Spare cells (release 2.0)). Release 2.0 makes no
+other RTL change.
 
 South macro row
 ~~~~~~~~~~~~~~~
@@ -792,8 +797,8 @@ reset: ``n`` for ``n`` up to 65,535, and 65,535 for every ``n`` above. A
 core reset alone clears the count and the flag together; a reset of the
 control side alone clears neither.
 
-The RTL change and the bench's saturation phase are patches that the build
-applies to a copy of the released sources, and the change is made as an ECO
-on each grade's routed database of release 1.1; the ECO's sources, database
-script and sign-off are described in the verification plan and the run
-record eco-1.
+In release 1.2 the RTL change and the bench's saturation phase were
+patches that the build applied to a copy of the released sources, and the
+change was made as an ECO on each grade's routed database of release 1.1;
+the ECO's sources, database script and sign-off are described in the run
+record eco-1. From release 2.0 both are part of the RTL and the bench.

@@ -56,13 +56,14 @@ Other tests
 - ``make scan-sim`` shifts a pattern through every scan chain of the placed
   or final netlist, with the chain lengths traced from the netlist.
 
-ECO of release 1.2
-------------------
+Saturation test (release 1.2 on)
+--------------------------------
 
-The released RTL and bench are locked. The ECO's bench is the released one
-with ``eco/tb.patch`` applied to a copy, and it runs against the patched RTL
-named by ``eco/design.json``. Every release 1.1 check runs unchanged, and the
-framing run gets one more phase after them, the saturation test.
+Release 1.2 added one phase to the framing run, after its release 1.1
+checks: the saturation test of ``ERRORS``. In release 1.2 it was a patch
+applied to a copy of the bench; from release 2.0 it is in the bench, and
+sign-off runs it on the RTL, on both netlists and on the mutants like every
+other run.
 
 #. The watchdog of the framing run is raised for that run only.
 #. One-beat tiles with ``pix_tlast`` on the first beat go out at the loader's
@@ -80,8 +81,9 @@ framing run gets one more phase after them, the saturation test.
    (``ERRORS`` reads 0, and one more error reads 1, so the flag was cleared).
 #. A last good tile is checked against the model.
 
-The phase takes the framing run from 0.97 s to 4.45 s of CPU time on the RTL,
-and to 10.3 to 11.8 s on the ECO's synthesized netlist from each of the four
+In release 1.2 (run eco-1) the phase took the framing run from 0.97 s to
+4.45 s of CPU time on the RTL, and to 10.3 to 11.8 s on the ECO's synthesized
+netlist from each of the four
 starts of the gate-level check. A copy of the patched bench on the released
 RTL, which wraps, fails at error 65,536 (``register 18 reads 00000000,
 expected 0000ffff``). Coverage on the patched copy is 99.9 % of lines and
@@ -93,19 +95,28 @@ set at 65,533 and bit 15 of the OR held low. A flag set one error early
 (at count 65,534) cannot be told apart at the ports, since ``ERRORS`` reads
 65,535 either way.
 
-The ECO's own checks:
+Release 1.2's own ECO checks (the wiring comparison, the ECO's chain report
+and the start digests) belonged to its ECO build, which release 2.0 does not
+run.
 
-- ``make ECO=1 check-wiring`` compares the wiring of every net with release
-  1.1's final layout and lists each net that differs. It fails unless each is
-  one that the ECO routed or removed (the supply nets may differ only in their
-  pins), and it is run on a copy with one held signal net and one clock net
-  moved, which it must reject.
-- ``make ECO=1 scan-sim`` shifts through the eight chains with the lengths
-  and polarity that the ECO writes, and ``scan-sim-polarity-case`` turns
-  chain 1's polarity in that report, which must fail that chain alone.
-- ``make check-start-digests`` holds the rebuilt release 1.1 layouts to the
-  digests of release 1.1's final DEFs, and rejects a changed digest.
-- ``make ECO=1 xreset`` runs the four-state reset check on the patched RTL.
+Spare cells (release 2.0)
+-------------------------
+
+- ``make check-spares`` reads each grade's routed layout against its spare
+  map: every spare present, unmoved and unsized, gate inputs on their own
+  cluster's ties with no load on an output, tie nets holding their own
+  cluster's spares alone, each spare flop tied low at D, clocked ungated
+  from its port, on ``scan_en`` and at its place on its chain, and every
+  register within 20 um (x plus y) of a cluster. It must reject a layout
+  with one spare moved by a site, and a map and layout without one
+  channel's clusters (on reach). CI runs it on the placed layout
+  (``check-spares-placed``).
+- ``make scan-sim`` shifts through the eight chains with the spare flops on
+  them, and the floorplan and scan check requires what it required before.
+- ``make spare-figures`` gives the counts by kind and region, the spares'
+  share of cells, area and TT leakage, and the spares within 20 and 40 um of
+  the control registers. It must fail on a power report that lacks one
+  spare's row.
 
 Known gaps
 ----------
