@@ -49,7 +49,8 @@ Clock           Corner    1.125 GHz grade   1.25 GHz grade
 ``clk_ctrl``    FF        148.6 ps          155.9 ps
 =============== ========= ================= ================
 
-Release 1.0 had a latency of 257 ps at SS by the same measure. The README's
+Release 2.0 rebuilt both trees; its figures are in section *Release 2.0:
+the spare-cell base*. Release 1.0 had a latency of 257 ps at SS by the same measure. The README's
 table of results gives the earliest and latest arrival and the skew of each
 grade.
 
@@ -106,7 +107,8 @@ Ports                       Release 1.0 1.125 GHz grade   1.25 GHz grade
 ``pix_tready``              129.3 ps    100.4 ps          102.7 ps
 =========================== =========== ================= ================
 
-The two grades' figures differ from each other and from release 1.0, since
+Release 2.0's figures are in section *Release 2.0: the spare-cell base*;
+they are the ones that hold for its views. The two grades' figures differ from each other and from release 1.0, since
 each layout has its own tree. A top that was balanced for release 1.0, or
 for the other grade, must be timed and balanced again with the views of the
 grade it takes before it can rely on these figures.
@@ -201,6 +203,102 @@ edge and layer (``pix_`` west and ``vec_`` east on M4, the rest north on M5),
 the supply pins to M7, and every port to a timing check or arc against a
 clock in each Liberty view, except the constant response codes and the
 ignored write bits that the sign-off configuration lists.
+
+Release 2.0: the spare-cell base
+--------------------------------
+
+Release 2.0 is a full-layer spin of both grades from release 1.2's RTL, with
+spare cells placed with the logic for later fixes in the metal layers alone
+(run record spares-1). Function, ports, clocks, modes, outline, pins and
+supply shapes are those of release 1.2: each grade's LEF abstract equals
+release 1.1's in size, pins and supply shapes, which
+``make check-grade-abstracts`` holds against a committed reference of it.
+Every other view is new. The figures below are from the development build of
+release 2.0's sources and flow (run spares-1), beside release 1.2's (run
+release-1.2); the release run rebuilt the same layouts (run release-2.0).
+
+Mean clock arrival at the registers, from sign-off's reports:
+
+=============== ====== ================= ================= ================= =================
+Clock           Corner 1.125 GHz, 1.2    1.125 GHz, 2.0    1.25 GHz, 1.2     1.25 GHz, 2.0
+=============== ====== ================= ================= ================= =================
+``clk_core``    SS     250.9 ps          233.2 ps          253.4 ps          242.8 ps
+``clk_ctrl``    SS     261.8 ps          239.2 ps          272.3 ps          253.4 ps
+``clk_core``    FF     147.5 ps          141.8 ps          153.3 ps          142.5 ps
+``clk_ctrl``    FF     149.0 ps          137.4 ps          156.2 ps          143.7 ps
+=============== ====== ================= ================= ================= =================
+
+Earliest and latest arrival at SS, memories' clock pins included (the
+project's clock check): ``clk_core`` 233.9 to 288.8 ps and ``clk_ctrl``
+257.6 to 259.9 ps at 1.125 GHz, 241.2 to 290.9 ps and 274.1 to 275.8 ps at
+1.25 GHz, against 253.5 to 296.6 ps and 283.4 to 284.7 ps, and 252.4 to
+307.3 ps and 294.8 to 296.0 ps, in release 1.2.
+
+Hold at FF by port group, the worse of both modes, from the project's
+port-hold script (``make port-hold``), which extracts on its own:
+
+=========================== ================= ================= ================= =================
+Ports                       1.125 GHz, 1.2    1.125 GHz, 2.0    1.25 GHz, 1.2     1.25 GHz, 2.0
+=========================== ================= ================= ================= =================
+``scan_in`` into the chains 13.6 ps           7.4 ps            18.4 ps           15.2 ps
+``csr_*`` inputs            16.2 ps           17.3 ps           17.8 ps           18.8 ps
+``pix_*`` inputs            21.8 ps           20.7 ps           25.3 ps           29.2 ps
+``vec_tready``              38.5 ps           45.8 ps           32.0 ps           31.2 ps
+``scan_out``                45.4 ps           38.5 ps           39.1 ps           38.4 ps
+``csr_*`` outputs           49.7 ps           54.6 ps           54.0 ps           54.8 ps
+``vec_*`` outputs           37.1 ps           40.5 ps           35.6 ps           52.5 ps
+``pix_tready``              89.3 ps           115.1 ps          87.3 ps           109.5 ps
+=========================== ================= ================= ================= =================
+
+The smallest figure of the 1.125 GHz grade fell from 13.6 to 7.4 ps, at
+``scan_in[2]`` into the first flop of chain 2 (sign-off gives +8.7 ps on the
+same path); the top's clock at the block's pins must be balanced within
+7.4 ps at 1.125 GHz and 15.2 ps at 1.25 GHz.
+
+Scan chains, from the stitch step, with the polarity traced by the scan
+shift on the final netlist:
+
+===== ========================== ========================== ==========================
+Chain Release 1.2, both grades   2.0, 1.125 GHz             2.0, 1.25 GHz
+===== ========================== ========================== ==========================
+0     102 flops, non-inverting   107 flops, inverting       109 flops, inverting
+1     1,736 flops, non-inverting 1,744, non-inverting       1,744, non-inverting
+2     1,735 flops, inverting     1,744, non-inverting       1,744, non-inverting
+3     1,735 flops, inverting     1,744, non-inverting       1,745, inverting
+4     1,736 flops, non-inverting 1,745, inverting           1,744, non-inverting
+5     1,735 flops, inverting     1,744, non-inverting       1,745, inverting
+6     1,735 flops, inverting     1,744, non-inverting       1,745, inverting
+7     1,736 flops, non-inverting 1,745, inverting           1,744, non-inverting
+===== ========================== ========================== ==========================
+
+Each chain now holds its share of the 12,250 registers and of the spare
+flops: 67 at 1.125 GHz (62 on ``clk_core``, all on chains 6 and 7, and 5 on
+``clk_ctrl`` in chain 0) and 70 at 1.25 GHz (63 and 7). A chain inverts
+when it holds an odd number of flops, since the scan flop has an inverted
+output.
+
+The spare map, ``amber_ofu_spares.tsv`` in each grade's views, lists every
+cluster (region, centre and box in um) and every spare: instance, cluster,
+region, kind, cell, place and orientation, clock, chain and place on it for
+a flop, and the tie net of each input. A metal-only fix rewires a spare's
+inputs from its ties and its output to the logic; a spare flop keeps its
+clock, SE and chain, and only its D and its output load change, so the chain
+lengths and polarity above stay. The project's spare check
+(``make check-spares``) reads a layout against the map.
+
+What the top must redo for release 2.0:
+
+- Replace every view of the block, the GDS, netlist, SPEF, Liberty views,
+  SDCs and spare map, and run the top's merge, DRC and LVS again. The LEF
+  abstract is unchanged, so the top's floorplan, placement and routing stay.
+- Time the top again and balance its clocks to the new insertion: the mean
+  arrivals moved by up to 22.6 ps (``clk_ctrl`` at SS, 1.125 GHz), and the
+  smallest port hold is 7.4 ps at 1.125 GHz.
+- Regenerate the scan patterns and the shift test: every chain's length
+  changed, and the polarity changed on chains 0, 2, 3, 4, 5, 6 and 7 at
+  1.125 GHz and on chains 0 and 2 at 1.25 GHz.
+- Simulate the top's tests with the new netlist. The function is release
+  1.2's, so ``ERRORS`` holds at 65,535.
 
 Release 1.2: the ECO layouts
 ----------------------------
@@ -300,7 +398,7 @@ The block's figures hold only while the top keeps these:
   20 ps apart at the block's pins.
 - Its clock arrival at the block's pins balanced to the insertion in the
   Liberty views of the grade it takes, within that grade's smallest port
-  hold slack above (12.5 ps at 1.125 GHz, 18.2 ps at 1.25 GHz). Moving from
+  hold slack of release 2.0 (7.4 ps at 1.125 GHz, 15.2 ps at 1.25 GHz). Moving from
   one grade to the other means timing and balancing the top again.
 - Horizontal M8 straps landing on the block's M7 straps, each net every
   21.6 um from 7.56 um above the die's lower edge, VSS half a pitch above
