@@ -7,7 +7,7 @@ metal layers alone (design review, section *Spare-cell base review*, rows B1
 to B4). The spares are made by ``flow/spares.tcl`` after the first global
 placement, stitched by ``flow/scan_stitch.tcl`` and then legalized, fixed,
 with the logic. The figures below are from the development build of commit
-3c0882a's sources and flow (attempt 3), from sign-off's reports
+3c0882a's sources and flow (attempt 2), from sign-off's reports
 (``make signoff`` with ``SIGNOFF_ARGS=--record``), the project's own checks
 and ``make spare-figures``, ``make port-hold`` and a trial of the recovery
 stage; the release run on a clean checkout is recorded in
@@ -175,18 +175,18 @@ traced. Both grades stay under the limit of 2 %.
 Attempts
 --------
 
-#. Trial builds at 1.125 GHz before the base was reviewed, with a first,
-   uncommitted form of the spare step. The stock steps before the stitch
-   skipped their global placement because every pin is placed, so the chains
-   and the
-   spares were laid out against cells still at the origin, and the tree hung
-   a memory on a leaf of spare flops alone: 91.6 ps of skew (review rows S1
-   and S2). Changed: the stock global placement now runs in full first, and
-   spare-only leaves are passed over for the memories. Gained: chains
-   ordered on real places, and skew back within its limit. The 1.25 GHz
-   recovery then stopped 1.4 ps under its new 30 ps floor, where a swapped
-   cell drove a side input of a path; the drivers of side inputs became a
-   fourth group that recovery undoes (commit 66d933f).
+Trial builds at 1.125 GHz came before the base was reviewed, with a first,
+uncommitted form of the spare step. The stock steps before the stitch
+skipped their global placement because every pin is placed, so the chains
+and the spares were laid out against cells still at the origin, and the tree
+hung a memory on a leaf of spare flops alone: 91.6 ps of skew (review rows
+S1 and S2). Changed: the stock global placement now runs in full first, and
+spare-only leaves are passed over for the memories. Gained: chains ordered
+on real places, and skew back within its limit. The 1.25 GHz recovery then
+stopped 1.4 ps under its new 30 ps floor, where a swapped cell drove a side
+input of a path; the drivers of side inputs became a fourth group that
+recovery undoes (commit 66d933f).
+
 #. Commit 66d933f, five buffers a cluster: 997 spares at 1.125 GHz and
    1,015 at 1.25 GHz. The 1.125 GHz grade passed every sign-off check but
    the record (cell area 8,257.7 against release 1.1's 8,061.5 um2, wire
@@ -198,4 +198,4 @@ Attempts
    within 40 um, and both grades SIGNOFF PASS with the record renewed, with
    setup +36.0 and +33.1 ps and hold +8.7 and +9.2 ps; the worst hold at
    1.125 GHz moved from +0.9 to +8.7 ps with the changed placement, and the
-   path of attempt 2 was not traced.
+   path of attempt 1 was not traced.
