@@ -33,6 +33,10 @@ Run                                          Stage reached  WNS    TNS      Hold
 `eco-1 <eco-1.rst>`_ (1.25 GHz)              ECO, sign-off  +19.4  0        +16.0 n/a                 0   8,076
 `release-1.2 <release-1.2.rst>`_ (1.125 GHz) sign-off       +21.7  0        +12.1 n/a                 0   8,070
 `release-1.2 <release-1.2.rst>`_ (1.25 GHz)  sign-off       +19.4  0        +16.0 n/a                 0   8,076
+`spares-1 <spares-1.rst>`_ (1.125 GHz)       sign-off       +36.0  0        +8.7  6 tracks, 6 edges   0   8,155
+`spares-1 <spares-1.rst>`_ (1.25 GHz)        sign-off       +33.1  0        +9.2  1 track, 1 edge     0   8,238
+`release-2.0 <release-2.0.rst>`_ (1.125 GHz) sign-off       +36.0  0        +8.7  6 tracks, 6 edges   0   8,155
+`release-2.0 <release-2.0.rst>`_ (1.25 GHz)  sign-off       +33.1  0        +9.2  1 track, 1 edge     0   8,238
 ============================================ ============== ====== ======== ===== =================== === ===============
 
 The recovery-1 row is the recovery stage's own timing by the router's
@@ -43,6 +47,9 @@ times the layout of release 1.0 before recovery with the 1.25 GHz grade's
 The eco-1 and release-1.2 rows are the ECO layouts of release 1.2. Their
 changed nets were routed in a scratch session with every other net held, so
 no global-route overflow of the whole block applies.
+
+The spares-1 and release-2.0 rows are release 2.0's spare-cell base of each
+grade; their overflow is the last count of the global route, after repair.
 
 Overflow is the global router's count of tracks over capacity, each on a
 gcell edge whose neighbours still had free tracks. DRC is the router's
