@@ -802,3 +802,41 @@ patches that the build applied to a copy of the released sources, and the
 change was made as an ECO on each grade's routed database of release 1.1;
 the ECO's sources, database script and sign-off are described in the run
 record eco-1. From release 2.0 both are part of the RTL and the bench.
+
+Spare cells (release 2.0)
+-------------------------
+
+Release 2.0 is a full-layer spin of both grades with release 1.2's RTL, and
+places spare cells with the logic so that a later change can be made in the
+metal layers alone, on the base layers of this release. Function, ports,
+clocks, modes, outline, pins, supply shapes and limits are those of release
+1.2.
+
+- Clusters stand on a grid of 20 um over the standard-cell area, on a line
+  along the middle of each channel between the memories, clear of the pin
+  rows, and at half the pitch within 10 um of the control registers and of
+  the loader's framing and error registers. More clusters are added where a
+  row point is still over 18.5 um (x plus y) from one, so that no register
+  is more than 20 um from a cluster.
+- Each cluster holds a two-input NAND and NOR, two inverters, an AND-OR and
+  an OR-AND of two pairs, an XOR, three small buffers and one strong buffer,
+  LVT twins of a buffer and of the NAND, one scan flop on ``clk_core``, and a
+  tie-high and a tie-low cell. The clusters beside the control and loader
+  registers hold eight more small buffers, and those beside the control
+  registers a second scan flop on ``clk_ctrl``. The counts are sized from
+  release 1.2's change (about 50 gates, 30 hold buffers and 80 branch
+  buffers).
+- Spare gates take their inputs from their cluster's ties and leave their
+  outputs open. Every spare is placed fixed after the first global placement
+  and legalized with the logic; repair, the clock tree's legalization and
+  leakage recovery neither move, size, swap, use nor remove it.
+- Each spare flop is a sink of the ungated clock of its domain and a member
+  of a scan chain, stitched with its clock's free-tree run, with SE on the
+  scan-enable tree and only D tied low. A later change rewires its D and its
+  output load alone, so the chain lengths and polarity stay.
+- Leakage recovery stops at a setup band of 30 ps in the router's timer, so
+  that a metal-only change finds setup to spend on a path it loads.
+- The flow writes a spare map for each grade, delivered with the views,
+  which gives each spare's cluster, cell, kind, place, clock, chain and ties.
+
+The cells, their counts by region and the costs are in run record spares-1.
