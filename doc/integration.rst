@@ -303,6 +303,9 @@ What the top must redo for release 2.0:
 Release 1.2: the ECO layouts
 ----------------------------
 
+This section is release 1.2's, kept for comparison. Its make targets
+(``ECO=1``) are those of release 1.2's commit; release 2.0 has none of them.
+
 Release 1.2 makes ``ERRORS`` saturate (specification, section *Saturating
 error count (release 1.2)*) by an ECO on each grade's routed layout of
 release 1.1. ``make ECO=1 views`` (with ``GRADE=1250`` for the 1.25 GHz
