@@ -61,7 +61,9 @@ The tile proper is rows and columns 2 to 33 of the current window and 16 to
 47 of the reference window.
 
 A first beat is taken only while ``CTRL.ENABLE`` is set and a tile slot is
-free. ``pix_tready`` is never high in two consecutive cycles. In the
+free. From release 2.1, with ``CTRL.HALT_ON_ERROR`` set, no first beat is
+taken after a dropped tile until ``IRQ_STATUS.ERROR`` has been cleared and
+ENABLE set again (specification, section Halt on error). ``pix_tready`` is never high in two consecutive cycles. In the
 reference phase it also falls while the loader waits for bank write cycles.
 
 Two framing errors are detected. A beat with ``pix_tlast`` before beat 337
@@ -99,7 +101,7 @@ listed reads as zero and ignores writes. Every response is OKAY.
 Address Name           Access Reset        Fields
 ======= ============== ====== ============ ===============================================
 0x00    ``ID``         RO     0x4F465501   Identification
-0x04    ``CTRL``       RW     0            Bit 0 ENABLE: tiles may start loading
+0x04    ``CTRL``       RW     0            Bit 0 ENABLE, bit 1 HALT_ON_ERROR (2.1)
 0x08    ``STATUS``     RO     0            Bit 0 BUSY, bits 2:1 SLOTS (tile slots in use)
 0x0C    ``IRQ_STATUS`` W1C    0            Bit 0 DONE (a tile left), bit 1 ERROR (framing)
 0x10    ``IRQ_MASK``   RW     0            Bits 1:0, one for each status bit

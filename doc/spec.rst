@@ -840,3 +840,102 @@ clocks, modes, outline, pins, supply shapes and limits are those of release
   which gives each spare's cluster, cell, kind, place, clock, chain and ties.
 
 The cells, their counts by region and the costs are in run record spares-1.
+
+Halt on error (release 2.1)
+---------------------------
+
+Release 2.1 adds ``CTRL.HALT_ON_ERROR`` (bit 1) as a metal-only ECO on the
+release 2.0 layout of each grade. Without it, the tile behind a framing
+error loads before software can react: at an early ``pix_tlast`` the loader
+raises ``pix_tready`` for the next first beat one cycle after the drop,
+while ``IRQ_STATUS.ERROR`` is set two to five core cycles after the drop.
+With the bit set, the loader takes no first beat after a dropped tile until
+software has cleared ``IRQ_STATUS.ERROR`` and set ``CTRL.ENABLE`` again.
+
+================================= ======================================== ==========================================
+Item                              Release 2.0                              Release 2.1
+================================= ======================================== ==========================================
+``CTRL`` bit 1                    Reserved, reads 0, writes ignored        HALT_ON_ERROR, read-write, reset 0
+``CTRL`` bits 31:2                Reserved, read 0                         Unchanged
+Write of ``0xFFFF_FFFE`` to CTRL  Reads back 0                             Reads back 2
+``CTRL.ENABLE``                   As written                               Cleared at every ``clk_ctrl`` edge while
+                                                                           HALT_ON_ERROR and ``IRQ_STATUS.ERROR``
+                                                                           are both set, and a write of one is
+                                                                           overridden
+First beat after a dropped tile   Taken when ENABLE is set and a slot is   Also held while HALT_ON_ERROR is set,
+                                  free                                     until the loader has seen ENABLE low
+================================= ======================================== ==========================================
+
+The error interrupt, ``ERRORS`` and its saturation are unchanged, and so is
+every behaviour with HALT_ON_ERROR clear.
+
+Two parts make the halt. In ``u_csr`` the next ENABLE is the value that
+release 2.0 would load, ANDed with NOT (HALT_ON_ERROR AND
+``IRQ_STATUS.ERROR``), both taken from their registers. In the loader the
+first-beat room is ANDed with NOT (HALT_ON_ERROR AND (``tile_drop`` OR the
+halt flag)). The halt flag is a ``clk_core`` register, set at a core edge
+where ``tile_drop`` and HALT_ON_ERROR are both high, held while the loader
+sees ENABLE high, and cleared at the first core edge where it sees ENABLE
+low. A core reset clears it. HALT_ON_ERROR reaches the loader as a level
+from its ``clk_ctrl`` register and is timed in one core period, as ENABLE
+is.
+
+Cycles. Let the beat that drops its tile be taken at core edge E (an early
+``pix_tlast``, or beat 337 without ``pix_tlast``).
+
+===================================== ================================= =====================================
+Event                                 Release 2.0, or HALT_ON_ERROR 0   HALT_ON_ERROR 1
+===================================== ================================= =====================================
+``tile_drop`` high                    Between E and E+1                 Between E and E+1
+``pix_tready`` for the next first     Rises at E+1, beat taken at E+2   Stays low from E+1 on
+beat (early ``pix_tlast``)
+Halt flag                             Not used                          Set at E+1
+``ERRORS`` counts the error           E+1                               E+1
+``IRQ_STATUS.ERROR`` set              E+2 or E+3 (next ``clk_ctrl``     E+2 or E+3
+                                      edge)
+``CTRL.ENABLE`` low                   Not changed                       E+4 or E+5 (next ``clk_ctrl`` edge)
+Halt flag cleared                     Not used                          E+5 or E+6 (next core edge)
+===================================== ================================= =====================================
+
+For beat 337 without ``pix_tlast`` the loader first discards beats up to
+and including the next beat with ``pix_tlast``, as before, and ``pix_tready``
+keeps rising every other cycle for them. Only the first beat after them is
+held.
+
+The tile behind the error waits at the port. Software clears the error and
+then sets ENABLE, and the waiting tile is taken as a first beat once ENABLE
+reaches the loader (section Collisions of the interface document gives the
+timing of an ENABLE write). The outcome of each order of the two writes:
+
+=============================================== ================================================================
+Software                                        Outcome
+=============================================== ================================================================
+Writes 1 to ``IRQ_STATUS.ERROR``, then writes   ENABLE is set by the second write, and the waiting tile loads.
+``CTRL`` = 3 or 1                               HALT_ON_ERROR stays as written
+Writes ``CTRL`` = 3 while ERROR is still set    ENABLE stays low: the write of one is overridden. HALT_ON_ERROR
+                                                stays set
+Writes ``CTRL`` = 1 while ERROR is still set    HALT_ON_ERROR is cleared, but ENABLE stays low at that edge,
+                                                since the override reads the HALT_ON_ERROR register as it was
+                                                before the write. A second write of 1 sets ENABLE, and the
+                                                waiting tile loads. ERROR stays set until it is cleared
+Writes ``CTRL`` = 3 while ERROR is set and      ENABLE is set for one ``clk_ctrl`` cycle and cleared at the next
+HALT_ON_ERROR is clear                          edge, so a first beat can be taken in that cycle. Clear ERROR
+                                                first
+Clears HALT_ON_ERROR within the cycles between  First beats are no longer held, even with the halt flag set. The
+the drop and ENABLE low                         flag stays set until the loader sees ENABLE low, so setting
+                                                HALT_ON_ERROR again before that holds first beats again
+=============================================== ================================================================
+
+A reset of the control side clears HALT_ON_ERROR and ENABLE. A reset of the
+core alone clears the halt flag and leaves both ``CTRL`` bits as they are.
+
+The release 2.1 change is a patch to copies of the release 2.0 RTL and
+bench, applied by the build, with its own design description, as release
+1.2's was. The reference model has no ``CTRL`` and is unchanged. The bench
+patch adds a halt phase to the framing run: it sets HALT_ON_ERROR, sends a
+one-beat error tile followed at once by a good tile, and requires that no
+beat of the good tile is taken. It then reads ENABLE low, clears ERROR, sets
+ENABLE, and requires that the waiting tile and those behind it are taken,
+with every vector checked against the model. The register run's field
+checks cover bit 1, after which ``CTRL`` is written to 1 so that the rest of
+every run keeps release 2.0's expectations.
