@@ -25,7 +25,18 @@ $(error GRADE is 1125 or 1250, not $(GRADE))
 endif
 GRADES := 1125 1250
 
+# Metal-only ECO of release 2.1
+# ECO=1 takes the grade's ECO: its level (LEVEL_eco2), its sources (the released ones with the patches in eco/
+# applied, named by eco/design.json) and its layout, made from the grade's release 2.0 database by rewiring spares.
+ECO ?= 0
+ifeq ($(ECO),1)
+LEVEL := $(LEVEL)_eco2
+DESIGN_JSON := eco/design.json
+else ifeq ($(ECO),0)
 DESIGN_JSON := design.json
+else
+$(error ECO is 0 or 1, not $(ECO))
+endif
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 export CORE_PERIOD_PS := $(shell python3 scripts/grade_period.py $(SIGNOFF_CONFIG))
 ifeq ($(CORE_PERIOD_PS),)
@@ -35,9 +46,18 @@ endif
 # build/ is a link to a cache folder on our machines; a clean clone gets a plain folder
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -f build)"; elif [ ! -e build ]; then mkdir build; fi)
 
-SYNTH_DIR := $(GRADE_BUILD)/synth
+# The layout always starts from the released netlist; the ECO's netlist is its reference.
+RELEASE_SYNTH_DIR := $(GRADE_BUILD)/synth
+ECO_DIR := $(GRADE_BUILD)/eco2
+ifeq ($(ECO),1)
+SYNTH_DIR := $(ECO_DIR)/synth
+EQUIV_DIR := $(ECO_DIR)/equiv
+SIM_DIR := build/eco2_sim
+else
+SYNTH_DIR := $(RELEASE_SYNTH_DIR)
 EQUIV_DIR := $(GRADE_BUILD)/equiv
 SIM_DIR := build/sim
+endif
 
 # Entries of a design description, such as $(call design_entry,design.json,bench top)
 design_entry = $(shell python3 -c 'import functools, json, sys; \
@@ -45,15 +65,48 @@ design_entry = $(shell python3 -c 'import functools, json, sys; \
 	print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
 design_json = $(call design_entry,$(DESIGN_JSON),$(1))
 
-# RTL in the order of the design description
+# RTL in the order of the design description in use, and of the released one
 RTL_FILES := $(call design_json,files)
+RELEASE_RTL_FILES := $(call design_entry,design.json,files)
 ifeq ($(strip $(RTL_FILES)),)
 $(error $(DESIGN_JSON) lists no RTL files)
+endif
+
+# Patched sources of the ECO
+# The released RTL and bench are copied into build/eco_src and the patches of eco/ applied to the copies. The
+# copies serve both grades, so their stamp holds no period: a change of grade must not patch them again while the
+# other grade's build reads them.
+ECO_SOURCES := build/eco_src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_SOURCE_STAMP := $(ECO_SOURCES)/inputs.sha256
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/patched
+
+$(ECO_SOURCE_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(RELEASE_RTL_FILES) tb/*.sv $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+
+$(ECO_SOURCES)/patched: $(ECO_SOURCE_STAMP)
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $@
+	mkdir -p $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
+	cp $(RELEASE_RTL_FILES) $(ECO_SOURCES)/rtl/
+	cp tb/*.sv $(ECO_SOURCES)/tb/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+ECO_DESIGN := eco/design.json
+ECO_RTL_FILES := $(call design_entry,$(ECO_DESIGN),files)
+$(filter $(ECO_SOURCES)/%,$(ECO_RTL_FILES) $(call design_entry,$(ECO_DESIGN),bench files)): $(ECO_SOURCES)/patched ;
+ifeq ($(ECO),1)
+ECO_SOURCE_TARGET := $(ECO_SOURCES)/patched
 endif
 
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/eco.mk
 include tests/scan/scan.mk
 include tests/proofs/proofs.mk
 
@@ -83,7 +136,8 @@ $(1)/$(TOP).v: $(1)/inputs.sha256
 	cat $(1)/cells_by_unit.txt
 endef
 
-$(eval $(call synthesis_rules,$(SYNTH_DIR),$(RTL_FILES),))
+$(eval $(call synthesis_rules,$(RELEASE_SYNTH_DIR),$(RELEASE_RTL_FILES),))
+$(eval $(call synthesis_rules,$(ECO_DIR)/synth,$(ECO_RTL_FILES),$(ECO_SOURCES)/patched))
 
 # Equivalence of the synthesized netlist with the RTL
 .PHONY: equiv
@@ -117,11 +171,13 @@ BENCH_FILES := $(call design_json,bench files)
 BENCH_TIMESCALE := $(call design_json,bench timescale)
 
 .PHONY: sim
-sim:
+# A run with plusargs, such as TEST='random +seed=1', logs to random_seed1.log
+SIM_LOG = $(SIM_DIR)/$(subst =,,$(subst +,,$(subst $() ,_,$(TEST)))).log
+sim: $(ECO_SOURCE_TARGET)
 	mkdir -p $(SIM_DIR)
 	printf '%s\n' $(wildcard sim/*.sv) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/files.f
-	$(call run_simulation,$(SIM_DIR)/files.f,$(BENCH_TOP),$(BENCH_TIMESCALE),+test=$(TEST)) | tee $(SIM_DIR)/$(TEST).log
-	tail -1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
+	$(call run_simulation,$(SIM_DIR)/files.f,$(BENCH_TOP),$(BENCH_TIMESCALE),+test=$(TEST)) | tee $(SIM_LOG)
+	tail -1 $(SIM_LOG) | grep -qx 'BENCH PASS'
 
 # Health of the placed block: unconstrained endpoints, constraints that match nothing, illegal
 # macros and unconnected supplies. The check must also reject a constraint file with clocks only.
@@ -154,10 +210,10 @@ search-test:
 
 # Four-state reset run: no control output unknown after reset
 .PHONY: xreset
-XRESET_DIR := build/xreset
+XRESET_DIR := $(if $(filter 1,$(ECO)),build/eco2_xreset,build/xreset)
 
 # The RTL comes from the design description in use, the memories' and clock gate's models from sim/
-xreset:
+xreset: $(ECO_SOURCE_TARGET)
 	mkdir -p $(XRESET_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES) $(wildcard sim/*.sv) tests/xreset/xreset_tb.sv) > $(XRESET_DIR)/files.f
 	FOUR_STATE_SIM=$(FOUR_STATE_SIM) tests/xreset/run.sh $(XRESET_DIR) $(XRESET_DIR)/files.f
@@ -171,6 +227,16 @@ test:
 
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_SOURCES) --out build/signoff/sources
+
+# Sources of both grades' ECOs: the lock, the design description and the bench on the patched copy, and the
+# four-state reset run of the patched RTL. The bench is the same at both grades, so it runs once.
+.PHONY: eco-signoff-sources eco-xreset
+eco-signoff-sources: $(ECO_SOURCES)/patched
+	signoff run signoff/amber_ofu_eco2.toml --only lock,design,bench --out build/signoff/eco2_sources
+	signoff run signoff/amber_ofu_1250_eco2.toml --only lock,design --out build/signoff/eco2_1250_sources
+
+eco-xreset:
+	$(MAKE) --no-print-directory ECO=1 xreset
 
 signoff-early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)

@@ -4,7 +4,7 @@ include tools/layout.mk
 
 FLOW_WORK := $(GRADE_BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results
-FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_NETLIST := $(RELEASE_SYNTH_DIR)/$(TOP).v
 FLOW_SDC := constraints/func.sdc
 FLOW_THREADS ?= 8
 FLOW_SETTINGS = threads=$(FLOW_THREADS) vt=$(SYNTH_VT) tools=$(TOOL_VERSIONS)
@@ -229,18 +229,24 @@ check-vt-twins:
 # Final database, DEF, netlist and GDS
 # The sign-off reads the DEF and the GDS under the names below. The GDS is streamed by KLayout from the
 # flow's own DEF, since its technology file finds the LEFs from that folder.
+# With ECO=1 the final layout is the ECO's (flow/eco.mk), and the checks below read it.
+ifeq ($(ECO),1)
+FLOW_FINAL_DIR := $(ECO_DIR)/flow
+else
 FLOW_FINAL_DIR := $(FLOW_WORK)
+endif
 FLOW_FINAL_DEF := $(FLOW_FINAL_DIR)/final.def
 FLOW_FINAL_GDS := $(FLOW_FINAL_DIR)/final.gds
 FLOW_FINAL_NETLIST := $(FLOW_FINAL_DIR)/final.v
 FLOW_FINAL_TARGETS := $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS) $(FLOW_FINAL_NETLIST)
+RELEASE_FINAL_TARGETS := $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.v
 
 final: $(FLOW_FINAL_TARGETS)
 
 $(FLOW_WORK)/final.sha256: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call stamp,$< $(FLOW_RESULTS)/5_route.sdc flow/config.mk,$(FLOW_SETTINGS))
 
-$(FLOW_FINAL_TARGETS) &: $(FLOW_WORK)/final.sha256
+$(RELEASE_FINAL_TARGETS) &: $(FLOW_WORK)/final.sha256
 	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_MAKE) do-gds
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/final.def

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's checks short of a routed block, in lanes side by side: the
 # sign-off of the sources (bench, coverage, mutants) and of the ECO's patched
-# sources, the flow of each speed grade through placement with the checks of
+# sources with its reset run, the flow of each speed grade through placement with the checks of
 # the placed block, and the short simulations. Each step is a make target of
 # one grade; the last line counts the steps.
 set -u
@@ -33,7 +33,8 @@ run_lane() {
 run_lane 1125 signoff-sources &
 run_lane 1125 synth place check-floorplan check-spares-placed check-placed equiv-placed signoff-early scan-sim scan-sim-case &
 run_lane 1250 synth place check-floorplan check-spares-placed check-placed equiv-placed signoff-early &
-run_lane 1125 search-test xreset check-grade-limits &
+run_lane 1125 search-test xreset check-grade-limits eco-xreset &
+run_lane 1125 eco-signoff-sources &
 wait
 
 passed=$(cat "$log_dir"/*.result | grep -c '^PASS')
