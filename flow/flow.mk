@@ -239,6 +239,8 @@ FLOW_FINAL_DEF := $(FLOW_FINAL_DIR)/final.def
 FLOW_FINAL_GDS := $(FLOW_FINAL_DIR)/final.gds
 FLOW_FINAL_NETLIST := $(FLOW_FINAL_DIR)/final.v
 FLOW_FINAL_TARGETS := $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS) $(FLOW_FINAL_NETLIST)
+ECO_SPARE_MAP := $(ECO_DIR)/flow/spare_map.tsv
+FINAL_SPARE_MAP := $(if $(filter 1,$(ECO)),$(ECO_SPARE_MAP),$(SPARE_MAP))
 RELEASE_FINAL_TARGETS := $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.v
 
 final: $(FLOW_FINAL_TARGETS)
@@ -333,12 +335,14 @@ $(FIGURES_DIR)/port_hold.tsv: $(FIGURES_DIR)/port_hold_func.tsv $(FIGURES_DIR)/p
 
 # Spare cells against their map: placement, ties, scan chains and reach. The check must also reject a spare moved
 # by one site, and a map and layout without one channel's clusters.
-# $(1): layout, $(2): folder for the reports and the cases
+# With ECO=1 the map marks the spares that the ECO used, and the check must also reject the ECO's layout against a
+# map where one used spare is not marked.
+# $(1): layout, $(2): folder for the reports and the cases, $(3): spare map
 define check_spares
 	mkdir -p $(2)/spare_cases
-	python3 scripts/check_spares.py --map $(SPARE_MAP) --def $(1) --lef $(FLOW_LEFS) | tee $(2)/check_spares.txt
-	python3 tests/cases/spare_cases.py --map $(SPARE_MAP) --def $(1) --lef $(FLOW_LEFS) --out $(2)/spare_cases
-	if python3 scripts/check_spares.py --map $(SPARE_MAP) --def $(2)/spare_cases/spare_moved.def --lef $(FLOW_LEFS) \
+	python3 scripts/check_spares.py --map $(3) --def $(1) --lef $(FLOW_LEFS) | tee $(2)/check_spares.txt
+	python3 tests/cases/spare_cases.py --map $(3) --def $(1) --lef $(FLOW_LEFS) --out $(2)/spare_cases
+	if python3 scripts/check_spares.py --map $(3) --def $(2)/spare_cases/spare_moved.def --lef $(FLOW_LEFS) \
 	  > $(2)/check_spares_moved.txt; then echo "check_spares.py passed a spare moved by one site"; exit 1; fi
 	grep '^FAIL placement: spare_c0_nand2_0 moved' $(2)/check_spares_moved.txt
 	if python3 scripts/check_spares.py --map $(2)/spare_cases/spare_channel_removed.tsv \
@@ -349,21 +353,32 @@ define check_spares
 endef
 
 .PHONY: check-spares check-spares-placed
-check-spares: $(FLOW_FINAL_DEF) $(SPARE_MAP)
-	$(call check_spares,$(FLOW_FINAL_DEF),$(FLOW_FINAL_DIR))
+check-spares: $(FLOW_FINAL_DEF) $(FINAL_SPARE_MAP)
+	$(call check_spares,$(FLOW_FINAL_DEF),$(FLOW_FINAL_DIR),$(FINAL_SPARE_MAP))
+ifeq ($(ECO),1)
+	awk -F'\t' -v OFS='\t' '!done && $$1 == "spare" && $$13 == "used" {NF = 12; done = 1} {print}' $(FINAL_SPARE_MAP) \
+	  > $(FLOW_FINAL_DIR)/spare_cases/spare_map_undeclared.tsv
+	! cmp -s $(FINAL_SPARE_MAP) $(FLOW_FINAL_DIR)/spare_cases/spare_map_undeclared.tsv
+	if python3 scripts/check_spares.py --map $(FLOW_FINAL_DIR)/spare_cases/spare_map_undeclared.tsv \
+	  --def $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) > $(FLOW_FINAL_DIR)/check_spares_undeclared.txt; then \
+	  echo "check_spares.py passed a rewired spare that the map does not mark used"; exit 1; fi
+	grep -E '^FAIL (gates|flops): spare_c[0-9]+_' $(FLOW_FINAL_DIR)/check_spares_undeclared.txt
+endif
 
 check-spares-placed: $(FLOW_PLACED_DEF) $(SPARE_MAP)
-	$(call check_spares,$(FLOW_PLACED_DEF),$(CHECK_DIR)/spares)
+	$(call check_spares,$(FLOW_PLACED_DEF),$(CHECK_DIR)/spares,$(SPARE_MAP))
 
 # Figures of the spares for the run records: counts, shares of the cells, area and TT leakage, reach, and the spares
 # near the control registers. The figures must fail on a power report that lacks one spare's row.
 .PHONY: spare-figures
-spare-figures: $(FIGURES_DIR)/spare_power.txt $(FIGURES_DIR)/power_typical.txt $(SPARE_MAP)
-	python3 scripts/spare_figures.py --map $(SPARE_MAP) --def $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) \
+# Registers of the control corner and of the loader's framing, as SPARE_CONTROL_REGISTERS and SPARE_LOADER_REGISTERS
+SPARE_NEAR_PATTERNS := '^u_csr\.' '^u_loader\.(error_|tile_active|pix_tready|in_reference|finishing|beat_last|discard|ready_seen)'
+spare-figures: $(FIGURES_DIR)/spare_power.txt $(FIGURES_DIR)/power_typical.txt $(FINAL_SPARE_MAP)
+	python3 scripts/spare_figures.py --map $(FINAL_SPARE_MAP) --def $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) \
 	  --spare-power $(FIGURES_DIR)/spare_power.txt --block-power $(FIGURES_DIR)/power_typical.txt \
-	  | tee $(FLOW_FINAL_DIR)/spare_figures.txt
+	  --near $(SPARE_NEAR_PATTERNS) | tee $(FLOW_FINAL_DIR)/spare_figures.txt
 	sed '$$d' $(FIGURES_DIR)/spare_power.txt > $(FIGURES_DIR)/spare_power_short.txt
-	if python3 scripts/spare_figures.py --map $(SPARE_MAP) --def $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) \
+	if python3 scripts/spare_figures.py --map $(FINAL_SPARE_MAP) --def $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) \
 	  --spare-power $(FIGURES_DIR)/spare_power_short.txt --block-power $(FIGURES_DIR)/power_typical.txt \
 	  > $(FLOW_FINAL_DIR)/spare_figures_bad.txt; then echo "spare_figures.py read a report without one spare"; exit 1; fi
 	grep '^FAIL power: no row for spare' $(FLOW_FINAL_DIR)/spare_figures_bad.txt

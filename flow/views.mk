@@ -34,7 +34,7 @@ endef
 
 $(eval $(call view_copy,gds,$(FLOW_FINAL_GDS),$(VIEWS_DIR)/$(TOP).gds))
 $(eval $(call view_copy,netlist,$(FLOW_FINAL_NETLIST),$(VIEWS_DIR)/$(TOP).v))
-$(eval $(call view_copy,spares,$(SPARE_MAP),$(VIEWS_DIR)/$(TOP)_spares.tsv))
+$(eval $(call view_copy,spares,$(FINAL_SPARE_MAP),$(VIEWS_DIR)/$(TOP)_spares.tsv))
 
 # The functional constraints of the grade, with its period written in
 $(VIEWS_WORK)/func_sdc.sha256: constraints/func.sdc FORCE

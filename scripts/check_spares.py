@@ -40,8 +40,11 @@ def read_map(path):
                         raise ValueError
                     clusters[fields[1]] = {"region": fields[2], "centre": (float(fields[3]), float(fields[4])),
                                            "box": box}
-                elif fields[0] == "spare" and len(fields) == 12:
-                    name, cluster, region, kind, master, x, y, orient, clock, chain_place, tied = fields[1:]
+                elif fields[0] == "spare" and len(fields) in (12, 13):
+                    name, cluster, region, kind, master, x, y, orient, clock, chain_place, tied = fields[1:12]
+                    used = len(fields) == 13
+                    if used and (fields[12] != "used" or kind in TIES):
+                        raise ValueError
                     if cluster not in clusters or clusters[cluster]["region"] != region or name in spares:
                         raise ValueError
                     if orient not in DEF_ORIENTS:
@@ -56,7 +59,7 @@ def read_map(path):
                     pins = dict(entry.split("=") for entry in tied.split(",")) if tied != "-" else {}
                     spares[name] = {"cluster": cluster, "region": region, "kind": kind, "master": master,
                                     "location": (float(x), float(y)), "orient": orient, "clock": clock,
-                                    "chain": chain, "pins": pins}
+                                    "chain": chain, "pins": pins, "used": used}
                 else:
                     raise ValueError
             except ValueError:
@@ -391,6 +394,18 @@ def tie_failure(layout, spare, name, pin, net, ties):
     return None
 
 
+# A spare that an ECO has used: every pin on a net of the design, none left on a tie
+def used_failures(layout, spare, name, pins):
+    failures = []
+    for pin in pins:
+        net = layout.net_of(name, pin)
+        if net is None or len(layout.nets[net]) < 2:
+            failures.append(f"{name} is marked used, but its {pin} is on {net or 'no net'} with nothing else")
+        elif net in spare["pins"].values() or net.endswith(("_tie_low", "_tie_high")):
+            failures.append(f"{name} is marked used, but its {pin} is still on the tie {net}")
+    return failures
+
+
 def check_gates(layout, spares):
     ties = cluster_ties(spares)
     failures = []
@@ -400,6 +415,9 @@ def check_gates(layout, spares):
             continue
         count += 1
         master = layout.master(name)
+        if spare["used"]:
+            failures.extend(used_failures(layout, spare, name, master["inputs"] + master["outputs"]))
+            continue
         if set(spare["pins"]) != set(master["inputs"]):
             failures.append(f"{name}: the map ties {', '.join(sorted(spare['pins']))}, "
                             f"the master's inputs are {', '.join(master['inputs'])}")
@@ -412,7 +430,9 @@ def check_gates(layout, spares):
             if net and len(layout.nets[net]) > 1:
                 others = [" ".join(terminal) for terminal in layout.nets[net] if terminal != (name, pin)]
                 failures.append(f"{name} {pin} drives {net}: {', '.join(others[:4])}")
-    return f"{count} spare gates with every input on their own cluster's tie and no load", failures
+    used = sum(1 for spare in spares.values() if spare["used"] and spare["kind"] not in TIES and spare["kind"] != "flop")
+    return f"{count} spare gates, {count - used} with every input on their own cluster's tie and no load, " \
+        f"{used} used with every pin on the design's nets", failures
 
 
 def check_ties(layout, spares):
@@ -496,12 +516,15 @@ def check_flops(layout, spares, places):
             continue
         count += 1
         chain, place = spare["chain"]
-        failure = tie_failure(layout, spare, name, "D", spare["pins"].get("D"), ties)
-        low = [tie for tie in ties.get(spare["cluster"], {}).values() if tie[1] == "L"]
-        if failure:
-            failures.append(failure)
-        elif not low or layout.net_of(*low[0]) != layout.net_of(name, "D"):
-            failures.append(f"{name} D is not on the tie-low net of cluster {spare['cluster']}")
+        if spare["used"]:
+            failures.extend(used_failures(layout, spare, name, ["D", "QN"]))
+        else:
+            failure = tie_failure(layout, spare, name, "D", spare["pins"].get("D"), ties)
+            low = [tie for tie in ties.get(spare["cluster"], {}).values() if tie[1] == "L"]
+            if failure:
+                failures.append(failure)
+            elif not low or layout.net_of(*low[0]) != layout.net_of(name, "D"):
+                failures.append(f"{name} D is not on the tie-low net of cluster {spare['cluster']}")
 
         driver, path = layout.source(layout.net_of(name, "CLK"))
         if driver is None:
@@ -530,15 +553,17 @@ def check_flops(layout, spares, places):
         ends = layout.loads(net) if net else []
         scan = [end for end in ends if end == ("PIN", f"scan_out[{chain}]") or (
             end[0] != "PIN" and end[1] == "SI" and places.get(end[0], (None,))[0] == chain)]
-        if len(ends) != 1 or len(scan) != 1:
+        # A used flop's QN also drives the new logic; its scan hop stays as it was.
+        if len(scan) != 1 or (len(ends) != 1 and not spare["used"]):
             shown = ", ".join(" ".join(end) for end in ends[:4]) or "nothing"
             failures.append(f"{name} QN reaches {shown}, not one SI or scan_out of chain {chain}")
 
         if places.get(name) != (chain, place):
             actual = f"{places[name][0]}:{places[name][1]}" if name in places else "no chain"
             failures.append(f"{name} is at {actual} on the chains, {chain}:{place} in the map")
-    return f"{count} spare flops tied low, clocked ungated from their port, on scan_en and on their chain's " \
-        f"place", failures
+    used = sum(1 for spare in spares.values() if spare["used"] and spare["kind"] == "flop")
+    return f"{count} spare flops ({count - used} tied low, {used} used), clocked ungated from their port, on " \
+        f"scan_en and on their chain's place", failures
 
 
 def box_distance(x, y, box):

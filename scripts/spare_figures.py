@@ -51,7 +51,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and memory LEF files")
     parser.add_argument("--spare-power", required=True, help="report_power -instances of the spares at TT")
     parser.add_argument("--block-power", required=True, help="report_power of the block at TT")
-    parser.add_argument("--near", default=r"^u_csr\.", help="registers whose nearby spares are counted")
+    parser.add_argument("--near", nargs="+", default=[r"^u_csr\."],
+                        help="groups of registers whose nearby spares are counted, one pattern a group")
     parser.add_argument("--reach-um", type=float, nargs="+", default=[20.0, 40.0])
     args = parser.parse_args()
 
@@ -110,23 +111,29 @@ def main():
     print(f"largest register distance: {distance:.2f} um, {name}, cluster {cluster} "
           f"({clusters[cluster]['region']}), over {len(distances)} registers")
 
-    near = re.compile(args.near)
-    points = []
-    for inst, component in layout.components.items():
-        if inst in spares or not near.search(inst) or not REGISTER.match(component["master"]):
-            continue
-        width, height = masters[component["master"]]["size"]
-        points.append((component["location"][0] / layout.units + width / 2,
-                       component["location"][1] / layout.units + height / 2))
-    if not points:
-        print(f"FAIL near: no register matches {args.near}")
-        return 1
-    for reach in args.reach_um:
-        within = {cluster for cluster, entry in clusters.items()
-                  if min(box_distance(x, y, entry["box"]) for x, y in points) <= reach}
-        uses = Counter(USES.get(spare["kind"], "gates") for spare in spares.values() if spare["cluster"] in within)
-        print(f"within {reach:g} um of the {len(points)} registers matching {args.near}: {len(within)} clusters, "
-              + ", ".join(f"{use} {uses[use]}" for use in ("gates", "buffers", "flops", "ties")))
+    for pattern in args.near:
+        near = re.compile(pattern)
+        points = []
+        for inst, component in layout.components.items():
+            if inst in spares or not near.search(inst) or not REGISTER.match(component["master"]):
+                continue
+            width, height = masters[component["master"]]["size"]
+            points.append((component["location"][0] / layout.units + width / 2,
+                           component["location"][1] / layout.units + height / 2))
+        if not points:
+            print(f"FAIL near: no register matches {pattern}")
+            return 1
+
+        # Spares that an ECO used are counted apart from those left.
+        for reach in args.reach_um:
+            within = {cluster for cluster, entry in clusters.items()
+                      if min(box_distance(x, y, entry["box"]) for x, y in points) <= reach}
+            left = Counter(USES.get(spare["kind"], "gates") for spare in spares.values()
+                           if spare["cluster"] in within and not spare["used"])
+            used = sum(1 for spare in spares.values() if spare["cluster"] in within and spare["used"])
+            print(f"within {reach:g} um of the {len(points)} registers matching {pattern}: {len(within)} clusters, "
+                  + ", ".join(f"{use} {left[use]}" for use in ("gates", "buffers", "flops", "ties"))
+                  + (f", besides {used} used" if used else ""))
     return 0
 
 
