@@ -268,10 +268,15 @@ class Plan:
         self.used[name] = role
         return name
 
-    # The gate goes nearest the centre of its input drivers and its load, the load counted twice
-    def gate(self, kind, role, inputs, output, point):
+    # The gate goes nearest the centre of its input drivers and its load, the load counted twice, or on a late
+    # path nearest its load alone
+    def gate(self, kind, role, inputs, output, point, near_load=False):
         points = [point, point]
-        for net in inputs.values():
+        if near_load:
+            inputs_placed = {}
+        else:
+            inputs_placed = inputs
+        for net in inputs_placed.values():
             source = self.outputs.get(net)
             if source:
                 points.append(self.spares[source]["place"])
@@ -385,29 +390,49 @@ def main():
     reasons.append((read_next, "read data bit 1 next state of release 2.0", "-", "now read by the new gate only"))
 
     # Loader: first beats held while HALT_ON_ERROR AND (tile_drop OR the halt flag)
-    drop_n = reuse(design, values, "tile_drop", False, loader_place, reasons, "NOT tile_drop of the beat registers")
+    # The held term joins the loader's NOT ENABLE pin as NOT ENABLE OR held. tile_drop is the latest input there, so
+    # it is taken from the carrier that the first-beat logic already reads and passes an LVT NAND and one AND-OR. The
+    # flag's gate reads the same carrier: a later copy of it can be a weak inverter on the scheduler's paths.
+    drop_nets = design.carriers(~values["tile_drop"] & MASK, loader_place)
+    if not drop_nets:
+        fail("no net carries NOT tile_drop")
+    room_cone = set()
+    for name, _, _ in loader_enable:
+        frontier = [net for pin, net in design.instances[name][1].items() if pin not in OUTPUT_PINS]
+        for _ in range(2):
+            room_cone.update(frontier)
+            frontier = [net for source in frontier if design.driver(source)
+                        for pin, net in design.instances[design.driver(source)[0]][1].items()
+                        if pin not in OUTPUT_PINS]
+    drop_first = [net for net in drop_nets if net in room_cone]
+    if not drop_first:
+        fail("the first-beat logic reads no NOT tile_drop net within two gates")
+    drop_n = drop_first[0]
+    reasons.append((drop_n, "NOT tile_drop", f"{design.driver(drop_n)[0]}/{design.driver(drop_n)[1]}",
+                    "the carrier that the first-beat room logic reads"))
     reset_core_n = reuse(design, values, "rst_core", False, flag_place, reasons, "the core's synchronized reset, inverted")
     enable_n = loader_enable[0][2]
     reasons.append((enable_n, "NOT CTRL.ENABLE", f"{design.driver(enable_n)[0]}", "the loader's enable input"))
+
     # The control corner can lie 100 um from the loader, so a strong spare beside the register drives the level there.
     plan.gate("buf-strong", "NOT HALT_ON_ERROR towards the loader", {"A": halt_n}, "eco2_halt_n_loader", halt_place)
-    halt_n_loader = "eco2_halt_n_loader"
-    plan.gate("inv", "HALT_ON_ERROR at the loader", {"A": halt_n_loader}, "eco2_halt", loader_place)
-    plan.gate("inv", "halt flag", {"A": flag_n}, "eco2_flag", loader_place)
-    plan.gate("ao22", "first beat held by the registers",
-              {"A1": "eco2_halt", "A2": "eco2_flag", "B1": enable_n, "B2": enable_n}, "eco2_hold_registers",
-              loader_place)
-    plan.gate("nor2", "drop under HALT_ON_ERROR", {"A": halt_n_loader, "B": drop_n}, "eco2_halt_drop", loader_place)
-    plan.gate("oa22", "first beat held",
-              {"A1": "eco2_hold_registers", "A2": "eco2_halt_drop", "B1": "eco2_hold_registers",
-               "B2": "eco2_halt_drop"}, "eco2_first_held", loader_place)
+    plan.gate("nand2-lvt", "tile_drop or the halt flag", {"A": drop_n, "B": flag_n}, "eco2_drop_or_flag",
+              loader_place, near_load=True)
+    plan.gate("inv", "HALT_ON_ERROR at the loader", {"A": "eco2_halt_n_loader"}, "eco2_halt", loader_place)
+    plan.gate("ao22", "NOT ENABLE, or the first beat held",
+              {"A1": "eco2_halt", "A2": "eco2_drop_or_flag", "B1": enable_n, "B2": enable_n}, "eco2_first_held",
+              loader_place, near_load=True)
     for name, pin, _ in loader_enable:
         plan.connections.append((name, pin, "eco2_first_held"))
+
+    # Halt flag: set by a drop under HALT_ON_ERROR, kept while ENABLE is seen, cleared by the core reset
+    plan.gate("nor2", "drop under HALT_ON_ERROR", {"A": "eco2_halt_n_loader", "B": drop_n}, "eco2_halt_drop",
+              flag_place, near_load=True)
     plan.gate("nor2", "halt flag kept while ENABLE is seen", {"A": flag_n, "B": enable_n}, "eco2_flag_keep",
               flag_place)
     plan.gate("oa22", "halt flag next",
               {"A1": "eco2_halt_drop", "A2": "eco2_flag_keep", "B1": reset_core_n, "B2": reset_core_n},
-              "eco2_flag_next", flag_place)
+              "eco2_flag_next", flag_place, near_load=True)
     plan.connections.append((flag_flop, "D", "eco2_flag_next"))
 
     # Plan for the database, and the report
