@@ -248,7 +248,8 @@ signoff-early: $(FLOW_PLACED_DEF)
 GRADE_CHECK_DIR := build/grades
 GRADE_LIMITS := signoff/amber_ofu.limits.toml signoff/amber_ofu_1250.limits.toml
 GRADE_1250_PERIOD := $(shell python3 scripts/grade_period.py signoff/amber_ofu_1250.toml)
-GRADE_LEFS := build/views/$(TOP).lef build/amber_ofu_1250/views/$(TOP).lef
+GRADE_LEFS := $(if $(filter 1,$(ECO)),build/eco2/views/$(TOP).lef build/amber_ofu_1250/eco2/views/$(TOP).lef,\
+	build/views/$(TOP).lef build/amber_ofu_1250/views/$(TOP).lef)
 ABSTRACT_REFERENCE := tests/abstract/release-1.1.lef
 
 .PHONY: check-grade-limits check-grade-abstracts
@@ -263,8 +264,8 @@ check-grade-limits:
 	grep '^FAIL limits.ir_drop_pct is 2.5, the locked limits give 2$$' $(GRADE_CHECK_DIR)/check_limits_bad.txt
 
 check-grade-abstracts:
-	$(MAKE) --no-print-directory GRADE=1125 views-lef
-	$(MAKE) --no-print-directory GRADE=1250 views-lef
+	$(MAKE) --no-print-directory GRADE=1125 ECO=$(ECO) views-lef
+	$(MAKE) --no-print-directory GRADE=1250 ECO=$(ECO) views-lef
 	mkdir -p $(GRADE_CHECK_DIR)
 	for lef in $(GRADE_LEFS); do \
 	  python3 scripts/check_grade_abstracts.py --top $(TOP) $(ABSTRACT_REFERENCE) $$lef || exit 1; \
@@ -286,6 +287,9 @@ RELEASE ?= 0
 SIGNOFF_RELEASE_DIR := build/signoff/$(LEVEL).release
 OWN_CHECKS := block-checks check-vt-twins check-spares spare-figures scan-sim scan-sim-case check-floorplan check-placed check-views \
 	search-test xreset
+ifeq ($(ECO),1)
+OWN_CHECKS += check-wiring check-gds-layers eco-slack eco-image eco-block-image
+endif
 signoff: $(FLOW_FINAL_TARGETS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
@@ -298,21 +302,25 @@ signoff: $(FLOW_FINAL_TARGETS)
 # Release of both grades
 # The two layouts are built side by side to the GDS, then each grade is signed off in turn, and every view of both
 # grades is built and checked, before the checks between the grades and the mutant proofs. RELEASE and
-# SIGNOFF_ARGS pass on to each sign-off.
+# SIGNOFF_ARGS pass on to each sign-off. With ECO=1 (release 2.1) the patched sources are made once ahead of the two
+# builds, which both read them, each build ends with its grade's ECO, and the rebuilt release 2.0 layouts must
+# equal release 2.0's digests.
 .PHONY: signoff-grades views
 signoff-grades:
 	status=0; \
-	$(MAKE) --no-print-directory GRADE=1125 final > build/final_1125.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory GRADE=1250 final > build/final_1250.log 2>&1 & second=$$!; \
+	if [ "$(ECO)" = 1 ]; then $(MAKE) --no-print-directory eco-sources || exit 1; fi; \
+	$(MAKE) --no-print-directory GRADE=1125 ECO=$(ECO) final > build/final_1125.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory GRADE=1250 ECO=$(ECO) final > build/final_1250.log 2>&1 & second=$$!; \
 	wait $$first || { status=1; tail -20 build/final_1125.log; }; \
 	wait $$second || { status=1; tail -20 build/final_1250.log; }; \
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory check-grade-limits check-grade-abstracts mutant-proofs || status=1; \
+	if [ "$(ECO)" = 1 ]; then $(MAKE) --no-print-directory check-start-digests || status=1; fi; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade ECO=$(ECO) signoff || status=1; done; \
+	$(MAKE) --no-print-directory ECO=$(ECO) views || status=1; \
+	$(MAKE) --no-print-directory ECO=$(ECO) check-grade-limits check-grade-abstracts mutant-proofs || status=1; \
 	exit $$status
 
 views:
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade views-grade || exit 1; done
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade ECO=$(ECO) views-grade || exit 1; done
 
 .PHONY: clean
 clean:

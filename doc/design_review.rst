@@ -589,3 +589,64 @@ layout's reports and ran its own queries on the databases.
        chain, and sign-off on both grades.
      - ``make equiv-placed``, ``make scan-sim`` and the sign-off runs of
        release 2.0
+
+Metal-only ECO review
+---------------------
+
+The plan for release 2.1, ``CTRL.HALT_ON_ERROR`` built from the spare cells
+of release 2.0 by a metal-only ECO, got a reading review across the register
+and loader RTL, the crossing, the bench, scan, the held-wire routing and the
+sign-off's frozen and equivalence checks, against the records of release
+1.2's ECO and of the spare base. Nothing was run in that review. The last
+column names the test or run that now covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan stopped new tiles only by clearing ``ENABLE`` in ``u_csr``.
+       At an early ``pix_tlast`` taken at edge E the loader raises
+       ``pix_tready`` at E+1 and takes the next beat at E+2 as a first beat,
+       while ``IRQ_STATUS.ERROR`` is set at E+2 or E+3 and ``ENABLE`` falls
+       at E+4 or E+5. With input waiting, the tile behind every early-last
+       error would load.
+     - high
+     - The loader also holds first beats: its first-beat room is ANDed with
+       NOT (HALT_ON_ERROR AND (``tile_drop`` OR a ``clk_core`` halt flag)),
+       the flag set by a drop under the halt and cleared once ``ENABLE`` is
+       seen low, on a loader-side spare flop. The ``pix_tready`` cone is
+       closed at both grades, with an LVT NAND twin on the drop's path.
+     - The framing run's halt phase (a good tile directly behind a one-beat
+       error tile is not taken until ``ENABLE`` is set again), and sign-off
+       setup of both ECO levels, run metal-eco-1
+   * - M2
+     - The registers run writes ``0xFFFF_FFFE`` and then ``0xFFFF_FFFF`` to
+       ``CTRL``, which leaves HALT_ON_ERROR and ``ENABLE`` set. Its
+       interrupt step then queues an error beat, ``ENABLE`` is cleared, the
+       W1C of ERROR does not restore it, and the following tile never gets a
+       beat, so the run would end at its watchdog.
+     - high
+     - After the field checks the bench patch writes ``CTRL`` to 1, so the
+       rest of each run keeps release 2.0's expectations.
+     - All twelve runs on the patched RTL and in the sign-off's bench and
+       gate-level runs of both ECO levels, run metal-eco-1
+   * - M3
+     - Release 1.2's routing rounds take up held nets that block a new pin
+       or surround a violation, and its hold round adds more (24 and 9 such
+       nets, one a clock leaf, in run eco-1). A bound that counts only the
+       patch's nets would fail, and a rerouted net on the thin hold of the
+       count copies would not show in a slack report of new paths.
+     - medium
+     - The ECO lists every net routed beyond the patch, the wiring
+       comparison accepts only the patch's nets and those, the bound is
+       their sum with eco-1's allowance, insertion and port hold are issued
+       again if a clock net moves, and slack is reported through every
+       rerouted net.
+     - ``make ECO=1 check-wiring`` with its list, and ``make ECO=1
+       eco-slack`` on both grades, run metal-eco-1

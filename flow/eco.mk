@@ -153,7 +153,7 @@ ECO_USED_SPARES := $(ECO_FLOW)/spares_used.txt
 ECO_IMAGE_AREAS ?= control:148,116,184,142.8 loader:136,64,160,100
 ECO_IMAGE := $(ECO_FLOW)/$(TOP)_eco.png
 ECO_AREA_IMAGES := $(foreach number,$(shell seq $(words $(ECO_IMAGE_AREAS))),$(basename $(ECO_IMAGE))_$(number).png)
-ECO_BLOCK_IMAGE := $(ECO_FLOW)/$(TOP)_routed.png
+ECO_BLOCK_IMAGE := $(ECO_FLOW)/$(TOP)_eco_block.png
 ECO_PICTURE = $(PICTURE_PYTHON) scripts/eco_picture.py --def $(ECO_FLOW)/final.def --lef $(FLOW_LEFS) \
 	--used $(ECO_USED_SPARES) --nets $(ECO_FLOW)/declared_routes.txt
 ECO_PICTURE_INPUTS = $(ECO_FLOW)/final.def $(ECO_USED_SPARES) $(ECO_FLOW)/declared_routes.txt scripts/eco_picture.py \
