@@ -150,7 +150,12 @@ $(ECO_SLACK_DIR)/%.tsv: $(ECO_FLOW)/final.def $(ECO_FLOW)/declared_routes.txt sc
 
 # Pictures of the ECO, drawn by KLayout's Python module: the control corner and the loader, and the whole block
 ECO_USED_SPARES := $(ECO_FLOW)/spares_used.txt
+# The loader's spares lie beside the west channel, at y 64 to 100 um at 1.125 GHz and 0 to 60 um at 1.25 GHz.
+ifeq ($(GRADE),1250)
+ECO_IMAGE_AREAS ?= control:148,116,184,142.8 loader:136,0,164,60
+else
 ECO_IMAGE_AREAS ?= control:148,116,184,142.8 loader:136,64,160,100
+endif
 ECO_IMAGE := $(ECO_FLOW)/$(TOP)_eco.png
 ECO_AREA_IMAGES := $(foreach number,$(shell seq $(words $(ECO_IMAGE_AREAS))),$(basename $(ECO_IMAGE))_$(number).png)
 ECO_BLOCK_IMAGE := $(ECO_FLOW)/$(TOP)_eco_block.png

@@ -27,3 +27,31 @@ amber_ofu_1250,setup_slack_ns,0.03306
 amber_ofu_1250,synth_cells,40016
 amber_ofu_1250,timed_endpoints,51218
 amber_ofu_1250,wire_length_um,411523
+amber_ofu_1250_eco2,bench_tile_cycles,1885
+amber_ofu_1250_eco2,cell_area_um2,8238.39
+amber_ofu_1250_eco2,core_area_um2,28710.2
+amber_ofu_1250_eco2,die_area_um2,30272.6
+amber_ofu_1250_eco2,excepted_endpoints,8
+amber_ofu_1250_eco2,exceptions,10
+amber_ofu_1250_eco2,hold_slack_ns,0.008971
+amber_ofu_1250_eco2,max_delays_ns,7.4
+amber_ofu_1250_eco2,period_ns,0.8
+amber_ofu_1250_eco2,power_mw,66.0655
+amber_ofu_1250_eco2,setup_slack_ns,0.02281
+amber_ofu_1250_eco2,synth_cells,39422
+amber_ofu_1250_eco2,timed_endpoints,51222
+amber_ofu_1250_eco2,wire_length_um,411930
+amber_ofu_eco2,bench_tile_cycles,1885
+amber_ofu_eco2,cell_area_um2,8155.15
+amber_ofu_eco2,core_area_um2,28710.2
+amber_ofu_eco2,die_area_um2,30272.6
+amber_ofu_eco2,excepted_endpoints,8
+amber_ofu_eco2,exceptions,10
+amber_ofu_eco2,hold_slack_ns,0.008684
+amber_ofu_eco2,max_delays_ns,7.66667
+amber_ofu_eco2,period_ns,0.888889
+amber_ofu_eco2,power_mw,61.189
+amber_ofu_eco2,setup_slack_ns,0.030643
+amber_ofu_eco2,synth_cells,38918
+amber_ofu_eco2,timed_endpoints,51216
+amber_ofu_eco2,wire_length_um,406955

@@ -40,9 +40,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch changes the pins of 41 nets and the routing takes up no other (the ECO flow folder's extra_routes.txt).
+# The patch changes the pins of 40 nets and the routing takes up no other (the ECO flow folder's extra_routes.txt).
 # Run eco-1 rerouted 304 nets against 274 that its patch, its taken-up nets and its hold round named (11 % more,
-# the larger of its two grades' ratios), so the bound is 41 plus 11 %.
+# the larger of its two grades' ratios), so the bound is 40 plus 11 %.
 [[goal]]
 figure = "nets_rerouted"
-max = 45
+max = 44
