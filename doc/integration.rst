@@ -204,6 +204,93 @@ the supply pins to M7, and every port to a timing check or arc against a
 clock in each Liberty view, except the constant response codes and the
 ignored write bits that the sign-off configuration lists.
 
+Release 2.1: halt on error, a metal-only ECO
+--------------------------------------------
+
+Release 2.1 adds ``CTRL.HALT_ON_ERROR`` (bit 1 of ``CTRL`` at 0x04,
+read-write, reset 0) to both grades by rewiring release 2.0's spare cells
+(run metal-eco-1). With the bit set, the loader takes no first beat after a
+tile that it dropped for a framing error until software has cleared
+``IRQ_STATUS.ERROR`` and set ``CTRL.ENABLE`` again. The specification,
+section *Halt on error (release 2.1)*, gives the cycles and the order of
+the two writes. With the bit clear the block behaves as release 2.0, except
+that a write of ``0xFFFF_FFFE`` to ``CTRL`` now reads back 2. The levels
+are ``amber_ofu_eco2`` (1.125 GHz) and ``amber_ofu_1250_eco2`` (1.25 GHz).
+
+Masks. Only M2 to M7 and V1 to V6 changed, in both grades (the layer
+comparison of each ECO's GDS with release 2.0's). Every base layer, M1, the
+middle-of-line layers, the cells, fill and taps are release 2.0's, so a
+mask set needs new metal and via masks from M2 and V1 up to M7 and V6
+alone.
+
+Spares used, 17 in each grade: 2 flops (HALT_ON_ERROR on ``clk_ctrl`` in
+the control corner, the halt flag on ``clk_core`` beside the loader), 5
+``NOR2x1``, 3 ``AO22x1``, 2 ``OA22x2``, 2 ``NAND2x1``, 1 LVT ``NAND2x1``,
+1 ``INVx1`` and 1 ``BUFx6f``. The spare map in each grade's views marks
+them ``used`` in a last field; every other spare stays on its ties.
+
+=================== ============================ ============================
+Spare               1.125 GHz                    1.25 GHz
+=================== ============================ ============================
+HALT_ON_ERROR flop  ``spare_c57_flop_1``,        ``spare_c58_flop_1``,
+                    chain 0, place 15            chain 0, place 3
+Halt flag flop      ``spare_c9_flop_0``,         ``spare_c6_flop_0``,
+                    chain 6, place 834           chain 6, place 971
+Gates               clusters 57, 58, 59 (CSR)    clusters 48, 58, 59 (CSR)
+                    and 9, 31 (loader)           and 6, 7, 8 (loader)
+=================== ============================ ============================
+
+Clocks, port hold and chains. No clock net was rerouted and no cell moved,
+so the clock trees are release 2.0's. The project's clock check gives
+``clk_core`` 233.9 to 288.8 ps and ``clk_ctrl`` 257.6 to 259.9 ps at SS at
+1.125 GHz, as release 2.0, and 241.3 to 291.1 ps and 274.2 to 275.8 ps at
+1.25 GHz. Hold at FF by port group (``make ECO=1 port-hold``):
+
+=========================== ================= ================= ================= =================
+Ports                       1.125 GHz, 2.0    1.125 GHz, 2.1    1.25 GHz, 2.0     1.25 GHz, 2.1
+=========================== ================= ================= ================= =================
+``scan_in`` into the chains 7.4 ps            8.1 ps            15.2 ps           15.2 ps
+``csr_*`` inputs            17.3 ps           17.3 ps           18.8 ps           18.8 ps
+``pix_*`` inputs            20.7 ps           21.4 ps           29.2 ps           28.7 ps
+``vec_tready``              45.8 ps           46.5 ps           31.2 ps           30.7 ps
+``scan_out``                38.5 ps           39.2 ps           38.4 ps           42.3 ps
+``csr_*`` outputs           54.6 ps           54.6 ps           54.8 ps           54.7 ps
+``vec_*`` outputs           40.5 ps           41.2 ps           52.5 ps           39.1 ps
+``pix_tready``              115.1 ps          115.7 ps          109.5 ps          101.8 ps
+=========================== ================= ================= ================= =================
+
+The release 2.0 column comes from run spares-1 and the release 2.1 column
+from the ECO's development build (run metal-eco-1), both by the same
+script. No clock net was rerouted, and the figures were still taken again
+on the ECO layouts. The changes of up to 13 ps at the ``vec_*`` outputs of
+the 1.25 GHz grade are not traced to a net, since no port net was
+rerouted either. At 1.25 GHz the clock check's latest ``clk_core`` arrival
+moved from 290.9 to 291.1 ps, most likely from the coupling of new wires
+beside the tree (not traced); at 1.125 GHz every arrival is release
+2.0's. The top's clock at the block's pins must stay balanced
+within 8.1 ps at 1.125 GHz and 15.2 ps at 1.25 GHz.
+
+The scan chains keep release 2.0's lengths and polarity (section *Release
+2.0: the spare-cell base*); the two used flops keep their places on them,
+and the scan shift passed through all 8 chains of both ECO netlists.
+
+What the top must redo for release 2.1:
+
+- Replace the GDS, netlist, SPEF, Liberty views, SDCs and spare map of the
+  grade it takes, and run the merge, DRC and LVS again. The LEF abstract
+  is unchanged (``make ECO=1 check-grade-abstracts`` holds both ECO
+  abstracts against release 1.1's), so floorplan, placement and routing of
+  the top stay.
+- Time the top again with the new views. The clock insertion is unchanged.
+  Setup inside the block fell from +36.0 to +30.6 ps at 1.125 GHz and from
+  +33.1 to +22.8 ps at 1.25 GHz.
+- Keep the scan patterns: the chains are release 2.0's. A pattern that
+  loads the two used flops now sees them drive logic in capture, so
+  regenerate the expected responses.
+- Simulate the top's tests with the new netlist, and set ``CTRL`` bit 1
+  only where the halt is wanted. Software that wrote ones to the reserved
+  bits of ``CTRL`` now sets HALT_ON_ERROR.
+
 Release 2.0: the spare-cell base
 --------------------------------
 
