@@ -290,7 +290,8 @@ OWN_CHECKS := block-checks check-vt-twins check-spares spare-figures scan-sim sc
 ifeq ($(ECO),1)
 OWN_CHECKS += check-wiring check-gds-layers eco-slack eco-image eco-block-image
 endif
-signoff: $(FLOW_FINAL_TARGETS)
+# The synthesized netlist is sign-off's reference for equivalence; with ECO=1 it is the patched RTL's.
+signoff: $(FLOW_FINAL_TARGETS) $(SYNTH_DIR)/$(TOP).v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
 	if [ "$(RELEASE)" = 1 ]; then \
@@ -309,8 +310,8 @@ signoff: $(FLOW_FINAL_TARGETS)
 signoff-grades:
 	status=0; \
 	if [ "$(ECO)" = 1 ]; then $(MAKE) --no-print-directory eco-sources || exit 1; fi; \
-	$(MAKE) --no-print-directory GRADE=1125 ECO=$(ECO) final > build/final_1125.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory GRADE=1250 ECO=$(ECO) final > build/final_1250.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory GRADE=1125 ECO=$(ECO) final synth > build/final_1125.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory GRADE=1250 ECO=$(ECO) final synth > build/final_1250.log 2>&1 & second=$$!; \
 	wait $$first || { status=1; tail -20 build/final_1125.log; }; \
 	wait $$second || { status=1; tail -20 build/final_1250.log; }; \
 	if [ "$(ECO)" = 1 ]; then $(MAKE) --no-print-directory check-start-digests || status=1; fi; \

@@ -118,13 +118,14 @@ check-gds-layers: $(FLOW_WORK)/final.gds $(ECO_FLOW)/final.gds
 	grep '^FAIL gds layers: base layer 7/0 Gate drawing changed$$' $(GDS_CHECK_DIR)/layers_bad.txt
 	rm $(GDS_CHECK_DIR)/gate_moved.gds
 
-# The rebuilt start databases against release 2.0's final DEFs, and a digest list with one digit changed
+# The rebuilt start databases against release 2.0's final DEFs, and a digest list with its first digit changed
 START_DIGESTS := eco/release-2.0.sha256
 .PHONY: check-start-digests
 check-start-digests:
 	sha256sum --check $(START_DIGESTS)
 	mkdir -p $(GRADE_CHECK_DIR)
-	sed '1 s/^./0/; 1 s/^00/11/' $(START_DIGESTS) > $(GRADE_CHECK_DIR)/digests_changed.sha256
+	awk 'NR == 1 {$$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2)} {print}' $(START_DIGESTS) \
+	  > $(GRADE_CHECK_DIR)/digests_changed.sha256
 	! cmp -s $(START_DIGESTS) $(GRADE_CHECK_DIR)/digests_changed.sha256
 	if sha256sum --check $(GRADE_CHECK_DIR)/digests_changed.sha256 > $(GRADE_CHECK_DIR)/digests_bad.txt 2>&1; then \
 	  echo "the digest check passed a changed digest"; exit 1; fi
