@@ -527,6 +527,13 @@ locked sources are release 1.2's, and both grades are built from them in a
 full-layer spin (section Spare cells (release 2.0)). Release 2.0 makes no
 other RTL change.
 
+Release 2.1 makes the second change after the freeze, ``CTRL.HALT_ON_ERROR``
+(section Halt on error (release 2.1)), as a metal-only ECO on the release
+2.0 layouts of both grades. Reason: with input waiting, the tile behind
+every early ``pix_tlast`` loaded before software could see the error. The
+lock keeps release 2.0's RTL and bench, and the change is again a patch that
+the build applies to copies of them.
+
 South macro row
 ~~~~~~~~~~~~~~~
 

@@ -118,11 +118,52 @@ Spare cells (release 2.0)
   the control registers. It must fail on a power report that lacks one
   spare's row.
 
+Halt on error (release 2.1)
+---------------------------
+
+The bench patch in ``eco/`` adds a halt phase of nine trials to the framing
+run, between its framing and saturation phases. Each trial clears
+``IRQ_STATUS``, writes ``CTRL`` = 3, sends a one-beat error tile (the last
+trial: beat 337 without ``pix_tlast`` and three discarded beats) followed at
+once by two good tiles, and checks that no beat of the first good tile is
+taken while halted. Timed reads check ``IRQ_STATUS.ERROR`` at E+2 and E+4
+(E+3 and E+5 for a drop between ``clk_ctrl`` edges) and ``CTRL`` reading 3
+and then 2 at E+4 and E+6 (E+5 and E+7). ``pix_tready`` must stay low from
+E+1 on. The trial then clears ERROR, checks that ``CTRL`` still reads 2 and
+no beat is taken, writes ``CTRL`` again, and requires both good tiles to be
+taken, at least two cycles after the write, with their vectors checked
+against the model. The bench's first-beat check and its core monitor also
+fail any first beat taken while the halt holds. The register run checks
+that ``0xFFFF_FFFE`` and ``0xFFFF_FFFF`` written to ``CTRL`` read back 2 and
+3, then writes ``CTRL`` to 1 (design review, row M2).
+
+All twelve runs pass on the patched RTL, and sign-off's bench and gate-level
+runs pass on both ECO levels (run metal-eco-1). Five broken copies of the
+patched RTL each fail the framing run: the drop term or the whole halt
+removed from the loader's first-beat room, the flag kept without ENABLE,
+the ENABLE override removed, and bit 1 missing from the read data.
+
+The ECO's own checks (``make ECO=1`` with ``check-wiring``,
+``check-gds-layers``, ``check-start-digests``, ``check-spares`` with the
+used spares declared, ``eco-slack`` and ``scan-sim``) each reject a bad case
+of their own; run metal-eco-1 lists them.
+
+Not exercised by the bench: ``CTRL`` = 3 or 1 written while ERROR is still
+set, ``CTRL`` = 3 with ERROR set and HALT_ON_ERROR clear, HALT_ON_ERROR
+cleared between the drop and ENABLE low, and either reset during a halt. The
+bench's belief follows the first two; for the others it is more lenient,
+never stricter.
+
 Known gaps
 ----------
 
-Three mutants survive. The argument below says why no port sequence can make
-any of them change an output. The make target ``mutant-proofs`` proves it on
+Three mutants survive in the draw of the release RTL. The ECO levels'
+draw, on the patched RTL, leaves four: the same three, and mutant 15, bit 3
+of one write of a current level-1 pixel in ``ofu_decimator`` stuck at 1,
+which no run catches. It is an open gap: no better test or proof has been
+made for it yet, and the unit proofs below run on the release RTL, not on
+the patched copy. The argument below says why no port sequence can make
+any of the three change an output. The make target ``mutant-proofs`` proves it on
 the units, which it takes from the RTL with the clock gates as enables, every
 input free and a start from zeros. Each proof also runs on a bad variant, on
 which it must find a counterexample. In run *mutant-proofs: unit proofs of the
