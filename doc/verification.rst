@@ -159,11 +159,19 @@ Known gaps
 
 Three mutants survive in the draw of the release RTL. The ECO levels'
 draw, on the patched RTL, leaves four: the same three, and mutant 15, bit 3
-of one write of a current level-1 pixel in ``ofu_decimator`` stuck at 1,
-which no run catches. It is an open gap: no better test or proof has been
-made for it yet, and the unit proofs below run on the release RTL, not on
-the patched copy. The argument below says why no port sequence can make
-any of the three change an output. The make target ``mutant-proofs`` proves it on
+stuck at 1 on the write port of pair 3 into level-1 column 6 of the current
+window in ``ofu_decimator``. That port can never be enabled after reset.
+Pair 3 meets column 6 only at window column 14, which a word of phase 1
+carries, and phases 0 to 4 lie in even window rows, which are upper rows,
+so pair 3 only ever stores an upper sum there; column 6's mean is always
+written by pair 1. A walk of the 162 words of a window agrees, and so does
+simulation: with a probe on the port, all twelve runs of the mutated copy
+pass with the port never enabled and every vector equal to the unmutated
+run's, while the same bit forced on pair 1's port fails the workload run at
+once. No test can catch it, and the sign-off's own proof stopped at its
+bound of eight frames. The argument is not a proof, and the unit proofs
+below run on the release RTL, not on the patched copy. The argument below
+says why no port sequence can make any of the three change an output. The make target ``mutant-proofs`` proves it on
 the units, which it takes from the RTL with the clock gates as enables, every
 input free and a start from zeros. Each proof also runs on a bad variant, on
 which it must find a counterexample. In run *mutant-proofs: unit proofs of the
