@@ -339,6 +339,16 @@ Still open
 - The router's timer and sign-off differ: ``eco-slack`` gives the worst
   setup through the rerouted nets as 15.8 and 10.3 ps, and sign-off's whole
   block +30.6 and +22.8 ps.
+- Sign-off's mutant draw on the patched RTL leaves mutant 15 in
+  ``ofu_decimator``, a write port that is never enabled after reset. It is
+  equivalent by argument and by a simulation probe of the port in all
+  twelve runs (verification notes, section *Known gaps*), not by a proof.
+- In that probe, a two-state random start state made the loader's
+  assertions fire before reset in four of eight seeds (for example
+  ``current beat while its previous high word is pending``), although the
+  bench passed. The assertions are enabled whenever the synchronized reset
+  reads exactly 0, which a two-state random start can give before the first
+  reset; the twelve runs, with their fixed seed, do not show it.
 - The 1.25 GHz grade lost 10.3 ps of its setup margin (+33.1 to +22.8 ps),
   on ``u_loader.beat_index[8]`` into ``u_scheduler.state[1][1]``, through
   the NOT tile_drop carrier that the two new gates load.
