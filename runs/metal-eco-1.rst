@@ -68,7 +68,8 @@ Seventeen spares are used in each grade: 2 flops, 5 ``NOR2x1``, 3
 ``AO22x1``, 2 ``OA22x2``, 2 ``NAND2x1``, 1 LVT ``NAND2x1``, 1 ``INVx1`` and
 1 ``BUFx6f``. No old gate is bypassed, so none is left with an open output.
 Every input of a used spare left its cluster's tie (40 pins in each grade,
-listed in ``spares_used.tsv`` of the ECO's flow folder), and every unused
+listed with their old and new nets in ``metal-eco-1-plan-1125.tsv`` and
+``metal-eco-1-plan-1250.tsv`` beside this record), and every unused
 spare stays on its ties, which ``make ECO=1 check-spares`` holds.
 
 Reused nets and why they carry the function, 1.125 GHz (the 1.25 GHz grade
