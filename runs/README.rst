@@ -37,6 +37,10 @@ Run                                          Stage reached  WNS    TNS      Hold
 `spares-1 <spares-1.rst>`_ (1.25 GHz)        sign-off       +33.1  0        +9.2  1 track, 1 edge     0   8,238
 `release-2.0 <release-2.0.rst>`_ (1.125 GHz) sign-off       +36.0  0        +8.7  6 tracks, 6 edges   0   8,155
 `release-2.0 <release-2.0.rst>`_ (1.25 GHz)  sign-off       +33.1  0        +9.2  1 track, 1 edge     0   8,238
+`metal-eco-1 <metal-eco-1.rst>`_ (1.125 GHz) ECO, sign-off  +30.6  0        +8.7  n/a                 0   8,155
+`metal-eco-1 <metal-eco-1.rst>`_ (1.25 GHz)  ECO, sign-off  +22.8  0        +9.0  n/a                 0   8,238
+`release-2.1 <release-2.1.rst>`_ (1.125 GHz) sign-off       +30.6  0        +8.7  n/a                 0   8,155
+`release-2.1 <release-2.1.rst>`_ (1.25 GHz)  sign-off       +22.8  0        +9.0  n/a                 0   8,238
 ============================================ ============== ====== ======== ===== =================== === ===============
 
 The recovery-1 row is the recovery stage's own timing by the router's
@@ -44,9 +48,10 @@ timer. Run release-1.0 was also held to the release bars. Run baseline-800
 times the layout of release 1.0 before recovery with the 1.25 GHz grade's
 800 ps core clock, and later rows name their grade.
 
-The eco-1 and release-1.2 rows are the ECO layouts of release 1.2. Their
-changed nets were routed in a scratch session with every other net held, so
-no global-route overflow of the whole block applies.
+The eco-1 and release-1.2 rows are the ECO layouts of release 1.2, and the
+metal-eco-1 and release-2.1 rows the metal-only ECO layouts of release 2.1.
+Their changed nets were routed in a scratch session with every other net
+held, so no global-route overflow of the whole block applies.
 
 The spares-1 and release-2.0 rows are release 2.0's spare-cell base of each
 grade; their overflow is the last count of the global route, after repair.
