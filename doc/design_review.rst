@@ -466,7 +466,8 @@ now covers each row.
        beside ``u_csr`` and the loader, and the counts sized from release
        1.2's record.
      - The spare counts by region and within 20 and 40 um of the control
-       registers (``make spare-figures``), run spares-1
+       registers (``make spare-figures``), run spares-1, and the metal-only
+       ECO of release 2.1 judged with ``base_layers`` kept, run metal-eco-1
    * - B2
      - The plan closed the base with release 1.1's 15 ps recovery band. A
        metal-only fix can neither put back a faster Vt nor resize a cell,
