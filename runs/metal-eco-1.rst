@@ -17,7 +17,12 @@ The RTL and bench patches in ``eco/`` are applied by make to copies of the
 locked release 2.0 sources in ``build/eco_src``, and ``eco/design.json``
 names the copies. The patched RTL is synthesized for each grade. That
 netlist is the reference for sign-off's equivalence check, and the layout
-still starts from the released netlist.
+still starts from the released netlist. Make rebuilds each grade's release
+2.0 layout from the current sources, and its final DEF must match
+``eco/release-2.0.sha256``: 0f56874e930ad7d7... at 1.125 GHz and
+a78474163f83781f... at 1.25 GHz, the digests of run release-2.0, which the
+rebuilt layouts equal (their ``5_route.def`` begin 2144f46c49a3bfad and
+d1e1df98977cd693).
 
 ``scripts/eco_spares.py`` plans the change for each grade from the grade's
 release 2.0 netlist, layout and spare map. It simulates the netlist with
