@@ -191,9 +191,8 @@ of the grade's limits, with the ECO's source sign-off (lock, design and
 bench on the patched copies) and its four-state reset run. Each of the
 project's own checks is also run on a
 bad case of its own (in `tests/cases/`, or made from a built file), which it
-must reject. `.ci/run` took 899 s in a clean clone of commit 5db52e1, with an empty
-home folder, at the lowest priority beside the release run of release 2.1
-(22 checks passed).
+must reject. `.ci/run` took 411 s in a clean clone of commit 75b13a7, with an empty
+home folder, on 15 cores (22 checks passed).
 
 `ECO=1` takes each grade's release 2.1 ECO level (`amber_ofu_eco2`,
 `amber_ofu_1250_eco2`): the build patches copies of the RTL and bench with
