@@ -24,6 +24,9 @@ define run_synthesis
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(1)/synth.log
 endef
 
+# Cell and memory area of a synthesized netlist, as synthesis reports it, for a recipe line; $(1): output folder
+synth_area = $$(awk '$$1 == "area" {print $$2}' $(1)/results.txt)
+
 # Equivalence
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 3600
