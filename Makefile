@@ -9,34 +9,35 @@ TOP := amber_ofu
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# Speed grade
-# GRADE=1125 is the level amber_ofu at 1.125 GHz, GRADE=1250 the level amber_ofu_1250 at 1.25 GHz. Both come
-# from the same RTL, flow and constraints. The grade's sign-off configuration gives the core clock period, as the
-# variable CORE_PERIOD_PS of its functional mode, and the constraints read it from the environment.
+# Speed grade and outline
+# GRADE=1125 is the core clock of 1.125 GHz, GRADE=1250 that of 1.25 GHz; both come from the same RTL, flow and
+# constraints. OUTLINE=compact is release 3.0's outline (levels amber_ofu_c and amber_ofu_c_1250), OUTLINE=full
+# that of releases 1.0 to 2.1 (levels amber_ofu and amber_ofu_1250), kept as a setting of the same flow. The level's
+# sign-off configuration gives the core clock period, as the variable CORE_PERIOD_PS of its functional mode, and
+# the constraints read it from the environment.
 GRADE ?= 1125
+OUTLINE ?= compact
+export OUTLINE
 ifeq ($(GRADE),1125)
-LEVEL := amber_ofu
-GRADE_BUILD := build
+GRADE_LEVEL := amber_ofu
+SYNTH_BUILD := build
 else ifeq ($(GRADE),1250)
-LEVEL := amber_ofu_1250
-GRADE_BUILD := build/$(LEVEL)
+GRADE_LEVEL := amber_ofu_1250
+SYNTH_BUILD := build/amber_ofu_1250
 else
 $(error GRADE is 1125 or 1250, not $(GRADE))
 endif
-GRADES := 1125 1250
-
-# Metal-only ECO of release 2.1
-# ECO=1 takes the grade's ECO: its level (LEVEL_eco2), its sources (the released ones with the patches in eco/
-# applied, named by eco/design.json) and its layout, made from the grade's release 2.0 database by rewiring spares.
-ECO ?= 0
-ifeq ($(ECO),1)
-LEVEL := $(LEVEL)_eco2
-DESIGN_JSON := eco/design.json
-else ifeq ($(ECO),0)
-DESIGN_JSON := design.json
+ifeq ($(OUTLINE),compact)
+LEVEL := $(if $(filter 1125,$(GRADE)),amber_ofu_c,amber_ofu_c_1250)
+GRADE_BUILD := build/$(LEVEL)
+else ifeq ($(OUTLINE),full)
+LEVEL := $(GRADE_LEVEL)
+GRADE_BUILD := $(SYNTH_BUILD)
 else
-$(error ECO is 0 or 1, not $(ECO))
+$(error OUTLINE is compact or full, not $(OUTLINE))
 endif
+GRADES := 1125 1250
+DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 export CORE_PERIOD_PS := $(shell python3 scripts/grade_period.py $(SIGNOFF_CONFIG))
 ifeq ($(CORE_PERIOD_PS),)
@@ -46,18 +47,11 @@ endif
 # build/ is a link to a cache folder on our machines; a clean clone gets a plain folder
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -f build)"; elif [ ! -e build ]; then mkdir build; fi)
 
-# The layout always starts from the released netlist; the ECO's netlist is its reference.
-RELEASE_SYNTH_DIR := $(GRADE_BUILD)/synth
-ECO_DIR := $(GRADE_BUILD)/eco2
-ifeq ($(ECO),1)
-SYNTH_DIR := $(ECO_DIR)/synth
-EQUIV_DIR := $(ECO_DIR)/equiv
-SIM_DIR := build/eco2_sim
-else
+# Both outlines of a grade start from the grade's one synthesized netlist
+RELEASE_SYNTH_DIR := $(SYNTH_BUILD)/synth
 SYNTH_DIR := $(RELEASE_SYNTH_DIR)
-EQUIV_DIR := $(GRADE_BUILD)/equiv
+EQUIV_DIR := $(SYNTH_BUILD)/equiv
 SIM_DIR := build/sim
-endif
 
 # Entries of a design description, such as $(call design_entry,design.json,bench top)
 design_entry = $(shell python3 -c 'import functools, json, sys; \
@@ -65,50 +59,19 @@ design_entry = $(shell python3 -c 'import functools, json, sys; \
 	print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
 design_json = $(call design_entry,$(DESIGN_JSON),$(1))
 
-# RTL in the order of the design description in use, and of the released one
 RTL_FILES := $(call design_json,files)
-RELEASE_RTL_FILES := $(call design_entry,design.json,files)
+RELEASE_RTL_FILES := $(RTL_FILES)
 ifeq ($(strip $(RTL_FILES)),)
 $(error $(DESIGN_JSON) lists no RTL files)
-endif
-
-# Patched sources of the ECO
-# The released RTL and bench are copied into build/eco_src and the patches of eco/ applied to the copies. The
-# copies serve both grades, so their stamp holds no period: a change of grade must not patch them again while the
-# other grade's build reads them.
-ECO_SOURCES := build/eco_src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_SOURCE_STAMP := $(ECO_SOURCES)/inputs.sha256
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/patched
-
-$(ECO_SOURCE_STAMP): FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(RELEASE_RTL_FILES) tb/*.sv $(ECO_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
-
-$(ECO_SOURCES)/patched: $(ECO_SOURCE_STAMP)
-	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $@
-	mkdir -p $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
-	cp $(RELEASE_RTL_FILES) $(ECO_SOURCES)/rtl/
-	cp tb/*.sv $(ECO_SOURCES)/tb/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-ECO_DESIGN := eco/design.json
-ECO_RTL_FILES := $(call design_entry,$(ECO_DESIGN),files)
-$(filter $(ECO_SOURCES)/%,$(ECO_RTL_FILES) $(call design_entry,$(ECO_DESIGN),bench files)): $(ECO_SOURCES)/patched ;
-ifeq ($(ECO),1)
-ECO_SOURCE_TARGET := $(ECO_SOURCES)/patched
 endif
 
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
--include flow/eco.mk
+-include flow/spare_chains.mk
 include tests/scan/scan.mk
 include tests/proofs/proofs.mk
+-include tests/halt/halt.mk
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and settings, the grade's period among them, and is rewritten only
@@ -137,7 +100,6 @@ $(1)/$(TOP).v: $(1)/inputs.sha256
 endef
 
 $(eval $(call synthesis_rules,$(RELEASE_SYNTH_DIR),$(RELEASE_RTL_FILES),))
-$(eval $(call synthesis_rules,$(ECO_DIR)/synth,$(ECO_RTL_FILES),$(ECO_SOURCES)/patched))
 
 # Equivalence of the synthesized netlist with the RTL
 .PHONY: equiv
@@ -173,7 +135,7 @@ BENCH_TIMESCALE := $(call design_json,bench timescale)
 .PHONY: sim
 # A run with plusargs, such as TEST='random +seed=1', logs to random_seed1.log
 SIM_LOG = $(SIM_DIR)/$(subst =,,$(subst +,,$(subst $() ,_,$(TEST)))).log
-sim: $(ECO_SOURCE_TARGET)
+sim:
 	mkdir -p $(SIM_DIR)
 	printf '%s\n' $(wildcard sim/*.sv) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/files.f
 	$(call run_simulation,$(SIM_DIR)/files.f,$(BENCH_TOP),$(BENCH_TIMESCALE),+test=$(TEST)) | tee $(SIM_LOG)
@@ -210,10 +172,10 @@ search-test:
 
 # Four-state reset run: no control output unknown after reset
 .PHONY: xreset
-XRESET_DIR := $(if $(filter 1,$(ECO)),build/eco2_xreset,build/xreset)
+XRESET_DIR := build/xreset
 
 # The RTL comes from the design description in use, the memories' and clock gate's models from sim/
-xreset: $(ECO_SOURCE_TARGET)
+xreset:
 	mkdir -p $(XRESET_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES) $(wildcard sim/*.sv) tests/xreset/xreset_tb.sv) > $(XRESET_DIR)/files.f
 	FOUR_STATE_SIM=$(FOUR_STATE_SIM) tests/xreset/run.sh $(XRESET_DIR) $(XRESET_DIR)/files.f
@@ -228,27 +190,18 @@ test:
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_SOURCES) --out build/signoff/sources
 
-# Sources of both grades' ECOs: the lock, the design description and the bench on the patched copy, and the
-# four-state reset run of the patched RTL. The bench is the same at both grades, so it runs once.
-.PHONY: eco-signoff-sources eco-xreset
-eco-signoff-sources: $(ECO_SOURCES)/patched
-	signoff run signoff/amber_ofu_eco2.toml --only lock,design,bench --out build/signoff/eco2_sources
-	signoff run signoff/amber_ofu_1250_eco2.toml --only lock,design --out build/signoff/eco2_1250_sources
-
-eco-xreset:
-	$(MAKE) --no-print-directory ECO=1 xreset
-
 signoff-early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)
 
 # Speed grades
 # The 1.25 GHz grade's limits are the locked limits with the two functional periods changed. Both grades' LEF
-# abstracts equal release 1.1's in size, pins and supply shapes, as kept in tests/abstract/release-1.1.lef (made by
-# scripts/abstract_reference.py), and each other. Each check also rejects a bad copy of its own.
+# abstracts equal each other in size, pins and supply shapes; on the full-size outline they also equal release
+# 1.1's, as kept in tests/abstract/release-1.1.lef (made by scripts/abstract_reference.py). Each check also rejects a
+# bad copy of its own.
 GRADE_CHECK_DIR := build/grades
 GRADE_LIMITS := signoff/amber_ofu.limits.toml signoff/amber_ofu_1250.limits.toml
 GRADE_1250_PERIOD := $(shell python3 scripts/grade_period.py signoff/amber_ofu_1250.toml)
-GRADE_LEFS := $(if $(filter 1,$(ECO)),build/eco2/views/$(TOP).lef build/amber_ofu_1250/eco2/views/$(TOP).lef,\
+GRADE_LEFS := $(if $(filter compact,$(OUTLINE)),build/amber_ofu_c/views/$(TOP).lef build/amber_ofu_c_1250/views/$(TOP).lef,\
 	build/views/$(TOP).lef build/amber_ofu_1250/views/$(TOP).lef)
 ABSTRACT_REFERENCE := tests/abstract/release-1.1.lef
 
@@ -264,18 +217,44 @@ check-grade-limits:
 	grep '^FAIL limits.ir_drop_pct is 2.5, the locked limits give 2$$' $(GRADE_CHECK_DIR)/check_limits_bad.txt
 
 check-grade-abstracts:
-	$(MAKE) --no-print-directory GRADE=1125 ECO=$(ECO) views-lef
-	$(MAKE) --no-print-directory GRADE=1250 ECO=$(ECO) views-lef
+	$(MAKE) --no-print-directory GRADE=1125 views-lef
+	$(MAKE) --no-print-directory GRADE=1250 views-lef
 	mkdir -p $(GRADE_CHECK_DIR)
+ifeq ($(OUTLINE),full)
 	for lef in $(GRADE_LEFS); do \
 	  python3 scripts/check_grade_abstracts.py --top $(TOP) $(ABSTRACT_REFERENCE) $$lef || exit 1; \
 	done | tee $(GRADE_CHECK_DIR)/check_abstracts_release.txt
+endif
 	python3 scripts/check_grade_abstracts.py --top $(TOP) $(GRADE_LEFS) | tee $(GRADE_CHECK_DIR)/check_abstracts.txt
 	sed '/^  PIN pix_tvalid/,/^  END pix_tvalid/ s/RECT  0 /RECT  0.2 /' $(lastword $(GRADE_LEFS)) > $(GRADE_CHECK_DIR)/pix_tvalid_moved.lef
 	if python3 scripts/check_grade_abstracts.py --top $(TOP) $(firstword $(GRADE_LEFS)) $(GRADE_CHECK_DIR)/pix_tvalid_moved.lef \
 	  > $(GRADE_CHECK_DIR)/check_abstracts_bad.txt; then \
 	  echo "check_grade_abstracts.py passed an abstract with pix_tvalid moved"; exit 1; fi
 	grep '^FAIL pin pix_tvalid shapes differ' $(GRADE_CHECK_DIR)/check_abstracts_bad.txt
+
+# Outline rules
+# Each outline's floorplan and utilization checks must reject the other outline's 1.125 GHz floorplan: the compact
+# rule (65 %) the full-size core, and the full-size rule (52 %) the compact one. Both floorplans must be placed first.
+OUTLINE_CHECK_DIR := build/outlines
+
+.PHONY: check-outline-rules
+check-outline-rules:
+	mkdir -p $(OUTLINE_CHECK_DIR)
+	for pair in compact:full full:compact; do \
+	  rule=$${pair%%:*}; layout=$${pair##*:}; \
+	  case $$layout in compact) flow=build/amber_ofu_c/flow;; full) flow=build/flow;; esac; \
+	  rule_pct=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); from check_floorplan import read_config; \
+	    print(read_config("flow/config.mk", sys.argv[1])["FLOORPLAN_UTILIZATION"])' $$rule); \
+	  report=$(OUTLINE_CHECK_DIR)/$$rule-rule-on-$$layout; \
+	  if $(FLOW_CHECK) --outline $$rule --synth-area $(call synth_area,build/synth) \
+	    --floorplan $$flow/results/2_2_floorplan_macro.def --placed $$flow/results/3_place.def > $$report.txt; then \
+	    echo "check_floorplan.py with the $$rule rule passed the $$layout outline"; exit 1; fi; \
+	  grep '^FAIL utilization at the floorplan' $$report.txt; \
+	  if python3 scripts/check_utilization.py $$flow/results/3_place.def --lef $(FLOW_LEFS) \
+	    --synth-area $(call synth_area,build/synth) --rule $$rule_pct > $$report-utilization.txt; then \
+	    echo "check_utilization.py with the $$rule rule passed the $$layout outline"; exit 1; fi; \
+	  grep '^FAIL the core is not the one sized at' $$report-utilization.txt; \
+	done
 
 # Sign-off of the whole block, from the sources to the GDS
 .PHONY: signoff
@@ -286,11 +265,7 @@ SIGNOFF_ARGS ?=
 RELEASE ?= 0
 SIGNOFF_RELEASE_DIR := build/signoff/$(LEVEL).release
 OWN_CHECKS := block-checks check-vt-twins check-spares spare-figures scan-sim scan-sim-case check-floorplan check-placed check-views \
-	search-test xreset
-ifeq ($(ECO),1)
-OWN_CHECKS += check-wiring check-gds-layers eco-slack eco-image eco-block-image
-endif
-# The synthesized netlist is sign-off's reference for equivalence; with ECO=1 it is the patched RTL's.
+	check-rails check-spares-bunched search-test xreset halt-bench halt-bench-case
 signoff: $(FLOW_FINAL_TARGETS) $(SYNTH_DIR)/$(TOP).v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
@@ -302,26 +277,22 @@ signoff: $(FLOW_FINAL_TARGETS) $(SYNTH_DIR)/$(TOP).v
 
 # Release of both grades
 # The two layouts are built side by side to the GDS, then each grade is signed off in turn, and every view of both
-# grades is built and checked, before the checks between the grades and the mutant proofs. RELEASE and
-# SIGNOFF_ARGS pass on to each sign-off. With ECO=1 (release 2.1) the patched sources are made once ahead of the two
-# builds, which both read them, each build ends with its grade's ECO, and the rebuilt release 2.0 layouts must
-# equal release 2.0's digests.
+# grades is built and checked, before the checks between the grades and the mutant proofs. RELEASE, OUTLINE and
+# SIGNOFF_ARGS pass on to each sign-off.
 .PHONY: signoff-grades views
 signoff-grades:
 	status=0; \
-	if [ "$(ECO)" = 1 ]; then $(MAKE) --no-print-directory eco-sources || exit 1; fi; \
-	$(MAKE) --no-print-directory GRADE=1125 ECO=$(ECO) final synth > build/final_1125.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory GRADE=1250 ECO=$(ECO) final synth > build/final_1250.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory GRADE=1125 final synth > build/final_1125.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory GRADE=1250 final synth > build/final_1250.log 2>&1 & second=$$!; \
 	wait $$first || { status=1; tail -20 build/final_1125.log; }; \
 	wait $$second || { status=1; tail -20 build/final_1250.log; }; \
-	if [ "$(ECO)" = 1 ]; then $(MAKE) --no-print-directory check-start-digests || status=1; fi; \
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade ECO=$(ECO) signoff || status=1; done; \
-	$(MAKE) --no-print-directory ECO=$(ECO) views || status=1; \
-	$(MAKE) --no-print-directory ECO=$(ECO) check-grade-limits check-grade-abstracts mutant-proofs || status=1; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-grade-limits check-grade-abstracts mutant-proofs || status=1; \
 	exit $$status
 
 views:
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade ECO=$(ECO) views-grade || exit 1; done
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade views-grade || exit 1; done
 
 .PHONY: clean
 clean:

@@ -534,6 +534,12 @@ every early ``pix_tlast`` loaded before software could see the error. The
 lock keeps release 2.0's RTL and bench, and the change is again a patch that
 the build applies to copies of them.
 
+From release 3.0 ``CTRL.HALT_ON_ERROR`` is in the RTL and the bench
+themselves: the locked sources are release 2.1's, that is release 2.0's with
+the two patches applied, and both grades are laid out again from them in the
+compact outline (section Compact outline (release 3.0)). Release 3.0 makes
+no RTL change of its own.
+
 South macro row
 ~~~~~~~~~~~~~~~
 
@@ -936,9 +942,9 @@ the drop and ENABLE low                         flag stays set until the loader 
 A reset of the control side clears HALT_ON_ERROR and ENABLE. A reset of the
 core alone clears the halt flag and leaves both ``CTRL`` bits as they are.
 
-The release 2.1 change is a patch to copies of the release 2.0 RTL and
+In release 2.1 the change was a patch to copies of the release 2.0 RTL and
 bench, applied by the build, with its own design description, as release
-1.2's was. The reference model has no ``CTRL`` and is unchanged. The bench
+1.2's was. From release 3.0 it is in ``rtl/`` and ``tb/``. The reference model has no ``CTRL`` and is unchanged. The bench
 patch adds a halt phase to the framing run: it sets HALT_ON_ERROR, sends a
 one-beat error tile followed at once by a good tile, and requires that no
 beat of the good tile is taken. It then reads ENABLE low, clears ERROR, sets

@@ -28,16 +28,42 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
 # Floorplan
-# The outline is frozen with the RTL: a 3:2 core that the frozen netlist, cells and memories, fills to 52.1 %
-# (6,528 + 8,427 um2 over 207.684 x 138.24 um), and a margin of 2.16 um (eight rows) for the pins.
+# OUTLINE=compact (release 3.0, levels amber_ofu_c and amber_ofu_c_1250) or OUTLINE=full (releases 1.0 to 2.1).
+# Each is a 3:2 core that the 1.125 GHz grade's synthesized netlist, cells and memories, fills to the level's own
+# rule, rounded down to whole sites and rows, with a margin of 2.16 um (eight rows) for the pins:
+# - full: 52 % of 207.684 x 138.24 um (6,528 + 8,427 um2 of release 1.0's netlist), frozen with release 1.0's RTL;
+# - compact: 65 % of 184.626 x 122.85 um (6,346.5 + 8,427 um2 of release 2.1's netlist), 188.946 x 127.17 um of die.
+OUTLINE ?= compact
+ifeq ($(OUTLINE),full)
 export DIE_AREA = 0 0 212.011 142.788
 export CORE_AREA = 2.16 2.16 209.844 140.4
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_ARRANGEMENT = row
+export FLOORPLAN_WEST_STRIP = 35
+export FLOORPLAN_BANK_CHANNEL = 20
+export FLOORPLAN_BAND_FLOOR = 40
+# Every signal pin stays where release 1.0 put it, so that the top can take either speed grade in the same place.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY = 0.60
+else
+export DIE_AREA = 0 0 188.946 127.17
+export CORE_AREA = 2.16 2.16 186.786 125.01
+export FLOORPLAN_UTILIZATION = 65
+# The south row narrowed (run compact-1): the stores in the north corners, the other arrangement tried, gave 55 ps
+# less setup at 1.125 GHz at global route.
+export FLOORPLAN_ARRANGEMENT = row
+export FLOORPLAN_WEST_STRIP = 24
+export FLOORPLAN_BANK_CHANNEL = 20
+export FLOORPLAN_SIDE_CHANNEL = 12
+export FLOORPLAN_BAND_FLOOR = 36
+# Release 2.0's pins in the same order along each edge, spread over the compact edges by scripts/pins_for_outline.py
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins_compact_$(FLOORPLAN_ARRANGEMENT).tcl
+export PLACE_DENSITY = 0.70
+endif
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-# Every signal pin stays where release 1.0 put it, so that the top can take either speed grade in the same place.
 # The pins are placed with the floorplan, and the flow's pin placer is then skipped.
-export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -51,7 +77,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

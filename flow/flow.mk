@@ -7,7 +7,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results
 FLOW_NETLIST := $(RELEASE_SYNTH_DIR)/$(TOP).v
 FLOW_SDC := constraints/func.sdc
 FLOW_THREADS ?= 8
-FLOW_SETTINGS = threads=$(FLOW_THREADS) vt=$(SYNTH_VT) tools=$(TOOL_VERSIONS)
+FLOW_SETTINGS = threads=$(FLOW_THREADS) vt=$(SYNTH_VT) outline=$(OUTLINE) tools=$(TOOL_VERSIONS)
 
 # Files that other targets use
 FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
@@ -49,13 +49,13 @@ endef
 floorplan: $(FLOW_RESULTS)/2_2_floorplan_macro.def
 
 $(FLOW_WORK)/floorplan.sha256: $(FLOW_NETLIST) FORCE
-	$(call stamp,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl,$(FLOW_SETTINGS))
+	$(call stamp,$(FLOW_NETLIST) $(RELEASE_SYNTH_DIR)/results.txt $(FLOW_SDC) flow/config.mk flow/floorplan.tcl $(wildcard flow/pins*.tcl),$(FLOW_SETTINGS))
 
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_RESULTS)/2_2_floorplan_macro.def &: $(FLOW_WORK)/floorplan.sha256
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(FLOW_MAKE) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro
+	SYNTH_AREA=$(call synth_area,$(RELEASE_SYNTH_DIR)) $(FLOW_MAKE) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro
 	$(call flow_def,2_2_floorplan_macro)
 
 # Taps and power grid
@@ -136,13 +136,17 @@ $(FLOW_PLACED_IMAGE): $(FLOW_PLACED_DEF) flow/image.tcl
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(FLOW_WORK)/logs/image.log 2>&1
 
 # Floorplan and scan targets
-# The check is also run on a case with a bank turned the wrong way, which it must reject.
+# The check takes the settings of the outline in use and the rule of its level. It is also run on a case with a bank
+# turned the wrong way, which it must reject.
+outline_setting = $(shell python3 -c 'import sys; sys.path.insert(0, "scripts"); from check_floorplan import read_config; \
+	print(read_config("flow/config.mk", sys.argv[1])[sys.argv[2]])' $(1) $(2))
+OUTLINE_RULE := $(call outline_setting,$(OUTLINE),FLOORPLAN_UTILIZATION)
 FLOW_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --lef $(FLOW_LEFS)
 
 check-floorplan: $(FLOW_PLACED_DEF) $(FLOW_RESULTS)/2_2_floorplan_macro.def
-	$(FLOW_CHECK) --netlist $(FLOW_NETLIST) --floorplan $(FLOW_RESULTS)/2_2_floorplan_macro.def \
-	  --placed $(FLOW_PLACED_DEF) | tee $(FLOW_WORK)/check_floorplan.txt
-	if $(FLOW_CHECK) --placed tests/cases/floorplan_bank_turned.def > $(FLOW_WORK)/check_bank_turned.txt; then \
+	$(FLOW_CHECK) --outline $(OUTLINE) --synth-area $(call synth_area,$(RELEASE_SYNTH_DIR)) \
+	  --floorplan $(FLOW_RESULTS)/2_2_floorplan_macro.def --placed $(FLOW_PLACED_DEF) | tee $(FLOW_WORK)/check_floorplan.txt
+	if $(FLOW_CHECK) --outline $(OUTLINE) --placed tests/cases/floorplan_bank_turned.def > $(FLOW_WORK)/check_bank_turned.txt; then \
 	  echo "check_floorplan.py passed a bank turned the wrong way"; exit 1; fi
 	grep '^FAIL u_ref_bank1.* in R0, expected fakeram_256x128 in MX' $(FLOW_WORK)/check_bank_turned.txt
 
@@ -229,18 +233,12 @@ check-vt-twins:
 # Final database, DEF, netlist and GDS
 # The sign-off reads the DEF and the GDS under the names below. The GDS is streamed by KLayout from the
 # flow's own DEF, since its technology file finds the LEFs from that folder.
-# With ECO=1 the final layout is the ECO's (flow/eco.mk), and the checks below read it.
-ifeq ($(ECO),1)
-FLOW_FINAL_DIR := $(ECO_DIR)/flow
-else
 FLOW_FINAL_DIR := $(FLOW_WORK)
-endif
 FLOW_FINAL_DEF := $(FLOW_FINAL_DIR)/final.def
 FLOW_FINAL_GDS := $(FLOW_FINAL_DIR)/final.gds
 FLOW_FINAL_NETLIST := $(FLOW_FINAL_DIR)/final.v
 FLOW_FINAL_TARGETS := $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS) $(FLOW_FINAL_NETLIST)
-ECO_SPARE_MAP := $(ECO_DIR)/flow/spare_map.tsv
-FINAL_SPARE_MAP := $(if $(filter 1,$(ECO)),$(ECO_SPARE_MAP),$(SPARE_MAP))
+FINAL_SPARE_MAP := $(SPARE_MAP)
 RELEASE_FINAL_TARGETS := $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.v
 
 final: $(FLOW_FINAL_TARGETS)
@@ -298,8 +296,8 @@ check-clocks: $(FIGURES_DIR)/clock_slow.tsv $(FIGURES_DIR)/clock_fast.tsv
 	grep '^FAIL clk_core at slow: skew' $(FLOW_FINAL_DIR)/check_clocks_bad.txt
 
 check-utilization: $(FLOW_FINAL_DEF)
-	python3 scripts/check_utilization.py $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) --netlist $(FLOW_NETLIST) \
-	  | tee $(FLOW_FINAL_DIR)/check_utilization.txt
+	python3 scripts/check_utilization.py $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) \
+	  --synth-area $(call synth_area,$(RELEASE_SYNTH_DIR)) --rule $(OUTLINE_RULE) | tee $(FLOW_FINAL_DIR)/check_utilization.txt
 	if python3 scripts/check_utilization.py tests/cases/utilization_square_core.def --lef $(FLOW_LEFS) \
 	  > $(FLOW_FINAL_DIR)/check_utilization_bad.txt; then echo "check_utilization.py passed a square core"; exit 1; fi
 	grep '^FAIL core aspect' $(FLOW_FINAL_DIR)/check_utilization_bad.txt
@@ -335,8 +333,6 @@ $(FIGURES_DIR)/port_hold.tsv: $(FIGURES_DIR)/port_hold_func.tsv $(FIGURES_DIR)/p
 
 # Spare cells against their map: placement, ties, scan chains and reach. The check must also reject a spare moved
 # by one site, and a map and layout without one channel's clusters.
-# With ECO=1 the map marks the spares that the ECO used, and the check must also reject the ECO's layout against a
-# map where one used spare is not marked.
 # $(1): layout, $(2): folder for the reports and the cases, $(3): spare map
 define check_spares
 	mkdir -p $(2)/spare_cases
@@ -355,18 +351,10 @@ endef
 .PHONY: check-spares check-spares-placed
 check-spares: $(FLOW_FINAL_DEF) $(FINAL_SPARE_MAP)
 	$(call check_spares,$(FLOW_FINAL_DEF),$(FLOW_FINAL_DIR),$(FINAL_SPARE_MAP))
-ifeq ($(ECO),1)
-	awk -F'\t' -v OFS='\t' '!done && $$1 == "spare" && $$13 == "used" {NF = 12; done = 1} {print}' $(FINAL_SPARE_MAP) \
-	  > $(FLOW_FINAL_DIR)/spare_cases/spare_map_undeclared.tsv
-	! cmp -s $(FINAL_SPARE_MAP) $(FLOW_FINAL_DIR)/spare_cases/spare_map_undeclared.tsv
-	if python3 scripts/check_spares.py --map $(FLOW_FINAL_DIR)/spare_cases/spare_map_undeclared.tsv \
-	  --def $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) > $(FLOW_FINAL_DIR)/check_spares_undeclared.txt; then \
-	  echo "check_spares.py passed a rewired spare that the map does not mark used"; exit 1; fi
-	grep -E '^FAIL (gates|flops): spare_c[0-9]+_' $(FLOW_FINAL_DIR)/check_spares_undeclared.txt
-endif
 
 check-spares-placed: $(FLOW_PLACED_DEF) $(SPARE_MAP)
 	$(call check_spares,$(FLOW_PLACED_DEF),$(CHECK_DIR)/spares,$(SPARE_MAP))
+	$(call check_spares_bunched,$(FLOW_PLACED_DEF),$(CHECK_DIR)/spares,$(SPARE_MAP))
 
 # Figures of the spares for the run records: counts, shares of the cells, area and TT leakage, reach, and the spares
 # near the control registers. The figures must fail on a power report that lacks one spare's row.
@@ -399,3 +387,45 @@ spare-image: $(FLOW_SPARE_IMAGE)
 $(FLOW_SPARE_IMAGE): $(FLOW_FINAL_DEF) $(SPARE_MAP) scripts/spare_picture.py scripts/check_spares.py
 	cd scripts && $(PICTURE_PYTHON) spare_picture.py --map $(abspath $(SPARE_MAP)) --def $(abspath $(FLOW_FINAL_DEF)) \
 	  --lef $(FLOW_LEFS) --out $(abspath $@)
+
+# Supply rails: every M1 and M2 rail segment ends within one M5 strap pitch (5.4 um) of a via stack up to the
+# straps. The check must also reject a copy with release 2.0's fault, the stacks on the first rail above a memory
+# removed, which left that rail's end fed from one side.
+RAILS_DEF ?= $(FLOW_RESULTS)/2_4_floorplan_pdn.def
+RAILS_CASE_MACRO := u_ref_bank3.u_macro
+
+.PHONY: check-rails
+check-rails: $(RAILS_DEF)
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/check_rails.py $(RAILS_DEF) | tee $(CHECK_DIR)/check_rails.txt
+	python3 tests/cases/rails_release_2_0.py $(RAILS_DEF) $(CHECK_DIR)/rails_release_2_0.def --instance $(RAILS_CASE_MACRO)
+	status=0; python3 scripts/check_rails.py $(CHECK_DIR)/rails_release_2_0.def > $(CHECK_DIR)/check_rails_bad.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check_rails.py gave $$status on the release 2.0 case, expected 1"; exit 1; fi
+	grep '^FAIL VDD M2 .* end' $(CHECK_DIR)/check_rails_bad.txt
+	rm -f $(CHECK_DIR)/rails_release_2_0.def
+
+# Floorplan regions: each region's cell area against its budget, which no region may plan above the placement
+# density, and a picture of the regions over the placed cells. The full-size budget is release 2.0's routed cell
+# area by region, and the compact check must reject it, since the east pin channel cannot hold release 2.0's median.
+REGION_BUDGET := flow/region_budget_$(OUTLINE).json
+FLOW_REGION_FIGURES := $(FLOW_WORK)/region_areas.json
+FLOW_REGION_IMAGE := $(FLOW_WORK)/amber_ofu_regions.png
+PLACE_DENSITY_SETTING := $(call outline_setting,$(OUTLINE),PLACE_DENSITY)
+
+.PHONY: region-areas region-image
+region-areas: $(FLOW_REGION_FIGURES)
+region-image: $(FLOW_REGION_IMAGE)
+
+$(FLOW_REGION_FIGURES): $(FLOW_PLACED_DEF) $(REGION_BUDGET) scripts/region_areas.py
+	python3 scripts/region_areas.py $(FLOW_PLACED_DEF) --lef $(FLOW_LEFS) --budget $(REGION_BUDGET) \
+	  --density $(PLACE_DENSITY_SETTING) --json $@ || { rm -f $@; exit 1; }
+ifeq ($(OUTLINE),compact)
+	if python3 scripts/region_areas.py $(FLOW_PLACED_DEF) --lef $(FLOW_LEFS) --budget flow/region_budget_full.json \
+	  --density $(PLACE_DENSITY_SETTING) > $(FLOW_WORK)/region_areas_bad.txt; then \
+	  rm -f $@; echo "region_areas.py passed release 2.0's regions as the compact budget"; exit 1; fi
+	grep '^FAIL east' $(FLOW_WORK)/region_areas_bad.txt
+endif
+
+$(FLOW_REGION_IMAGE): $(FLOW_PLACED_DEF) $(FLOW_REGION_FIGURES) scripts/region_picture.py scripts/region_areas.py
+	$(PICTURE_PYTHON) scripts/region_picture.py --def $(FLOW_PLACED_DEF) --lef $(FLOW_LEFS) \
+	  --regions $(FLOW_REGION_FIGURES) --title "$(LEVEL), placed; budgets from release 2.0's placement" --out $@

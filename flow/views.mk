@@ -1,6 +1,6 @@
 # Hand-off views of the routed amber_ofu for the top
 
-VIEWS_BUILD := $(if $(filter 1,$(ECO)),$(ECO_DIR),$(GRADE_BUILD))
+VIEWS_BUILD := $(GRADE_BUILD)
 VIEWS_DIR := $(VIEWS_BUILD)/views
 VIEWS_WORK := $(VIEWS_BUILD)/viewswork
 VIEWS_THREADS ?= 4

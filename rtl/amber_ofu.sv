@@ -66,6 +66,7 @@ module amber_ofu #(
   // Registers, clk_ctrl
 
   logic        ctrl_enable;
+  logic        ctrl_halt_on_error;
   logic [4:0]  cost_limit;
   logic [15:0] tiles_done;
   logic [15:0] error_count;
@@ -101,6 +102,7 @@ module amber_ofu #(
     .busy        (busy),
     .slots       (slots_used),
     .ctrl_enable (ctrl_enable),
+    .ctrl_halt_on_error (ctrl_halt_on_error),
     .cost_limit  (cost_limit)
   );
 
@@ -159,6 +161,7 @@ module amber_ofu #(
     .pix_tlast         (pix_tlast),
     .pix_tready        (pix_tready),
     .ctrl_enable       (ctrl_enable),
+    .ctrl_halt_on_error (ctrl_halt_on_error),
     .cost_limit        (cost_limit),
     .slot_cost_limit   (slot_cost_limit),
     .error_count       (error_count),

@@ -5,6 +5,8 @@
 // the loader's saturation flag is set. Every AXI4-Lite input is registered
 // before use except the two response ready inputs, which clear their valid
 // registers directly because a registered ready would repeat a response.
+// Release 2.1: CTRL.HALT_ON_ERROR (bit 1). While it and IRQ_STATUS.ERROR are
+// both set, ENABLE is cleared at every edge and a write of one is overridden.
 
 module ofu_csr (
   input  logic        clk,
@@ -39,6 +41,7 @@ module ofu_csr (
 
   // configuration, read by the core as levels
   output logic        ctrl_enable,
+  output logic        ctrl_halt_on_error,
   output logic [4:0]  cost_limit
 );
 
@@ -116,6 +119,7 @@ module ofu_csr (
   logic [1:0]  event_set;
   logic [1:0]  status_clear;
   logic        any_reset;
+  logic        enable_next;
 
   assign write_low_byte = write_taken && write_strobe;
   assign any_reset = rst || core_reset;
@@ -136,16 +140,27 @@ module ofu_csr (
     error_copy <= errors;
   end
 
+  // ENABLE as written, then held low while the halt and the error are both set
+  always_comb begin
+    enable_next = ctrl_enable;
+    if (write_low_byte && (write_address[7:2] == ADDR_CTRL)) begin
+      enable_next = write_data[0];
+    end
+    enable_next = enable_next && !(ctrl_halt_on_error && irq_status[1]);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ctrl_enable <= 1'b0;
+      ctrl_halt_on_error <= 1'b0;
       cost_limit  <= 5'd24;
       irq_mask    <= 2'b00;
       irq_status  <= 2'b00;
       csr_irq     <= 1'b0;
     end else begin
+      ctrl_enable <= enable_next;
       if (write_low_byte && (write_address[7:2] == ADDR_CTRL)) begin
-        ctrl_enable <= write_data[0];
+        ctrl_halt_on_error <= write_data[1];
       end
       if (write_low_byte && (write_address[7:2] == ADDR_IRQ_MASK)) begin
         irq_mask <= write_data[1:0];
@@ -165,7 +180,7 @@ module ofu_csr (
     read_value = '0;
     case (read_address[7:2])
       ADDR_ID:         read_value = ID_VALUE;
-      ADDR_CTRL:       read_value[0] = ctrl_enable;
+      ADDR_CTRL:       read_value[1:0] = {ctrl_halt_on_error, ctrl_enable};
       ADDR_STATUS:     read_value[2:0] = {slots, busy};
       ADDR_IRQ_STATUS: read_value[1:0] = irq_status;
       ADDR_IRQ_MASK:   read_value[1:0] = irq_mask;

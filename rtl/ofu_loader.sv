@@ -4,6 +4,8 @@
 // the coarse levels from the same words, and its finished words are written
 // here too. pix_tready is raised at most every other cycle and only when the
 // next beat is sure to find room, so a beat is never held back once taken.
+// Release 2.1: with CTRL.HALT_ON_ERROR set, no first beat is taken after a
+// dropped tile until the loader has seen ENABLE low.
 
 module ofu_loader (
   input  logic         clk,
@@ -18,6 +20,7 @@ module ofu_loader (
 
   // configuration
   input  logic         ctrl_enable,
+  input  logic         ctrl_halt_on_error,
   input  logic [4:0]   cost_limit,
   output logic [9:0]   slot_cost_limit,
   output logic [15:0]  error_count,
@@ -411,6 +414,21 @@ module ofu_loader (
   logic       room_same;
   logic       room_after;
   logic       room_first;
+  logic       halt_flag;
+  logic       halt_first;
+
+  // Halt after a dropped tile: set by a drop while HALT_ON_ERROR is set, and
+  // cleared once ENABLE is seen low. First beats wait while the halt is set
+  // and either the drop is in this cycle or the flag holds it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      halt_flag <= 1'b0;
+    end else begin
+      halt_flag <= (ctrl_halt_on_error && tile_drop) || (halt_flag && ctrl_enable);
+    end
+  end
+
+  assign halt_first = ctrl_halt_on_error && (tile_drop || halt_flag);
 
   function automatic logic reference_room(input logic [7:0] position, input logic [1:0] pairs,
                                           input logic level1_busy, input logic level2_busy,
@@ -442,7 +460,7 @@ module ofu_loader (
     room_after = (in_reference || (reference_count == 8'd255))
                  ? reference_room(reference_count + 8'd1, pair_count_next, ref_level1_valid, ref_level2_valid, finishing_next)
                  : current_room;
-    room_first = ctrl_enable && slot_free[load_slot_next] && current_room;
+    room_first = ctrl_enable && !halt_first && slot_free[load_slot_next] && current_room;
     if (discard_next) begin
       room = 1'b1;
     end else if (!tile_active_next) begin

@@ -6,12 +6,9 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.5
 HALO = 2.0
-WEST_STRIP = 35.0
-BANK_CHANNEL = 20.0
 MIN_PIN_CHANNEL = 10.0
 TOP_LAYER = 7
 CHAINS = 8
@@ -65,27 +62,28 @@ def read_lefs(paths):
     return masters
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, outline):
+    """Settings of one outline: the branches of ifeq ($(OUTLINE),...) that it takes."""
+    settings = {"OUTLINE": outline}
+    taken = [True]
     with open(path) as config:
         for line in config:
+            condition = re.match(r"^\s*ifeq\s+\(\$\(OUTLINE\),\s*(\w+)\)", line)
+            if condition:
+                taken.append(taken[-1] and condition.group(1) == outline)
+                continue
+            if re.match(r"^\s*else\b", line):
+                taken[-1] = taken[-2] and not taken[-1]
+                continue
+            if re.match(r"^\s*endif\b", line):
+                taken.pop()
+                continue
             match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
+            if match and taken[-1]:
                 settings[match.group(1)] = match.group(2)
+    if len(taken) != 1:
+        raise ValueError(f"{path}: unbalanced ifeq and endif")
     return settings
-
-
-def netlist_area(path, masters):
-    area = 0.0
-    cells = 0
-    with open(path) as netlist:
-        for line in netlist:
-            match = re.match(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\(", line)
-            if match and match.group(1) in masters:
-                width, height = masters[match.group(1)]["size"]
-                area += width * height
-                cells += 1
-    return area, cells
 
 
 def read_def(path):
@@ -181,18 +179,19 @@ def check_settings(report, settings):
                  "DFFHQx4, which has no scan twin, is kept out")
 
 
-def check_utilization(report, floorplan, masters, netlist):
-    area, cells = netlist_area(netlist, masters)
-    report.check(cells > 0, f"netlist {netlist} has {cells} cells of {area:.1f} um2")
+def check_utilization(report, floorplan, settings, synth_area):
+    rule = float(settings["FLOORPLAN_UTILIZATION"])
+    report.check(synth_area > 0, f"synthesized area {synth_area:.1f} um2")
     if not floorplan["rows"] or not floorplan["die"]:
         report.check(False, "floorplan DEF has rows and a die area")
         return
     x0, y0, x1, y1 = core_box(floorplan)
     width = x1 - x0
     height = y1 - y0
-    utilization = 100.0 * area / (width * height)
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization at the floorplan {utilization:.1f} % (core {width:.2f} x {height:.2f} um)")
+    utilization = 100.0 * synth_area / (width * height)
+    report.check(abs(utilization - rule) <= UTILIZATION_TOLERANCE,
+                 f"utilization at the floorplan {utilization:.1f} %, the {settings['OUTLINE']} outline's rule "
+                 f"{rule:g} % (core {width:.2f} x {height:.2f} um)")
     report.check(abs(width / height - ASPECT) < 0.02, f"core aspect {width / height:.3f}, wider than tall")
 
 
@@ -219,7 +218,7 @@ def macro_boxes(report, design, masters):
     return boxes
 
 
-def check_macros(report, design, masters):
+def check_macros(report, design, masters, settings):
     if not design["rows"] or not design["die"]:
         report.check(False, "placed DEF has rows and a die area")
         return {}
@@ -245,14 +244,19 @@ def check_macros(report, design, masters):
                      f"{boxes[upper]['name']} stands on {boxes[lower]['name']}")
     order = ["cur_store0", "ref_bank0", "ref_bank1", "ref_bank2", "ref_bank3", "vec_store1"]
     gaps = [boxes[b]["box"][0] - boxes[a]["box"][2] for a, b in zip(order, order[1:])]
+    west_strip = float(settings["FLOORPLAN_WEST_STRIP"])
+    bank_channel = float(settings["FLOORPLAN_BANK_CHANNEL"])
     west = boxes["cur_store0"]["box"][0] - core_x0
-    report.check(abs(west - WEST_STRIP) <= 0.5, f"west strip {west:.2f} um")
+    report.check(abs(west - west_strip) <= 0.5, f"west strip {west:.2f} um, set to {west_strip:g} um")
     report.check(gaps[0] >= MIN_PIN_CHANNEL, f"current store pin channel {gaps[0]:.2f} um")
-    report.check(abs(gaps[1] - BANK_CHANNEL) <= 0.05, f"channel of banks 0 and 1 {gaps[1]:.2f} um")
+    report.check(abs(gaps[1] - bank_channel) <= 0.05, f"channel of banks 0 and 1 {gaps[1]:.2f} um")
     report.check(-0.001 <= gaps[2] <= 0.05, f"banks 1 and 2 back to back ({gaps[2]:.3f} um)")
-    report.check(abs(gaps[3] - BANK_CHANNEL) <= 0.05, f"channel of banks 2 and 3 {gaps[3]:.2f} um")
+    report.check(abs(gaps[3] - bank_channel) <= 0.05, f"channel of banks 2 and 3 {gaps[3]:.2f} um")
     report.check(gaps[4] >= MIN_PIN_CHANNEL, f"vector store pin channel {gaps[4]:.2f} um")
     report.check(abs(boxes["vec_store1"]["box"][2] - core_x1) <= 0.05, "vector stores flush with the east edge")
+    band = core_box(design)[3] - max(boxes[role]["box"][3] for role in ("ref_bank0", "ref_bank1", "ref_bank2", "ref_bank3"))
+    band_floor = float(settings["FLOORPLAN_BAND_FLOOR"])
+    report.check(band - HALO >= band_floor, f"band above the banks {band - HALO:.2f} um, floor {band_floor:g} um")
     return boxes
 
 
@@ -421,7 +425,8 @@ def check_chains(report, design, masters):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
-    parser.add_argument("--netlist", help="synthesized netlist")
+    parser.add_argument("--outline", required=True, choices=("compact", "full"), help="outline whose settings apply")
+    parser.add_argument("--synth-area", type=float, help="cell and memory area of the synthesized netlist (um2)")
     parser.add_argument("--floorplan", help="DEF after macro placement")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
@@ -430,11 +435,14 @@ def main():
     report = Report()
     try:
         masters = read_lefs(args.lef)
-        check_settings(report, read_config(args.config))
-        if args.floorplan or args.netlist:
-            check_utilization(report, read_def(args.floorplan), masters, args.netlist)
+        settings = read_config(args.config, args.outline)
+        check_settings(report, settings)
+        report.check(settings.get("FLOORPLAN_ARRANGEMENT") == "row",
+                     f"macro arrangement {settings.get('FLOORPLAN_ARRANGEMENT')}, the south row that this check knows")
+        if args.floorplan:
+            check_utilization(report, read_def(args.floorplan), settings, args.synth_area or 0.0)
         placed = read_def(args.placed)
-        boxes = check_macros(report, placed, masters)
+        boxes = check_macros(report, placed, masters, settings)
         check_halos(report, placed, masters, boxes)
         check_pins(report, placed, boxes)
         check_layers(report, placed)

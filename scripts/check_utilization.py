@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Utilization of a placed or routed block from its DEF, and the outline that it must keep.
 
-The core is a 3:2 rectangle sized at the floorplan so that the synthesized netlist, memories included,
-fills 52 % of it. The routed block must keep that core, and its own utilization is reported.
+The core is a 3:2 rectangle sized at the floorplan so that the synthesized netlist, memories included, fills the
+level's rule of it (52 % full-size, 65 % compact). The routed block must keep that core. Its utilization is reported
+two ways: of the core, and of the area left to standard cells beside the memories and their halos.
 """
 
 import argparse
@@ -12,8 +13,8 @@ from collections import Counter
 
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
-START_UTILIZATION_PCT = 52.0
 START_TOLERANCE_PCT = 1.0
+HALO = 2.0
 PHYSICAL = re.compile(r"^(FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
 
@@ -41,6 +42,7 @@ def read_def(path):
     units = None
     rows = []
     components = Counter()
+    placements = []
     in_components = False
     with open(path) as design:
         for line in design:
@@ -59,9 +61,13 @@ def read_def(path):
                 in_components = False
             elif in_components and words[0] == "-":
                 components[words[2]] += 1
+                for keyword in ("PLACED", "FIXED"):
+                    if keyword in words:
+                        at = words.index(keyword)
+                        placements.append((words[2], int(words[at + 2]), int(words[at + 3]), words[at + 5]))
     if units is None or not rows or not components:
         raise ValueError(f"{path}: no units, rows or components")
-    return units, rows, components
+    return units, rows, components, placements
 
 
 def core_box(units, rows):
@@ -73,14 +79,19 @@ def core_box(units, rows):
             max(end for _, _, end in rows) / units, (heights[-1] + pitch) / units)
 
 
-def netlist_area(path, masters):
+def keepout_area(core, boxes):
+    """Area of the core under the memories and their halos, by sampling a 0.135 um grid."""
+    step = 0.135
+    x0, y0, x1, y1 = core
     area = 0.0
-    with open(path) as netlist:
-        for line in netlist:
-            words = line.split()
-            if len(words) >= 2 and words[0] in masters and masters[words[0]]["size"]:
-                width, height = masters[words[0]]["size"]
-                area += width * height
+    y = y0 + step / 2
+    while y < y1:
+        x = x0 + step / 2
+        while x < x1:
+            if any(b[0] <= x < b[2] and b[1] <= y < b[3] for b in boxes):
+                area += step * step
+            x += step
+        y += step
     return area
 
 
@@ -88,12 +99,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("def_file", metavar="DEF", help="placed or routed block")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and memory LEF files")
-    parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--synth-area", type=float, help="cell and memory area of the synthesized netlist (um2)")
+    parser.add_argument("--rule", type=float, help="starting utilization of the level's outline rule (%%)")
     args = parser.parse_args()
 
     try:
         masters = read_lefs(args.lef)
-        units, rows, components = read_def(args.def_file)
+        units, rows, components, placements = read_def(args.def_file)
         x0, y0, x1, y1 = core_box(units, rows)
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
@@ -122,6 +134,16 @@ def main():
     for kind in ("cells", "taps", "memories", "filler"):
         print(f"{kind:9} {areas[kind]:10.1f} um2 {100.0 * areas[kind] / core:6.1f}%")
     print(f"utilization (cells, taps and memories over the core) {100.0 * used / core:.1f}%")
+    halos = []
+    for name, x, y, orient in placements:
+        if masters.get(name, {}).get("class") == "BLOCK":
+            w, h = masters[name]["size"]
+            if orient in ("E", "W", "FE", "FW"):
+                w, h = h, w
+            halos.append((x / units - HALO, y / units - HALO, x / units + w + HALO, y / units + h + HALO))
+    left = core - keepout_area((x0, y0, x1, y1), halos)
+    print(f"standard-cell area beside the memories and their halos {left:.0f} um2, "
+          f"filled {100.0 * (areas['cells'] + areas['taps']) / left:.1f}% by cells and taps")
 
     failures = 0
     if unknown:
@@ -130,15 +152,14 @@ def main():
     if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
         print(f"FAIL core aspect {width / height:.3f}, expected {ASPECT}")
         failures += 1
-    if args.netlist:
-        try:
-            start = 100.0 * netlist_area(args.netlist, masters) / core
-        except OSError as error:
-            print(f"FAIL {error}")
+    if args.synth_area is not None or args.rule is not None:
+        if args.synth_area is None or args.rule is None:
+            print("FAIL --synth-area and --rule go together")
             return 1
-        print(f"synthesized netlist over this core {start:.1f}%")
-        if abs(start - START_UTILIZATION_PCT) > START_TOLERANCE_PCT:
-            print(f"FAIL the core is not the one sized at {START_UTILIZATION_PCT:.0f}% of the synthesized netlist")
+        start = 100.0 * args.synth_area / core
+        print(f"synthesized netlist over this core {start:.1f}%, rule {args.rule:g}%")
+        if abs(start - args.rule) > START_TOLERANCE_PCT:
+            print(f"FAIL the core is not the one sized at {args.rule:g}% of the synthesized netlist")
             failures += 1
     print(f"{failures} failed")
     return 1 if failures else 0

@@ -1,5 +1,5 @@
 # Amber-OFU at 1.125 GHz
-include = ["signoff/amber_ofu.limits.toml", "signoff/parts/block.toml"]
+include = ["signoff/amber_ofu.limits.toml", "signoff/parts/block.toml", "signoff/parts/feed_full.toml"]
 design = "design.json"
 
 [files]

@@ -1,15 +1,8 @@
 # Scan shift simulation of the placed or final netlist
 
-# With ECO=1 the ECO's netlist is shifted against release 2.0's chain report, since a metal-only ECO keeps every
-# chain's length and polarity.
-ifeq ($(ECO),1)
-SCAN_DIR := $(ECO_DIR)/scan
-SCAN_NETLIST ?= $(FLOW_FINAL_NETLIST)
-else
 SCAN_DIR := $(GRADE_BUILD)/scan
 SCAN_FINAL_NETLIST ?= $(or $(FLOW_FINAL_NETLIST),$(FLOW_RESULTS)/6_final.v)
 SCAN_NETLIST ?= $(firstword $(wildcard $(SCAN_FINAL_NETLIST)) $(FLOW_PLACED_NETLIST))
-endif
 SCAN_STITCH_REPORT := $(FLOW_WORK)/logs/3_3_scan_stitch.log
 SCAN_CELLS := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x128.sv sim/fakeram_256x64.sv
