@@ -25,8 +25,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 # Memories
 # Their supply pins are M4 stripes across the full width. M5 straps over each macro take them up to
 # the core grid's M6.
+# The grid's halo is 1.9 um, inside the rows' 2 um keep-out. At 2 um the core's M5 straps, cut at the halo and
+# spaced off it, lost their via stack on the first rail above a store and left 23.6 um of rail fed from one end.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
-  -halo {2 2 2 2}
+  -halo {1.9 1.9 1.9 1.9}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
