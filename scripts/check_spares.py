@@ -121,6 +121,7 @@ class Layout:
         self.ports = {}
         self.nets = {}
         self.terminal = {}
+        self.branches = {}
 
     def master(self, inst):
         return self.masters[self.components[inst]["master"]]
@@ -158,6 +159,39 @@ class Layout:
 
     def inversions(self, path):
         return sum(1 for inst in path if INVERTER.match(self.components[inst]["master"]))
+
+    # Clock branch and port of a flop: back from its CLK through buffers and inverters (the clock tree's too) to
+    # the nearest clock gate, which names the branch, and on through the gates to the port. A flop reached from
+    # the port without a gate is on the port's free branch. None where the trace meets any other cell.
+    def clock_branch(self, inst):
+        if inst not in self.branches:
+            self.branches[inst] = self.trace_clock(inst)
+        return self.branches[inst]
+
+    def trace_clock(self, inst):
+        branch = None
+        net = self.net_of(inst, "CLK")
+        for _ in range(64):
+            driver, _ = self.source(net)
+            if driver is None:
+                return None
+            cell, pin = driver
+            if cell == "PIN":
+                return branch or f"free {pin}", pin
+            if not CLOCK_GATE.match(self.components[cell]["master"]):
+                return None
+            branch = branch or cell
+            net = self.net_of(cell, "CLK")
+        return None
+
+    def centre(self, inst):
+        component = self.components[inst]
+        if component["location"] is None:
+            return None
+        width, height = self.masters[component["master"]]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (component["location"][0] / self.units + width / 2, component["location"][1] / self.units + height / 2)
 
     # Forward from a net through buffers and inverters, to every load beyond them
     def loads(self, net):
@@ -566,6 +600,108 @@ def check_flops(layout, spares, places):
         f"scan_en and on their chain's place", failures
 
 
+# Chain rules for the spare flops
+# Chain 0 holds the clk_ctrl flops and no others. The clk_core spare flops are spread over the core chains, counts
+# within one of each other, and the core chains' lengths are within one too. A clk_core spare never splits a gated
+# run (its two neighbours on one clock gate's branch), and none of its hops is longer than the longest hop between
+# two functional flops of its chain.
+
+def chain_orders(places):
+    orders = defaultdict(dict)
+    for inst, (chain, place) in places.items():
+        orders[chain][place] = inst
+    return {chain: [order[place] for place in sorted(order)] for chain, order in orders.items()}
+
+
+def check_chain_rules(layout, spares, places):
+    failures = []
+    orders = chain_orders(places)
+    core_chains = sorted(chain for chain in orders if chain != 0)
+    if 0 not in orders or not core_chains:
+        failures.append(f"chains traced: {', '.join(map(str, sorted(orders))) or 'none'}, not chain 0 and core chains")
+        return "", failures
+
+    wrong = defaultdict(list)
+    for inst, (chain, _) in sorted(places.items()):
+        traced = layout.clock_branch(inst)
+        if traced is None:
+            wrong["no clock port"].append(inst)
+        elif (traced[1] == "clk_ctrl") != (chain == 0):
+            wrong[f"{traced[1]} on chain {chain}"].append(inst)
+    for what, insts in wrong.items():
+        failures.append(f"{len(insts)} flops with {what}: {', '.join(insts[:4])}")
+
+    core_spares = {name for name, spare in spares.items() if spare["kind"] == "flop" and spare["clock"] == "clk_core"}
+    counts = [sum(1 for inst in orders[chain] if inst in core_spares) for chain in core_chains]
+    listed = ", ".join(map(str, counts))
+    if max(counts) - min(counts) > 1:
+        failures.append(f"clk_core spare flops on chains {core_chains[0]} to {core_chains[-1]}: {listed}, "
+                        f"{max(counts) - min(counts)} apart")
+    off = sorted(name for name in core_spares if places.get(name, (None,))[0] not in core_chains)
+    if off:
+        failures.append(f"{len(off)} clk_core spare flops on no core chain: {', '.join(off[:4])}")
+    lengths = [len(orders[chain]) for chain in core_chains]
+    if max(lengths) - min(lengths) > 1:
+        failures.append(f"core chains of {min(lengths)} to {max(lengths)} flops, more than one apart")
+    return f"chain 0 holds the {len(orders[0])} clk_ctrl flops; clk_core spare flops on chains {core_chains[0]} " \
+        f"to {core_chains[-1]}: {listed}; core chains of {min(lengths)} to {max(lengths)} flops", failures
+
+
+def check_runs(layout, spares, places):
+    failures = []
+    orders = chain_orders(places)
+    core_spares = {name for name, spare in spares.items() if spare["kind"] == "flop" and spare["clock"] == "clk_core"}
+    crossings = 0
+    at_change = 0
+    for chain, order in sorted(orders.items()):
+        branches = []
+        for inst in order:
+            traced = layout.clock_branch(inst)
+            if traced is None:
+                failures.append(f"chain {chain}: the clock of {inst} reaches no clock gate or port")
+            branches.append(traced[0] if traced else None)
+        crossings += sum(1 for a, b in zip(branches, branches[1:]) if a != b)
+        for place, inst in enumerate(order):
+            if inst not in core_spares or place == 0 or place == len(order) - 1:
+                continue
+            before, after = branches[place - 1], branches[place + 1]
+            if before is not None and before == after and not before.startswith("free "):
+                failures.append(f"{inst} at {chain}:{place + 1} splits the gated run of {before}, between "
+                                f"{order[place - 1]} and {order[place + 1]}")
+            elif before != after:
+                at_change += 1
+    return f"{len(core_spares)} clk_core spare flops, none inside a gated run, {at_change} with neighbours on two clock " \
+        f"branches; {crossings} hops between clock branches", failures
+
+
+def check_hops(layout, spares, places):
+    failures = []
+    core_spares = {name for name, spare in spares.items() if spare["kind"] == "flop" and spare["clock"] == "clk_core"}
+    ctrl_spares = {name for name, spare in spares.items() if spare["kind"] == "flop" and spare["clock"] == "clk_ctrl"}
+    figures = []
+    for chain, order in sorted(chain_orders(places).items()):
+        centres = [layout.centre(inst) for inst in order]
+        unplaced = [inst for inst, centre in zip(order, centres) if centre is None]
+        if unplaced:
+            failures.append(f"chain {chain}: {len(unplaced)} flops not placed, {', '.join(unplaced[:4])}")
+            continue
+        hops = [(abs(a[0] - b[0]) + abs(a[1] - b[1]), first, second)
+                for a, b, first, second in zip(centres, centres[1:], order, order[1:])]
+        own_spares = core_spares if chain else ctrl_spares
+        functional = max((hop[0] for hop in hops if hop[1] not in spares and hop[2] not in spares), default=0.0)
+        to_spares = [hop for hop in hops if hop[1] in own_spares or hop[2] in own_spares]
+        longest = max((hop[0] for hop in to_spares), default=0.0)
+        figures.append(f"{chain} {longest:.1f}/{functional:.1f}")
+        if chain == 0:
+            continue
+        for length, first, second in to_spares:
+            if length > functional:
+                failures.append(f"chain {chain}: {first} to {second} {length:.1f} um, longer than the chain's "
+                                f"longest functional hop {functional:.1f} um")
+    return "longest hop to or from a spare flop / longest functional hop (um) by chain: " + ", ".join(figures) + \
+        "; chain 0 is the clk_ctrl chain and is listed only", failures
+
+
 def box_distance(x, y, box):
     x0, y0, x1, y1 = box
     return max(x0 - x, 0.0, x - x1) + max(y0 - y, 0.0, y - y1)
@@ -581,11 +717,7 @@ def register_distances(layout, clusters, spares):
         if component["location"] is None:
             unplaced.append(name)
             continue
-        width, height = layout.masters[component["master"]]["size"]
-        if component["orient"] in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        x = component["location"][0] / layout.units + width / 2
-        y = component["location"][1] / layout.units + height / 2
+        x, y = layout.centre(name)
         distance, cluster = min((box_distance(x, y, box), cluster) for cluster, box in boxes)
         distances.append((distance, name, cluster))
     return distances, unplaced
@@ -646,11 +778,14 @@ def main():
           f"in {time.monotonic() - start:.1f} s")
 
     places, chain_summary, chain_failures = trace_chains(layout)
+    rule_summary, rule_failures = check_chain_rules(layout, spares, places)
     items = [
         ("placement", *check_placement(layout, spares)),
         ("gates", *check_gates(layout, spares)),
         ("ties", *check_ties(layout, spares)),
-        ("chains", chain_summary, chain_failures),
+        ("chains", f"{chain_summary}; {rule_summary}", chain_failures + rule_failures),
+        ("runs", *check_runs(layout, spares, places)),
+        ("hops", *check_hops(layout, spares, places)),
         ("flops", *check_flops(layout, spares, places)),
         ("reach", *check_reach(layout, clusters, spares, args.reach_um)),
     ]
