@@ -160,29 +160,39 @@ Known gaps
 Three mutants survive in the draw of the release RTL. The ECO levels'
 draw, on the patched RTL, leaves four: the same three, and mutant 15, bit 3
 stuck at 1 on the write port of pair 3 into level-1 column 6 of the current
-window in ``ofu_decimator``. That port can never be enabled after reset.
-Pair 3 meets column 6 only at window column 14, which a word of phase 1
-carries, and phases 0 to 4 lie in even window rows, which are upper rows,
-so pair 3 only ever stores an upper sum there; column 6's mean is always
-written by pair 1. A walk of the 162 words of a window agrees, and so does
-simulation: with a probe on the port, all twelve runs of the mutated copy
-pass with the port never enabled and every vector equal to the unmutated
-run's, while the same bit forced on pair 1's port fails the workload run at
-once. No test can catch it, and the sign-off's own proof stopped at its
-bound of eight frames. The argument is not a proof, and the unit proofs
-below run on the release RTL, not on the patched copy. The argument below
-says why no port sequence can make any of the three change an output. The make target ``mutant-proofs`` proves it on
-the units, which it takes from the RTL with the clock gates as enables, every
-input free and a start from zeros. Each proof also runs on a bad variant, on
-which it must find a counterexample. In run *mutant-proofs: unit proofs of the
-three surviving mutants* all six proofs closed and none was undecided: mutant
-101 matches the RTL of the loader, mutant 105 that of the scheduler except in
-``grp_level[1]`` between group starts, the fetch and census units ignore that
-bit there, and mutant 30 matches the RTL of the median, whose network then
-never stalls. The median proofs hold while vector store 1 refuses the unit for
-at most three cycles in a row, and fail at four. The step from the units to
-the whole design, that bound included, is the argument below, not a proof.
+window in ``ofu_decimator``. No test can catch any of them, and the
+sign-off's own proof of mutant 15 stopped at its bound of eight frames. The
+argument below says why no port sequence can make any of the four change an
+output. The make target ``mutant-proofs`` proves it on the units, which it
+takes from the RTL with the clock gates as enables, every input free and a
+start from zeros. Each proof also runs on a bad variant, on which it must
+find a counterexample. In run *mutant-proofs: unit proofs of the four
+surviving mutants* all eight proofs closed and none was undecided: mutant 15
+matches the RTL of the decimator and pair 3 never selects its port into
+column 6, mutant 101 matches the RTL of the loader, mutant 105 that of the
+scheduler except in ``grp_level[1]`` between group starts, the fetch and
+census units ignore that bit there, and mutant 30 matches the RTL of the
+median, whose network then never stalls. The median proofs hold while vector
+store 1 refuses the unit for at most three cycles in a row, and fail at four.
+The step from the units to the whole design, that bound included, is the
+argument below, not a proof. The decimator is the same in the release and
+the patched RTL.
 
+- ``ofu_decimator``, pair 3's port into level-1 column 6: the port is never
+  enabled. Pair 3 meets column 6 only at window column 14, which a word of
+  phase 1 carries, and phases 0 to 4 lie in even window rows, which are upper
+  rows, so pair 3 only ever stores an upper sum there. Column 6's mean is
+  always written by pair 1. A walk of the 162 words of a window agrees, and
+  so does simulation: with a probe on the port, all twelve runs of the
+  mutated copy pass with the port never enabled and every vector equal to the
+  unmutated run's, while the same bit forced on pair 1's port fails the
+  workload run at once. The unit proof of the select needs no bound on the
+  inputs, and it holds from any power-up state once reset has lasted three
+  core cycles, far below the minimum of 16. The registers that decide the
+  select (the word phase and row, the pair's column, row parity and tile
+  flag, and the select itself) take fixed values by then, because reset
+  opens their clock gates. A write in the first cycles of reset, from a
+  select that powered up high, is not covered by the proof.
 - ``ofu_loader``, the beat index on a framing error: the mutant advances an
   index that the dropped tile no longer reads, and the next tile's first
   beat loads the same value in both designs.

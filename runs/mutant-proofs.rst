@@ -1,5 +1,5 @@
-mutant-proofs: unit proofs of the three surviving mutants
-=========================================================
+mutant-proofs: unit proofs of the four surviving mutants
+========================================================
 
 The mutant check leaves mutants 30 (``ofu_median``), 101 (``ofu_loader``) and
 105 (``ofu_scheduler``) alive. The make target ``mutant-proofs`` now proves on
@@ -71,3 +71,58 @@ argument in *Amber-OFU verification*, section Known gaps, that only
 never refused for more than two cycles in a row. The proofs start from zeros,
 while the mutant check's bench starts from all ones before its reset, so
 registers without a reset that power up to other values are not covered.
+
+Mutant 15
+---------
+
+The ECO levels' draw leaves a fourth survivor, mutant 15 of
+``ofu_decimator``: bit 3 of the mean stuck at 1 (bit 5 of the rounded sum in
+``rounded_mean``) on the write of ``level1_pixel[6]`` by pair 3, the port
+enabled by ``look_mean_select[3][6]``. The mutant check's listing names it as
+the ``$memwr_v2`` DATA pin of ``u_decimator.level1_pixel``, bit 3 of 8, and
+its mutated netlist ORs the mutant's select into that bit of the column 6
+write from ``look_upper[3]`` and ``look_sum[3]``. The check's own proof
+stopped at eight frames. The target now has two more jobs for it, on the decimator of
+the release 2.1 RTL, which is the same file as in the patched RTL of that
+draw. Every input is free in every cycle, ``rst``, ``scan_en`` and
+``cur_index`` included, and the registers start from zeros, as in the other
+jobs. No input constraint was needed. Both run ABC register correspondence
+and then PDR, which has no depth bound, so a PASS holds in every cycle.
+
+``m15_column6`` proves the stronger claim: ``look_mean_select[3][6]``, the
+only enable of that port, is never high. ``derive.py`` shows the column 6
+selects of the four pairs on an extra output of the unit, and the bad task
+asserts the same of pair 1, which writes the mean of column 6 in every odd
+window row of the tile. PDR found that select high at step 17: a word in
+every cycle from step 0 brings word 15, phase 6 in window row 3, at step 15,
+and its select is registered two stages later.
+
+``m15`` compares the mutant with the RTL at every output in every cycle. Its
+bad variant sticks the same bit on pair 1's port, and the counterexample at
+step 24 shows ``cur_pending_data`` of the level 1 word at address 162 with
+pixel 6 at 0x28 instead of 0x20. A second run of the target found one at
+step 19, and the other results were the same.
+
+================= ========================================================= ================= ====
+Job               Claim                                                     Result            Time
+================= ========================================================= ================= ====
+m15_column6/rtl   Pair 3 never selects its port into level 1 column 6       proved            4 s
+m15_column6/bad   The same for pair 1                                       fails in frame 17 4 s
+m15/mutant        Mutant 15 matches the RTL at every decimator output in    proved            25 s
+                  every cycle
+m15/bad           The same, with the bit stuck on pair 1's port             fails in frame 24 16 s
+================= ========================================================= ================= ====
+
+``make mutant-proofs`` on the working tree of commit 42bfa07, with ``rtl/``
+holding release 2.1, closed with ``mutant proofs: 8 of 8 proved, 10 of 10
+variants failed as they must`` after 132 s on four cores. The fourteen
+earlier jobs gave the same results and frames as in the table above, in 1 to
+130 s (m105_census/bad the longest). A copy of the runner outside the
+repository, with a 1 s time-out on m15 and the bad select of m15_column6 run
+as a proof, reported both as not as expected and exited 1.
+
+The proofs start from zeros. For the select that is enough from any
+power-up state once reset has lasted three core cycles, because reset opens
+the clock gates of every register in its cone. A write in the first cycles
+of reset from a select that powered up high is not covered, and neither is
+the comparison of every output from a power-up state.

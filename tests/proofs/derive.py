@@ -117,6 +117,29 @@ CENSUS_ISSUE = """\
       issue_level <= grp_level;
 """
 
+LEVEL1_WRITE = """\
+        if (look_mean_select[pair][column]) begin
+          level1_pixel[column] <= rounded_mean(look_upper[pair], look_sum[pair]);
+        end
+"""
+
+
+def stuck_bit3(pair):
+    """Bit 5 of the sum, bit 3 of the mean, stuck at 1 on one pair's port into level 1 column 6."""
+    mean = 'rounded_mean(look_upper[pair], look_sum[pair])'
+    return replace_once(LEVEL1_WRITE, f'<= {mean};',
+                        f"<= ((pair == {pair}) && (column == 6)) ? ({mean} | 8'h08) : {mean};", 'mutant 15')
+
+
+MUTANT_15 = (LEVEL1_WRITE, stuck_bit3(3), 'mutant 15')
+
+# Pair 1 writes the mean of column 6 in every odd window row of the tile.
+BAD_15 = (LEVEL1_WRITE, stuck_bit3(1), 'bad variant of 15')
+
+DECIMATOR_PORTS = "module ofu_decimator (\n"
+
+DECIMATOR_BUSY = "assign busy = ref_sum_valid || ref_look_valid || ref_quad_start || ref_quad_valid;"
+
 UNITS = {
     'loader': ('ofu_loader', {
         'gold': ('gold', []),
@@ -140,6 +163,11 @@ UNITS = {
         'gold': ('gold', []),
         'bad': ('gold', [('origin_level <= issue_level;', 'origin_level <= grp_level;', 'bad fetch')]),
     }),
+    'decimator': ('ofu_decimator', {
+        'gold': ('gold', []),
+        'mutant': ('mutant', [MUTANT_15]),
+        'bad': ('mutant', [BAD_15]),
+    }),
     'census': ('ofu_census', {
         'gold': ('gold', []),
         'bad': ('gold', [(CENSUS_ISSUE, "    if (track[1]) begin\n      issue_level <= grp_level;\n    end\n"
@@ -154,10 +182,23 @@ STALL_LOGIC = (MEDIAN_RESULT, MEDIAN_RESULT + "\n  assign result_stalled = sort_
                'stall port')
 
 
+# The decimator shows the selects of the four pairs' ports into level 1 column 6.
+SELECT_PORT = (DECIMATOR_PORTS, DECIMATOR_PORTS + "  output logic [3:0]   mean_select_column6,\n", 'select port')
+SELECT_LOGIC = (DECIMATOR_BUSY, DECIMATOR_BUSY + """
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      mean_select_column6[pair] = look_mean_select[pair][6];
+    end
+  end""", 'select port')
+
+
 def derive(rtl, out, unit, module, variant, role, edits):
     text = (rtl / f'{module}.sv').read_text()
     if unit == 'median':
         edits = [STALL_PORT, STALL_LOGIC] + edits
+    if unit == 'decimator':
+        edits = [SELECT_PORT, SELECT_LOGIC] + edits
     for old, new, what in edits:
         text = replace_once(text, old, new, what)
     text = ungate(text, module)
@@ -246,6 +287,19 @@ def level_reader(text, unit, out):
     (out / f'{unit}_level.sv').write_text('\n'.join(lines) + '\n')
 
 
+def column6_reader(text, unit, out):
+    """The RTL unit alone, with the select of one pair's port into level 1 column 6 asserted low."""
+    module = f'{unit}_gold'
+    unit_ports = ports(text, module)
+    if ('output', '[3:0]', 'mean_select_column6') not in unit_ports:
+        fail(f'{unit} has no mean_select_column6')
+    lines = header_lines(f'{unit}_column6', unit_ports, [], generic=[('PAIR', 3)])
+    lines += declarations(unit_ports, ('gold',))
+    lines.append(instance(module, 'gold', unit_ports, 'gold'))
+    lines += ['  always @* begin', '    assert (!mean_select_column6_gold[PAIR]);', '  end', 'endmodule']
+    (out / f'{unit}_column6.sv').write_text('\n'.join(lines) + '\n')
+
+
 def main():
     if len(sys.argv) != 3:
         fail('usage: derive.py RTL_DIR OUT_DIR')
@@ -266,6 +320,8 @@ def main():
           body=['  grant_bound #(.MAX_REFUSED(MAX_REFUSED)) port (.clk(clk), .request(request), .grant(med_grant));'])
     for unit in ('fetch', 'census'):
         level_reader(texts[unit, 'gold'], unit, out)
+    miter(texts['decimator', 'gold'], 'decimator', out, skip={'mean_select_column6'})
+    column6_reader(texts['decimator', 'gold'], 'decimator', out)
 
 
 if __name__ == '__main__':

@@ -1,4 +1,4 @@
-# Unit proofs that mutants 30, 101 and 105 of the mutant check cannot change an output
+# Unit proofs that mutants 15, 30, 101 and 105 of the mutant check cannot change an output
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 

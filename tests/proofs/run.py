@@ -19,6 +19,8 @@ RUNS = [
     ('m30', 'loose', 'fail', 'as m30, port refused for up to 4 cycles in a row'),
     ('m30', 'mutant', 'pass', 'mutant 30 of ofu_median matches the RTL at every output in every cycle, '
                               'port refused for at most 3 cycles in a row'),
+    ('m15', 'bad', 'fail', 'as m15, the same bit stuck on the port of pair 1, which writes the mean of column 6'),
+    ('m15', 'mutant', 'pass', 'mutant 15 of ofu_decimator matches the RTL at every output in every cycle'),
     ('m101', 'bad', 'fail', 'as m101, the next tile reading the beat index register'),
     ('m101', 'mutant', 'pass', 'mutant 101 of ofu_loader matches the RTL at every output in every cycle'),
     ('m30_stall', 'bad', 'fail', 'as m30_stall, words moving to the write register a cycle late'),
@@ -28,6 +30,9 @@ RUNS = [
     ('m105_fetch', 'bad', 'fail', 'ofu_fetch taking the level a cycle after the start'),
     ('m105_fetch', 'rtl', 'pass', 'ofu_fetch: no output depends on grp_level[1] while grp_start is low '
                                   '(pred_addr only with pred_rd)'),
+    ('m15_column6', 'bad', 'fail', 'as m15_column6, the select of pair 1'),
+    ('m15_column6', 'rtl', 'pass', 'ofu_decimator: pair 3 never selects its port into level 1 column 6 '
+                                   'of the current window'),
     ('m105', 'bad', 'fail', 'as m105, a level 0 start loading level 2'),
     ('m105', 'mutant', 'pass', 'mutant 105 of ofu_scheduler matches the RTL at every output, grp_level[1] '
                                'only while grp_start is high'),
