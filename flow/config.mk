@@ -49,8 +49,8 @@ else
 export DIE_AREA = 0 0 188.946 127.17
 export CORE_AREA = 2.16 2.16 186.786 125.01
 export FLOORPLAN_UTILIZATION = 65
-# The south row narrowed (run compact-1): the stores in the north corners, the other arrangement tried, gave 55 ps
-# less setup at 1.125 GHz at global route.
+# The south row narrowed (run compact-1). The stores in the north corners, the other arrangement laid out, met setup
+# at global route with 5.7 and 4.8 ps less at the two grades.
 export FLOORPLAN_ARRANGEMENT = row
 export FLOORPLAN_WEST_STRIP = 24
 export FLOORPLAN_BANK_CHANNEL = 20

@@ -260,7 +260,7 @@ route-image: $(FLOW_ROUTED_IMAGE)
 
 $(FLOW_ROUTED_IMAGE): $(FLOW_FINAL_DEF) flow/image.tcl
 	mkdir -p $(FLOW_WORK)/logs
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(FLOW_LEFS)' IMAGE_DEF=$< IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(FLOW_LEFS)' IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 \
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(FLOW_FINAL_DIR)/image_routed.log 2>&1
 
 # Supply feed points for the drop analysis, where the top's M8 straps cross the block's M7 straps

@@ -188,7 +188,10 @@ def main():
             figure.update(budget_um2=budget[name], planned_pct=round(planned, 1))
             if args.density is not None and planned > 100.0 * args.density + 1e-6:
                 failures += 1
-                line = "FAIL " + line + f" (over the placement density of {100 * args.density:.0f} %)"
+                line = "FAIL " + line + f" (budget over the placement density of {100 * args.density:.0f} %)"
+        if args.density is not None and fill > 100.0 * args.density + 1e-6 and not line.startswith("FAIL"):
+            failures += 1
+            line = "FAIL " + line + f" (cells over the placement density of {100 * args.density:.0f} %)"
         else:
             line += " " * 18
         line += "  " + ", ".join(f"{unit} {area:.0f}" for unit, area in by_unit[name].most_common(4))
