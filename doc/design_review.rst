@@ -651,3 +651,165 @@ column names the test or run that now covers each row.
        rerouted net.
      - ``make ECO=1 check-wiring`` with its list, and ``make ECO=1
        eco-slack`` on both grades, run metal-eco-1
+
+Compact derivative review
+-------------------------
+
+The plan for release 3.0, both grades laid out again in a 3:2 outline of at
+most 24,500 um2, got a reading review against the budgets and limits, with
+the floorplan, grid and spare records of releases 2.0 and 2.1. Nothing was
+run in that review; its figures came from those records. The last column
+names the test or run that now covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan sized the compact core at 65 % starting utilization, while
+       the floorplan step stops when the netlist does not fill the core to
+       52 % within one point, and the floorplan and utilization checks in CI
+       hold the same figure. The compact floorplan would fail at its first
+       run at 65.1 %.
+     - high
+     - The 65 % is the compact levels' own outline rule, stated in the
+       specification with its reason. The floorplan step and both checks take
+       the rule of the outline that they judge, on the area that synthesis
+       reports, and the full-size levels keep 52 %.
+     - ``make check-floorplan`` on both compact levels at 65 % and on the
+       full-size 1.125 GHz grade at 52 % in CI, and ``make
+       check-outline-rules``, where each rule's floorplan and utilization
+       checks reject the other outline
+   * - C2
+     - The banks stand upright, so the band above them is 37.6 um high in any
+       arrangement that keeps them south, under the floorplan's 40 um floor.
+       The census, lanes, select stage and scheduler would fill about 69 % of
+       it against 45 % in release 2.0, with the median and output logic
+       spilling in from 10 um pin channels.
+     - high
+     - Each region's cell area is budgeted from release 2.0's routed
+       placement, no region planned above the placement density (0.70), the
+       band's floor set at 36 um, and what does not fit the band or the east
+       pin channel is planned into the bank channels. Two arrangements were
+       laid out to global route at both grades before one was chosen.
+     - ``make region-areas`` at placement (it rejects release 2.0's regions
+       as the compact budget), and overflow and setup at SS at global route
+       for both grades in each arrangement, run compact-1
+   * - C3
+     - The plan spread the ``clk_core`` spare flops over all eight chains,
+       which puts ``clk_core`` flops on the ``clk_ctrl`` chain 0, and
+       stitching by place could drop a free-tree spare flop inside a gated
+       run, adding two branch crossings and their hold buffers.
+     - high
+     - Chain 0 keeps ``clk_ctrl`` and its spares. The ``clk_core`` spares go
+       over chains 1 to 7, counts within one, each at a branch change or in
+       a run of ungated flops, with no hop to or from a spare longer than its
+       chain's longest functional hop.
+     - ``make check-spares-placed`` with its chain rules, which reject release
+       2.0's chains and the bunched case of
+       ``tests/cases/scan_spares_bunched.py``; the scan shift through all
+       eight chains; hold buffers on scan hops beside release 2.0's, run
+       compact-1
+   * - C4
+     - The plan added the three halt orders as new runs of the bench, which
+       already has the twelve runs that the sign-off allows, and a second
+       bench counts there only outside a release.
+     - medium
+     - The orders are a second bench of the same top, listed for the
+       sign-off as its extra bench and also run by the project's own check
+       in CI and in the release command.
+     - ``make halt-bench`` in the CI log and the release run, and ``make
+       halt-bench-case``, where every run fails on a loader that lets a
+       first beat through during a halt
+
+Compact layout review
+---------------------
+
+The change as built (the specification's section *Compact outline (release
+3.0)*) got a second reading review, given only the statement of work and
+that section. Nothing was run in it. Rows C5 to C13 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C5
+     - The statement of work fixes the outline at RTL freeze from 52 %
+       starting utilization; the compact core fails a 52 % check by 13
+       points, while the section said that every target stays.
+     - high
+     - None to the design: the 52 % is the full-size outline's rule, and the
+       locked die goal of 30,273 um2 still holds. The compact levels add
+       their own die goal of 24,500 um2 and their own rule, as row C1
+       decided. The section's figure for a 52 % core was corrected to about
+       29,900 um2.
+     - Sign-off's die goal on both compact levels, and row C1's tests
+   * - C6
+     - Applying 65 % to the 1.25 GHz netlist (14,810.9 um2) would give
+       another outline (189.162 x 127.44 um).
+     - medium
+     - The outline is derived once from the 1.125 GHz netlist and fixed in
+       the settings; each grade's own netlist is held in it within one
+       point (65.1 % and 65.3 %). The section now says so.
+     - ``make check-floorplan`` at both grades
+   * - C7
+     - The east pin channel holds 113 whole sites between the halos, 525.6
+       um2 of rows, so its budget of 370 um2 was 70.4 %.
+     - medium
+     - The east budget is 345 um2 and the channel of banks 2 and 3 takes
+       25 um2 more of the median.
+     - ``make region-areas``
+   * - C8
+     - A netlist at 66 % passes the outline rule but would push the west and
+       east regions over 70 % if the regions grew with it.
+     - low
+     - None: the RTL is locked at release 2.1, so the netlist cannot grow
+       without a new review, and each placement is judged by row C9's check.
+     - ``make region-areas`` at every placement
+   * - C9
+     - ``region_areas.py`` failed only on a budget over the density, so a
+       region placed at 80 % would pass.
+     - medium
+     - It also fails on a placed cell area over the density.
+     - ``make region-areas`` in CI at both grades
+   * - C10
+     - A chain of a few large gated runs offers too few legal places for its
+       share of spare flops within its longest functional hop.
+     - medium
+     - The stitch shares the spares by least detour over all seven chains
+       with the counts within one and keeps each chain's longest hop
+       functional; it stops with an error if no placing exists. Hold on the
+       new hops is repaired and counted.
+     - The stitch at both grades and ``make check-spares-placed``; hold
+       buffers on scan hops, run compact-1
+   * - C11
+     - Spares shared out before the cut could end on another chain after the
+       re-cut and break the counts.
+     - low
+     - The chains are cut at the lengths for which the spares were shared,
+       and the spare check judges the chains as stitched.
+     - ``make check-spares-placed``
+   * - C12
+     - Pins mapped by place could fall beside the vector stores.
+     - low
+     - None needed: the east pins are mapped from release 2.0's span above
+       its stores onto the span above the compact stores.
+     - ``make check-floorplan`` (vector pins above the vector stores)
+   * - C13
+     - A strap at the 1.9 um grid halo could part-overlap a rail end and
+       leave a via with too little enclosure, and a rail check that only
+       reports would pass a repeat of release 2.0's fault.
+     - low
+     - The rail check fails above 5.4 um, and the routed layout is judged by
+       sign-off's DRC.
+     - ``make check-rails``, and sign-off's drc on both compact levels

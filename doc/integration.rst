@@ -497,3 +497,76 @@ The block's figures hold only while the top keeps these:
   block's 2 %.
 - The port drive and load of the constraints: a ``BUFx2_ASAP7_75t_R`` at each
   input and 8 fF at each output, or the block is timed again.
+
+Release 3.0: the compact outline
+--------------------------------
+
+Release 3.0 lays out both grades again from release 2.1's RTL in a smaller
+outline, as a new full-layer base with spare cells (run compact-1). The
+levels are ``amber_ofu_c`` (1.125 GHz) and ``amber_ofu_c_1250``
+(1.25 GHz). Function, ports, registers (``CTRL.HALT_ON_ERROR`` included),
+clocks, modes, constraints, port budgets, pin edges and layers are those of
+release 2.1. Both grades share one LEF abstract: outline, pins and supply
+shapes are the same at both (``make check-grade-abstracts``).
+
+Outline. The die is 188.946 x 127.17 um (24,028 um2, against 212.011 x
+142.788 um and 30,273 um2 before), with the core at 2.16 um from each edge.
+The memories stand in one south row as before, with a 24 um west strip and
+10.15 um pin channels.
+
+Pins. Every signal pin keeps its layer, its edge and release 2.0's order
+along that edge; its place along the edge moved with the outline
+(``scripts/pins_for_outline.py``), so the top must take the new abstract.
+
+=================================== ===== ===== ======================================
+Ports                               Pins  Layer Span along the edge
+=================================== ===== ===== ======================================
+``pix_*``                           131   M4    West, y = 1.980 to 80.364 um
+``vec_*``                           67    M4    East, y = 88.332 to 94.668 um, above the
+                                                vector stores
+``csr_*``, clocks, resets, scan     120   M5    North, x = 0.684 to 188.268 um
+=================================== ===== ===== ======================================
+
+Supply pins. The M7 straps are the supply pins as before: 0.544 um wide,
+each net every 10.8 um, VSS from x = 3.888 um and VDD from x = 4.976 um,
+running from y = 2.151 to 125.019 um. The top's M8 straps land on them as
+before, each net every 21.6 um from y = 7.56 um (VDD) and 18.36 um (VSS);
+the drop was judged with feed points at those crossings (0.90 % and 1.07 %
+at the two grades, estimates).
+
+Clocks. Insertion at SS, the memories' clock pins included (the project's
+clock check), and mean arrival at the registers from sign-off:
+
+=============== ============================== ============================== =============================
+Clock           1.125 GHz, 3.0                 1.25 GHz, 3.0                  Release 2.0 (1.125, 1.25 GHz)
+=============== ============================== ============================== =============================
+``clk_core``    250.9 to 294.4 ps, mean 245.2  241.0 to 306.7 ps, mean 238.8  233.9 to 288.8, 241.2 to 290.9
+``clk_ctrl``    270.3 to 272.9 ps, mean 249.9  271.7 to 275.4 ps, mean 251.9  257.6 to 259.9, 274.1 to 275.8
+=============== ============================== ============================== =============================
+
+Port hold at FF by group, the worse of both modes (``make port-hold``):
+
+=========================== ============ ============ ============ ============
+Ports                       3.0, 1.125   3.0, 1.25    2.0, 1.125   2.0, 1.25
+=========================== ============ ============ ============ ============
+``scan_in`` into the chains 12.5 ps      15.8 ps      7.4 ps       15.2 ps
+``csr_*`` inputs            16.3 ps      16.3 ps      17.3 ps      18.8 ps
+``pix_*`` inputs            21.2 ps      22.1 ps      20.7 ps      29.2 ps
+``vec_tready``              28.5 ps      28.7 ps      45.8 ps      31.2 ps
+``scan_out``                41.7 ps      39.6 ps      38.5 ps      38.4 ps
+``csr_*`` outputs           54.3 ps      54.0 ps      54.6 ps      54.8 ps
+``vec_*`` outputs           37.6 ps      36.4 ps      40.5 ps      52.5 ps
+``pix_tready``              95.4 ps      103.5 ps     115.1 ps     109.5 ps
+=========================== ============ ============ ============ ============
+
+The top's clock at the block's pins must be balanced within 12.5 ps at
+1.125 GHz and 15.8 ps at 1.25 GHz, the smallest figures above.
+
+Chains. Chain 0 holds the 113 ``clk_ctrl`` flops, spares included, and
+chains 1 to 7 hold 1,744 flops each (one chain of 1,743 at 1.25 GHz). The
+``clk_core`` spare flops are now spread over chains 1 to 7 (9, 9, 9, 8, 8,
+8, 8 at 1.125 GHz and 9, 9, 8, 8, 8, 8, 8 at 1.25 GHz), each where the
+chain passes from one clock branch to another, so a chain's length and its
+polarity (inverting when it holds an odd number of flops) come from the
+spare map and the chain report of the grade's own views, not from release
+2.0's. The spare map marks no spare used.

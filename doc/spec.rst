@@ -952,3 +952,132 @@ ENABLE, and requires that the waiting tile and those behind it are taken,
 with every vector checked against the model. The register run's field
 checks cover bit 1, after which ``CTRL`` is written to 1 so that the rest of
 every run keeps release 2.0's expectations.
+
+Compact outline (release 3.0)
+-----------------------------
+
+Release 3.0 lays out both grades again in a smaller slot of the SoC's next
+version. Function, ports, clocks, modes, constraints, port budgets, pin
+edges and layers stay as they are, and so does every target. The area comes
+from the floorplan, the grid, placement, the clock tree and repair alone.
+The levels are ``amber_ofu_c`` (888.889 ps) and ``amber_ofu_c_1250``
+(800 ps). Both take one outline and one pin order, and the full-size
+outline of releases 1.0 to 2.1 stays a setting of the same flow
+(``OUTLINE=full``).
+
+Outline rule
+~~~~~~~~~~~~
+
+The compact core is the 3:2 rectangle that the 1.125 GHz grade's
+synthesized netlist fills to 65 %, memories included, rounded down to whole
+sites and rows, with the same 2.16 um pin margin. The 65 % is the compact
+levels' own rule. The full-size rule of 52 % left room that release 2.0
+used at about 45 % in its densest region, and the slot now bounds the die
+at 24,500 um2, which a 52 % core cannot meet (about 29,900 um2). At 65 %
+the standard cells fill about two thirds of the area that the memories and
+their halos leave, which placement still spreads at a density of 0.70. The
+outline is derived once, from the 1.125 GHz netlist, and fixed in the
+flow's settings, so both grades share it. The floorplan step, the floorplan
+check and the utilization check then hold each grade's own netlist in that
+core to the rule of the level that they judge, with one point either way,
+on the area that synthesis reports (65.1 % and 65.3 %). The full-size
+levels keep 52 %.
+
+=================================== =======================
+Item                                Value
+=================================== =======================
+Cells and memories, as synthesized  14,773.5 um2 (38,926 cells, 1.125 GHz)
+Core area at 65 %                   22,728.5 um2
+Core, width x height                184.626 x 122.85 um (3,419 sites, 455 rows)
+Utilization of that core            65.1 % (65.3 % at 1.25 GHz)
+Die, width x height                 188.946 x 127.17 um
+Die area                            24,028 um2 (goal: at most 24,500)
+=================================== =======================
+
+A 3:2 core of 22,728.5 um2 is 184.64 x 123.09 um, which is rounded down to
+whole sites of 0.054 um and rows of 0.27 um.
+
+Arrangement
+~~~~~~~~~~~
+
+Release 1.0's south row does not fit: its fixed parts (35 um west strip,
+the current stores, both bank pairs with their 20 um channels) take
+175.3 um of the 184.6 um core. The banks stand upright in every
+arrangement that keeps them on the south edge, so the band above them is
+36.85 um high (the floorplan's floor for it is 36 um). Two arrangements
+were laid out to global route at both grades (run compact-1). In the first,
+the row is narrowed: the west strip is 24 um and the pin channels take what
+is left (10.15 um each, against a floor of 10 um). In the second, the
+stores stand in the north corners, facing the band, and the four banks
+alone in the south row get 30.15 um channels for the lanes. The narrowed
+row is the one taken: at global route it met setup at SS with 29.0 and
+29.9 ps at the two grades, against 23.3 and 25.1 ps, with less wire (507.0
+and 511.1 mm against 505.5 and 523.7 mm) and no overflow in either. It also
+keeps release 2.0's data flow and pin edges, where the corners would put the
+pixel and vector pins below the stores.
+
+========================= ================ ===========================================
+Part                      Width (um)       Contents and orientation
+========================= ================ ===========================================
+West strip                24.0             ``pix_`` port registers, loader, decimator
+Current stores            16.72            ``u_cur_store1`` on ``u_cur_store0``, MY
+Pin channel               10.15            Census strip reads and loader writes
+Banks 0 and 1             53.44            Bank 0 in R180, a 20 um channel, bank 1 in MX
+Banks 2 and 3             53.44            Bank 2 in R180, a 20 um channel, bank 3 in MX
+Pin channel               10.15            Median and output logic
+Vector stores             16.72            ``u_vec_store0`` on ``u_vec_store1``, R0
+========================= ================ ===========================================
+
+Pins keep release 2.0's order along each edge. ``scripts/pins_for_outline.py``
+maps each pin's place along its old edge onto the new edge and keeps two M4
+or M5 tracks between pins; the vector pins stay above the vector stores.
+
+Regions
+~~~~~~~
+
+Each region's cell area is budgeted from release 2.0's routed placement,
+and no region is planned above the placement density of 70 %. The band
+cannot take release 2.0's 4,829 um2 (71 % of its 6,801 um2), nor the east
+pin channel release 2.0's median (608 um2 in 534 um2), so about 380 um2 of
+census logic goes into the bank channels beside the read data pins and
+about 265 um2 of the median into the channel of banks 2 and 3. The east
+channel holds only 113 whole sites between the halos (525.6 um2 of rows),
+so its budget keeps a margin under the density.
+``scripts/region_areas.py`` reports each region against its budget at
+placement and fails on a budget, or a placed cell area, above the
+density; it rejects release 2.0's regions taken as the compact budget.
+
+============= ========== ================= ============== =============
+Region        Free (um2) Release 2.0 (um2) Budget (um2)   Planned fill
+============= ========== ================= ============== =============
+West          2,426      1,672             1,672          68.9 %
+Channel 0-1   1,382      706               896            64.8 %
+Channel 2-3   1,382      472               925            66.9 %
+East          534        608               345            64.6 %
+Band          6,801      4,829             4,450          65.4 %
+============= ========== ================= ============== =============
+
+Power grid of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The straps and pitches are release 1.0's. Every M1 and M2 rail segment must
+reach a via stack up to the M5 straps at both ends, or within one strap
+pitch (5.4 um) of each end. In release 2.0 the memory grid's halo of 2 um
+cut the core's M5 straps above each store so that they lost their stack on
+the first rail above it, and the VDD rail above ``u_vec_store0`` ran 23.6 um
+from its last via to its open end. The memory grid's halo is now 1.9 um,
+inside the rows' keep-out of 2 um. ``scripts/check_rails.py`` finds the
+longest run from a last via to an open end on every rail.
+
+Scan chains of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Chain 0 stays the ``clk_ctrl`` chain with the ``clk_ctrl`` spare flops. The
+``clk_core`` spare flops, which hang on the free tree, are taken out of the
+order and each is put where the functional order changes clock branch, or
+inside a run of ungated flops, so that no gated run is split. They are
+shared out over chains 1 to 7 by least detour, with the seven counts within
+one flop, and no hop to or from a spare may be longer than the longest hop
+between functional flops on its chain, which is kept functional. The order
+is then cut into seven chains of equal length within one flop. The spare
+check holds the layout to these rules.

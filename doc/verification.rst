@@ -121,7 +121,8 @@ Spare cells (release 2.0)
 Halt on error (release 2.1)
 ---------------------------
 
-The bench patch in ``eco/`` adds a halt phase of nine trials to the framing
+The halt phase, added in release 2.1 by a bench patch and part of ``tb/``
+from release 3.0, is a phase of nine trials to the framing
 run, between its framing and saturation phases. Each trial clears
 ``IRQ_STATUS``, writes ``CTRL`` = 3, sends a one-beat error tile (the last
 trial: beat 337 without ``pix_tlast`` and three discarded beats) followed at
@@ -148,19 +149,56 @@ The ECO's own checks (``make ECO=1`` with ``check-wiring``,
 used spares declared, ``eco-slack`` and ``scan-sim``) each reject a bad case
 of their own; run metal-eco-1 lists them.
 
-Not exercised by the bench: ``CTRL`` = 3 or 1 written while ERROR is still
-set, ``CTRL`` = 3 with ERROR set and HALT_ON_ERROR clear, HALT_ON_ERROR
-cleared between the drop and ENABLE low, and either reset during a halt. The
-bench's belief follows the first two; for the others it is more lenient,
-never stricter.
+The locked bench does not drive ``CTRL`` = 3 or 1 written while ERROR is
+still set, ``CTRL`` = 3 with ERROR set and HALT_ON_ERROR clear,
+HALT_ON_ERROR cleared between the drop and ENABLE low, or either reset
+during a halt. The halt bench below does.
+
+Halt bench (release 3.0)
+------------------------
+
+The locked bench already has the twelve runs that the sign-off allows, so
+the three halt orders are a second bench of the same top,
+``tests/halt/amber_ofu_halt_tb.sv`` (top ``amber_ofu_halt_tb``), written
+from the specification's section *Halt on error (release 2.1)*. It reuses
+the bench package and the model. One monitor keeps ENABLE, HALT_ON_ERROR,
+ERROR and the loader's halt flag as the specification defines them, and at
+every core edge fails a first beat offered or taken while first beats are
+held, ``pix_tready`` or ``vec_tvalid`` high during a core reset, and any
+vector that differs from the model.
+
+======================== ===================================================================
+Run                      What it covers
+======================== ===================================================================
+``ctrl_while_error``     ``CTRL`` = 3 and 1 written while ERROR is set, with HALT_ON_ERROR set
+                         and clear; read-back of ``CTRL``; the waiting tile held until ERROR
+                         is cleared and ENABLE set, then taken two core edges later
+``clear_before_disable`` ``CTRL`` = 1 swept around the drop in both clock phases, each write
+                         classed as before the drop, between the drop and ENABLE low, or after
+``reset_in_halt``        core reset, control reset and both, each during a halt with ENABLE
+                         low and during a hold by the flag alone
+======================== ===================================================================
+
+The sign-off lists it as its extra bench, which counts for coverage and
+mutants outside a release. ``make halt-bench`` runs it in CI and in the
+release command, and ``make halt-bench-case`` runs it on a copy of the
+loader whose halt flag no longer holds while ENABLE is high
+(``tests/cases/halt_first_beat.patch``): every run fails there with
+``pix_tready raised for a first beat while first beats are held``.
+
+Not covered by it: a drop close to a reset, AXI back-pressure on the
+pixel side and ``vec_tready`` low during a halt, and random seeds. It reads
+"no vector during a halt" as no vector from the dropped or the waiting
+tile, since every halt in it starts with the block idle.
 
 Known gaps
 ----------
 
-Three mutants survive in the draw of the release RTL. The ECO levels'
-draw, on the patched RTL, leaves four: the same three, and mutant 15, bit 3
-stuck at 1 on the write port of pair 3 into level-1 column 6 of the current
-window in ``ofu_decimator``. No test can catch any of them, and the
+Four mutants survive in the sign-off's draw of the locked RTL (release
+2.1's, the same draw as the ECO levels' in release 2.1 and as the compact
+levels' in release 3.0): mutants 30, 101 and 105, which also survived in
+release 2.0's draw, and mutant 15, bit 3 stuck at 1 on the write port of
+pair 3 into level-1 column 6 of the current window in ``ofu_decimator``. No test can catch any of them, and the
 sign-off's own proof of mutant 15 stopped at its bound of eight frames. The
 argument below says why no port sequence can make any of the four change an
 output. The make target ``mutant-proofs`` proves it on the units, which it
@@ -205,6 +243,11 @@ the patched RTL.
   least five cycles apart, so it is refused for two cycles at most, and one
   while a median runs. The stall logic, which coverage also lists as the one
   branch not taken in ``ofu_median``, is therefore never used in this design.
+
+The loader's assertions can fire before reset when the bench starts the
+design from a random two-state state (seen in a probe during release 2.1;
+the twelve runs start from the simulator's own initial state and do not
+show it). The RTL is locked, so this stays a known gap.
 
 The bench does not wrap ``TILES_DONE``, and checks BUSY and SLOTS only
 when the block is quiet. Two framing errors in consecutive core cycles cannot

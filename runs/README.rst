@@ -41,6 +41,10 @@ Run                                          Stage reached  WNS    TNS      Hold
 `metal-eco-1 <metal-eco-1.rst>`_ (1.25 GHz)  ECO, sign-off  +22.8  0        +9.0  n/a                 0   8,238
 `release-2.1 <release-2.1.rst>`_ (1.125 GHz) sign-off       +30.6  0        +8.7  n/a                 0   8,155
 `release-2.1 <release-2.1.rst>`_ (1.25 GHz)  sign-off       +22.8  0        +9.0  n/a                 0   8,238
+`compact-1 <compact-1.rst>`_ corners, 1.125  global route   +23.3  0        n/a   2 tracks, 2 edges   n/a not recorded
+`compact-1 <compact-1.rst>`_ corners, 1.25   global route   +25.1  0        n/a   1 track, 1 edge     n/a not recorded
+`compact-1 <compact-1.rst>`_ (1.125 GHz)     sign-off       +28.9  0        +12.5 29 tracks, 29 edges 0   8,162
+`compact-1 <compact-1.rst>`_ (1.25 GHz)      sign-off       +32.9  0        +12.6 31 tracks, 31 edges 0   8,213
 ============================================ ============== ====== ======== ===== =================== === ===============
 
 The recovery-1 row is the recovery stage's own timing by the router's
@@ -55,6 +59,11 @@ held, so no global-route overflow of the whole block applies.
 
 The spares-1 and release-2.0 rows are release 2.0's spare-cell base of each
 grade; their overflow is the last count of the global route, after repair.
+
+The compact-1 rows are release 3.0's compact outline: the two corners rows
+are the arrangement laid out to global route and not taken, whose worst
+setup is the flow's after repair at global route, and the two sign-off
+rows the chosen narrowed row.
 
 Overflow is the global router's count of tracks over capacity, each on a
 gcell edge whose neighbours still had free tracks. DRC is the router's

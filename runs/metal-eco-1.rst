@@ -369,3 +369,65 @@ by layer. The control corner and the loader at 1.125 GHz are in
 ``amber_ofu_eco2_control.png`` and ``amber_ofu_eco2_loader.png``, the
 whole block in ``amber_ofu_eco2_block.png``, and the 1.25 GHz grade's in
 the files named ``amber_ofu_1250_eco2_*.png``.
+
+Port hold of the 1.25 GHz vector outputs (finding of the release review)
+------------------------------------------------------------------------
+
+The port-hold script gave the ``vec_*`` outputs of the 1.25 GHz grade
+52.5 ps in release 2.0 and 39.1 ps in release 2.1, both on
+``u_output.vec_tdata[55]`` into port ``vec_tdata[55]``. We took that path
+from both final DEFs with the script's own set-up (the router's timer, its
+extraction, FF libraries, functional mode) and compared it stage by stage.
+The data path and the launching clock path are the same to 0.01 ps in every
+cell delay, net delay, slew and load, and none of their nets is in the
+ECO's changed list. What changed is the capture side. The functional
+constraints give every ``vec_*`` output delay a reference pin, the
+``clk_core`` register whose clock arrival (midway between early and late)
+is nearest the mean over all its registers, and the timer credits the
+clock reconvergence pessimism of the tree that this register shares with
+the launching flop.
+
+================================= ================================ ================================================
+``vec_tdata[55]``, hold at FF     Release 2.0                      Release 2.1
+================================= ================================ ================================================
+Data arrival at the port          197.57 ps                        197.57 ps
+Clock at the launching flop       133.52 ps                        133.52 ps
+Reference register                ``u_output.vec_tdata[48]``       ``u_census.g_coarse_row[7].left_pixels[77]``
+Its distance from the mean        0.4 fs (nearest)                 0.1 fs (nearest, ``vec_tdata[48]`` sixth)
+Tree shared with the launch       to ``u_output._133_``, the ICG   to ``clknet_1_0__f_clk_core``
+                                  output
+Reference clock arrival (late)    156.52 ps                        156.99 ps
+Reconvergence pessimism           -19.45 ps                        -6.50 ps
+Data required time                145.07 ps                        158.49 ps
+Slack                             52.50 ps                         39.08 ps
+================================= ================================ ================================================
+
+So the ECO did not touch the path. The new wires' coupling moved the clock
+arrival of 9,307 registers by -0.01 to +0.30 ps at FF, and the mean by
+4.3 fs (145.0896 to 145.0939 ps), which was enough to change the nearest
+register. Of the 13.4 ps, 12.95 ps is the smaller reconvergence credit of a
+reference that leaves the launching flop's branch at the second level of
+the tree, and 0.47 ps is its later arrival. With the reference pinned, the
+two DEFs give the same slack (52.50 ps against ``vec_tdata[48]``, 39.08 ps
+against ``left_pixels[77]``). The ``clk_ctrl`` reference changed as well
+(``u_csr.read_address[2]`` to ``u_csr.write_response``), and the ``csr_*``
+outputs moved by 0.1 ps.
+
+No clock net was rerouted (the wire resistance of every clock net is
+unchanged), but 71 of them changed capacitance by -0.02 to +0.20 fF, six
+of them through new coupling to a net of the ECO. The largest is the gated
+tree of ``u_decimator.ref_look_*``, whose ``clknet_0_u_decimator__01494_``
+gained 0.20 fF beside ``eco2_halt_n_loader`` (+0.28 ps at those flops). The
+latest ``clk_core`` arrival, ``u_ref_bank2.u_macro/clk``, moved because its
+clock leaf net gained 0.15 fF of coupling to ``net3806``, one of the
+rerouted nets (+0.12 ps at FF, which we take to be the 0.2 ps that the
+clock check shows at SS).
+
+The ``vec_*`` figure therefore swings by the reconvergence credit whenever
+the tie among the registers nearest the mean breaks another way, here by a
+few femtoseconds, and the physical hold margin of the path is release
+2.0's. The other ``clk_core`` port groups count from the same register and
+moved too (``pix_tready`` by -7.7 ps, ``scan_out`` by +3.9 ps), most likely
+for the same reason. Not checked: those paths, the SS corner, the shift
+mode, sign-off's own timer (its reference can differ), the 1.125 GHz
+grade's 0.7 ps move and release 1.2's 35.6 ps.
