@@ -41,6 +41,34 @@ amber_ofu_1250_eco2,setup_slack_ns,0.02281
 amber_ofu_1250_eco2,synth_cells,39422
 amber_ofu_1250_eco2,timed_endpoints,51222
 amber_ofu_1250_eco2,wire_length_um,411930
+amber_ofu_c,bench_tile_cycles,1885
+amber_ofu_c,cell_area_um2,8162.32
+amber_ofu_c,core_area_um2,22681.3
+amber_ofu_c,die_area_um2,24028.3
+amber_ofu_c,excepted_endpoints,8
+amber_ofu_c,exceptions,10
+amber_ofu_c,hold_slack_ns,0.012509
+amber_ofu_c,max_delays_ns,7.66667
+amber_ofu_c,period_ns,0.888889
+amber_ofu_c,power_mw,61.2631
+amber_ofu_c,setup_slack_ns,0.028906
+amber_ofu_c,synth_cells,38918
+amber_ofu_c,timed_endpoints,51224
+amber_ofu_c,wire_length_um,398629
+amber_ofu_c_1250,bench_tile_cycles,1885
+amber_ofu_c_1250,cell_area_um2,8212.96
+amber_ofu_c_1250,core_area_um2,22681.3
+amber_ofu_c_1250,die_area_um2,24028.3
+amber_ofu_c_1250,excepted_endpoints,8
+amber_ofu_c_1250,exceptions,10
+amber_ofu_c_1250,hold_slack_ns,0.012645
+amber_ofu_c_1250,max_delays_ns,7.4
+amber_ofu_c_1250,period_ns,0.8
+amber_ofu_c_1250,power_mw,65.724
+amber_ofu_c_1250,setup_slack_ns,0.03288
+amber_ofu_c_1250,synth_cells,39422
+amber_ofu_c_1250,timed_endpoints,51222
+amber_ofu_c_1250,wire_length_um,403438
 amber_ofu_eco2,bench_tile_cycles,1885
 amber_ofu_eco2,cell_area_um2,8155.15
 amber_ofu_eco2,core_area_um2,28710.2
