@@ -1028,6 +1028,21 @@ Pin channel               10.15            Median and output logic
 Vector stores             16.72            ``u_vec_store0`` on ``u_vec_store1``, R0
 ========================= ================ ===========================================
 
+The floorplan step and the floorplan check hold the row to these floors,
+each with its reason:
+
+- The west strip is 24 um. It holds the ``pix_`` port registers, the loader
+  and most of the decimator. With the west pin channel it takes release
+  2.0's west region (1,672 um2), at 69 % of its free area.
+- Each pin channel is at least 10 um. After the 2 um halos that leaves 6 um
+  of rows beside the memories' M4 pins, for the census strip reads on the
+  west and the median and output logic on the east.
+- The bank channels stay 20 um, as in release 1.0, for the row aligners
+  between the facing read pins.
+- The band above the banks is at least 36 um. With the banks upright it is
+  36.85 um in any arrangement that keeps them south, and its budget keeps it
+  under the placement density.
+
 Pins keep release 2.0's order along each edge. ``scripts/pins_for_outline.py``
 maps each pin's place along its old edge onto the new edge and keeps two M4
 or M5 tracks between pins; the vector pins stay above the vector stores.
