@@ -45,6 +45,8 @@ Run                                          Stage reached  WNS    TNS      Hold
 `compact-1 <compact-1.rst>`_ corners, 1.25   global route   +25.1  0        n/a   1 track, 1 edge     n/a not recorded
 `compact-1 <compact-1.rst>`_ (1.125 GHz)     sign-off       +28.9  0        +12.5 29 tracks, 29 edges 0   8,162
 `compact-1 <compact-1.rst>`_ (1.25 GHz)      sign-off       +32.9  0        +12.6 31 tracks, 31 edges 0   8,213
+`release-3.0 <release-3.0.rst>`_ (1.125 GHz) sign-off       +28.9  0        +12.5 29 tracks, 29 edges 0   8,162
+`release-3.0 <release-3.0.rst>`_ (1.25 GHz)  sign-off       +32.9  0        +12.6 31 tracks, 31 edges 0   8,213
 ============================================ ============== ====== ======== ===== =================== === ===============
 
 The recovery-1 row is the recovery stage's own timing by the router's

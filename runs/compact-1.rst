@@ -80,9 +80,12 @@ the row then gave +77.1 ps and the corners +21.9 ps at global route. The
 stitch, not the floorplan, made the row's difference between those runs.
 
 Attempt 3, the row routed and signed off at both grades: SIGNOFF PASS for
-``amber_ofu_c_1250`` with 28 passed, and for ``amber_ofu_c`` every check
-but ``record``, which needs the level's first row in ``runs/signoff.csv``;
-the run with ``--record`` wrote it.
+``amber_ofu_c_1250`` with 28 passed (run with ``--record``). The first run of
+``amber_ofu_c`` passed every check but ``record``, which needs the level's
+rows in ``runs/signoff.csv``; its run with ``--record`` then gave SIGNOFF
+PASS with 28 passed. Run release-3.0 rebuilt both layouts byte for byte
+from a clean checkout and signed them off with 29 passed, ``record``
+included.
 
 Figures
 -------

@@ -35,7 +35,7 @@ from their own commits.
 | 1.2 | 6435d6e | `amber_ofu_eco1`, `amber_ofu_1250_eco1` (ECOs on 1.1's layouts) | `make signoff-grades RELEASE=1` | run release-1.2 ([runs/release-1.2.rst](runs/release-1.2.rst)) |
 | 2.0 | 3c0882a | `amber_ofu`, `amber_ofu_1250` | `make signoff-grades RELEASE=1` | run release-2.0 ([runs/release-2.0.rst](runs/release-2.0.rst)) |
 | 2.1 | f9b07bd | `amber_ofu_eco2`, `amber_ofu_1250_eco2` (metal-only ECOs on 2.0's layouts) | `make signoff-grades ECO=1 RELEASE=1` | run release-2.1 ([runs/release-2.1.rst](runs/release-2.1.rst)) |
-| 3.0 | see run release-3.0 | `amber_ofu_c`, `amber_ofu_c_1250` (compact outline, new full-layer base) | `make signoff-grades RELEASE=1` | run release-3.0 ([runs/release-3.0.rst](runs/release-3.0.rst)) |
+| 3.0 | 01afcb2 | `amber_ofu_c`, `amber_ofu_c_1250` (compact outline, new full-layer base) | `make signoff-grades RELEASE=1` | run release-3.0 ([runs/release-3.0.rst](runs/release-3.0.rst)) |
 
 ## Targets and results
 
@@ -83,12 +83,16 @@ grade (run compact-1).
 
 ## Status
 
-Release 3.0 is signed off for both compact levels by run release-3.0
-(see [runs/release-3.0.rst](runs/release-3.0.rst) for the commit, the time
-and the verdict lines). In the development build (run compact-1)
-`amber_ofu_c_1250` gave SIGNOFF PASS with 28 checks passed, and
-`amber_ofu_c` passed every check; both levels' figures are recorded in
-`runs/signoff.csv`. Nothing is listed in `signoff/pending`.
+Release 3.0 is signed off for both grades (run release-3.0, on commit
+01afcb2, 2026-12-25, 56 min 53 s): `amber_ofu_c` and `amber_ofu_c_1250`
+each gave SIGNOFF PASS with 29 checks passed, in the normal run and under
+the release bars. Every own check of both levels (among them the rail
+check, the spare check with the chain rules, the scan shift and the halt
+bench with its bad case), `make views` of both with its checks, the checks
+between the grades and the mutant proofs (8 of 8 proved) passed. Both
+final DEFs equal run compact-1's byte for byte. Nothing is listed in
+`signoff/pending`. The full-size levels were not signed off in release
+3.0.
 
 Closed in release 3.0: release 2.1's RTL and bench in `rtl/` and `tb/`,
 equal to the lock, with the ECO build mode removed; the compact outline and
