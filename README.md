@@ -179,8 +179,8 @@ check of the grades' limits and the halt bench with its bad case. Last,
 `check-outline-rules` holds each outline's rule against the other outline.
 Each of the project's own checks is also run on a bad case of its own (in
 `tests/cases/`, or made from a built file), which it must reject. `.ci/run`
-took 657 s in a clean clone of commit b8267cd, with an empty home folder, on
-15 cores, at the lowest priority beside the release run (28 checks passed).
+took 401 s in a clean clone of commit 430d959, with an empty home folder, on
+15 cores (28 checks passed).
 
 The ECO scripts of releases 1.2 and 2.1 (`scripts/eco_*.py`,
 `flow/eco*.tcl`, `scripts/splice_routes.py`, `scripts/compare_*.py`) are
