@@ -181,8 +181,10 @@ Power grid and IR drop
    VSS: longest end run 5.316 um: VSS M2 y 88.020 x 45.660 to 50.976, east end
    PASS rails: all 6928 segment ends within 5.400 um of a strap via
 
-On release 2.0's grid the same check fails with ``east end 23.592 um from
-the stack at x 186.252`` on the VDD rail at y = 88.29 um, and 638 more
+On release 2.0's own grid, read from its routed full-size block (212.011 x
+142.788 um, the same grid at both grades), the same check fails with ``east
+end 23.592 um from the stack at x 186.252`` on the VDD rail at y = 88.29 um,
+and 638 more
 ends lie 48 to 84 nm beyond 5.4 um, where the 2 um grid halo removed the
 strap nearest the halo's side edge. The 1.9 um halo clears all of them.
 

@@ -65,7 +65,10 @@ Every own check of both levels passed and rejected its bad case:
   levels) and its chain-3-short case, the floorplan check and its turned
   bank, the placed-block check, the views' pins;
 - the rail check (``PASS rails: all 6928 segment ends within 5.400 um of a
-  strap via``) and release 2.0's fault made again (``east end 49.134 um``);
+  strap via``) and its bad case, release 2.0's fault made again by
+  ``tests/cases/rails_release_2_0.py`` in release 3.0's compact grid over
+  ``u_vec_store0`` (``east end 49.134 um`` at both grades). The 23.592 um of run compact-1
+  comes from release 2.0's own full-size grid, not from this case;
 - the search test at 16 and 20 lanes, the four-state reset run, and the
   halt bench::
 
