@@ -69,6 +69,8 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
 -include flow/spare_chains.mk
+-include flow/power.mk
+-include flow/paths.mk
 include tests/scan/scan.mk
 include tests/proofs/proofs.mk
 -include tests/halt/halt.mk
