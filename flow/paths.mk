@@ -20,6 +20,7 @@ paths_libs = $(foreach vt,RVT LVT SLVT,\
 # the same step writes beside it. $(1): corner, $(2): SDC, $(3): output stem
 paths_run = PATHS_ODB=$(PATHS_SIGNOFF)/layout/final.def PATHS_LEFS='$(FLOW_LEFS)' PATHS_LIBS='$(call paths_libs,$(1))' \
 	PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$(1).spef PATHS_SDC=$(2) PATHS_CORNER=$(1) PATHS_OUT=$(3).tsv \
+	PATHS_STA=$(PATHS_SIGNOFF)/timing/func/$(1)/sta.tsv \
 	PATHS_ROUTER_TCL='$(ROUTER_TIMING_TCL)' \
 	$(ROUTER_EXE) -exit -no_splash -threads $(PATHS_THREADS) scripts/worst_paths.tcl > $(3).log 2>&1
 
@@ -53,7 +54,7 @@ worst-paths-case: worst-paths
 	@echo "worst_paths.tcl on $(PATHS_CASE_DIR)/no_clocks.sdc"
 	@if $(call paths_run,SS,$(PATHS_CASE_DIR)/no_clocks.sdc,$(PATHS_CASE_DIR)/no_clocks); then \
 	  echo "worst_paths.tcl passed constraints without clocks"; exit 1; fi
-	grep '^FAIL SS setup: [0-9]* constrained endpoints found, 10 needed' $(PATHS_CASE_DIR)/no_clocks.log
+	grep '^FAIL SS setup: no path from ' $(PATHS_CASE_DIR)/no_clocks.log
 	sed '4s/\t[^\t]*$$//' $(PATHS_DIR)/SS.tsv > $(PATHS_CASE_DIR)/line_cut.tsv
 	if python3 scripts/worst_paths_table.py $(PATHS_CASE_DIR)/line_cut.tsv $(PATHS_DIR)/FF.tsv --level $(PATHS_LEVEL) \
 	  --report $(PATHS_SIGNOFF)/report.json --out $(PATHS_CASE_DIR)/line_cut.rst > $(PATHS_CASE_DIR)/line_cut.txt; then \

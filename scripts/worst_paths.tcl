@@ -8,7 +8,7 @@ proc fail {message} {
 }
 
 # Settings
-foreach name {PATHS_ODB PATHS_SPEF PATHS_SDC PATHS_LIBS PATHS_CORNER PATHS_OUT} {
+foreach name {PATHS_ODB PATHS_SPEF PATHS_SDC PATHS_LIBS PATHS_CORNER PATHS_OUT PATHS_STA} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "missing input: $name is not set"
   }
@@ -27,7 +27,7 @@ if {[file extension $layout] eq ".def"} {
   }
   set lefs $::env(PATHS_LEFS)
 }
-foreach file [concat $::env(PATHS_LIBS) $lefs [list $layout $::env(PATHS_SPEF) $::env(PATHS_SDC)]] {
+foreach file [concat $::env(PATHS_LIBS) $lefs [list $layout $::env(PATHS_SPEF) $::env(PATHS_SDC) $::env(PATHS_STA)]] {
   if {![file isfile $file]} {
     fail "missing input: $file"
   }
@@ -64,23 +64,50 @@ if {[info exists ::env(PATHS_ROUTER_TCL)]} {
 set loaded [expr {([clock milliseconds] - $started) / 1000.0}]
 
 # Endpoints, worst first
-# Ten paths per group are enough, because an endpoint among the ten worst of the block is also among the ten worst
-# of its group.
-set ends {}
-set seen {}
-foreach end [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
-  set endpoint [get_property $end endpoint]
-  if {[dict exists $seen $endpoint]} {
+# The ten worst endpoints and their slacks are sign-off's own, from its table of every endpoint; the router's timer
+# only traces the path from sign-off's startpoint to each of them. The two timers give other slacks where an output
+# delay is counted from a reference register, so the router's slack is listed beside sign-off's but not used.
+set listed {}
+set sta [open $::env(PATHS_STA)]
+while {[gets $sta line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne $side} {
     continue
   }
-  dict set seen $endpoint 1
-  lappend ends $end
+  if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]]} {
+    fail "cannot read sign-off's line: $line"
+  }
+  lappend listed [list [lindex $fields 4] [lindex $fields 5] [lindex $fields 6]]
 }
-if {[llength $ends] < 10} {
-  fail "$corner $check: [llength $ends] constrained endpoints found, 10 needed"
+close $sta
+set listed [lsort -real -index 0 $listed]
+if {[llength $listed] < 10} {
+  fail "$corner $check: [llength $listed] endpoints in $::env(PATHS_STA), 10 needed"
 }
-set ends [lrange $ends 0 9]
 
+proc pin_or_port {name} {
+  set found [get_pins -quiet $name]
+  if {[llength $found] == 0} {
+    set found [get_ports -quiet $name]
+  }
+  if {[llength $found] != 1} {
+    fail "cannot find $name"
+  }
+  return $found
+}
+
+set ends {}
+foreach entry [lrange $listed 0 9] {
+  lassign $entry signoff_slack end_name start_name
+  set start [pin_or_port $start_name]
+  set end [pin_or_port $end_name]
+  set from [expr {[get_property $start is_port] ? "-from" : "-through"}]
+  set path [find_timing_paths -path_delay $side $from $start -to $end -group_path_count 1]
+  if {[llength $path] != 1} {
+    fail "$corner $check: no path from $start_name to $end_name"
+  }
+  lappend ends [list $path [expr {$signoff_slack * 1000.0}]]
+}
 # A register is named without its synthesis suffix and data pin, other cells with their pin
 proc point_name {pin} {
   if {[get_property $pin is_port]} {
@@ -100,7 +127,8 @@ proc point_name {pin} {
 
 # Rows
 set rows {}
-foreach end $ends {
+foreach entry $ends {
+  lassign $entry end signoff_slack
   set start_pin [get_property $end startpoint]
   set end_pin [get_property $end endpoint]
   set startpoint [point_name $start_pin]
@@ -158,17 +186,17 @@ foreach end $ends {
   set load [get_property [get_property $slowest net] capacitance]
 
   set slack [expr {[get_property $end slack] * 1000.0}]
-  lappend rows [list $corner $check [format %.2f $slack] $unit $startpoint $endpoint $cell $flavor [format %.1f $load]]
+  lappend rows [list $corner $check [format %.2f $signoff_slack] [format %.2f $slack] $unit $startpoint $endpoint $cell \
+    $flavor [format %.1f $load]]
 }
 
 # Table
 set table [open $::env(PATHS_OUT) w]
-puts $table [join {corner check slack_ps unit startpoint endpoint cell flavor load_ff} \t]
+puts $table [join {corner check slack_ps router_ps unit startpoint endpoint cell flavor load_ff} \t]
 foreach row $rows {
   puts $table [join $row \t]
   puts [join $row "  "]
 }
 close $table
 
-puts [format "worst %s slack at %s: %.3f ps" $check $corner [expr {[worst_slack -$side] * 1000.0}]]
 puts [format "run time: %.1f s (reading %.1f s)" [expr {([clock milliseconds] - $started) / 1000.0}] $loaded]
