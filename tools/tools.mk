@@ -54,6 +54,9 @@ define run_simulation
 	$(SIMULATOR_EXE) sim -f $(1) --top $(2) --timescale $(3) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(4)
 endef
 
+# Plusargs that make a simulation write every signal to a VCD file; $(1): the file
+simulation_dump = -vcd $(1)
+
 # Four-state simulation of a file list, for the reset check
 FOUR_STATE_SIM := tools/sim4.sh
 
