@@ -813,3 +813,68 @@ that section. Nothing was run in it. Rows C5 to C13 are its findings.
      - The rail check fails above 5.4 um, and the routed layout is judged by
        sign-off's DRC.
      - ``make check-rails``, and sign-off's drc on both compact levels
+
+Power recovery review
+---------------------
+
+The plan for release 3.1, a clock gate in front of each memory, got a reading
+review against operation, limits, mode changes and budgets, with the memory
+abstracts and models, the ASAP7 clock-gate tables, the memory wrappers and
+enable sources in the RTL, the clock-tree hook and release 3.0's records.
+Nothing was built or run in that review, and its delays are Liberty table
+figures. The last column names the test or run that now covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan put ``ofu_clock_gate``, the smallest gate cell, in front of
+       each macro. At SS that cell takes about 196 ps and gives about 385 ps
+       of slew into the 25 fF clock pin (the abstract allows 227 ps), so
+       behind the present leaf buffer the macro pin would move about 168 ps
+       later: insertion about 475 ps and skew about 234 ps at 1.25 GHz, and
+       about 69 ps more hold on each of the 848 macro inputs at FF. The
+       clock-tree hook would also stop (``FLW 941``), as it hangs each
+       macro clock pin back on a leaf of the pin's old net, which would now
+       be the gate's output.
+     - high
+     - ``ofu_clock_gate`` takes a drive parameter and a memory gate is
+       ``ICGx8DC``. The gate takes the place of the macro's leaf buffer: the
+       hook moves the gate's clock input instead of the macro pin, and the
+       gate drives the macro alone. Its delay at SS may exceed the replaced
+       leaf buffer's by at most 14 ps.
+     - ``make check-memory-gates`` and ``make check-clocks`` at both
+       grades; sign-off's electrical and clock checks; macro-input hold
+       buffers beside release 3.0's, run power-1
+   * - P2
+     - A bound of 2 % on the standard cells' power leaves nothing for the
+       gates: the same RTL moved that power by +0.4 % and -1.9 % between
+       releases 2.0 and 3.0.
+     - medium
+     - At most 3 % over release 3.0's 15.86 and 17.61 mW (16.34 and 18.14
+       mW): 2 % of layout noise and 1 % for the gates and their enables.
+     - ``make power-report`` with the bound, and ``make power-report-case``
+       (a figure above the bound fails)
+   * - P3
+     - A 1.25 GHz goal of 56.0 mW is 14.8 % below 65.72 mW, not 15 %.
+     - low
+     - 55.8 mW. The clock energy per macro at 1.25 GHz is 3.36 mW.
+     - Sign-off's ``power_mw`` goal of ``amber_ofu_lp_1250``
+   * - P4
+     - The plan said that a macro is never enabled during reset. Reset acts
+       synchronously, so in the first cycle of a core reset mid-traffic the
+       registers that drive the enables (the level-0 write flag of
+       ``u_vec_store0``, a bank read flag) still hold their old values and an
+       enable can be high. A rule or proof with that claim fails on the RTL.
+     - medium
+     - The specification decides that a memory gate stays shut in reset, with
+       the reason, and claims nothing about the enables in a reset's first
+       cycle.
+     - The memory gates' unit proof, which assumes nothing about reset;
+       the locked bench's reset runs

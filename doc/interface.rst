@@ -172,3 +172,16 @@ has taken. Neither reset alone raises an interrupt status bit. The reset
 synchronizer releases the control logic two ``clk_ctrl`` cycles after
 ``rst_ctrl_n`` rises, so an access presented in the first cycle after the
 rise waits with its ready low for those cycles and is then served normally.
+
+Memory clocks (release 3.1)
+---------------------------
+
+From release 3.1 each macro is clocked through a gate of its own, which passes
+a clock edge only in a cycle in which the macro's chip enable is high, and in
+every shift cycle while ``scan_en`` is high. Nothing changes at the ports or
+in the registers: every transfer, its ordering and its latency, the collisions
+above, the resets and the 1,885-cycle tile are those of release 3.0. A gated
+macro holds its last read word on its output, and no unit takes read data
+except in the cycle after its own read. The gates change only the power drawn
+and the macros' clock arrival inside the block, which the integration notes
+give.

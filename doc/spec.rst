@@ -125,7 +125,7 @@ Module               Function
 ``ofu_output``       Drains the level 0 field to ``vec_``
 ``ofu_sram_256x128`` Wrapper of ``fakeram_256x128``
 ``ofu_sram_256x64``  Wrapper of ``fakeram_256x64``
-``ofu_clock_gate``   Wrapper of the ICG cell, open during reset
+``ofu_clock_gate``   Wrapper of the ICG cell, with a drive parameter
 ``ofu_reset_sync``   Two-flop reset synchronizer
 ==================== =========================================================
 
@@ -436,8 +436,12 @@ Clock gating and scan
 ---------------------
 
 Clock gates are ICG cells behind ``ofu_clock_gate``, with ``scan_en`` on the
-test enable. A gate opens while its domain is in reset, so that every
-register behind it sees the synchronous reset. Every flip-flop becomes a scan
+test enable. A register gate opens while its domain is in reset, so that
+every register behind it sees the synchronous reset. A gate in front of
+registers that have no reset stays shut in reset instead, so that they hold
+their value through it as they did before they were gated (``csr_rdata``
+keeps ``RDATA``, for example). Each macro has a gate of its own, which
+stays shut in reset (see *Memory clock gates*). Every flip-flop becomes a scan
 flop after the floorplan, and eight chains are stitched by location after
 global placement: chain 0 holds the ``clk_ctrl`` registers and chains 1 to 7
 the ``clk_core`` registers, so no chain crosses clocks. The macros are not on
@@ -1096,3 +1100,103 @@ one flop, and no hop to or from a spare may be longer than the longest hop
 between functional flops on its chain, which is kept functional. The order
 is then cut into seven chains of equal length within one flop. The spare
 check holds the layout to these rules.
+
+Memory clock gates (release 3.1)
+--------------------------------
+
+The memory abstracts charge a clock pin's energy on every rising edge,
+whatever ``ce_in`` says, so in release 3.0 the eight macros drew about
+3.03 mW each at 1.125 GHz (3.36 mW at 1.25 GHz) while their chip enables were
+high in only 10.6 % to 71.1 % of the workload's cycles. Release 3.1 puts a
+clock gate in front of each macro inside its wrapper. The gate's enable is
+the macro's ``ce`` net, the same net as ``ce_in``, so the macro sees a rising
+edge in exactly the cycles in which it samples a high chip enable, and in no
+other cycle while ``scan_en`` is low. Nothing else in the function changes:
+ports, registers, arbitration, the 1,885-cycle tile and the 16-cycle group
+latency are release 3.0's. The levels are ``amber_ofu_lp`` (888.889 ps) and
+``amber_ofu_lp_1250`` (800 ps), in release 3.0's outline, pins and abstract.
+
+======================= ==========================================================
+Item                    Memory gate
+======================= ==========================================================
+Cell                    ``ICGx8DC_ASAP7_75t_R`` (``ofu_clock_gate`` with
+                        ``DRIVE = 8``); register gates keep ``ICGx1`` (``DRIVE = 1``)
+Enable                  The macro's chip enable ``ce``
+Test enable             ``scan_en``, so the macros are clocked in every shift cycle
+Reset                   No effect: the gate stays shut in reset unless ``ce`` is high
+Load                    The macro's clock pin alone
+Place                   Beside the macro's clock pin, where release 3.0 had the
+                        macro's leaf buffer
+======================= ==========================================================
+
+The smallest gate would give about 196 ps of delay and 385 ps of slew into
+the 25 fF clock pin at SS, against the abstract's 227 ps slew limit and a
+leaf buffer's 47 to 61 ps. ``ICGx8DC`` gives about 50 ps and 53 ps from the
+Liberty tables, so the macro is still clocked at the depth of the flops
+around it. Its delay at SS must stay within 14 ps of the leaf buffer that it
+replaces, which is what the 1.25 GHz grade's skew leaves.
+
+A gate does not open in reset, because the macro holds nothing that a reset
+clears and nothing reads it until a tile has been loaded after the reset.
+Opening it would only spend clock energy through the reset. The enables are
+driven by registers that are reset synchronously, so in the first cycle of a
+reset an enable can still be high (for example the level-0 write flag of
+``u_vec_store0`` or a bank read flag). The macro is then clocked once, as
+in release 3.0. Nothing is claimed about the enables in that cycle.
+
+Read data. Every consumer takes a macro's read data exactly in the cycle
+after a read of that macro (``ce`` high and ``we`` low at the previous edge).
+In any other cycle a gated macro's output holds the last word read, where an
+ungated one would have been clocked with ``ce`` low. No consumer uses it then,
+and assertions in the RTL check it (see the verification notes).
+
+The gate's enable is timed as a clock-gating check against the gate's own
+clock, which is taken from the net above the leaf buffer nearest the
+macro and so arrives before the clock of the registers that drive the
+enable. Setup therefore has most of a cycle to spare and hold gains the leaf
+delay.
+
+By the abstracts' model the gates remove about 13.5 mW at 1.125 GHz and
+15.0 mW at 1.25 GHz: the sum over the eight macros of the clock energy times
+the share of cycles with the enable low. A real macro that stops its own
+clock when its enable is low would save less, so the figure is an estimate,
+as every memory figure here is. The standard cells' part of the power
+(``power_mw`` less ``macro_power_mw``) may grow by at most 3 % over release
+3.0's 15.86 and 17.61 mW, to 16.34 and 18.14 mW: about 2 % is the layout's own
+noise between releases with the same RTL, and about 1 % pays for the gates and
+their enable wires.
+
+Power goals. ``amber_ofu_lp`` must draw at most 52.0 mW and
+``amber_ofu_lp_1250`` at most 55.8 mW on the sustained workload, at least
+15 % below release 3.0's 61.26 and 65.72 mW.
+
+Register groups. The power report lists every group of at least eight
+registers behind no clock gate whose enable may be low in more than half of
+the workload's cycles. Such a group is gated only if a gate saves more than
+it costs at both grades. In release 3.0 it listed 38 groups (570 flops), and
+the workload's enable shares, measured on the RTL (``make enable-shares``,
+with each group's load enable in ``flow/register_enables.tsv``), put every
+one of them over its gate's cost at both grades:
+
+============================================ ===== ============== ================
+Registers                                    Flops Enable high    Gate
+============================================ ===== ============== ================
+``u_loader.high_data``, ``high_address``      72    4.1 %          ``u_high_data_gate``
+``u_census`` pixel ``current`` (four)        96    17.1 %         ``u_current_gate``
+``u_csr.csr_rdata``                          32    0.0 %          ``u_read_data_gate``
+``u_loader.error_count``                     16    0.0 %          ``u_error_count_gate``
+``u_output.tiles_done``                      16    0.1 %          ``u_tiles_done_gate``
+``best_key`` of each lane (20)               260   45.0 to 46.5 % ``u_best_key_gate``
+``u_loader.slot_cost_limit``                 10    0.1 %          ``u_slot_cost_limit_gate``
+``u_fetch.read_step`` and the group fields   8     17.1 %         ``u_descriptor_gate``
+``u_median.words_written``                   8     4.2 %          ``u_words_written_gate``
+``u_output.read_count``, ``written_count``   18    13.0 %         two gates
+``u_scheduler.issued_count``                 9     13.0 %         ``u_issued_count_gate``
+``u_loader.beat_index``, ``reference_count`` 17    17.1 %         ``u_beat_index_gate``
+``u_census.level0_fill_address``             8     8.3 %          ``u_level0_fill_gate``
+============================================ ===== ============== ================
+
+That is 36 new gates, as two pairs of groups share an enable. By the
+release 3.0 power report's flop power, less each gate's own, they save
+about 0.55 mW at 1.125 GHz and 0.63 mW at 1.25 GHz. The registers keep
+their function in every cycle, reset included.
