@@ -47,3 +47,24 @@ endef
 power-report-3.0:
 	$(call release_power_report,amber_ofu_c,888.889,runs/power-release-3.0-1125.txt)
 	$(call release_power_report,amber_ofu_c_1250,800,runs/power-release-3.0-1250.txt)
+
+# Enable shares of the register groups that the power report listed for release 3.0, on the workload run of the RTL
+# (flow/register_enables.tsv gives each group's load enable). The script must fail on a table that names a signal
+# the run does not have.
+ENABLES_DIR := build/enables
+
+.PHONY: enable-shares enable-shares-case
+enable-shares:
+	mkdir -p $(ENABLES_DIR)
+	printf '%s\n' $(wildcard sim/*.sv) $(RTL_FILES) $(BENCH_FILES) > $(ENABLES_DIR)/files.f
+	$(call run_simulation,$(ENABLES_DIR)/files.f,$(BENCH_TOP),$(BENCH_TIMESCALE),+test=workload \
+	  $(call simulation_dump,$(ENABLES_DIR)/workload.vcd)) > $(ENABLES_DIR)/workload.log 2>&1
+	tail -1 $(ENABLES_DIR)/workload.log | grep -qx 'BENCH PASS'
+	python3 scripts/enable_shares.py $(ENABLES_DIR)/workload.vcd flow/register_enables.tsv | tee $(ENABLES_DIR)/shares.txt
+
+enable-shares-case: enable-shares
+	sed 's/\tu_loader\.current_beat$$/\tu_loader.current_beat_missing/' flow/register_enables.tsv > $(ENABLES_DIR)/missing.tsv
+	! cmp -s flow/register_enables.tsv $(ENABLES_DIR)/missing.tsv
+	if python3 scripts/enable_shares.py $(ENABLES_DIR)/workload.vcd $(ENABLES_DIR)/missing.tsv > $(ENABLES_DIR)/missing.txt; then \
+	  echo "enable_shares.py passed a table with a signal that the run does not have"; exit 1; fi
+	grep '^FAIL .*current_beat_missing' $(ENABLES_DIR)/missing.txt

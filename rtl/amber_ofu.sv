@@ -77,6 +77,7 @@ module amber_ofu #(
   ofu_csr u_csr (
     .clk         (clk_ctrl),
     .rst         (rst_ctrl),
+    .scan_en     (scan_en),
     .csr_awaddr  (csr_awaddr[7:2]),
     .csr_awvalid (csr_awvalid),
     .csr_awready (csr_awready),
@@ -272,6 +273,7 @@ module amber_ofu #(
   ) u_scheduler (
     .clk            (clk_core),
     .rst            (rst_core),
+    .scan_en        (scan_en),
     .tile_start     (tile_start),
     .tile_drop      (tile_drop),
     .load_slot      (load_slot),
@@ -414,6 +416,7 @@ module amber_ofu #(
       .INDEX (lane % WIDTH)
     ) u_lane (
       .clk              (clk_core),
+      .scan_en          (scan_en),
       .reference_census (lane_reference[24 * lane +: 24]),
       .current_census   (lane_current[24 * PIXEL +: 24]),
       .enable           (lane_enable[PIXEL]),
@@ -514,39 +517,43 @@ module amber_ofu #(
   end
 
   ofu_sram_256x128 u_ref_bank0 (
-    .clk   (clk_core),
-    .ce    (ref_ce[0]),
-    .we    (ref_we[0]),
-    .addr  (ref_addr[0]),
-    .wdata (ref_wdata[0]),
-    .rdata (bank_rdata[127:0])
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .ce      (ref_ce[0]),
+    .we      (ref_we[0]),
+    .addr    (ref_addr[0]),
+    .wdata   (ref_wdata[0]),
+    .rdata   (bank_rdata[127:0])
   );
 
   ofu_sram_256x128 u_ref_bank1 (
-    .clk   (clk_core),
-    .ce    (ref_ce[1]),
-    .we    (ref_we[1]),
-    .addr  (ref_addr[1]),
-    .wdata (ref_wdata[1]),
-    .rdata (bank_rdata[255:128])
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .ce      (ref_ce[1]),
+    .we      (ref_we[1]),
+    .addr    (ref_addr[1]),
+    .wdata   (ref_wdata[1]),
+    .rdata   (bank_rdata[255:128])
   );
 
   ofu_sram_256x128 u_ref_bank2 (
-    .clk   (clk_core),
-    .ce    (ref_ce[2]),
-    .we    (ref_we[2]),
-    .addr  (ref_addr[2]),
-    .wdata (ref_wdata[2]),
-    .rdata (bank_rdata[383:256])
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .ce      (ref_ce[2]),
+    .we      (ref_we[2]),
+    .addr    (ref_addr[2]),
+    .wdata   (ref_wdata[2]),
+    .rdata   (bank_rdata[383:256])
   );
 
   ofu_sram_256x128 u_ref_bank3 (
-    .clk   (clk_core),
-    .ce    (ref_ce[3]),
-    .we    (ref_we[3]),
-    .addr  (ref_addr[3]),
-    .wdata (ref_wdata[3]),
-    .rdata (bank_rdata[511:384])
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .ce      (ref_ce[3]),
+    .we      (ref_we[3]),
+    .addr    (ref_addr[3]),
+    .wdata   (ref_wdata[3]),
+    .rdata   (bank_rdata[511:384])
   );
 
   // ---------------------------------------------------------------------
@@ -563,21 +570,23 @@ module amber_ofu #(
   end
 
   ofu_sram_256x64 u_cur_store0 (
-    .clk   (clk_core),
-    .ce    (cur_ce[0]),
-    .we    (loader_cur_we[0]),
-    .addr  (cur_store_addr[0]),
-    .wdata (loader_cur_wdata),
-    .rdata (cur_rdata[63:0])
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .ce      (cur_ce[0]),
+    .we      (loader_cur_we[0]),
+    .addr    (cur_store_addr[0]),
+    .wdata   (loader_cur_wdata),
+    .rdata   (cur_rdata[63:0])
   );
 
   ofu_sram_256x64 u_cur_store1 (
-    .clk   (clk_core),
-    .ce    (cur_ce[1]),
-    .we    (loader_cur_we[1]),
-    .addr  (cur_store_addr[1]),
-    .wdata (loader_cur_wdata),
-    .rdata (cur_rdata[127:64])
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .ce      (cur_ce[1]),
+    .we      (loader_cur_we[1]),
+    .addr    (cur_store_addr[1]),
+    .wdata   (loader_cur_wdata),
+    .rdata   (cur_rdata[127:64])
   );
 
   // ---------------------------------------------------------------------
@@ -586,12 +595,13 @@ module amber_ofu #(
   assign out_grant = !vs0_wr;
 
   ofu_sram_256x64 u_vec_store0 (
-    .clk   (clk_core),
-    .ce    (vs0_wr || out_rd),
-    .we    (vs0_wr),
-    .addr  (vs0_wr ? vs0_addr : out_addr),
-    .wdata (vs0_wdata),
-    .rdata (vs0_rdata)
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .ce      (vs0_wr || out_rd),
+    .we      (vs0_wr),
+    .addr    (vs0_wr ? vs0_addr : out_addr),
+    .wdata   (vs0_wdata),
+    .rdata   (vs0_rdata)
   );
 
   // ---------------------------------------------------------------------
@@ -615,12 +625,13 @@ module amber_ofu #(
   end
 
   ofu_sram_256x64 u_vec_store1 (
-    .clk   (clk_core),
-    .ce    (vs1_ce),
-    .we    (vs1_we),
-    .addr  (vs1_port_addr),
-    .wdata (vs1_wr ? vs1_wdata : med_wdata),
-    .rdata (vs1_rdata)
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .ce      (vs1_ce),
+    .we      (vs1_we),
+    .addr    (vs1_port_addr),
+    .wdata   (vs1_wr ? vs1_wdata : med_wdata),
+    .rdata   (vs1_rdata)
   );
 
   // ---------------------------------------------------------------------
@@ -638,5 +649,31 @@ module amber_ofu #(
 
   assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0) !(vs1_wr && pred_rd))
     else $error("amber_ofu: predictor read met a select write in vector store 1");
+
+  // Read requests
+  // A macro's read data is valid only in the cycle after its read, since its clock is gated. Each consumer
+  // checks that it captures exactly one cycle after its request, and these check that every request is a read
+  // of its own macro.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_read_check
+    assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
+                     bank_rd[bank] |-> ref_ce[bank] && !ref_we[bank])
+      else $error("amber_ofu: fetch request is not a read of reference bank %0d", bank);
+  end
+
+  for (genvar store = 0; store < 2; store++) begin : g_store_read_check
+    assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
+                     cur_rd[store] |-> cur_ce[store] && !loader_cur_we[store])
+      else $error("amber_ofu: census request is not a read of current store %0d", store);
+  end
+
+  assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0) pred_rd |-> vs1_ce && !vs1_we)
+    else $error("amber_ofu: predictor request is not a read of vector store 1");
+
+  assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0) med_rd && med_grant |-> vs1_ce && !vs1_we)
+    else $error("amber_ofu: median request is not a read of vector store 1");
+
+  assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
+                   out_rd && out_grant |-> u_vec_store0.ce && !u_vec_store0.we)
+    else $error("amber_ofu: output request is not a read of vector store 0");
 
 endmodule

@@ -295,8 +295,6 @@ module ofu_census #(
       level0_top <= 6'd0;
       level0_fill_row <= 6'd0;
       level0_fill_limit <= 6'd0;
-      level0_fill_word <= 4'd0;
-      level0_fill_address <= 8'd0;
       level0_launch_valid <= 1'b0;
       level0_read_valid <= 1'b0;
       level0_write_valid <= 1'b0;
@@ -310,16 +308,10 @@ module ofu_census #(
         level0_slot <= level0_pending_slot;
         level0_fill_row <= 6'd0;
         level0_fill_limit <= 6'd8;
-        level0_fill_word <= 4'd0;
-        level0_fill_address <= 8'd0;
       end else begin
         if (level0_issue) begin
-          level0_fill_address <= level0_fill_address + 8'd1;
           if (level0_fill_word == 4'd8) begin
-            level0_fill_word <= 4'd0;
             level0_fill_row <= level0_fill_row + 6'd2;
-          end else begin
-            level0_fill_word <= level0_fill_word + 4'd1;
           end
         end
         if (level0_advance) begin
@@ -332,6 +324,34 @@ module ofu_census #(
       level0_launch_valid <= level0_issue && !level0_load;
       level0_read_valid <= level0_launch_valid && !level0_load;
       level0_write_valid <= level0_read_valid && !level0_load;
+    end
+  end
+
+  // level 0 fill word and address, clocked on a strip start and on each issue
+  logic level0_fill_clock;
+
+  ofu_clock_gate u_level0_fill_gate (
+    .clk         (clk),
+    .enable      (!level0_load && (level0_start || level0_issue)),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (level0_fill_clock)
+  );
+
+  always_ff @(posedge level0_fill_clock) begin
+    if (rst) begin
+      level0_fill_word <= 4'd0;
+      level0_fill_address <= 8'd0;
+    end else if (level0_start) begin
+      level0_fill_word <= 4'd0;
+      level0_fill_address <= 8'd0;
+    end else begin
+      level0_fill_address <= level0_fill_address + 8'd1;
+      if (level0_fill_word == 4'd8) begin
+        level0_fill_word <= 4'd0;
+      end else begin
+        level0_fill_word <= level0_fill_word + 4'd1;
+      end
     end
   end
 
@@ -443,6 +463,9 @@ module ofu_census #(
     end
 
     assign store_data[store] = word_data;
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) store_read[store] |-> $past(cur_rd[store]))
+      else $error("ofu_census: current store %0d word captured without a read in the cycle before", store);
   end
 
   // level 0 strip, one gated word of eight pixels per store word
@@ -685,15 +708,24 @@ module ofu_census #(
       queue <= queue_next;
     end
 
-    // current census of the pixel, registered with the first queue update
-    always_ff @(posedge clk) begin
-      if (update[0]) begin
-        logic [199:0] area;
-        for (int line = 0; line < 5; line++) begin
-          area[40 * line +: 40] = block[48 * (ROW + line) + 8 * COLUMN +: 40];
-        end
-        current <= census_of(area);
+    // Current census of the pixel, registered with the first queue update.
+    // It has no reset, so its gate stays shut in reset.
+    logic current_clock;
+
+    ofu_clock_gate u_current_gate (
+      .clk         (clk),
+      .enable      (update[0]),
+      .reset       (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (current_clock)
+    );
+
+    always_ff @(posedge current_clock) begin
+      logic [199:0] area;
+      for (int line = 0; line < 5; line++) begin
+        area[40 * line +: 40] = block[48 * (ROW + line) + 8 * COLUMN +: 40];
       end
+      current <= census_of(area);
     end
 
     for (genvar lane = 0; lane < WIDTH; lane++) begin : g_lane

@@ -11,6 +11,7 @@
 module ofu_csr (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic [7:2]  csr_awaddr,
   input  logic        csr_awvalid,
@@ -191,10 +192,20 @@ module ofu_csr (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (read_taken) begin
-      csr_rdata <= read_value;
-    end
+  // The read data register has no reset, so its gate stays shut in reset and
+  // RDATA holds through it.
+  logic read_data_clock;
+
+  ofu_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_taken),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    csr_rdata <= read_value;
   end
 
 endmodule

@@ -113,6 +113,9 @@ module ofu_fetch #(
     predictor_word <= vs1_rdata;
   end
 
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) issue_pred_read |-> $past(pred_rd))
+    else $error("ofu_fetch: predictor word captured without a read in the cycle before");
+
   // predictor and window origin, cycle -1
   //
   // The window origin (C0, R0) is even in both directions, because the
@@ -190,7 +193,6 @@ module ofu_fetch #(
 
   always_ff @(posedge clk) begin
     if (origin_valid) begin
-      read_step <= (origin_level == 2'd0) ? 8'd2 : 8'd1;
       for (int bank = 0; bank < 4; bank++) begin
         read_address[bank] <= base_address[bank];
       end
@@ -208,20 +210,29 @@ module ofu_fetch #(
     end
   end
 
-  // descriptor for the aligner and the selection unit, cycles 0 to 4
+  // Descriptor for the aligner and the selection unit, cycles 0 to 4, and the
+  // read step. None has a reset, so their gate stays shut in reset.
   logic [3:0] group_column;
+  logic       descriptor_clock;
 
-  always_ff @(posedge clk) begin
-    if (origin_valid) begin
-      group_column <= column_pair[3:0];
-      group_slot <= origin_slot;
-      group_level <= origin_level;
-      group_gx <= origin_gx;
-      group_gy <= origin_gy;
-      group_last <= origin_last;
-      group_pred_x <= pred_x;
-      group_pred_y <= pred_y;
-    end
+  ofu_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (origin_valid),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock) begin
+    read_step <= (origin_level == 2'd0) ? 8'd2 : 8'd1;
+    group_column <= column_pair[3:0];
+    group_slot <= origin_slot;
+    group_level <= origin_level;
+    group_gx <= origin_gx;
+    group_gy <= origin_gy;
+    group_last <= origin_last;
+    group_pred_x <= pred_x;
+    group_pred_y <= pred_y;
   end
 
   assign group_valid = read_cycle[0];
@@ -257,6 +268,9 @@ module ofu_fetch #(
     end
 
     assign bank_word_data[bank] = word_data;
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) read_done[bank] |-> $past(bank_rd[bank]))
+      else $error("ofu_fetch: bank %0d word captured without a read in the cycle before", bank);
   end
 
   // alignment, cycles 2 to 6

@@ -9,6 +9,7 @@ module ofu_lane #(
   parameter int INDEX = 0
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic [23:0] reference_census,
   input  logic [23:0] current_census,
   input  logic        enable,
@@ -59,11 +60,20 @@ module ofu_lane #(
     key <= {population(reference_census ^ current_census), distance, candidate};
   end
 
-  // second stage: replace the best key when the new one is smaller
-  always_ff @(posedge clk) begin
-    if (enable && key_real && (key_first || (key < best_key))) begin
-      best_key <= key;
-    end
+  // Second stage: replace the best key when the new one is smaller. The lane
+  // has no reset, so the gate stays shut while the core is in reset.
+  logic best_key_clock;
+
+  ofu_clock_gate u_best_key_gate (
+    .clk         (clk),
+    .enable      (enable && key_real && (key_first || (key < best_key))),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (best_key_clock)
+  );
+
+  always_ff @(posedge best_key_clock) begin
+    best_key <= key;
   end
 
 endmodule

@@ -178,22 +178,13 @@ module ofu_loader (
     if (rst) begin
       tile_active     <= 1'b0;
       discard         <= 1'b0;
-      beat_index      <= '0;
-      in_reference    <= 1'b0;
-      reference_count <= 8'(-CURRENT_BEATS);
       load_slot       <= 1'b0;
       finishing       <= 1'b0;
       finish_slot     <= 1'b0;
-      error_count     <= '0;
       error_saturated <= 1'b0;
     end else begin
       tile_active     <= tile_active_next;
       discard         <= discard_next;
-      beat_index      <= beat_index_next;
-      if (take && !tile_drop && !tile_end) begin
-        in_reference    <= !first_beat && (in_reference || (reference_count == 8'd255));
-        reference_count <= first_beat ? 8'(1 - CURRENT_BEATS) : reference_count + 8'd1;
-      end
       load_slot       <= load_slot_next;
       finishing       <= finishing_next;
       if (tile_end) begin
@@ -203,11 +194,52 @@ module ofu_loader (
       // every error as a change; the flag holds once the count has wrapped,
       // and ERRORS then reads 65,535.
       if (tile_drop) begin
-        error_count <= error_count + 16'd1;
         if (error_count == 16'hFFFF) begin
           error_saturated <= 1'b1;
         end
       end
+    end
+  end
+
+  // beat position, clocked on the beats that stay in their tile
+  logic beat_index_clock;
+
+  ofu_clock_gate u_beat_index_gate (
+    .clk         (clk),
+    .enable      (take && !tile_drop && !tile_end),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (beat_index_clock)
+  );
+
+  always_ff @(posedge beat_index_clock) begin
+    if (rst) begin
+      beat_index      <= '0;
+      in_reference    <= 1'b0;
+      reference_count <= 8'(-CURRENT_BEATS);
+    end else begin
+      beat_index      <= beat_index_next;
+      in_reference    <= !first_beat && (in_reference || (reference_count == 8'd255));
+      reference_count <= first_beat ? 8'(1 - CURRENT_BEATS) : reference_count + 8'd1;
+    end
+  end
+
+  // error count, clocked on drops
+  logic error_count_clock;
+
+  ofu_clock_gate u_error_count_gate (
+    .clk         (clk),
+    .enable      (tile_drop),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (error_count_clock)
+  );
+
+  always_ff @(posedge error_count_clock) begin
+    if (rst) begin
+      error_count <= '0;
+    end else begin
+      error_count <= error_count + 16'd1;
     end
   end
 
@@ -222,10 +254,20 @@ module ofu_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic slot_cost_limit_clock;
+
+  ofu_clock_gate u_slot_cost_limit_gate (
+    .clk         (clk),
+    .enable      (tile_end),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (slot_cost_limit_clock)
+  );
+
+  always_ff @(posedge slot_cost_limit_clock) begin
     if (rst) begin
       slot_cost_limit <= {2{5'd24}};
-    end else if (tile_end) begin
+    end else begin
       for (int slot = 0; slot < 2; slot++) begin
         if (load_slot == 1'(slot)) begin
           slot_cost_limit[5 * slot +: 5] <= tile_cost_limit;
@@ -249,12 +291,22 @@ module ofu_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (current_beat) begin
-      high_data    <= beat_data[127:64];
-      high_address <= {index[6:0], 1'b1};
-      high_slot    <= load_slot;
-    end
+  // The high word registers have no reset, so this gate stays shut in reset
+  // and they hold their contents through it.
+  logic high_data_clock;
+
+  ofu_clock_gate u_high_data_gate (
+    .clk         (clk),
+    .enable      (current_beat),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (high_data_clock)
+  );
+
+  always_ff @(posedge high_data_clock) begin
+    high_data    <= beat_data[127:64];
+    high_address <= {index[6:0], 1'b1};
+    high_slot    <= load_slot;
   end
 
   always_comb begin

@@ -293,6 +293,9 @@ module ofu_median (
     end
   end
 
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) return_valid |-> $past(med_rd && med_grant))
+    else $error("ofu_median: vector store 1 word captured without a read in the cycle before");
+
   // The block is cut from the left and centre columns and the buffered
   // right column. Vector coordinates outside the field take the edge.
   logic        at_left;
@@ -510,7 +513,6 @@ module ofu_median (
     if (rst) begin
       word_complete <= 1'b0;
       write_full    <= 1'b0;
-      words_written <= '0;
       done          <= 1'b0;
     end else begin
       if (result_valid) begin
@@ -523,12 +525,28 @@ module ofu_median (
       end else if (write_issue) begin
         write_full <= 1'b0;
       end
-      if (start) begin
-        words_written <= '0;
-      end else if (write_issue) begin
-        words_written <= words_written + 8'd1;
-      end
       done <= write_issue && (words_written + 8'd1 == field_words);
+    end
+  end
+
+  // written word count, clocked on a start and on each write
+  logic words_written_clock;
+
+  ofu_clock_gate u_words_written_gate (
+    .clk         (clk),
+    .enable      (start || write_issue),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (words_written_clock)
+  );
+
+  always_ff @(posedge words_written_clock) begin
+    if (rst) begin
+      words_written <= '0;
+    end else if (start) begin
+      words_written <= '0;
+    end else begin
+      words_written <= words_written + 8'd1;
     end
   end
 

@@ -42,21 +42,51 @@ module ofu_output (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      written_count <= '0;
-      read_count    <= '0;
-      return_valid  <= 1'b0;
+      return_valid <= 1'b0;
     end else begin
-      if (vs0_written) begin
-        written_count <= written_count + 9'd1;
-      end
-      if (read_issue) begin
-        read_count <= read_count + 9'd1;
-      end
       return_valid <= read_issue;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // store word counts, each clocked when it moves
+  logic written_count_clock;
+  logic read_count_clock;
+
+  ofu_clock_gate u_written_count_gate (
+    .clk         (clk),
+    .enable      (vs0_written),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (written_count_clock)
+  );
+
+  always_ff @(posedge written_count_clock) begin
+    if (rst) begin
+      written_count <= '0;
+    end else begin
+      written_count <= written_count + 9'd1;
+    end
+  end
+
+  ofu_clock_gate u_read_count_gate (
+    .clk         (clk),
+    .enable      (read_issue),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_count_clock)
+  );
+
+  always_ff @(posedge read_count_clock) begin
+    if (rst) begin
+      read_count <= '0;
+    end else begin
+      read_count <= read_count + 9'd1;
+    end
+  end
+
+  // return_last has no reset, so it keeps its enable behind a gate that opens
+  // in reset for read_count.
+  always_ff @(posedge read_count_clock) begin
     if (read_issue) begin
       return_last <= (read_count[7:0] == 8'd255);
     end
@@ -104,6 +134,10 @@ module ofu_output (
     skid_second <= {return_last, vs0_rdata};
   end
 
+  // both skid entries
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) return_valid |-> $past(out_rd && out_grant))
+    else $error("ofu_output: vector store 0 word captured without a read in the cycle before");
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_head  <= 1'b0;
@@ -139,10 +173,20 @@ module ofu_output (
   end
 
   // tile-done count
-  always_ff @(posedge clk) begin
+  logic tiles_done_clock;
+
+  ofu_clock_gate u_tiles_done_gate (
+    .clk         (clk),
+    .enable      (vec_tvalid && vec_tlast && vec_tready),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (tiles_done_clock)
+  );
+
+  always_ff @(posedge tiles_done_clock) begin
     if (rst) begin
       tiles_done <= '0;
-    end else if (vec_tvalid && vec_tlast && vec_tready) begin
+    end else begin
       tiles_done <= tiles_done + 16'd1;
     end
   end

@@ -10,6 +10,7 @@ module ofu_scheduler #(
 ) (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
 
   // loader
   input  logic       tile_start,
@@ -317,7 +318,6 @@ module ofu_scheduler #(
       level0_gx           <= '0;
       level0_gy           <= '0;
       level0_strip_issued <= '0;
-      issued_count        <= '0;
       release_active      <= 1'b0;
       release_slot        <= 1'b0;
       release_count       <= '0;
@@ -427,7 +427,6 @@ module ofu_scheduler #(
 
       // level 0 groups
       if (start_level0) begin
-        issued_count <= issued_count + 9'd1;
         if (level0_gx == 4'd15) begin
           level0_gy <= level0_gy + 4'd1;
         end
@@ -451,6 +450,25 @@ module ofu_scheduler #(
           older <= !release_slot;
         end
       end
+    end
+  end
+
+  // level 0 groups issued into vector store 0
+  logic issued_count_clock;
+
+  ofu_clock_gate u_issued_count_gate (
+    .clk         (clk),
+    .enable      (start_level0),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (issued_count_clock)
+  );
+
+  always_ff @(posedge issued_count_clock) begin
+    if (rst) begin
+      issued_count <= '0;
+    end else begin
+      issued_count <= issued_count + 9'd1;
     end
   end
 

@@ -5,7 +5,7 @@ SCAN_FINAL_NETLIST ?= $(or $(FLOW_FINAL_NETLIST),$(FLOW_RESULTS)/6_final.v)
 SCAN_NETLIST ?= $(firstword $(wildcard $(SCAN_FINAL_NETLIST)) $(FLOW_PLACED_NETLIST))
 SCAN_STITCH_REPORT := $(FLOW_WORK)/logs/3_3_scan_stitch.log
 SCAN_CELLS := $(PLATFORM_DIR)/verilog/stdcell
-SCAN_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x128.sv sim/fakeram_256x64.sv
+SCAN_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/ICGx8DC_ASAP7_75t_R.sv sim/fakeram_256x128.sv sim/fakeram_256x64.sv
 SCAN_PATTERN_SEED ?= 1
 SCAN_RUN_DIR ?= $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))
 

@@ -6,6 +6,7 @@ rtl/ofu_census.sv
 rtl/ofu_lane.sv
 rtl/ofu_select.sv
 sim/ICGx1_ASAP7_75t_R.sv
+sim/ICGx8DC_ASAP7_75t_R.sv
 sim/fakeram_256x128.sv
 sim/fakeram_256x64.sv
 tests/search/search_tb.sv

@@ -124,6 +124,7 @@ module search_tb #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ofu_lane #(.LANES(LANES), .INDEX(lane % WIDTH)) u_lane (
       .clk              (clk),
+      .scan_en          (1'b0),
       .reference_census (lane_reference[24 * lane +: 24]),
       .current_census   (lane_current[24 * (lane / WIDTH) +: 24]),
       .enable           (lane_enable[lane / WIDTH]),
