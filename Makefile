@@ -11,8 +11,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Speed grade and outline
 # GRADE=1125 is the core clock of 1.125 GHz, GRADE=1250 that of 1.25 GHz; both come from the same RTL, flow and
-# constraints. OUTLINE=compact is release 3.0's outline (levels amber_ofu_c and amber_ofu_c_1250), OUTLINE=full
-# that of releases 1.0 to 2.1 (levels amber_ofu and amber_ofu_1250), kept as a setting of the same flow. The level's
+# constraints. OUTLINE=compact is release 3.0's outline, which release 3.1 keeps (levels amber_ofu_lp and
+# amber_ofu_lp_1250), OUTLINE=full that of releases 1.0 to 2.1 (levels amber_ofu and amber_ofu_1250), kept as a
+# setting of the same flow. Earlier releases are rebuilt from their own commits. The level's
 # sign-off configuration gives the core clock period, as the variable CORE_PERIOD_PS of its functional mode, and
 # the constraints read it from the environment.
 GRADE ?= 1125
@@ -28,7 +29,7 @@ else
 $(error GRADE is 1125 or 1250, not $(GRADE))
 endif
 ifeq ($(OUTLINE),compact)
-LEVEL := $(if $(filter 1125,$(GRADE)),amber_ofu_c,amber_ofu_c_1250)
+LEVEL := $(if $(filter 1125,$(GRADE)),amber_ofu_lp,amber_ofu_lp_1250)
 GRADE_BUILD := build/$(LEVEL)
 else ifeq ($(OUTLINE),full)
 LEVEL := $(GRADE_LEVEL)
@@ -74,6 +75,7 @@ include tools/tools.mk
 include tests/scan/scan.mk
 include tests/proofs/proofs.mk
 -include tests/halt/halt.mk
+include tests/capture/capture.mk
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and settings, the grade's period among them, and is rewritten only
@@ -197,15 +199,15 @@ signoff-early: $(FLOW_PLACED_DEF)
 
 # Speed grades
 # The 1.25 GHz grade's limits are the locked limits with the two functional periods changed. Both grades' LEF
-# abstracts equal each other in size, pins and supply shapes; on the full-size outline they also equal release
-# 1.1's, as kept in tests/abstract/release-1.1.lef (made by scripts/abstract_reference.py). Each check also rejects a
-# bad copy of its own.
+# abstracts equal each other in size, pins and supply shapes, and they equal the same outline's earlier release, as
+# kept in tests/abstract (made by scripts/abstract_reference.py): release 3.0's for the compact outline and release
+# 1.1's for the full-size one. Each check also rejects a bad copy of its own.
 GRADE_CHECK_DIR := build/grades
 GRADE_LIMITS := signoff/amber_ofu.limits.toml signoff/amber_ofu_1250.limits.toml
 GRADE_1250_PERIOD := $(shell python3 scripts/grade_period.py signoff/amber_ofu_1250.toml)
-GRADE_LEFS := $(if $(filter compact,$(OUTLINE)),build/amber_ofu_c/views/$(TOP).lef build/amber_ofu_c_1250/views/$(TOP).lef,\
+GRADE_LEFS := $(if $(filter compact,$(OUTLINE)),build/amber_ofu_lp/views/$(TOP).lef build/amber_ofu_lp_1250/views/$(TOP).lef,\
 	build/views/$(TOP).lef build/amber_ofu_1250/views/$(TOP).lef)
-ABSTRACT_REFERENCE := tests/abstract/release-1.1.lef
+ABSTRACT_REFERENCE := $(if $(filter compact,$(OUTLINE)),tests/abstract/release-3.0.lef,tests/abstract/release-1.1.lef)
 
 .PHONY: check-grade-limits check-grade-abstracts
 check-grade-limits:
@@ -222,16 +224,14 @@ check-grade-abstracts:
 	$(MAKE) --no-print-directory GRADE=1125 views-lef
 	$(MAKE) --no-print-directory GRADE=1250 views-lef
 	mkdir -p $(GRADE_CHECK_DIR)
-ifeq ($(OUTLINE),full)
 	for lef in $(GRADE_LEFS); do \
 	  python3 scripts/check_grade_abstracts.py --top $(TOP) $(ABSTRACT_REFERENCE) $$lef || exit 1; \
 	done | tee $(GRADE_CHECK_DIR)/check_abstracts_release.txt
-endif
 	python3 scripts/check_grade_abstracts.py --top $(TOP) $(GRADE_LEFS) | tee $(GRADE_CHECK_DIR)/check_abstracts.txt
 	sed '/^  PIN pix_tvalid/,/^  END pix_tvalid/ s/RECT  0 /RECT  0.2 /' $(lastword $(GRADE_LEFS)) > $(GRADE_CHECK_DIR)/pix_tvalid_moved.lef
-	if python3 scripts/check_grade_abstracts.py --top $(TOP) $(firstword $(GRADE_LEFS)) $(GRADE_CHECK_DIR)/pix_tvalid_moved.lef \
+	if python3 scripts/check_grade_abstracts.py --top $(TOP) $(ABSTRACT_REFERENCE) $(GRADE_CHECK_DIR)/pix_tvalid_moved.lef \
 	  > $(GRADE_CHECK_DIR)/check_abstracts_bad.txt; then \
-	  echo "check_grade_abstracts.py passed an abstract with pix_tvalid moved"; exit 1; fi
+	  echo "check_grade_abstracts.py passed an abstract with pix_tvalid moved against the reference"; exit 1; fi
 	grep '^FAIL pin pix_tvalid shapes differ' $(GRADE_CHECK_DIR)/check_abstracts_bad.txt
 
 # Outline rules
@@ -244,7 +244,7 @@ check-outline-rules:
 	mkdir -p $(OUTLINE_CHECK_DIR)
 	for pair in compact:full full:compact; do \
 	  rule=$${pair%%:*}; layout=$${pair##*:}; \
-	  case $$layout in compact) flow=build/amber_ofu_c/flow;; full) flow=build/flow;; esac; \
+	  case $$layout in compact) flow=build/amber_ofu_lp/flow;; full) flow=build/flow;; esac; \
 	  rule_pct=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); from check_floorplan import read_config; \
 	    print(read_config("flow/config.mk", sys.argv[1])["FLOORPLAN_UTILIZATION"])' $$rule); \
 	  report=$(OUTLINE_CHECK_DIR)/$$rule-rule-on-$$layout; \
@@ -267,7 +267,8 @@ SIGNOFF_ARGS ?=
 RELEASE ?= 0
 SIGNOFF_RELEASE_DIR := build/signoff/$(LEVEL).release
 OWN_CHECKS := block-checks check-vt-twins check-spares spare-figures scan-sim scan-sim-case check-floorplan check-placed check-views \
-	check-rails check-spares-bunched search-test xreset halt-bench halt-bench-case
+	check-rails check-spares-bunched search-test xreset halt-bench halt-bench-case capture-assertion-case power-report \
+	power-report-case worst-paths worst-paths-case
 signoff: $(FLOW_FINAL_TARGETS) $(SYNTH_DIR)/$(TOP).v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
@@ -279,8 +280,8 @@ signoff: $(FLOW_FINAL_TARGETS) $(SYNTH_DIR)/$(TOP).v
 
 # Release of both grades
 # The two layouts are built side by side to the GDS, then each grade is signed off in turn, and every view of both
-# grades is built and checked, before the checks between the grades and the mutant proofs. RELEASE, OUTLINE and
-# SIGNOFF_ARGS pass on to each sign-off.
+# grades is built and checked, before the checks between the grades, the mutant proofs and the memory gate proofs.
+# RELEASE, OUTLINE and SIGNOFF_ARGS pass on to each sign-off.
 .PHONY: signoff-grades views
 signoff-grades:
 	status=0; \
@@ -290,7 +291,7 @@ signoff-grades:
 	wait $$second || { status=1; tail -20 build/final_1250.log; }; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory check-grade-limits check-grade-abstracts mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory check-grade-limits check-grade-abstracts mutant-proofs gate-proofs || status=1; \
 	exit $$status
 
 views:

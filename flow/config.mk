@@ -28,7 +28,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
 # Floorplan
-# OUTLINE=compact (release 3.0, levels amber_ofu_c and amber_ofu_c_1250) or OUTLINE=full (releases 1.0 to 2.1).
+# OUTLINE=compact (releases 3.0 and 3.1, levels amber_ofu_lp and amber_ofu_lp_1250) or OUTLINE=full (releases 1.0 to 2.1).
 # Each is a 3:2 core that the 1.125 GHz grade's synthesized netlist, cells and memories, fills to the level's own
 # rule, rounded down to whole sites and rows, with a margin of 2.16 um (eight rows) for the pins:
 # - full: 52 % of 207.684 x 138.24 um (6,528 + 8,427 um2 of release 1.0's netlist), frozen with release 1.0's RTL;

@@ -10,18 +10,30 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The platform prices clock wires at 51 ohm/um, far above the M5 that the trunks are routed on
 set_wire_rc -clock -layer M5
 
-# Memories off the tree
-# The memory clock pins are taken off before the tree is built and hung on its leaves afterwards, so that the
-# memories get no tree of their own, balanced apart from the flops.
+# Memory gates off the tree
+# Each memory has a clock gate of its own that drives its clock pin alone. The gates' clock inputs are taken off
+# before the tree is built and hung on its leaves afterwards, so that the memories get no tree of their own,
+# balanced apart from the flops.
 set memories {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend memories [list $inst [[$pin getNet] getName]]
-    $pin disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate_output [[$inst findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$gate_output getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || [llength [$gate_output getITerms]] != 2} {
+    utl::error FLW 940 "[$inst getName] is not clocked by a gate of its own"
+  }
+  set pin [$gate findITerm CLK]
+  lappend memories [list $inst $gate [[$pin getNet] getName]]
+  $pin disconnect
 }
-utl::report "Memory clock pins taken off the tree: [llength $memories]"
+utl::report "Memory gates taken off the tree: [llength $memories]"
 
 # Trees
 # Both clocks come in on the north edge. The router's own options (CTS_TOOL_ARGS) bound the skew, so that no
@@ -34,11 +46,11 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   {*}$::env(CTS_TOOL_ARGS)
 
-# Memories on the register tree
-# Each memory gets a leaf buffer of its own beside its clock pin. It is driven from the net above the leaf
-# buffer that stands nearest the pin, so that the memory is clocked at the depth of the flops around it. Leaves
-# behind a clock gate are passed over, and so are leaves of spare flops alone, which stand in empty rows and are
-# clocked early.
+# Memory gates on the register tree
+# Each gate stands where a leaf buffer of the memory's own would stand, beside the memory's clock pin. It is driven
+# from the net above the leaf buffer that stands nearest the pin, so that the memory is clocked at the depth of the
+# flops around it. Leaves behind a clock gate are passed over, and so are leaves of spare flops alone, which stand
+# in empty rows and are clocked early.
 proc ungated_source {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver ""
@@ -84,9 +96,8 @@ foreach net [$block getNets] {
 }
 
 foreach entry $memories {
-  lassign $entry memory clock
-  set pin [$memory findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign $entry memory gate clock
+  lassign [[$memory findITerm clk] getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -101,16 +112,11 @@ foreach entry $memories {
     utl::error FLW 941 "No leaf of $clock for [$memory getName]"
   }
   set parent [[$best findITerm A] getNet]
-  set name "[$memory getName]_clock_leaf"
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
-  set leaf_net [odb::dbNet_create $block "${name}_net"]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $leaf_net
-  $pin connect $leaf_net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::report [format "%s clocked from %s, beside leaf %s" [$memory getName] [$parent getName] [$best getName]]
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  utl::report [format "%s clocked through %s from %s, beside leaf %s" [$memory getName] [$gate getName] \
+    [$parent getName] [$best getName]]
 }
 
 detailed_placement

@@ -48,8 +48,11 @@ endef
 # Floorplan
 floorplan: $(FLOW_RESULTS)/2_2_floorplan_macro.def
 
+# Of the synthesis results only the area sizes the floorplan; the rest holds run times.
 $(FLOW_WORK)/floorplan.sha256: $(FLOW_NETLIST) FORCE
-	$(call stamp,$(FLOW_NETLIST) $(RELEASE_SYNTH_DIR)/results.txt $(FLOW_SDC) flow/config.mk flow/floorplan.tcl $(wildcard flow/pins*.tcl),$(FLOW_SETTINGS))
+	mkdir -p $(FLOW_WORK)
+	echo "area $(call synth_area,$(RELEASE_SYNTH_DIR))" > $(FLOW_WORK)/synth_area.txt
+	$(call stamp,$(FLOW_NETLIST) $(FLOW_WORK)/synth_area.txt $(FLOW_SDC) flow/config.mk flow/floorplan.tcl $(wildcard flow/pins*.tcl),$(FLOW_SETTINGS))
 
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_RESULTS)/2_2_floorplan_macro.def &: $(FLOW_WORK)/floorplan.sha256
 	mkdir -p $(FLOW_RESULTS)
@@ -285,8 +288,8 @@ $(FIGURES_DIR)/clock_%.tsv: $(FLOW_FINAL_DEF) scripts/block_figures.tcl $(FLOW_S
 	  $(ROUTER_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/block_figures.tcl > $(FIGURES_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(FIGURES_DIR)/$*.log; exit 1; }
 
-.PHONY: route-image feed-points block-checks check-clocks check-utilization check-vt-mix report-leakage
-block-checks: check-clocks check-utilization check-vt-mix report-leakage
+.PHONY: route-image feed-points block-checks check-clocks check-memory-gates check-utilization check-vt-mix report-leakage
+block-checks: check-clocks check-memory-gates check-utilization check-vt-mix report-leakage
 
 check-clocks: $(FIGURES_DIR)/clock_slow.tsv $(FIGURES_DIR)/clock_fast.tsv
 	python3 scripts/check_clocks.py slow=$(FIGURES_DIR)/clock_slow.tsv fast=$(FIGURES_DIR)/clock_fast.tsv \
@@ -294,6 +297,20 @@ check-clocks: $(FIGURES_DIR)/clock_slow.tsv $(FIGURES_DIR)/clock_fast.tsv
 	if python3 scripts/check_clocks.py slow=tests/cases/clock_late_memory.tsv > $(FLOW_FINAL_DIR)/check_clocks_bad.txt; then \
 	  echo "check_clocks.py passed a memory clocked 95 ps after the flops"; exit 1; fi
 	grep '^FAIL clk_core at slow: skew' $(FLOW_FINAL_DIR)/check_clocks_bad.txt
+
+# Each memory gate against the leaf buffer that drove the same memory in release 3.0 (tests/clocks, tables of
+# scripts/block_figures.tcl on release 3.0's routed blocks). Release 3.0's own table must fail, having no gates.
+MEMORY_CLOCKS_REFERENCE := tests/clocks/memory_clocks_release_3.0_$(GRADE)_slow.tsv
+
+$(FIGURES_DIR)/memory_clocks_slow.tsv: $(FIGURES_DIR)/clock_slow.tsv
+$(FIGURES_DIR)/memory_clocks_fast.tsv: $(FIGURES_DIR)/clock_fast.tsv
+
+check-memory-gates: $(FIGURES_DIR)/memory_clocks_slow.tsv $(FIGURES_DIR)/memory_clocks_fast.tsv
+	python3 scripts/check_memory_gates.py $^ --reference $(MEMORY_CLOCKS_REFERENCE) | tee $(FLOW_FINAL_DIR)/check_memory_gates.txt
+	if python3 scripts/check_memory_gates.py $(MEMORY_CLOCKS_REFERENCE) $(MEMORY_CLOCKS_REFERENCE) \
+	  --reference $(MEMORY_CLOCKS_REFERENCE) > $(FLOW_FINAL_DIR)/check_memory_gates_bad.txt; then \
+	  echo "check_memory_gates.py passed release 3.0's leaf buffers"; exit 1; fi
+	grep -q 'not by a clock gate' $(FLOW_FINAL_DIR)/check_memory_gates_bad.txt
 
 check-utilization: $(FLOW_FINAL_DEF)
 	python3 scripts/check_utilization.py $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) \

@@ -47,6 +47,40 @@ foreach clock {clk_core clk_ctrl} {
 }
 close $table
 
+# Memory clock drivers
+# The cell that drives each memory's clock pin, its delay and output slew, and the slack of its enable: a clock
+# gate's enable is checked against the gate's own clock, setup at the slow corner and hold at the fast one. A
+# buffer has no enable, and its slacks are given as -.
+set drivers [open $out/memory_clocks_$corner.tsv w]
+puts $drivers "memory\tdriver\tcell\tdelay_ps\tslew_ps\tenable_setup_ps\tenable_hold_ps"
+foreach pin [get_pins -hierarchical */clk] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match fakeram* [get_property $cell ref_name]]} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver_pin [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver_pin] != 1} {
+    error "[get_full_name $pin] has no single driver"
+  }
+  set driver [get_cells -of_objects $driver_pin]
+  set master [get_property $driver ref_name]
+  set input_name [expr {[string match ICG* $master] ? "CLK" : "A"}]
+  set input_pin [get_pins -of_objects $driver -filter "lib_pin_name == $input_name"]
+  set delay [expr {[get_property $driver_pin arrival_max_rise] - [get_property $input_pin arrival_max_rise]}]
+  set slew [get_property $pin slew_max_rise]
+  set setup -
+  set hold -
+  if {[string match ICG* $master]} {
+    set enable [get_pins -of_objects $driver -filter "lib_pin_name == ENA"]
+    set setup [format "%.1f" [get_property $enable slack_max]]
+    set hold [format "%.1f" [get_property $enable slack_min]]
+  }
+  puts $drivers [format "%s\t%s\t%s\t%.1f\t%.1f\t%s\t%s" [get_full_name $cell] [get_full_name $driver] $master \
+    $delay $slew $setup $hold]
+}
+close $drivers
+
 # Mean clock arrival at the registers, as the port budgets count from it
 set means [open $out/mean_arrival_$corner.tsv w]
 foreach clock {clk_core clk_ctrl} {

@@ -1,11 +1,11 @@
-# Amber-OFU at 1.25 GHz, compact outline (release 3.0)
+# Amber-OFU at 1.25 GHz, compact outline with gated memory clocks (release 3.1)
 include = ["signoff/amber_ofu_1250.limits.toml", "signoff/parts/block.toml", "signoff/parts/feed_compact.toml"]
 design = "design.json"
 
 [files]
 synth = "build/amber_ofu_1250/synth/amber_ofu.v"
-def = "build/amber_ofu_c_1250/flow/final.def"
-gds = "build/amber_ofu_c_1250/flow/final.gds"
+def = "build/amber_ofu_lp_1250/flow/final.def"
+gds = "build/amber_ofu_lp_1250/flow/final.gds"
 
 # The constraints read the core clock period from CORE_PERIOD_PS, and the Makefile takes it from here.
 [[mode]]
@@ -26,3 +26,9 @@ workload = "test=workload +period_ns=0.8"
 [[goal]]
 figure = "die_area_um2"
 max = 24500
+
+# Workload power: at least 15 % below release 3.0's 65.72 mW at this grade (15.1 % below). The gates in front of the
+# memories stop each macro's clock in the cycles in which its chip enable is low, which is where the saving comes from.
+[[goal]]
+figure = "power_mw"
+max = 55.8
