@@ -95,6 +95,7 @@ foreach net [$block getNets] {
   }
 }
 
+set parents {}
 foreach entry $memories {
   lassign $entry memory gate clock
   lassign [[$memory findITerm clk] getAvgXY] found pin_x pin_y
@@ -115,8 +116,28 @@ foreach entry $memories {
   [$gate findITerm CLK] connect $parent
   $gate setLocation $pin_x $pin_y
   $gate setPlacementStatus PLACED
+  dict set parents [$parent getName] $parent
   utl::report [format "%s clocked through %s from %s, beside leaf %s" [$memory getName] [$gate getName] \
     [$parent getName] [$best getName]]
+}
+
+# Drivers of the gates' nets
+# A memory gate's clock input takes 5.6 fF, several times a leaf buffer's, and it stands at the memory's pin, away
+# from the leaves. A weak driver above the leaves then slows the gate and every leaf beside it, so each driver that
+# now feeds a gate is made at least as strong as the leaf buffers, in its own Vt flavor.
+set strong_drive 12
+foreach {name parent} $parents {
+  foreach iterm [$parent getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> drive flavor] && $drive < $strong_drive} {
+      $driver swapMaster [[ord::get_db] findMaster BUFx${strong_drive}f_ASAP7_75t_$flavor]
+      utl::report "$name: driver [$driver getName] $master made BUFx${strong_drive}f_ASAP7_75t_$flavor"
+    }
+  }
 }
 
 detailed_placement
