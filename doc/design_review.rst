@@ -878,3 +878,63 @@ figures. The last column names the test or run that now covers each row.
        cycle.
      - The memory gates' unit proof, which assumes nothing about reset;
        the locked bench's reset runs
+
+Power recovery layout review
+----------------------------
+
+The change as built (the specification's sections *Clock gating and scan*
+and *Memory clock gates (release 3.1)*, the interface notes' section
+*Memory clocks (release 3.1)*, the RTL change and the clock-tree hook) got a
+second review, given only the statement of work and those. It read the RTL
+gate by gate against release 3.0's, ran six runs of the bench, and read the
+sign-off and memory-gate reports of the first layout with every gate. It
+found no register that changes value in any cycle, reset cycles included,
+and no read data used from a cycle without a read. Rows P5 to P8 are its
+findings, all in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P5
+     - The specification said that a memory gate's enable has most of a
+       cycle of setup because its clock comes from above the leaf buffer.
+       That clock arrives earlier than the enable's launch clock, so setup
+       loses the leaf delay: the current stores' enables had 33.0 and
+       42.5 ps at SS at 1.125 GHz.
+     - low
+     - The section now says that setup loses the leaf delay and hold gains
+       it, and that the current stores' enables are the tightest.
+     - ``make check-memory-gates`` (clock-gating setup and hold of every
+       memory gate at SS and FF), sign-off's slack check
+   * - P6
+     - The rule "a gate in front of registers without a reset stays shut in
+       reset" is false: such a gate passes its own enable in reset, and
+       older gates that open in reset clock registers without a reset.
+     - low
+     - Reworded: the new gates in front of registers without a reset have
+       their reset input tied low and pass only their own enable, so those
+       registers load in exactly the cycles in which they loaded before.
+     - The locked bench's reset runs; equivalence of the netlist with the
+       RTL
+   * - P7
+     - The interface notes pointed to memory clock arrivals in the
+       integration notes, which had no release 3.1 section.
+     - low
+     - The integration notes give release 3.1's insertion, skew and memory
+       gates.
+     - Run record power-1
+   * - P8
+     - The register table gave 8 flops behind ``u_descriptor_gate``, which
+       clocks 34, and the other gates also clock registers beyond the
+       groups listed, so the saving rests on the listed groups only.
+     - low
+     - The table names the listed registers, and the text names the others
+       and says that the saving leaves them out.
+     - ``make enable-shares``; sign-off's power figure, which counts every
+       register

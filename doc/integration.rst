@@ -570,3 +570,78 @@ chain passes from one clock branch to another, so a chain's length and its
 polarity (inverting when it holds an odd number of flops) come from the
 spare map and the chain report of the grade's own views, not from release
 2.0's. The spare map marks no spare used.
+
+Release 3.1: gated memory clocks
+--------------------------------
+
+Release 3.1 keeps release 3.0's outline, pins, supply shapes and LEF
+abstract, so it drops into the same slot (``make check-grade-abstracts``
+holds both grades' abstracts to release 3.0's, kept in
+``tests/abstract/release-3.0.lef``). The levels are ``amber_ofu_lp``
+(1.125 GHz) and ``amber_ofu_lp_1250`` (1.25 GHz). Ports, registers,
+protocols, the 1,885-cycle tile, clocks, modes, constraints and port budgets
+are those of release 3.0. What changed is inside: a clock gate in front of
+each memory, opened by the memory's chip enable, and 36 more register gates
+(run power-1).
+
+Power. The workload power falls by about a quarter (estimates, since the
+memory figures rest on abstracts that charge their clock energy on every
+edge; a macro that stops its own clock would save less):
+
+============================== ============== ============== ============== ==============
+Figure                         3.1, 1.125 GHz 3.0, 1.125 GHz 3.1, 1.25 GHz  3.0, 1.25 GHz
+============================== ============== ============== ============== ==============
+Workload power                 47.02 mW       61.26 mW       49.77 mW       65.72 mW
+Memories (with the fixed part) 31.93 mW       45.41 mW       33.14 mW       48.11 mW
+Standard cells                 15.09 mW       15.86 mW       16.63 mW       17.61 mW
+Energy per tile                78.8 nJ        102.7 nJ       75.1 nJ        99.1 nJ
+TT leakage after recovery      1,045.1 uW     1,044.6 uW     1,048.4 uW     1,046.0 uW
+============================== ============== ============== ============== ==============
+
+The supply current the top must provide falls with it. The drop is judged
+with the specification's fixed memory figures, which the gates do not
+change: 0.59 % and 0.87 % (VDD, VSS) at 1.125 GHz, 0.84 % and 0.94 % at
+1.25 GHz, estimates.
+
+Clocks. Each memory's clock pin is now driven by its own gate
+(``ICGx8DC``), which stands where release 3.0 had the memory's leaf buffer,
+and takes 41.7 to 56.7 ps at SS against that buffer's 47.1 to 61.3 ps. Both
+clocks stay within 350 ps of insertion and 80 ps of skew, the memories'
+clock pins counted (the project's clock check):
+
+=============== ============================== ============================== ==============================
+Clock, SS       3.1, 1.125 GHz                 3.1, 1.25 GHz                  3.0 (1.125, 1.25 GHz)
+=============== ============================== ============================== ==============================
+``clk_core``    254.5 to 312.1 ps, skew 57.6   247.2 to 293.9 ps, skew 46.7   250.9 to 294.4, 241.0 to 306.7
+``clk_ctrl``    268.7 to 271.0 ps              289.8 to 296.5 ps              270.3 to 272.9, 271.7 to 275.4
+=============== ============================== ============================== ==============================
+
+At FF, ``clk_core`` spans 145.8 to 186.4 ps and 149.9 to 180.4 ps. The top
+balances its clock to the block's mean arrival at the registers as before;
+sign-off's port skew check holds the port registers within its limits at
+both grades.
+
+Port hold at FF by group, the worse of both modes (``make port-hold``):
+
+=========================== ============ ============ ============ ============
+Ports                       3.1, 1.125   3.0, 1.125   3.1, 1.25    3.0, 1.25
+=========================== ============ ============ ============ ============
+``scan_in`` into the chains 13.4 ps      12.5 ps      14.5 ps      15.8 ps
+``csr_*`` inputs            17.2 ps      16.3 ps      17.7 ps      16.3 ps
+``pix_*`` inputs            19.4 ps      21.2 ps      21.9 ps      22.1 ps
+``vec_tready``              36.0 ps      28.5 ps      32.3 ps      28.7 ps
+``scan_out``                41.3 ps      41.7 ps      43.1 ps      39.6 ps
+``csr_*`` outputs           53.8 ps      54.3 ps      53.9 ps      54.0 ps
+``vec_*`` outputs           50.8 ps      37.6 ps      39.8 ps      36.4 ps
+``pix_tready``              127.1 ps     95.4 ps      68.8 ps      103.5 ps
+=========================== ============ ============ ============ ============
+
+The top's clock at the block's pins must be balanced within 13.4 ps at
+1.125 GHz and 14.5 ps at 1.25 GHz, the smallest figures above.
+
+Chains. Chain 0 holds the ``clk_ctrl`` flops with their spares (111 at
+1.125 GHz, 113 at 1.25 GHz), and chains 1 to 7 hold 1,743 or 1,744 flops
+at 1.125 GHz and 1,744 each at 1.25 GHz. The new gates are not on a chain,
+and their test enable is ``scan_en``, so the memories are clocked in every
+shift cycle as before. Each chain's length and polarity come from the
+grade's own spare map and chain report in its views.

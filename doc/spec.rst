@@ -437,11 +437,13 @@ Clock gating and scan
 
 Clock gates are ICG cells behind ``ofu_clock_gate``, with ``scan_en`` on the
 test enable. A register gate opens while its domain is in reset, so that
-every register behind it sees the synchronous reset. A gate in front of
-registers that have no reset stays shut in reset instead, so that they hold
-their value through it as they did before they were gated (``csr_rdata``
-keeps ``RDATA``, for example). Each macro has a gate of its own, which
-stays shut in reset (see *Memory clock gates*). Every flip-flop becomes a scan
+every register behind it sees the synchronous reset. Of the register gates
+added in release 3.1, those in front of registers that have no reset have
+their reset input tied low: in reset they pass only their own enable, so
+the registers load in exactly the cycles in which they loaded before they
+were gated (``csr_rdata`` keeps ``RDATA`` through a control reset, for
+example). Each macro has a gate of its own, which likewise passes only its
+chip enable in reset (see *Memory clock gates*). Every flip-flop becomes a scan
 flop after the floorplan, and eight chains are stitched by location after
 global placement: chain 0 holds the ``clk_ctrl`` registers and chains 1 to 7
 the ``clk_core`` registers, so no chain crosses clocks. The macros are not on
@@ -1151,10 +1153,12 @@ ungated one would have been clocked with ``ce`` low. No consumer uses it then,
 and assertions in the RTL check it (see the verification notes).
 
 The gate's enable is timed as a clock-gating check against the gate's own
-clock, which is taken from the net above the leaf buffer nearest the
-macro and so arrives before the clock of the registers that drive the
-enable. Setup therefore has most of a cycle to spare and hold gains the leaf
-delay.
+clock. That clock is taken from the net above the leaf buffer nearest the
+macro, so it arrives one leaf delay (about 50 ps at SS) before the clock of
+the registers that drive the enable: setup loses that delay and hold gains
+it. The current stores' enables, which come from the loader and the census
+unit through a few gates, are the tightest, with 33 to 42 ps of setup at SS
+at 1.125 GHz in the first layout with all gates.
 
 By the abstracts' model the gates remove about 13.5 mW at 1.125 GHz and
 15.0 mW at 1.25 GHz: the sum over the eight macros of the clock energy times
@@ -1178,25 +1182,29 @@ the workload's enable shares, measured on the RTL (``make enable-shares``,
 with each group's load enable in ``flow/register_enables.tsv``), put every
 one of them over its gate's cost at both grades:
 
-============================================ ===== ============== ================
-Registers                                    Flops Enable high    Gate
-============================================ ===== ============== ================
-``u_loader.high_data``, ``high_address``      72    4.1 %          ``u_high_data_gate``
+============================================ ===== ============== ==========================
+Registers listed                             Flops Enable high    Gate
+============================================ ===== ============== ==========================
+``u_loader.high_data``, ``high_address``     72    4.1 %          ``u_high_data_gate``
 ``u_census`` pixel ``current`` (four)        96    17.1 %         ``u_current_gate``
 ``u_csr.csr_rdata``                          32    0.0 %          ``u_read_data_gate``
 ``u_loader.error_count``                     16    0.0 %          ``u_error_count_gate``
 ``u_output.tiles_done``                      16    0.1 %          ``u_tiles_done_gate``
 ``best_key`` of each lane (20)               260   45.0 to 46.5 % ``u_best_key_gate``
 ``u_loader.slot_cost_limit``                 10    0.1 %          ``u_slot_cost_limit_gate``
-``u_fetch.read_step`` and the group fields   8     17.1 %         ``u_descriptor_gate``
+``u_fetch.read_step``                        8     17.1 %         ``u_descriptor_gate``
 ``u_median.words_written``                   8     4.2 %          ``u_words_written_gate``
 ``u_output.read_count``, ``written_count``   18    13.0 %         two gates
 ``u_scheduler.issued_count``                 9     13.0 %         ``u_issued_count_gate``
 ``u_loader.beat_index``, ``reference_count`` 17    17.1 %         ``u_beat_index_gate``
 ``u_census.level0_fill_address``             8     8.3 %          ``u_level0_fill_gate``
-============================================ ===== ============== ================
+============================================ ===== ============== ==========================
 
-That is 36 new gates, as two pairs of groups share an enable. By the
-release 3.0 power report's flop power, less each gate's own, they save
-about 0.55 mW at 1.125 GHz and 0.63 mW at 1.25 GHz. The registers keep
-their function in every cycle, reset included.
+That is 36 new gates, as two pairs of groups share an enable. Registers
+with the same enable that the report did not list moved behind the same
+gates: the group fields of ``u_fetch``'s descriptor (26 flops beside
+``read_step``), ``in_reference``, ``return_last`` and
+``level0_fill_word``. By the release 3.0 power report's flop power of the
+listed groups, less each gate's own, the gates save about 0.55 mW at
+1.125 GHz and 0.63 mW at 1.25 GHz, which leaves out those other registers.
+The registers keep their function in every cycle, reset included.

@@ -191,30 +191,82 @@ pixel side and ``vec_tready`` low during a halt, and random seeds. It reads
 "no vector during a halt" as no vector from the dropped or the waiting
 tile, since every halt in it starts with the block idle.
 
+Clock gates (release 3.1)
+-------------------------
+
+The memory gates and the register gates change no port or register in any
+cycle, so the locked bench and the halt bench run unchanged. Three checks of
+the project's own cover what the bench cannot see.
+
+- ``make gate-proofs`` proves on each memory wrapper, with the gate's latch
+  modelled and the core clock a free input, that the macro's clock pin rises
+  once in a core cycle whose chip enable or ``scan_en`` is high at the
+  cycle's rising edge, and never in another cycle. Nothing is assumed about
+  reset. Both proofs close by property-directed reachability in about a
+  second, and the same proof fails on a copy of the wrapper whose enable is
+  registered one cycle late (``tests/cases/memory_gate_late.patch``).
+- Assertions in the RTL check that read data is taken only one cycle after
+  a read of the same macro. Each consumer checks its capture against its own
+  request of the cycle before, and the top checks that every request is a read
+  of that macro (chip enable high, write enable low) in the same cycle:
+
+  ================== ============================== =====================================
+  Consumer           Capture                        Read, one cycle before
+  ================== ============================== =====================================
+  ``u_fetch``        bank word, predictor word      ``bank_rd``, ``pred_rd``
+  ``u_census``       current store word             ``cur_rd``
+  ``u_median``       vector store 1 word            ``med_rd`` with ``med_grant``
+  ``u_output``       vector store 0 word (skid)     ``out_rd`` with ``out_grant``
+  ================== ============================== =====================================
+
+  The locked bench (in the sign-off and in ``make sim``) and the halt bench
+  run them. ``make capture-assertion-case`` runs ``back_to_back`` on a copy
+  whose census unit takes store words a cycle late
+  (``tests/cases/capture_late.patch``), which must fail with the census
+  unit's assertion. Inside a burst of back-to-back reads a late capture still
+  follows some read, so it is caught at the end of the burst.
+- ``make enable-shares`` measures the register groups' enable shares on the
+  workload run of the RTL, and ``make enable-shares-case`` shows the script
+  failing on a table that names a signal the run does not have.
+
+The netlist with all 128 gates was proved equal to the RTL with ``scan_en``
+held at 0 (synthesis and sign-off's equivalence check), and to release
+3.0's RTL as well, which shows that the gates changed no function.
+
 Known gaps
 ----------
 
-Four mutants survive in the sign-off's draw of the locked RTL (release
-2.1's, the same draw as the ECO levels' in release 2.1 and as the compact
-levels' in release 3.0): mutants 30, 101 and 105, which also survived in
-release 2.0's draw, and mutant 15, bit 3 stuck at 1 on the write port of
-pair 3 into level-1 column 6 of the current window in ``ofu_decimator``. No test can catch any of them, and the
-sign-off's own proof of mutant 15 stopped at its bound of eight frames. The
-argument below says why no port sequence can make any of the four change an
-output. The make target ``mutant-proofs`` proves it on the units, which it
-takes from the RTL with the clock gates as enables, every input free and a
-start from zeros. Each proof also runs on a bad variant, on which it must
-find a counterexample. In run *mutant-proofs: unit proofs of the four
-surviving mutants* all eight proofs closed and none was undecided: mutant 15
+Release 3.1's RTL moved the sign-off's draw (the same draw at both levels,
+run power-1). Three mutants survive it: mutant 30 of the
+median and mutant 107 of the scheduler, which are release 3.0's mutants 30
+and 105 (the same change, renumbered), and mutant 112, new in this draw:
+``u_decimator.ref_quad_valid`` stuck at 1 in the write enable of
+``ref_upper_quad``. Release 3.0's mutant 101 of the loader is now number 102,
+which the sign-off sets aside by its own rule, and mutant 15 of the
+decimator is proved equivalent by the sign-off itself. The bars hold with 29
+of 30 and 18 of 20 caught. No test can catch any of the survivors. The make
+target ``mutant-proofs`` proves release 3.0's four (15, 30, 101 and 105 by
+their changes) on the units, which it takes from the RTL with the clock gates
+as enables, every input free and a start from zeros, and each proof also
+runs on a bad variant, on which it must find a counterexample. On release
+3.1's RTL (run power-1) all eight proofs closed and none was undecided: mutant 15
 matches the RTL of the decimator and pair 3 never selects its port into
 column 6, mutant 101 matches the RTL of the loader, mutant 105 that of the
 scheduler except in ``grp_level[1]`` between group starts, the fetch and
 census units ignore that bit there, and mutant 30 matches the RTL of the
 median, whose network then never stalls. The median proofs hold while vector
 store 1 refuses the unit for at most three cycles in a row, and fail at four.
+Mutant 112 has no proof in the make targets and stays listed. It writes the
+upper quad row also on quad-start cycles, which the next valid cycle
+overwrites before any read. A unit proof run outside the make targets, with
+reset and ``scan_en`` held low, found that it changes no output from a start
+of zeros; without that constraint the proof finds a reset that falls between
+a quad start and its valid with an odd row next, which the whole design does
+not produce because reference rows restart at row 0 after a core reset. That
+last step is argued, not proved.
+
 The step from the units to the whole design, that bound included, is the
-argument below, not a proof. The decimator is the same in the release and
-the patched RTL.
+argument below, not a proof.
 
 - ``ofu_decimator``, pair 3's port into level-1 column 6: the port is never
   enabled. Pair 3 meets column 6 only at window column 14, which a word of
@@ -247,7 +299,8 @@ the patched RTL.
 The loader's assertions can fire before reset when the bench starts the
 design from a random two-state state (seen in a probe during release 2.1;
 the twelve runs start from the simulator's own initial state and do not
-show it). The RTL is locked, so this stays a known gap.
+show it). Release 3.1 changes the RTL only for the clock gates, so this
+stays a known gap.
 
 The bench does not wrap ``TILES_DONE``, and checks BUSY and SLOTS only
 when the block is quiet. Two framing errors in consecutive core cycles cannot
