@@ -35,6 +35,7 @@ are rebuilt only from their own commits.
 | 2.0 | 3c0882a | `amber_ofu`, `amber_ofu_1250` | `make signoff-grades RELEASE=1` | run release-2.0 ([runs/release-2.0.rst](runs/release-2.0.rst)) |
 | 2.1 | f9b07bd | `amber_ofu_eco2`, `amber_ofu_1250_eco2` (metal-only ECOs on 2.0's layouts) | `make signoff-grades ECO=1 RELEASE=1` | run release-2.1 ([runs/release-2.1.rst](runs/release-2.1.rst)) |
 | 3.0 | 01afcb2 | `amber_ofu_c`, `amber_ofu_c_1250` (compact outline, new full-layer base) | `make signoff-grades RELEASE=1` | run release-3.0 ([runs/release-3.0.rst](runs/release-3.0.rst)) |
+| 3.1 | 3ed6146 | `amber_ofu_lp`, `amber_ofu_lp_1250` (clock gates in front of the memories, in release 3.0's outline) | `make signoff-grades RELEASE=1` | run release-3.1 ([runs/release-3.1.rst](runs/release-3.1.rst)) |
 
 ## Targets and results
 
@@ -85,10 +86,16 @@ run power-1.
 
 ## Status
 
-Release 3.1's development build (run power-1) gave SIGNOFF PASS for
-`amber_ofu_lp` and `amber_ofu_lp_1250` with 28 checks passed each, both
-power goals met, and every own check passed. The release command on a
-clean checkout of the release commit follows, as run release-3.1. Nothing is
+Release 3.1 is signed off for both grades (run release-3.1, on commit
+3ed6146, 2026-12-25, 50 min 29 s): `amber_ofu_lp` and `amber_ofu_lp_1250`
+each gave SIGNOFF PASS with 29 checks passed, in the normal run and under
+the release bars, with both power goals met. Every own check of both
+levels (among them the memory gate check, the power report with the
+standard cells' bound, the capture-assertion case, the rail, spare and
+chain checks, the scan shift and the halt bench), `make views` of both with
+its checks, the checks between the grades (the abstracts against release
+3.0's among them), the mutant proofs (8 of 8) and the memory gate proofs
+passed. Both final DEFs equal run power-1's byte for byte. Nothing is
 listed in `signoff/pending`. Release 3.0 stays signed off by run
 release-3.0 and is rebuilt from its commit 01afcb2.
 
