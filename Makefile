@@ -79,11 +79,12 @@ include tests/capture/capture.mk
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and settings, the grade's period among them, and is rewritten only
-# when they change, so a stage is redone when its inputs' content changes, not their dates. $(1): files, $(2): settings.
+# when they change, so a stage is redone when its inputs' content changes, not their dates. Each make writes its
+# own temporary file, because CI's lanes check the same stamp at once. $(1): files, $(2): settings.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' '$(2)' 'core period $(CORE_PERIOD_PS) ps'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); printf '%s\n' '$(2)' 'core period $(CORE_PERIOD_PS) ps'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "$@: inputs changed"; fi
 endef
 
 .PHONY: FORCE

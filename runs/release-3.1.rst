@@ -6,8 +6,12 @@ rows of ``amber_ofu_lp`` and ``amber_ofu_lp_1250`` written by the
 development build of the same sources and flow) and its run record,
 power-1, were committed before the run. The release command ran as the
 README gives it, without ``--record``, so that the normal runs and the runs
-under the release bars compared against the committed record. Only
-documents were committed after it.
+under the release bars compared against the committed record. After it
+only documents were committed, and one change of the Makefile's content
+stamps: CI on the next commit failed once when two of its lanes rewrote the
+synthesis stamp at the same moment (``mv: cannot stat
+'build/synth/inputs.sha256.new'``), so each make now writes a temporary file
+of its own. The stamps' content, and so every result, is unchanged.
 
 The command, in a fresh clone of commit 3ed6146 beside the lock's source,
 with an empty build folder and an empty home folder, on 15 cores::
