@@ -189,9 +189,8 @@ capture-assertion case, the memory gate proofs and the enable-share case.
 Last, `check-outline-rules` holds each outline's rule against the other
 outline. Each of the project's own checks is also run on a bad case of its
 own (in `tests/cases/`, or made from a built file), which it must reject.
-`.ci/run` took 591 s in a clean clone of commit f60e7d3, with an empty
-home folder, on 15 cores, at the lowest priority beside a sign-off run (31
-checks passed).
+`.ci/run` took 309 s in a clean clone of commit 35a62df, with an empty
+home folder, on 15 cores (31 checks passed).
 
 The ECO scripts of releases 1.2 and 2.1 (`scripts/eco_*.py`,
 `flow/eco*.tcl`, `scripts/splice_routes.py`, `scripts/compare_*.py`) are
