@@ -25,6 +25,10 @@ of an ICG (gated) or to a clock port (free). A chain whose sinks fall in more th
 once, as mixed. With a sign-off table (sta.tsv) of hold at the fast corner, the worst and median slack
 of each family's endpoints are given. A sink on a logic input is followed through the logic to the
 registers, ports and macros that it reaches, and these are its endpoints.
+
+With --memories, the memory-input chains are also counted by the memories that they reach, so that a chain
+before a fork into two memories is counted once, under both. With a LEF (--lef) the buffers' area is given, and
+with sign-off's power table of the instances (--power) their power.
 """
 
 import argparse
@@ -448,11 +452,70 @@ def read_slacks(path):
     return slacks
 
 
+def memory_name(instance):
+    """Memory wrapper of a macro instance, such as u_ref_bank0 for u_ref_bank0.u_macro."""
+    return instance.rsplit(".", 1)[0] if instance.endswith(".u_macro") else instance
+
+
+def read_areas(paths):
+    areas, macro = {}, None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["SIZE"] and macro is not None:
+                    areas[macro] = float(words[1]) * float(words[3])
+                elif words[:1] == ["END"] and len(words) > 1 and words[1] == macro:
+                    macro = None
+    if not areas:
+        raise NetlistError(f"no cell sizes in {' '.join(paths)}")
+    return areas
+
+
+def read_powers(path):
+    powers = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header[:1] != ["instance"] or "total_w" not in header:
+            raise NetlistError(f"{path} has no instance and total_w columns")
+        column = header.index("total_w")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise NetlistError(f"{path}:{number}: {len(fields)} fields, {len(header)} expected")
+            powers[fields[0]] = float(fields[column])
+    return powers
+
+
+def write_memories(path, graph, memory_buffers, memory_pins, areas, powers):
+    with open(path, "w") as out:
+        out.write("memories\tbuffers\tpins\tarea_um2\tpower_uw\n")
+        for memories in sorted(memory_buffers, key=lambda key: (len(key), key)):
+            buffers = memory_buffers[memories]
+            area = power = "-"
+            if areas is not None:
+                missing = [graph.master(buffer) for buffer in buffers if graph.master(buffer) not in areas]
+                if missing:
+                    raise NetlistError(f"no LEF size of {missing[0]}")
+                area = f"{sum(areas[graph.master(buffer)] for buffer in buffers):.2f}"
+            if powers is not None:
+                missing = [buffer for buffer in buffers if buffer not in powers]
+                if missing:
+                    raise NetlistError(f"no power row of {missing[0]}")
+                power = f"{sum(powers[buffer] for buffer in buffers) * 1e6:.2f}"
+            out.write(f"{'+'.join(memories)}\t{len(buffers)}\t{len(memory_pins[memories])}\t{area}\t{power}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", help="flat gate-level Verilog")
     parser.add_argument("--sta", help="sign-off table (sta.tsv) of hold at the fast corner")
     parser.add_argument("--list", help="write one line per hold-buffer chain to this file")
+    parser.add_argument("--memories", help="write the memory-input buffers by the memories they reach to this file")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files of the cells, for the buffers' area")
+    parser.add_argument("--power", help="sign-off's power table of the instances (instances.tsv)")
     args = parser.parse_args()
 
     try:
@@ -478,6 +541,8 @@ def main():
 
     buffers_by_family = defaultdict(int)
     chains_by_family = defaultdict(int)
+    memory_buffers = defaultdict(list)
+    memory_pins = defaultdict(set)
     endpoints_by_family = defaultdict(set)
     listing = []
     try:
@@ -487,6 +552,10 @@ def main():
                 raise NetlistError(f"hold chain from net {root} reaches no pin")
             families = {classify(graph, source, sink, branches) for sink in sinks}
             family = families.pop() if len(families) == 1 else "mixed"
+            if family == "memory input":
+                memories = tuple(sorted({memory_name(instance) for instance, pin in sinks}))
+                memory_buffers[memories].extend(buffers)
+                memory_pins[memories] |= {f"{instance}/{pin}" for instance, pin in sinks}
             buffers_by_family[family] += len(buffers)
             chains_by_family[family] += 1
             ends = set()
@@ -530,6 +599,15 @@ def main():
         with open(args.list, "w") as out:
             out.write("family\tbuffers\tsource\tendpoints\n")
             out.write("\n".join(listing) + "\n")
+
+    if args.memories:
+        try:
+            areas = read_areas(args.lef) if args.lef else None
+            powers = read_powers(args.power) if args.power else None
+            write_memories(args.memories, graph, memory_buffers, memory_pins, areas, powers)
+        except (OSError, NetlistError, ValueError) as error:
+            print(f"FAIL {error}")
+            return 1
 
     failed = False
     if total != holds:
