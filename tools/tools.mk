@@ -57,6 +57,9 @@ endef
 # Plusargs that make a simulation write every signal to a VCD file; $(1): the file
 simulation_dump = -vcd $(1)
 
+# Options that start every instance of a module from a random two-state state; $(1): seed, $(2): module
+simulation_random_start = --two-state=random:$(1) --two-state-module $(2)
+
 # Four-state simulation of a file list, for the reset check
 FOUR_STATE_SIM := tools/sim4.sh
 
