@@ -76,6 +76,7 @@ include tests/scan/scan.mk
 include tests/proofs/proofs.mk
 -include tests/halt/halt.mk
 include tests/capture/capture.mk
+-include tests/loader/loader.mk
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and settings, the grade's period among them, and is rewritten only

@@ -233,40 +233,194 @@ The netlist with all 128 gates was proved equal to the RTL with ``scan_en``
 held at 0 (synthesis and sign-off's equivalence check), and to release
 3.0's RTL as well, which shows that the gates changed no function.
 
+Mutant proofs
+-------------
+
+``make mutant-proofs`` proves on the units that the mutants which no test
+can catch cannot change an output. ``tests/proofs/derive.py`` takes each
+unit from ``rtl/`` at run time, turns every clock gate into an enable (open
+with its enable, its reset or ``scan_en``, as the gate is) and makes the
+mutants and the bad variants by replacing exact lines of the RTL, so a change
+to those lines stops the run instead of leaving a stale mutant. Each job is
+an sby proof that runs ABC's register correspondence and then PDR, which has
+no depth bound, so a pass holds in every cycle. Unless a job says otherwise,
+every input is free, ``rst`` and ``scan_en`` included, and the registers
+start from zeros. Every proof also runs on a bad variant, or with a looser
+bound, on which it must find a counterexample. An undecided job fails the
+target like a failed one.
+
+Mutant 112 of the decimator holds ``ref_quad_valid`` at 1 in the write
+enable of ``ref_upper_quad``. The upper quad row is then also written when
+the gate opens without a valid row, which happens in the start cycle of the
+next row and in reset. A start cycle writes the same sums that the valid
+cycle before it wrote, so nothing changes while rows follow each other. The
+one difference comes from a reset in the start cycle of an upper row: the RTL
+never writes that row's sums, while the mutant writes them in reset, and a
+lower row folded next would read them. The mutant is therefore harmless if
+the first level 1 reference row that the decimator folds into level 2 after
+a core reset is an upper one. We prove that it is row 0, on the loader and
+the decimator together, and take it as given in the mutant's proof:
+
+- ``m112_restart`` takes ``ofu_loader`` and ``ofu_decimator`` from the RTL
+  as the top wires them, with ``scan_en`` low, every other input of the
+  loader free, reset free and every register powering up to any value. It
+  proves that ``ref_quad_row`` is 0 in the first cycle after a core reset in
+  which ``ref_quad_valid`` is high. A cycle with ``rst`` high sets a flag,
+  and the next cycle with ``ref_quad_valid`` high, in reset or not, is
+  checked and clears it (``tests/proofs/row_restart.sv``). Its bad variant
+  keeps the loader's tile and beat position through a reset, and there the
+  first row after the reset is row 16.
+- ``m112`` compares the mutant with the RTL at every decimator output in
+  every cycle, with ``scan_en`` low and reset free, and assumes the same
+  restart of the RTL's ``ref_quad_valid`` and ``ref_quad_row``. Without the
+  assumption (task ``loose``) the proof finds the reset of the earlier unit
+  proof, in the start cycle of row 0 with row 1 folded next. With
+  ``ref_quad_valid`` also stuck at 1 in the write enable of
+  ``ref_level2_pixel`` (task ``bad``) it fails because a reset in the start
+  cycle of a lower row then writes ``ref_level2_data``.
+
+In simulation the first fold after every core reset of ``reset_core``,
+``reset_both`` and ``workload`` was row 0 as well (a probe bound into the
+decimator, outside the make targets).
+
+``make mutant-proofs`` on the RTL of release 3.1 closed with ``mutant
+proofs: 10 of 10 proved, 13 of 13 variants failed as they must`` after
+142 s with four jobs, as in the table, and two other runs of the same RTL
+took 141 and 152 s. Frames are sby's steps of the PDR traces, which need
+not be the shortest. Those of m105_census/bad and m15/bad moved by up to
+three between the runs, the others stayed.
+
+================ ========================================================== ================= =====
+Job              Claim                                                      Result            Time
+================ ========================================================== ================= =====
+m101/mutant      Mutant 101 matches the RTL at every loader output          proved            3 s
+m101/bad         The same, with the next tile reading the beat index        fails in frame 4  6 s
+                 register
+m105/mutant      Mutant 105 matches the RTL at every scheduler output, and  proved            1 s
+                 ``grp_level[1]`` only while ``grp_start`` is high
+m105/bad         The same, with a level 0 start loading level 2             fails in frame 5  2 s
+m105_fetch/rtl   No ``ofu_fetch`` output depends on ``grp_level[1]`` while  proved            2 s
+                 ``grp_start`` is low (``pred_addr`` only with ``pred_rd``)
+m105_fetch/bad   The same, with the level taken a cycle after the start     fails in frame 3  3 s
+m105_census/rtl  No ``ofu_census`` output depends on ``grp_level[1]`` while proved            79 s
+                 ``grp_start`` is low
+m105_census/bad  The same, with the level taken a cycle after the start     fails in frame 10 139 s
+m30/mutant       Mutant 30 matches the RTL at every median output, port     proved            12 s
+                 refused for at most three cycles in a row
+m30/bad          The same, with finished words moving a cycle late          fails in frame 23 51 s
+m30/loose        The same as m30/mutant, refused for up to four cycles      fails in frame 23 44 s
+m30_stall/rtl    The median never holds a result in a stalled network       proved            1 s
+m30_stall/bad    The same, with the late move                               fails in frame 21 2 s
+m30_stall/loose  The same, refused for up to four cycles                    fails in frame 21 3 s
+m15/mutant       Mutant 15 matches the RTL at every decimator output        proved            27 s
+m15/bad          The same, with the bit stuck on pair 1's port              fails in frame 21 20 s
+m15_column6/rtl  Pair 3 never selects its port into level 1 column 6        proved            3 s
+m15_column6/bad  The same for pair 1                                        fails in frame 17 4 s
+m112_restart/rtl After a core reset the first reference row folded into     proved            4 s
+                 level 2 is row 0 (loader and decimator, any power-up
+                 state)
+m112_restart/bad The same, with the tile and beat position kept through a   fails in frame 7  5 s
+                 reset
+m112/mutant      Mutant 112 matches the RTL at every decimator output,      proved            18 s
+                 given the restart
+m112/loose       The same, without the restart                              fails in frame 12 15 s
+m112/bad         The same, with the stuck bit also in the level 2 row's     fails in frame 14 17 s
+                 write enable
+================ ========================================================== ================= =====
+
+PDR found the invariant of m112_restart in frame 33 (39 and 41 in the other
+runs) and that of m112 in frame 8, after register correspondence had settled
+all but one of m112's fourteen output comparisons.
+
+Random start state
+------------------
+
+A bench that starts the design from a random two-state state (the
+simulator's random start on every instance of ``amber_ofu``) must hold the
+design's assertions off until its first reset has acted. They are disabled
+only while ``rst`` is high, and before any reset the state is arbitrary, so
+16 assertions of the top and seven units fired before the first reset in
+such runs, the loader's bank-grant assertion among them. The locked bench
+and the halt bench hold ``rst_core_n`` low from time zero and start from the
+simulator's own initial state, in which the synchronizers hold every unit in
+reset, so they check from their first reset on without a hold.
+
+``make loader-assertion-case`` runs such a bench,
+``tests/loader/ofu_loader_checks_tb.sv`` (top ``ofu_loader_checks_tb``). It
+turns off every assertion of the design at time zero, runs 400 core cycles
+with both resets high and random ``pix_tvalid``, ``pix_tlast``,
+``pix_tdata`` and ``vec_tready``, then asserts both resets for 20 core
+cycles. After ten of them, when both synchronizers and the synchronous
+resets have acted, it turns the assertions on again. After the release it
+sets ``CTRL.ENABLE`` where the run sends tiles, and does one thing. The grant
+is that of the reference banks, forced on the top's net. In
+``tests/cases/loader_pair_room.patch`` the loader takes a reference beat
+that pushes a third pair write, and in ``tests/cases/loader_ready_twice.patch``
+``pix_tready`` may stay high two cycles running.
+
+========================= ============================ ===================== ==============================
+Run                       Design                       After the first reset Must show
+========================= ============================ ===================== ==============================
+``quiet``, seeds 1 to 8   RTL                          two tiles             no error at all
+``grant``, seed 1         RTL                          grant forced high for ``ofu_loader: bank write
+                                                       a cycle               granted with nothing pending``
+``pair_overflow``, seed 1 ``loader_pair_room.patch``   grant forced low, one ``ofu_loader: pair queue
+                                                       tile                  overflow``
+``ready_twice``, seed 1   ``loader_ready_twice.patch`` one tile              ``ofu_loader: current beat
+                                                                             while its previous high word
+                                                                             is pending``
+``quiet`` without the     RTL, bench with              two tiles             a loader assertion before the
+hold, seeds 1 to 8        ``loader_unheld.patch``                            first reset, on one seed at
+                                                                             least
+========================= ============================ ===================== ==============================
+
+A firing run must show its message as the first loader assertion after the
+assertions are turned on, and none before, and every run must reach its end.
+No port input can fire the pair-count or the high-pending assertion, because
+a reference beat is refused at a pair count of two and ``pix_tready`` is
+never high two cycles running, so those two run on broken copies. Run by
+hand on the released RTL, the same two runs are quiet (with the grant held
+low the loader stops after 86 beats). The target passes in 9 s. Without the
+hold the bank-grant assertion fires before the first reset on seeds 1, 2, 5,
+7 and 8, and other units fire on seeds 1 to 5 and 8. On seed 7 the random
+state of the core synchronizer makes a one-cycle reset, and the assertion
+fires at the edge that ends it, because ``disable iff`` reads ``rst`` after
+that edge while the values checked are still from before the reset acted.
+The target fails when no seed fires without the hold (shown with seed 6
+alone).
+
+The hold belongs to the bench because no flag that a reset was seen can
+reach the assertions in every bench. Synthesis keeps every register, so a
+flag in the RTL would become a scan flop, and it also rejects an assertion
+whose action writes a variable. A checker bound into ``ofu_loader`` from the
+design description's bench files fails the sign-off's design check
+(``bench/inside``), and the sign-off's simulator supports none of the
+property operators (``until``, ``always``, unbounded repetition) that could
+say the same without a flag. The RTL and its assertions are unchanged.
+
 Known gaps
 ----------
 
 Release 3.1's RTL moved the sign-off's draw (the same draw at both levels,
-run power-1). Three mutants survive it: mutant 30 of the
-median and mutant 107 of the scheduler, which are release 3.0's mutants 30
-and 105 (the same change, renumbered), and mutant 112, new in this draw:
-``u_decimator.ref_quad_valid`` stuck at 1 in the write enable of
-``ref_upper_quad``. Release 3.0's mutant 101 of the loader is now number 102,
-which the sign-off sets aside by its own rule, and mutant 15 of the
+run power-1). Three mutants survive it: mutant 30 of the median and mutant
+107 of the scheduler, which are release 3.0's mutants 30 and 105 (the same
+change, renumbered), and mutant 112 of the decimator, new in this draw
+(``u_decimator.ref_quad_valid`` stuck at 1 in the write enable of
+``ref_upper_quad``). Release 3.0's mutant 101 of the loader is now number
+102, which the sign-off sets aside by its own rule, and mutant 15 of the
 decimator is proved equivalent by the sign-off itself. The bars hold with 29
-of 30 and 18 of 20 caught. No test can catch any of the survivors. The make
-target ``mutant-proofs`` proves release 3.0's four (15, 30, 101 and 105 by
-their changes) on the units, which it takes from the RTL with the clock gates
-as enables, every input free and a start from zeros, and each proof also
-runs on a bad variant, on which it must find a counterexample. On release
-3.1's RTL (run power-1) all eight proofs closed and none was undecided: mutant 15
-matches the RTL of the decimator and pair 3 never selects its port into
-column 6, mutant 101 matches the RTL of the loader, mutant 105 that of the
-scheduler except in ``grp_level[1]`` between group starts, the fetch and
-census units ignore that bit there, and mutant 30 matches the RTL of the
-median, whose network then never stalls. The median proofs hold while vector
-store 1 refuses the unit for at most three cycles in a row, and fail at four.
-Mutant 112 has no proof in the make targets and stays listed. It writes the
-upper quad row also on quad-start cycles, which the next valid cycle
-overwrites before any read. A unit proof run outside the make targets, with
-reset and ``scan_en`` held low, found that it changes no output from a start
-of zeros; without that constraint the proof finds a reset that falls between
-a quad start and its valid with an odd row next, which the whole design does
-not produce because reference rows restart at row 0 after a core reset. That
-last step is argued, not proved.
+of 30 and 18 of 20 caught. No test can catch any of the survivors. ``make
+mutant-proofs`` proves on the units that none of them can change an output,
+and the same for mutants 15 and 101 of release 3.0's draw (section *Mutant
+proofs*), but the sign-off still counts mutant 112 as a survivor. The
+proofs start from zeros, except ``m112_restart``, so registers without a
+reset that power up to other values are not covered.
 
-The step from the units to the whole design, that bound included, is the
-argument below, not a proof.
+For mutant 112 the step from the units to the whole design is the restart
+proof, which takes the decimator's inputs from the loader as the top does
+and leaves the loader's own inputs free. Both jobs hold ``scan_en`` low, in
+the functional mode. For the other mutants the step, the median's bound
+included, is the argument below, not a proof.
 
 - ``ofu_decimator``, pair 3's port into level-1 column 6: the port is never
   enabled. Pair 3 meets column 6 only at window column 14, which a word of
@@ -296,11 +450,12 @@ argument below, not a proof.
   while a median runs. The stall logic, which coverage also lists as the one
   branch not taken in ``ofu_median``, is therefore never used in this design.
 
-The loader's assertions can fire before reset when the bench starts the
-design from a random two-state state (seen in a probe during release 2.1;
-the twelve runs start from the simulator's own initial state and do not
-show it). Release 3.1 changes the RTL only for the clock gates, so this
-stays a known gap.
+The assertions of every unit can fire before the first reset when a bench
+starts the design from a random two-state state and does not hold them
+(section *Random start state*). The locked bench would need such a hold if
+it were ever run from a random start, and it cannot be given one. The
+sign-off starts only netlists from random states, and they carry no
+assertions.
 
 The bench does not wrap ``TILES_DONE``, and checks BUSY and SLOTS only
 when the block is quiet. Two framing errors in consecutive core cycles cannot

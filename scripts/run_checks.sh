@@ -44,7 +44,7 @@ run_lane 1125 place check-floorplan check-rails check-spares-placed check-placed
 run_lane 1250 place check-floorplan check-rails check-spares-placed check-placed equiv-placed signoff-early &
 run_lane 1125/full place check-floorplan check-rails &
 run_lane 1125 search-test xreset check-grade-limits halt-bench halt-bench-case capture-assertion-case gate-proofs \
-  enable-shares-case &
+  enable-shares-case loader-assertion-case &
 wait
 run_lane 1125 check-outline-rules
 

@@ -136,13 +136,70 @@ MUTANT_15 = (LEVEL1_WRITE, stuck_bit3(3), 'mutant 15')
 # Pair 1 writes the mean of column 6 in every odd window row of the tile.
 BAD_15 = (LEVEL1_WRITE, stuck_bit3(1), 'bad variant of 15')
 
+LEVEL2_WRITE = """\
+    if (ref_quad_valid) begin
+      for (int pair = 0; pair < 16; pair++) begin
+        if (ref_quad_row[0]) begin
+          ref_level2_pixel[pair] <= rounded_mean(ref_upper_quad[pair], ref_quad_sum[pair]);
+        end else begin
+          ref_upper_quad[pair] <= ref_quad_sum[pair];
+        end
+      end
+    end
+"""
+
+# Mutant 112 takes ref_quad_valid as 1 in the write enable of ref_upper_quad alone, so the upper quad row is also
+# written whenever the gate is open without a valid row: in quad start cycles and in reset.
+MUTANT_112 = (LEVEL2_WRITE, """\
+    for (int pair = 0; pair < 16; pair++) begin
+      if (ref_quad_valid && ref_quad_row[0]) begin
+        ref_level2_pixel[pair] <= rounded_mean(ref_upper_quad[pair], ref_quad_sum[pair]);
+      end
+      if (!ref_quad_row[0]) begin
+        ref_upper_quad[pair] <= ref_quad_sum[pair];
+      end
+    end
+""", 'mutant 112')
+
+# The same stuck bit in the level 2 row's write enable too. A reset between the start of a lower row and its valid
+# cycle then writes ref_level2_data, which the RTL leaves alone.
+BAD_112 = (LEVEL2_WRITE, """\
+    for (int pair = 0; pair < 16; pair++) begin
+      if (ref_quad_row[0]) begin
+        ref_level2_pixel[pair] <= rounded_mean(ref_upper_quad[pair], ref_quad_sum[pair]);
+      end else begin
+        ref_upper_quad[pair] <= ref_quad_sum[pair];
+      end
+    end
+""", 'bad variant of 112')
+
 DECIMATOR_PORTS = "module ofu_decimator (\n"
 
 DECIMATOR_BUSY = "assign busy = ref_sum_valid || ref_look_valid || ref_quad_start || ref_quad_valid;"
 
+# A loader whose tile and beat position survive a core reset, so that reference rows go on from where the reset
+# found them.
+LOADER_RESET = """\
+    if (rst) begin
+      tile_active     <= 1'b0;
+      discard         <= 1'b0;
+"""
+
+BEAT_POSITION_RESET = """\
+    if (rst) begin
+      beat_index      <= '0;
+      in_reference    <= 1'b0;
+      reference_count <= 8'(-CURRENT_BEATS);
+    end else begin
+"""
+
+STALE_ROWS = [(LOADER_RESET, "    if (rst) begin\n      discard         <= 1'b0;\n", 'stale rows'),
+              (BEAT_POSITION_RESET, "    if (rst) begin\n    end else begin\n", 'stale rows')]
+
 UNITS = {
     'loader': ('ofu_loader', {
         'gold': ('gold', []),
+        'stale': ('gold', STALE_ROWS),
         'mutant': ('mutant', [(LOADER_CHAIN, MUTANT_101, 'mutant 101')]),
         'bad': ('mutant', [(LOADER_CHAIN, BAD_101, 'bad variant of 101'),
                            ("index           = first_beat ? 9'd0 : beat_index;", 'index           = beat_index;',
@@ -167,6 +224,8 @@ UNITS = {
         'gold': ('gold', []),
         'mutant': ('mutant', [MUTANT_15]),
         'bad': ('mutant', [BAD_15]),
+        'mutant112': ('mutant', [MUTANT_112]),
+        'bad112': ('mutant', [BAD_112]),
     }),
     'census': ('ofu_census', {
         'gold': ('gold', []),
@@ -193,12 +252,19 @@ SELECT_LOGIC = (DECIMATOR_BUSY, DECIMATOR_BUSY + """
   end""", 'select port')
 
 
+# It also shows the level 1 reference row that it folds into level 2, and the cycle that folds it.
+FOLD_PORT = (DECIMATOR_PORTS,
+             DECIMATOR_PORTS + "  output logic         fold_valid,\n  output logic [4:0]   fold_row,\n", 'fold port')
+FOLD_LOGIC = (DECIMATOR_BUSY, DECIMATOR_BUSY + "\n  assign fold_valid = ref_quad_valid;"
+              "\n  assign fold_row   = ref_quad_row;", 'fold port')
+
+
 def derive(rtl, out, unit, module, variant, role, edits):
     text = (rtl / f'{module}.sv').read_text()
     if unit == 'median':
         edits = [STALL_PORT, STALL_LOGIC] + edits
     if unit == 'decimator':
-        edits = [SELECT_PORT, SELECT_LOGIC] + edits
+        edits = [SELECT_PORT, SELECT_LOGIC, FOLD_PORT, FOLD_LOGIC] + edits
     for old, new, what in edits:
         text = replace_once(text, old, new, what)
     text = ungate(text, module)
@@ -242,23 +308,25 @@ def header_lines(name, unit_ports, params, extra=(), skip=(), generic=()):
     return lines
 
 
-def miter(text, unit, out, special=None, skip=(), driven=None, extra=(), generic=(), body=()):
+def miter(text, unit, out, special=None, skip=(), driven=None, extra=(), generic=(), body=(), top=None, checks=()):
     """The RTL unit against its mutant, every output compared in every cycle unless special says otherwise."""
     special = special or {}
+    top = top or f'{unit}_miter'
     unit_ports = [port for port in ports(text, f'{unit}_gold') if port[2] not in skip]
-    lines = header_lines(f'{unit}_miter', unit_ports, parameters(text, f'{unit}_gold'), extra,
+    lines = header_lines(top, unit_ports, parameters(text, f'{unit}_gold'), extra,
                          driven or {}, generic)
     lines += [f'  logic {width} {port};' for direction, width, port in unit_ports if port in (driven or {})]
     lines += list(body)
     lines += declarations(unit_ports, ('gold', 'mutant'))
     lines.append(instance(f'{unit}_gold', 'gold', unit_ports, 'gold'))
     lines.append(instance(f'{unit}_mutant', 'mutant', unit_ports, 'mutant'))
+    lines += list(checks)
     lines.append('  always @* begin')
     for direction, width, name in unit_ports:
         if direction == 'output':
             lines += special.get(name, [f'    assert ({name}_gold == {name}_mutant);'])
     lines += ['  end', 'endmodule']
-    (out / f'{unit}_miter.sv').write_text('\n'.join(lines) + '\n')
+    (out / f'{top}.sv').write_text('\n'.join(lines) + '\n')
 
 
 def level_reader(text, unit, out):
@@ -300,6 +368,61 @@ def column6_reader(text, unit, out):
     (out / f'{unit}_column6.sv').write_text('\n'.join(lines) + '\n')
 
 
+def connections(top, module):
+    """Port to net of the one instance of a module in the top."""
+    found = re.findall(r'^\s*' + module + r'\s+(?:#\(.*?\)\s*)?\w+\s*\((.*?)\);', top, flags=re.M | re.S)
+    if len(found) != 1:
+        fail(f'the top has {len(found)} instances of {module}, not one')
+    return dict((port, ' '.join(net.split())) for port, net in PIN.findall(found[0]))
+
+
+def pair_top(rtl, loader, decimator, out):
+    """Loader and decimator wired as in the top, scan_en low and every other input free, with the restart of
+    reference rows after a core reset asserted on the decimator's fold row."""
+    top = (rtl / 'amber_ofu.sv').read_text()
+    units = [('loader_gold', 'loader', ports(loader, 'loader_gold'), connections(top, 'ofu_loader')),
+             ('decimator_gold', 'decimator', ports(decimator, 'decimator_gold'), connections(top, 'ofu_decimator'))]
+    common = {}
+    for module, label, unit_ports, nets in units:
+        for port in ('clk', 'rst', 'scan_en'):
+            if common.setdefault(port, nets.get(port)) != nets.get(port):
+                fail(f'the loader and the decimator are not on the same {port}')
+    rename = {net: port for port, net in common.items()}
+
+    # ports that only the derived units have are left on nets of their own names
+    ends = {}
+    for module, label, unit_ports, nets in units:
+        for direction, width, port in unit_ports:
+            if port not in nets:
+                if direction == 'input':
+                    fail(f'{label}: input {port} is not connected in the top')
+                nets[port] = port
+            if not re.fullmatch(r'\w+', nets[port]):
+                fail(f'{label}: port {port} is on "{nets[port]}", not on a net')
+            ends.setdefault(nets[port], []).append((direction, width))
+
+    inputs, wires = ['  input logic clk', '  input logic rst'], []
+    for net, net_ends in ends.items():
+        if net in rename:
+            continue
+        widths = set(width for direction, width in net_ends)
+        if len(widths) != 1:
+            fail(f'net {net} has ends of different widths')
+        if any(direction == 'output' for direction, width in net_ends):
+            wires.append(f'  logic {widths.pop()} {net};')
+        else:
+            inputs.append(f'  input logic {widths.pop()} {net}')
+    lines = ['// written by tests/proofs/derive.py', 'module restart_pair (', ',\n'.join(inputs), ');',
+             '  logic scan_en;', "  assign scan_en = 1'b0;"]
+    lines += wires
+    for module, label, unit_ports, nets in units:
+        pins = [f'.{port}({rename.get(nets[port], nets[port])})' for direction, width, port in unit_ports]
+        lines.append(f'  {module} {label} ({", ".join(pins)});')
+    lines.append('  row_restart check (.clk(clk), .rst(rst), .fold_valid(fold_valid), .fold_row(fold_row));')
+    lines.append('endmodule')
+    (out / 'restart_pair.sv').write_text('\n'.join(lines) + '\n')
+
+
 def main():
     if len(sys.argv) != 3:
         fail('usage: derive.py RTL_DIR OUT_DIR')
@@ -320,8 +443,18 @@ def main():
           body=['  grant_bound #(.MAX_REFUSED(MAX_REFUSED)) port (.clk(clk), .request(request), .grant(med_grant));'])
     for unit in ('fetch', 'census'):
         level_reader(texts[unit, 'gold'], unit, out)
-    miter(texts['decimator', 'gold'], 'decimator', out, skip={'mean_select_column6'})
+    miter(texts['decimator', 'gold'], 'decimator', out, skip={'mean_select_column6', 'fold_valid', 'fold_row'})
     column6_reader(texts['decimator', 'gold'], 'decimator', out)
+    # Mutant 112 in the functional mode, reset free: the fold ports are not compared, and the restart of reference
+    # rows, proved on the loader and decimator together, is assumed of the RTL's.
+    miter(texts['decimator', 'gold'], 'decimator', out, top='decimator_quad', skip={'mean_select_column6'},
+          driven={'scan_en'}, generic=[('RESTART', 1)], body=["  assign scan_en = 1'b0;"],
+          special={'fold_valid': [], 'fold_row': []},
+          checks=['  if (RESTART) begin : restart',
+                  '    row_restart #(.ASSUME(1)) check (.clk(clk), .rst(rst), .fold_valid(fold_valid_gold), '
+                  '.fold_row(fold_row_gold));',
+                  '  end'])
+    pair_top(rtl, texts['loader', 'gold'], texts['decimator', 'gold'], out)
 
 
 if __name__ == '__main__':

@@ -1,5 +1,5 @@
-# Unit proofs: mutants 15, 30, 101 and 105 of the mutant check cannot change an output, and the memory clock gates
-# clock each macro in exactly the cycles that sample its chip enable
+# Unit proofs: mutants 15, 30, 101, 105 and 112 of the mutant check cannot change an output, and the memory clock
+# gates clock each macro in exactly the cycles that sample its chip enable
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 

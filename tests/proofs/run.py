@@ -19,6 +19,13 @@ RUNS = [
     ('m30', 'loose', 'fail', 'as m30, port refused for up to 4 cycles in a row'),
     ('m30', 'mutant', 'pass', 'mutant 30 of ofu_median matches the RTL at every output in every cycle, '
                               'port refused for at most 3 cycles in a row'),
+    ('m112', 'mutant', 'pass', 'mutant 112 of ofu_decimator matches the RTL at every output in every cycle, '
+                               'scan_en low, reset free, reference rows restarting as m112_restart proves'),
+    ('m112', 'loose', 'fail', 'as m112, reference rows free after a reset'),
+    ('m112', 'bad', 'fail', 'as m112, ref_quad_valid also stuck at 1 in the write enable of ref_level2_pixel'),
+    ('m112_restart', 'rtl', 'pass', 'ofu_loader and ofu_decimator as in the top, scan_en low, any power-up state: '
+                                    'the first level 1 reference row folded into level 2 after a core reset is row 0'),
+    ('m112_restart', 'bad', 'fail', 'as m112_restart, a loader whose tile and beat position survive a core reset'),
     ('m15', 'bad', 'fail', 'as m15, the same bit stuck on the port of pair 1, which writes the mean of column 6'),
     ('m15', 'mutant', 'pass', 'mutant 15 of ofu_decimator matches the RTL at every output in every cycle'),
     ('m101', 'bad', 'fail', 'as m101, the next tile reading the beat index register'),
