@@ -102,6 +102,14 @@ export TNS_END_PERCENT = 100
 export SPARE_PITCH = 20
 export SPARE_PLAN_REACH = 18.5
 export SPARE_SNAP_LIMIT = 3
+# A cluster with no free spot within the snap limit is shifted up to half the pitch, which keeps it beside the
+# registers it is for. Where even that finds none, the step stops.
+export SPARE_SHIFT_LIMIT = 10
+# Clusters that each group of dense registers needs within the planned reach, at least one of them of the group's
+# own region. Release 3.0 had 14 beside the control registers (112 gates within 20 um) at both grades. Release
+# 3.1's 1.125 GHz placement packed those registers tighter and put the loader's in the channels and beside a
+# memory, where the lattice alone gave 11 within 20 um and no loader cluster.
+export SPARE_DENSE_MIN_CLUSTERS = 14
 export SPARE_GAP_SITES = 2
 export SPARE_CELLS = nand2=NAND2x1_ASAP7_75t_R nor2=NOR2x1_ASAP7_75t_R inv=INVx1_ASAP7_75t_R inv=INVx1_ASAP7_75t_R \
 	ao22=AO22x1_ASAP7_75t_R oa22=OA22x2_ASAP7_75t_R xor2=XOR2x2_ASAP7_75t_R \
@@ -126,8 +134,22 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L
 export CTS_BALANCE_STEP = 20
 
+# Memory clock plan and hold before the memory forks (flow/cts.tcl)
+# The plan keeps 50 ps of setup at SS, in the placement estimate, at the memory pins and the gates' enables, the
+# band that leakage recovery keeps, and puts no memory more than 8 ps before its launchers at FF. One memory gate
+# a net: with all four banks and a store on one net, its 28 fF of gate inputs put two banks 16 ps after their
+# launchers at FF in the fastest flavor (run respin-1, attempt 2).
+export MEMORY_PLAN_SETUP_GUARD = 50
+export MEMORY_PLAN_EARLY_LIMIT = 8
+export MEMORY_FORK_BUFFER = BUFx2_ASAP7_75t_R
+export MEMORY_GATES_PER_NET = 1
+
 # Repair after the tree
-# The router's timer read hold at the fast corner up to 10.9 ps more optimistic than sign-off on the routed block
-# (run margin-1), and a repair to 10 ps left scan-in pins at +1.9 ps, so hold is repaired to 18 ps.
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to the specification's 25 ps at sign-off plus the router's largest optimism near the worst
+# paths, measured endpoint by endpoint on release 3.1's layouts (run respin-1): 21.0 ps at 1.125 GHz, so 50 ps,
+# and 4.8 ps at 1.25 GHz, so 30 ps. A repair to 50 ps at 1.25 GHz also sped up the write-data paths into the
+# memories and nearly doubled their hold buffers (attempt 2). Hold is repaired to 18 ps: near the worst endpoints
+# the router's timer read hold at most 8.7 ps more optimistic than sign-off (14.4 ps at any endpoint), and a
+# repair to 10 ps left scan-in pins at +1.9 ps in run margin-1.
+export SETUP_SLACK_MARGIN = $(if $(filter 800,$(CORE_PERIOD_PS)),30,50)
 export HOLD_SLACK_MARGIN = 18

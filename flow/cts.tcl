@@ -95,7 +95,10 @@ foreach net [$block getNets] {
   }
 }
 
+# A net takes at most MEMORY_GATES_PER_NET gates: with all four banks and a store on one net, that net's 28 fF of
+# gate inputs put the banks 16 ps after their launchers at FF in the fastest flavor (run respin-1, attempt 2).
 set parents {}
+set gate_counts {}
 foreach entry $memories {
   lassign $entry memory gate clock
   lassign [[$memory findITerm clk] getAvgXY] found pin_x pin_y
@@ -104,7 +107,10 @@ foreach entry $memories {
   foreach leaf $leaves {
     lassign $leaf driver leaf_clock x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$leaf_clock eq $clock && ($best eq "" || $distance < $best_distance)} {
+    set loaded [expr {[dict exists $gate_counts [[$driver findITerm A] getNet]] ?
+      [dict get $gate_counts [[$driver findITerm A] getNet]] : 0}]
+    if {$leaf_clock eq $clock && $loaded < $::env(MEMORY_GATES_PER_NET)
+        && ($best eq "" || $distance < $best_distance)} {
       set best $driver
       set best_distance $distance
     }
@@ -117,6 +123,7 @@ foreach entry $memories {
   $gate setLocation $pin_x $pin_y
   $gate setPlacementStatus PLACED
   dict set parents [$parent getName] $parent
+  dict incr gate_counts $parent
   utl::report [format "%s clocked through %s from %s, beside leaf %s" [$memory getName] [$gate getName] \
     [$parent getName] [$best getName]]
 }
@@ -174,12 +181,196 @@ source $::env(FLOW_SDC_FILE)
 # shift mode at 5 ns, and the functional period would only pull repair onto them.
 set_false_path -setup -from [get_ports scan_en]
 
-# Repair, setup at the slow corner and hold at the fast one
+# Memory clock plan
+# A memory's clock that follows the registers launching into its pins at FF costs hold delay on every pin, since the
+# abstracts ask for 50 ps of hold at every corner; an earlier one costs setup at its pins and at its gate's enable.
+# Each memory takes the earliest clock that keeps MEMORY_PLAN_SETUP_GUARD (ps) of setup at SS at its pins and
+# enable, and comes at most MEMORY_PLAN_EARLY_LIMIT (ps) before its launchers' median at FF, which bounds what it
+# adds to the skew. The steps are finer than a tree stage: the gate's Vt flavor, the flavor of the driver above it,
+# and last the net one stage up. Without a choice that keeps the guard, the one with the most setup is taken.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 estimate_parasitics -placement
+
+proc worst_slack_of {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+set plan_guard $::env(MEMORY_PLAN_SETUP_GUARD)
+set early_limit $::env(MEMORY_PLAN_EARLY_LIMIT)
+set plan [open $::env(RESULTS_DIR)/../memory_clock_plan.tsv w]
+puts $plan [join {memory gate_cell launchers launch_median_ps clock_fast_ps offset_ps setup_ps guard} \t]
+foreach entry $memories {
+  lassign $entry memory gate clock
+  set macro [$memory getName]
+  set clock_pin [get_pins $macro/clk]
+  set inputs [lsearch -all -inline -not -exact [get_pins $macro/* -filter "direction == input"] $clock_pin]
+  set launch_pins {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {![get_property $start is_port] && [string match *DF* [get_property [get_cells -of_objects $start] ref_name]]} {
+      lappend launch_pins [get_pins -of_objects [get_cells -of_objects $start] -filter "lib_pin_name == CLK"]
+    }
+  }
+  if {[llength $launch_pins] == 0} {
+    utl::error FLW 943 "$macro has no launching register"
+  }
+  set checked [concat $inputs [get_pins [$gate getName]/ENA]]
+
+  # Trials: the gate's net or the net one tree stage above it, the flavor of that net's driver as built or SLVT, and
+  # the gate's own flavor. The launchers' median is taken again in each trial, since the driver may clock some.
+  set clock_input [$gate findITerm CLK]
+  set options [list [$clock_input getNet]]
+  foreach iterm [[$clock_input getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set above [[[$iterm getInst] findITerm A] getNet]
+      if {![dict exists $gate_counts $above] || [dict get $gate_counts $above] < $::env(MEMORY_GATES_PER_NET)} {
+        lappend options $above
+      }
+    }
+  }
+  set best ""
+  regexp {^(.*_ASAP7_75t_)} [[$gate getMaster] getName] -> stem
+  foreach net $options {
+    if {[$clock_input getNet] ne $net} {
+      $clock_input disconnect
+      $clock_input connect $net
+      estimate_parasitics -placement
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set driver_masters [list ""]
+    if {$driver ne ""} {
+      set built [[$driver getMaster] getName]
+      regsub {_ASAP7_75t_\w+$} $built {_ASAP7_75t_SL} fastest
+      set driver_masters [lsort -unique [list $built $fastest]]
+    }
+    foreach driver_master $driver_masters {
+      if {$driver ne ""} {
+        $driver swapMaster [[ord::get_db] findMaster $driver_master]
+      }
+      foreach flavor {R L SL} {
+        $gate swapMaster [[ord::get_db] findMaster ${stem}$flavor]
+        set launch [lsort -real [lmap pin $launch_pins {get_property $pin arrival_min_rise}]]
+        set median [lindex $launch [expr {[llength $launch] / 2}]]
+        set offset [expr {[get_property $clock_pin arrival_min_rise] - $median}]
+        set setup [worst_slack_of $checked]
+        set fits [expr {$setup >= $plan_guard && $offset >= -$early_limit}]
+        if {$best eq "" || ($fits && (!$best_fits || $offset < [lindex $best 1] - 1.0))
+            || (!$fits && !$best_fits && $setup > [lindex $best 2])} {
+          set best [list $flavor $offset $setup $net $driver $driver_master $median]
+          set best_fits $fits
+        }
+      }
+      if {$driver ne ""} {
+        $driver swapMaster [[ord::get_db] findMaster $built]
+      }
+    }
+  }
+  lassign $best flavor offset setup net driver driver_master median
+  $gate swapMaster [[ord::get_db] findMaster ${stem}$flavor]
+  if {[$clock_input getNet] ne $net} {
+    $clock_input disconnect
+    $clock_input connect $net
+  }
+  if {$net ne [lindex $options 0]} {
+    dict incr gate_counts [lindex $options 0] -1
+    dict incr gate_counts $net
+  }
+  if {!$best_fits} {
+    utl::warn FLW 944 [format "%s: no trial keeps %.1f ps of setup and comes at most %.1f ps early; kept %s with %.1f ps" \
+      $macro $plan_guard $early_limit ${stem}$flavor $setup]
+  }
+  if {$driver ne "" && [[$driver getMaster] getName] ne $driver_master} {
+    $driver swapMaster [[ord::get_db] findMaster $driver_master]
+    utl::report "$macro: driver [$driver getName] made $driver_master"
+  }
+  if {$net ne [lindex $options 0]} {
+    foreach iterm [$net getITerms] {
+      set above [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} [[$above getMaster] getName] -> drive kind] \
+          && $drive < $strong_drive} {
+        $above swapMaster [[ord::get_db] findMaster BUFx${strong_drive}f_ASAP7_75t_$kind]
+      }
+    }
+    utl::report "$macro: gate moved up to [$net getName]"
+  }
+  estimate_parasitics -placement
+  set launch [lsort -real [lmap pin $launch_pins {get_property $pin arrival_min_rise}]]
+  set median [lindex $launch [expr {[llength $launch] / 2}]]
+  set offset [expr {[get_property $clock_pin arrival_min_rise] - $median}]
+  puts $plan [join [list $macro ${stem}$flavor [llength $launch_pins] [format %.1f $median] \
+    [format %.1f [get_property $clock_pin arrival_min_rise]] [format %.1f $offset] [format %.1f $setup] \
+    [expr {$best_fits ? "kept" : "short"}]] \t]
+  utl::report [format "%s: gate %s, fast clock %.1f ps from its launchers' median, setup %.1f ps" $macro \
+    ${stem}$flavor $offset $setup]
+}
+close $plan
+
+# Repair, setup at the slow corner and hold at the fast one
 repair_timing_helper -setup
+
+# Hold delay before the forks into two memories
+# A write-data bit of banks 0 and 2, of banks 1 and 3 or of the current stores reaches both memories from one net,
+# and hold repair would buffer each memory pin on its own. Where every pin of such a net is short of the hold
+# margin, buffers go on the net before the fork, until the pin with the most hold slack reaches the margin or setup
+# at the pins would fall under MEMORY_PLAN_SETUP_GUARD. Repair then adds what the later memory needs alone.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set fork_buffer $::env(MEMORY_FORK_BUFFER)
+set fork_nets 0
+set fork_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  set owners {}
+  set driven 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set driven 0
+      break
+    }
+    lappend loads [get_pins [$iterm getName /]]
+    dict set owners [[$iterm getInst] getName] 1
+  }
+  if {!$driven || [dict size $owners] < 2 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set count 0
+  while {$count < 8} {
+    set best_hold -1e9
+    foreach pin $loads {
+      set best_hold [expr {max($best_hold, [get_property $pin slack_min])}]
+    }
+    if {$best_hold >= $hold_margin || [worst_slack_of $loads] < $plan_guard + 20} {
+      break
+    }
+    set name "hold_fork[incr fork_buffers]"
+    insert_buffer -net [$net getName] -buffer_cell $fork_buffer -buffer_name $name -net_name ${name}_net
+    incr count
+  }
+  if {$count > 0} {
+    incr fork_nets
+  }
+}
+utl::report "Hold delay before memory forks: $fork_buffers buffers on $fork_nets nets"
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

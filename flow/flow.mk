@@ -184,26 +184,27 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_WORK)/route.sha256
 
 # Leakage recovery
 # LVT and SLVT cells go back to RVT where timing keeps these guard bands (ps) on top of the SDC's uncertainty.
-# The router's timer read setup at SS up to 12.2 ps and hold at FF up to 10.9 ps more optimistic than sign-off on
-# the same routed block, endpoint by endpoint (run margin-1), so release 1.1 took bands of 15 and 12 ps. From
-# release 2.0 the setup band is 30 ps: a metal-only fix can neither put a faster Vt back nor resize a cell, so
-# recovery leaves it about 15 ps more setup on every path (design review B2). Insertion and skew keep 10 ps
-# below their limits of 350 and 80 ps.
-RECOVER_SETUP_GUARD := 30
-RECOVER_HOLD_GUARD := 12
+# On release 3.1's routed blocks the router's timer read setup at SS up to 23.1 ps (1.125 GHz) and 14.0 ps
+# (1.25 GHz) more optimistic than sign-off, endpoint by endpoint (run respin-1, make timer-spread), and hold at FF
+# up to 14.4 ps. The extraction makes the difference: with sign-off's parasitics the two timers agree within 0.4 ps.
+# The setup band is the specification's sign-off target of 25 ps plus that 23.1 ps, rounded up to 50 ps, and the
+# hold band covers the 14.4 ps. Insertion and skew keep 10 ps below their limits of 350 and 80 ps.
+RECOVER_SETUP_GUARD := 50
+RECOVER_HOLD_GUARD := 15
 RECOVER_LATENCY_LIMIT := 340
 RECOVER_SKEW_LIMIT := 70
 RECOVER_SETTINGS = setup=$(RECOVER_SETUP_GUARD) hold=$(RECOVER_HOLD_GUARD) latency=$(RECOVER_LATENCY_LIMIT) skew=$(RECOVER_SKEW_LIMIT)
 RECOVER_DIR := $(FLOW_WORK)/recover
 RECOVER_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+VT_LEFS_ALL = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(VT_LEFS)
 VT_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 recover: $(FLOW_RESULTS)/5_route.def
 
 $(FLOW_WORK)/recover.sha256: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$< constraints/func.sdc constraints/shift.sdc flow/recover_leakage.tcl scripts/check_vt_twins.py \
-	  $(RECOVER_RC_RULES),$(FLOW_SETTINGS) $(RECOVER_SETTINGS))
+	$(call stamp,$< constraints/func.sdc constraints/shift.sdc flow/recover_leakage.tcl \
+	  scripts/check_vt_twins.py $(RECOVER_RC_RULES),$(FLOW_SETTINGS) $(RECOVER_SETTINGS))
 
 $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route.def &: $(FLOW_WORK)/recover.sha256
 	python3 scripts/check_vt_twins.py $(VT_LEFS) > $(FLOW_WORK)/check_vt_twins.txt || { cat $(FLOW_WORK)/check_vt_twins.txt; exit 1; }
@@ -288,8 +289,27 @@ $(FIGURES_DIR)/clock_%.tsv: $(FLOW_FINAL_DEF) scripts/block_figures.tcl $(FLOW_S
 	  $(ROUTER_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/block_figures.tcl > $(FIGURES_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(FIGURES_DIR)/$*.log; exit 1; }
 
-.PHONY: route-image feed-points block-checks check-clocks check-memory-gates check-utilization check-vt-mix report-leakage
-block-checks: check-clocks check-memory-gates check-utilization check-vt-mix report-leakage
+.PHONY: route-image feed-points block-checks check-clocks check-memory-gates check-utilization check-vt-mix report-leakage \
+	check-hold-buffers
+block-checks: check-clocks check-memory-gates check-utilization check-vt-mix report-leakage check-hold-buffers
+
+# Hold buffers by cause, in all and on the memory inputs, against release 3.0's counts at the grade (specification,
+# release 3.2), with the memory-input buffers by the memories that they reach. The check must also fail with
+# limits one below the block's own counts.
+HOLD_BUFFER_LIMITS := $(if $(filter 1250,$(GRADE)),2332 847,2397 894)
+
+check-hold-buffers: $(FLOW_FINAL_NETLIST)
+	python3 scripts/hold_buffer_families.py $(FLOW_FINAL_NETLIST) --memories $(FLOW_FINAL_DIR)/hold_buffers_by_memory.tsv \
+	  --lef $(wordlist 2,4,$(VT_LEFS_ALL)) --max-total $(word 1,$(HOLD_BUFFER_LIMITS)) \
+	  --max-memory $(word 2,$(HOLD_BUFFER_LIMITS)) | tee $(FLOW_FINAL_DIR)/check_hold_buffers.txt
+	cat $(FLOW_FINAL_DIR)/hold_buffers_by_memory.tsv
+	total=$$(awk '$$1 == "total" {print $$2}' $(FLOW_FINAL_DIR)/check_hold_buffers.txt); \
+	memory=$$(awk '$$1 == "memory" && $$2 == "input" {print $$3}' $(FLOW_FINAL_DIR)/check_hold_buffers.txt); \
+	if python3 scripts/hold_buffer_families.py $(FLOW_FINAL_NETLIST) --max-total $$((total - 1)) \
+	  --max-memory $$((memory - 1)) > $(FLOW_FINAL_DIR)/check_hold_buffers_bad.txt; then \
+	  echo "hold_buffer_families.py passed limits one below the block's counts"; exit 1; fi; \
+	grep "^FAIL $$total hold buffers in all, above the limit of $$((total - 1))" $(FLOW_FINAL_DIR)/check_hold_buffers_bad.txt; \
+	grep "^FAIL $$memory hold buffers on memory inputs" $(FLOW_FINAL_DIR)/check_hold_buffers_bad.txt
 
 check-clocks: $(FIGURES_DIR)/clock_slow.tsv $(FIGURES_DIR)/clock_fast.tsv
 	python3 scripts/check_clocks.py slow=$(FIGURES_DIR)/clock_slow.tsv fast=$(FIGURES_DIR)/clock_fast.tsv \
@@ -348,13 +368,19 @@ $(FIGURES_DIR)/port_hold.tsv: $(FIGURES_DIR)/port_hold_func.tsv $(FIGURES_DIR)/p
 	awk -F'\t' 'FNR == 1 {next} !($$1 in slack) || $$2 < slack[$$1] {slack[$$1] = $$2; line[$$1] = $$0; if (!($$1 in seen)) {order[++count] = $$1; seen[$$1] = 1}} \
 	  END {print "ports\tslack_ps\tmode\tstartpoint"; for (i = 1; i <= count; i++) print line[order[i]]}' $^ | tee $@
 
-# Spare cells against their map: placement, ties, scan chains and reach. The check must also reject a spare moved
-# by one site, and a map and layout without one channel's clusters.
-# $(1): layout, $(2): folder for the reports and the cases, $(3): spare map
+# Spare cells against their map, and the map against the plan: placement, ties, scan chains, reach, every planned
+# cluster present, and the clusters beside the control and loader registers. The check must also reject a spare
+# moved by one site, a map and layout without one channel's clusters, a plan, map and layout without the loader's
+# clusters, and a map and layout without one cluster of the plan.
+# $(1): layout, $(2): folder for the reports and the cases, $(3): spare map, $(4): spare plan
+SPARE_DENSE_GROUPS = control=$(word 1,$(SPARE_NEAR_PATTERNS)) loader=$(word 2,$(SPARE_NEAR_PATTERNS))
+SPARE_DENSE_ARGS = --dense $(SPARE_DENSE_GROUPS) \
+	--dense-min-clusters $(call outline_setting,$(OUTLINE),SPARE_DENSE_MIN_CLUSTERS)
 define check_spares
 	mkdir -p $(2)/spare_cases
-	python3 scripts/check_spares.py --map $(3) --def $(1) --lef $(FLOW_LEFS) | tee $(2)/check_spares.txt
-	python3 tests/cases/spare_cases.py --map $(3) --def $(1) --lef $(FLOW_LEFS) --out $(2)/spare_cases
+	python3 scripts/check_spares.py --map $(3) --plan $(4) --def $(1) --lef $(FLOW_LEFS) $(SPARE_DENSE_ARGS) \
+	  | tee $(2)/check_spares.txt
+	python3 tests/cases/spare_cases.py --map $(3) --plan $(4) --def $(1) --lef $(FLOW_LEFS) --out $(2)/spare_cases
 	if python3 scripts/check_spares.py --map $(3) --def $(2)/spare_cases/spare_moved.def --lef $(FLOW_LEFS) \
 	  > $(2)/check_spares_moved.txt; then echo "check_spares.py passed a spare moved by one site"; exit 1; fi
 	grep '^FAIL placement: spare_c0_nand2_0 moved' $(2)/check_spares_moved.txt
@@ -362,15 +388,24 @@ define check_spares
 	  --def $(2)/spare_cases/spare_channel_removed.def --lef $(FLOW_LEFS) > $(2)/check_spares_channel.txt; then \
 	  echo "check_spares.py passed a layout without one channel's clusters"; exit 1; fi
 	grep '^FAIL reach' $(2)/check_spares_channel.txt
+	if python3 scripts/check_spares.py --map $(2)/spare_cases/spare_loader_removed.tsv \
+	  --plan $(2)/spare_cases/spare_loader_removed_plan.tsv --def $(2)/spare_cases/spare_loader_removed.def \
+	  --lef $(FLOW_LEFS) $(SPARE_DENSE_ARGS) > $(2)/check_spares_loader.txt; then \
+	  echo "check_spares.py passed a layout without the loader's clusters"; exit 1; fi
+	grep '^FAIL dense: no loader cluster' $(2)/check_spares_loader.txt
+	if python3 scripts/check_spares.py --map $(2)/spare_cases/spare_cluster_absent.tsv --plan $(4) \
+	  --def $(2)/spare_cases/spare_cluster_absent.def --lef $(FLOW_LEFS) > $(2)/check_spares_absent.txt; then \
+	  echo "check_spares.py passed a layout without one cluster of the plan"; exit 1; fi
+	grep '^FAIL plan: cluster [0-9]* (.*) of the plan is not in the map' $(2)/check_spares_absent.txt
 	rm -f $(2)/spare_cases/*.def
 endef
 
 .PHONY: check-spares check-spares-placed
-check-spares: $(FLOW_FINAL_DEF) $(FINAL_SPARE_MAP)
-	$(call check_spares,$(FLOW_FINAL_DEF),$(FLOW_FINAL_DIR),$(FINAL_SPARE_MAP))
+check-spares: $(FLOW_FINAL_DEF) $(FINAL_SPARE_MAP) $(SPARE_PLAN)
+	$(call check_spares,$(FLOW_FINAL_DEF),$(FLOW_FINAL_DIR),$(FINAL_SPARE_MAP),$(SPARE_PLAN))
 
-check-spares-placed: $(FLOW_PLACED_DEF) $(SPARE_MAP)
-	$(call check_spares,$(FLOW_PLACED_DEF),$(CHECK_DIR)/spares,$(SPARE_MAP))
+check-spares-placed: $(FLOW_PLACED_DEF) $(SPARE_MAP) $(SPARE_PLAN)
+	$(call check_spares,$(FLOW_PLACED_DEF),$(CHECK_DIR)/spares,$(SPARE_MAP),$(SPARE_PLAN))
 	$(call check_spares_bunched,$(FLOW_PLACED_DEF),$(CHECK_DIR)/spares,$(SPARE_MAP))
 
 # Figures of the spares for the run records: counts, shares of the cells, area and TT leakage, reach, and the spares

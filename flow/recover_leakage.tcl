@@ -193,6 +193,19 @@ dict for {scene slack} [dict get $before hold] {
   dict set hold_floor $scene [expr {min($slack, $hold_guard)}]
 }
 
+# Memory gates keep the flavor that the clock plan gave them
+set planned {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set planned [[$iterm getInst] getName] 1
+    }
+  }
+}
+
 # Cells on the clock network
 # Every driver of a clock net is a tree buffer, an inverter or a clock gate. They are swapped by levels below.
 set clock_cells {}
@@ -214,7 +227,8 @@ set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[dict exists $clock_cells $name] || [vt_of $master] ni {LVT SLVT} || [physical $master] || [$inst isDoNotTouch]} {
+  if {[dict exists $clock_cells $name] || [dict exists $planned $name] || [vt_of $master] ni {LVT SLVT} \
+      || [physical $master] || [$inst isDoNotTouch]} {
     continue
   }
   if {[$db findMaster [rvt_twin $master]] eq "NULL"} {
@@ -415,7 +429,8 @@ set levels {}
 foreach name [lsort [dict keys $clock_cells]] {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  if {[vt_of $master] ni {LVT SLVT} || [$db findMaster [rvt_twin $master]] eq "NULL" || [$inst isDoNotTouch]} {
+  if {[vt_of $master] ni {LVT SLVT} || [$db findMaster [rvt_twin $master]] eq "NULL" || [$inst isDoNotTouch]
+      || [dict exists $planned $name]} {
     continue
   }
   dict lappend levels [list [clock_of $inst] [height $inst heights]] [list $name $master]

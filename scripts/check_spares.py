@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cells of a placed or routed block against the spare map that the scan stitching writes."""
+"""Spare cells of a placed or routed block against the spare map that the scan stitching writes, and the map against
+the plan of the spares step."""
 
 import argparse
 import re
@@ -67,6 +68,34 @@ def read_map(path):
     if not clusters or not spares:
         raise ValueError(f"{path}: no clusters or no spares")
     return clusters, spares
+
+
+# Plan of the spares step: its clusters and the point each was intended for
+
+def read_plan(path):
+    clusters = {}
+    intended = {}
+    with open(path) as plan:
+        for number, line in enumerate(plan, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if fields[0] == "cluster" and len(fields) == 9:
+                    if fields[1] in clusters:
+                        raise ValueError
+                    clusters[fields[1]] = {"region": fields[2], "box": tuple(float(value) for value in fields[5:9])}
+                elif fields[0] == "intended" and len(fields) == 5:
+                    if fields[2] not in REGIONS or fields[1] in intended:
+                        raise ValueError
+                    intended[fields[1]] = {"region": fields[2], "point": (float(fields[3]), float(fields[4]))}
+                elif fields[0] != "spare":
+                    raise ValueError
+            except ValueError:
+                raise ValueError(f"{path}:{number}: cannot read plan line: {line.strip()}") from None
+    if not intended:
+        raise ValueError(f"{path}: no intended points, so the plan cannot be compared")
+    return clusters, intended
 
 
 # Libraries
@@ -740,6 +769,67 @@ def check_reach(layout, clusters, spares, reach):
     return summary, failures
 
 
+# Every intended cluster placed in the plan, and every planned cluster in the map with its region and box
+def check_plan(clusters, spares, plan):
+    planned, intended = plan
+    failures = []
+    for cluster, entry in sorted(intended.items(), key=lambda item: int(item[0])):
+        if cluster not in planned or planned[cluster]["region"] != entry["region"]:
+            failures.append(f"cluster {cluster} ({entry['region']}) was intended at ({um(entry['point'][0])}, "
+                            f"{um(entry['point'][1])}) and is not in the plan")
+    for cluster, entry in sorted(planned.items(), key=lambda item: int(item[0])):
+        if cluster not in clusters:
+            failures.append(f"cluster {cluster} ({entry['region']}) of the plan is not in the map")
+        elif clusters[cluster]["region"] != entry["region"] or \
+                any(abs(a - b) > 0.0005 for a, b in zip(clusters[cluster]["box"], entry["box"])):
+            failures.append(f"cluster {cluster} is {entry['region']} at {entry['box']} in the plan, "
+                            f"{clusters[cluster]['region']} at {clusters[cluster]['box']} in the map")
+    for cluster in sorted(set(clusters) - set(planned), key=int):
+        failures.append(f"cluster {cluster} ({clusters[cluster]['region']}) of the map is not in the plan")
+    members = Counter(spare["cluster"] for spare in spares.values())
+    for cluster in sorted(set(clusters) - set(members), key=int):
+        failures.append(f"cluster {cluster} ({clusters[cluster]['region']}) has no spares in the map")
+    shifts = [(box_distance(*intended[cluster]["point"], planned[cluster]["box"]), cluster)
+              for cluster in intended if cluster in planned]
+    shift, cluster = max(shifts, default=(0.0, "none"))
+    return f"{len(intended)} clusters intended, {len(planned)} in the plan, {len(clusters)} in the map; largest " \
+        f"distance from an intended point to its cluster {shift:.2f} um (cluster {cluster})", failures
+
+
+# Groups of registers with clusters of their own (the control and the loader's framing registers): each needs a
+# cluster of its own region and a number of clusters within reach of one of its registers.
+def is_gate(kind):
+    return kind != "flop" and kind not in TIES and not kind.startswith("buf")
+
+
+def check_dense(layout, clusters, spares, groups, reach, least):
+    failures = []
+    figures = []
+    gates = Counter(spare["cluster"] for spare in spares.values() if is_gate(spare["kind"]))
+    for region, pattern in groups:
+        near = re.compile(pattern)
+        points = [layout.centre(name) for name, component in layout.components.items()
+                  if name not in spares and near.search(name) and REGISTER.match(component["master"])]
+        if not points:
+            failures.append(f"no register matches {pattern}")
+            continue
+        if None in points:
+            failures.append(f"{points.count(None)} of the {len(points)} {region} registers are not placed")
+            continue
+        within = [cluster for cluster, entry in clusters.items()
+                  if min(box_distance(x, y, entry["box"]) for x, y in points) <= reach]
+        own = sum(1 for cluster in within if clusters[cluster]["region"] == region)
+        figures.append(f"{region} {len(within)} clusters ({own} {region}), {sum(gates[cluster] for cluster in within)} "
+                       f"gates within {reach:g} um of {len(points)} registers")
+        if not own:
+            failures.append(f"no {region} cluster within {reach:g} um of the {len(points)} registers "
+                            f"matching {pattern}")
+        if len(within) < least:
+            failures.append(f"{len(within)} clusters within {reach:g} um of the {len(points)} {region} registers, "
+                            f"fewer than {least}")
+    return "; ".join(figures), failures
+
+
 def report_counts(layout, clusters, spares):
     by_region = Counter(entry["region"] for entry in clusters.values())
     print("clusters by region: " + ", ".join(f"{region} {by_region[region]}" for region in REGIONS)
@@ -764,12 +854,24 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed block")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and memory LEF files")
     parser.add_argument("--reach-um", type=float, default=20.0, help="largest register distance to a cluster")
+    parser.add_argument("--plan", help="plan of the spares step, with each cluster's intended point")
+    parser.add_argument("--dense", nargs="+", default=[], metavar="REGION=PATTERN",
+                        help="registers (by instance name) that need clusters of their own region within reach")
+    parser.add_argument("--dense-min-clusters", type=int, default=1,
+                        help="clusters within reach of each group of --dense registers")
     args = parser.parse_args()
     start = time.monotonic()
 
     try:
+        groups = []
+        for entry in args.dense:
+            region, _, pattern = entry.partition("=")
+            if region not in REGIONS or not pattern:
+                raise ValueError(f"--dense {entry}: not a region and a pattern")
+            groups.append((region, pattern))
         masters = read_lefs(args.lef)
         clusters, spares = read_map(args.map)
+        plan = read_plan(args.plan) if args.plan else None
         layout = read_def(args.def_file, masters)
     except (OSError, ValueError) as error:
         print(f"FAIL read: {error}")
@@ -789,6 +891,10 @@ def main():
         ("flops", *check_flops(layout, spares, places)),
         ("reach", *check_reach(layout, clusters, spares, args.reach_um)),
     ]
+    if plan:
+        items.append(("plan", *check_plan(clusters, spares, plan)))
+    if groups:
+        items.append(("dense", *check_dense(layout, clusters, spares, groups, args.reach_um, args.dense_min_clusters)))
     failed = 0
     for item, summary, failures in items:
         if not failures:
@@ -805,6 +911,9 @@ def main():
     except ValueError as error:
         print(f"FAIL counts: {error}")
         failed += 1
+    skipped = [item for item, given in (("plan", plan), ("dense", groups)) if not given]
+    if skipped:
+        print(f"not checked: {', '.join(skipped)} (no --plan or --dense given)")
     print(f"{len(items)} items checked, {failed} failed, in {time.monotonic() - start:.1f} s")
     return 1 if failed else 0
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Hold buffers of a flat netlist, counted by the kind of path that they delay.
 
-A hold buffer is an instance named hold<N>. Hold buffers that drive one another, directly or through an
+A hold buffer is an instance named hold<N>, or hold_fork<N> where the layout flow put it before a fork into two
+memories. Hold buffers that drive one another, directly or through an
 inverter, form a chain (a tree where one fans out), which starts at the input of its first hold buffer
 and ends at the pins beyond its last ones. Plain buffers and inverters (repeaters, port buffers, clock buffers) are looked
 through at both ends, so the source is a port, a macro or a cell output, and the sinks are ports or
@@ -37,7 +38,7 @@ import statistics
 import sys
 from collections import defaultdict
 
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^hold(_fork)?\d+$")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 MACRO = re.compile(r"^fakeram_")
 STANDARD_OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
@@ -516,6 +517,8 @@ def main():
     parser.add_argument("--memories", help="write the memory-input buffers by the memories they reach to this file")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files of the cells, for the buffers' area")
     parser.add_argument("--power", help="sign-off's power table of the instances (instances.tsv)")
+    parser.add_argument("--max-total", type=int, help="fail above this many hold buffers in all")
+    parser.add_argument("--max-memory", type=int, help="fail above this many hold buffers on memory inputs")
     args = parser.parse_args()
 
     try:
@@ -615,6 +618,13 @@ def main():
         failed = True
     if untimed_total:
         print(f"FAIL {untimed_total} endpoints have no hold slack in {args.sta}; is it the same netlist?")
+        failed = True
+    if args.max_total is not None and total > args.max_total:
+        print(f"FAIL {total} hold buffers in all, above the limit of {args.max_total}")
+        failed = True
+    if args.max_memory is not None and buffers_by_family["memory input"] > args.max_memory:
+        print(f"FAIL {buffers_by_family['memory input']} hold buffers on memory inputs, above the limit of "
+              f"{args.max_memory}")
         failed = True
     return 1 if failed else 0
 

@@ -24,7 +24,7 @@ TOLERANCE_MW = 0.05
 # Cells that the layout flow added at the top level, by kind
 TOP_KINDS = [
     (r"^(clkbuf_|clk_ctrl_balance\d)", "clock tree"),
-    (r"^hold\d+$", "hold buffers"),
+    (r"^hold(_fork)?\d+$", "hold buffers"),
     (r"^(rebuffer|load_slew|remap)\d+$", "repair cells"),
     (r"^(input|output)\d+$", "port buffers"),
     (r"^scan_(enable_leaf|enable_branch|out_buffer)_\d+$", "scan buffers"),

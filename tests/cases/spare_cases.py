@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Spare check cases: one spare moved by a site, and one channel's clusters taken out of the map and the DEF."""
+"""Spare check cases: one spare moved by a site; one channel's clusters taken out of the map and the DEF; the
+loader's clusters taken out of the plan, the map and the DEF; and one planned cluster taken out of the map and the
+DEF alone."""
 
 import argparse
 import re
@@ -62,7 +64,32 @@ def channels(layout, clusters):
     return named
 
 
-def write_channel_removed(map_path, def_path, layout, spares, removed_clusters, out_map, out_def):
+# A cluster that no register needs: each register still has another cluster within reach without it
+def removable(layout, clusters, spares, reach):
+    boxes = [(cluster, entry["box"]) for cluster, entry in clusters.items()]
+    needed = set()
+    for name, component in layout.components.items():
+        if name in spares or not check_spares.REGISTER.match(component["master"]) or component["location"] is None:
+            continue
+        x, y = layout.centre(name)
+        nearest = sorted((check_spares.box_distance(x, y, box), cluster) for cluster, box in boxes)[:2]
+        if len(nearest) < 2 or nearest[1][0] > reach:
+            needed.add(nearest[0][1])
+    return sorted(set(clusters) - needed, key=int)
+
+
+def write_plan_removed(plan_path, removed_clusters, out_plan):
+    with open(plan_path) as plan, open(out_plan, "w") as out:
+        for line in plan:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] in ("cluster", "intended") and fields[1] in removed_clusters:
+                continue
+            if fields[0] == "spare" and fields[2] in removed_clusters:
+                continue
+            out.write(line)
+
+
+def write_removed(map_path, def_path, layout, spares, removed_clusters, out_map, out_def):
     removed = {name for name, spare in spares.items() if spare["cluster"] in removed_clusters}
 
     # A removed flop's scan input net takes over the loads of its QN net, so the chain stays closed
@@ -154,6 +181,7 @@ def write_channel_removed(map_path, def_path, layout, spares, removed_clusters, 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--map", required=True, help="spare map of the block")
+    parser.add_argument("--plan", required=True, help="plan of the spares step")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed block")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and memory LEF files")
     parser.add_argument("--out", required=True, help="folder for the cases")
@@ -187,13 +215,35 @@ def main():
         worst, x, between, members = max(trials)
         if worst[0] <= args.reach_um:
             raise ValueError(f"no channel leaves a register beyond {args.reach_um:g} um")
-        removed = write_channel_removed(args.map, args.def_file, layout, spares, set(members),
-                                        out / "spare_channel_removed.tsv", out / "spare_channel_removed.def")
+        removed = write_removed(args.map, args.def_file, layout, spares, set(members),
+                                out / "spare_channel_removed.tsv", out / "spare_channel_removed.def")
+        print(f"channel removed: x {x:.3f} um, between {between}, clusters {' '.join(members)}, {len(removed)} "
+              f"spares; farthest register {worst[1]} at {worst[0]:.2f} um from cluster {worst[2]}, "
+              f"in {out / 'spare_channel_removed.tsv'} and {out / 'spare_channel_removed.def'}")
+
+        # The plan loses the loader's clusters too, so that it still matches the map
+        loader = {cluster for cluster, entry in clusters.items() if entry["region"] == "loader"}
+        if not loader:
+            raise ValueError(f"{args.map}: no loader cluster to take out")
+        removed = write_removed(args.map, args.def_file, layout, spares, loader,
+                                out / "spare_loader_removed.tsv", out / "spare_loader_removed.def")
+        write_plan_removed(args.plan, loader, out / "spare_loader_removed_plan.tsv")
+        print(f"loader removed: clusters {' '.join(sorted(loader, key=int))}, {len(removed)} spares, in "
+              f"{out / 'spare_loader_removed.tsv'}, {out / 'spare_loader_removed_plan.tsv'} and "
+              f"{out / 'spare_loader_removed.def'}")
+
+        # The plan keeps the cluster; a grid, channel or fill cluster whose registers all have another within reach
+        spared = [cluster for cluster in removable(layout, clusters, spares, args.reach_um)
+                  if clusters[cluster]["region"] not in ("control", "loader")]
+        if not spared:
+            raise ValueError("every grid, channel and fill cluster is the only one within reach of some register")
+        absent = spared[-1]
+        removed = write_removed(args.map, args.def_file, layout, spares, {absent},
+                                out / "spare_cluster_absent.tsv", out / "spare_cluster_absent.def")
+        print(f"cluster absent: cluster {absent} ({clusters[absent]['region']}), {len(removed)} spares, out of "
+              f"{out / 'spare_cluster_absent.tsv'} and {out / 'spare_cluster_absent.def'}, kept in the plan")
     except (OSError, ValueError) as error:
         sys.exit(f"spare_cases.py: {error}")
-    print(f"channel removed: x {x:.3f} um, between {between}, clusters {' '.join(members)}, {len(removed)} spares; "
-          f"farthest register {worst[1]} at {worst[0]:.2f} um from cluster {worst[2]}, "
-          f"in {out / 'spare_channel_removed.tsv'} and {out / 'spare_channel_removed.def'}")
 
 
 if __name__ == "__main__":
