@@ -938,3 +938,87 @@ findings, all in the documents.
        and says that the saving leaves them out.
      - ``make enable-shares``; sign-off's power figure, which counts every
        register
+
+Margin and area recovery review
+-------------------------------
+
+The plan for release 3.2, a respin of both grades of release 3.1 to win back
+setup margin, hold-buffer area and spare reach, got a reading review against
+the budgets and limits and against ordinary operation, reset and scan shift,
+with release 3.1's RTL, flow settings, clock-tree hook, spare step, run
+records and the memory abstracts. Nothing was built or run in that review;
+its figures are arithmetic on the records. The last column names what now
+covers each row (run respin-1 holds the figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The plan would have lowered the repair's 18 ps hold margin to the
+       change between repair and sign-off (about 5 ps). Endpoint by
+       endpoint the router's timer read hold up to 10.9 ps more optimistic
+       than sign-off in run margin-1, so about 8 ps of margin leaves the
+       most optimistic endpoints near -2.9 ps at FF, and the worst hold
+       endpoint at 1.25 GHz is a memory pin.
+     - high
+     - The margin stays at 18 ps unless the spread, measured endpoint by
+       endpoint on the new layouts in both modes with the memory pins,
+       supports less with a guard. Release 3.1's layouts gave up to
+       14.4 ps, so it stays. The memory-input buffers come down through the
+       clock plan and the forks instead.
+     - ``make timer-spread``; sign-off's hold at FF in both modes at both
+       grades
+   * - H2
+     - The +25 ps setup target rested on recovery's 30 ps band, judged in
+       the router's timer, which read setup up to 12.2 ps (margin-1) and, on
+       release 3.1's layouts, up to 23.1 ps optimistic. Release 3.1 went from
+       +82.4 ps at global route to +14.6 ps at sign-off with the band kept.
+     - high
+     - The band is set from the measured optimism, 25 + 23.1 ps, rounded
+       up to 50 ps, and repair works to 30 ps so that paths under the band
+       keep their margin.
+     - ``make stage-cone``; ``make timer-spread``; sign-off's setup at SS
+       at both grades
+   * - H3
+     - The plan fixed ``tile_active``'s fan-out in the RTL. The same RTL at
+       800 ps has none of these paths among its ten worst, and the slow
+       cells are RVT gates on small loads, so the cause is in the layout
+       (recovery and the extraction, by the cone's slack by stage). An RTL
+       change would also redraw the mutants, as release 3.1's did.
+     - medium
+     - The cone is closed in the layout, by the recovery band. The RTL
+       changes only if a path still misses, with that path as the reason.
+     - ``make stage-cone``; sign-off's setup at SS at both grades
+   * - H4
+     - The plan moved each memory's clock against its own launchers by where
+       its gate hangs. Release 3.0's offset needs about 12.5 ps at FF (about
+       21 ps at SS), the gates' enables and ``u_cur_store0``'s address had
+       only 7 to 8 ps above +25 ps at SS, one tree stage is 47 to 61 ps,
+       and the bank pairs share their write data while the loader's address
+       reaches all four banks.
+     - medium
+     - Each memory's clock is planned per grade against the launchers of
+       its pins, with steps finer than a stage (the gate's Vt flavor, then
+       the net one stage up), under a setup guard at its pins and enable;
+       hold delay stands before the forks into two memories.
+     - Hold buffers per memory and by cause, setup at the macro pins and
+       the gates' enables (``make memory-clock-plan``), at both grades
+   * - H5
+     - No port input can fire the loader's pair-count or high-pending
+       assertions, the bank-grant assertion depends on the scheduler, and a
+       reset-seen flag in the RTL would become a real scan flop. For mutant
+       112, a bench assertion on the row restart neither completes the unit
+       proof nor kills the mutant.
+     - medium
+     - The reset-seen flag stays in the testbench, and each assertion is
+       shown firing on a forced grant or a mutated copy of the RTL. The row
+       restart is proved on the loader and decimator together, then assumed
+       in the decimator's proof with reset free and ``scan_en`` low, which
+       must fail on a bad variant.
+     - The loader assertion case in CI; ``make mutant-proofs``

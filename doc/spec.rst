@@ -1208,3 +1208,113 @@ gates: the group fields of ``u_fetch``'s descriptor (26 flops beside
 listed groups, less each gate's own, the gates save about 0.55 mW at
 1.125 GHz and 0.63 mW at 1.25 GHz, which leaves out those other registers.
 The registers keep their function in every cycle, reset included.
+
+Margin and area recovery (release 3.2)
+--------------------------------------
+
+Release 3.2 lays out both grades of release 3.1 again, with the same RTL,
+ports, registers, outline (188.946 x 127.17 um), pins, abstract, memory and
+register clock gates, clocks, modes, constraints and port budgets. It wins
+back what release 3.1 gave away in the layout: setup at SS had fallen to
++14.6 ps at 1.125 GHz, the hold buffers had risen to 2,733 (1,303 on the
+memory inputs), and the control corner and the loader had lost spare
+clusters. The levels keep their names, ``amber_ofu_lp`` (888.889 ps) and
+``amber_ofu_lp_1250`` (800 ps). Run respin-1 gives the diagnosis on release
+3.1's layouts that the figures below come from.
+
+=============================== ============================ ============================
+Target, each grade              1.125 GHz                    1.25 GHz
+=============================== ============================ ============================
+Setup at SS by sign-off         at least +25 ps, the memory gates' enable checks included
+Hold at FF by sign-off          met in both modes
+Hold buffers in all             at most 2,397                at most 2,332
+Hold buffers, memory inputs     at most 894                  at most 847
+Workload power (goal)           at most 47.5 mW              at most 50.3 mW
+Standard cells' part            at most 15.39 mW             at most 16.96 mW
+Spares near ``u_csr``           at least 112 gates within 20 um, and a cluster in the
+                                loader's region
+=============================== ============================ ============================
+
+The hold-buffer targets are release 3.0's counts, by cause, from
+``scripts/hold_buffer_families.py``. The power goals are release 3.1's
+figures plus 1 %, and the standard cells' bound release 3.1's part plus 2 %,
+which is the layout's own noise between releases with the same RTL. Every
+other limit of release 3.1 stays, among them insertion of at most 350 ps and
+skew within 80 ps on both clocks with the memories counted at their pins.
+
+Setup margin. Leakage recovery judges its swaps in the router's timer, which
+read setup up to 23.1 ps more optimistic than sign-off on release 3.1's
+1.125 GHz layout, endpoint by endpoint, and up to 14.0 ps at 1.25 GHz. The
+difference comes from the extraction: with sign-off's parasitics the two
+timers agree within 0.4 ps. Recovery's setup band is therefore 25 ps plus
+23.1 ps, rounded up to 50 ps, at both grades. Repair after the tree and at
+global route works to 25 ps plus the largest optimism among the endpoints
+that sign-off puts under 60 ps: 21.0 ps at 1.125 GHz, so 50 ps, and 4.8 ps at
+1.25 GHz, so 30 ps. Paths that recovery leaves under its band then still read
+25 ps at sign-off. A repair to 50 ps at 1.25 GHz sped up the write data into
+the memories and nearly doubled their hold buffers (run respin-1).
+
+Hold margin. The hold repair keeps its margin of 18 ps. Near the worst
+endpoints the router's timer read hold at most 8.7 ps more optimistic than
+sign-off (14.4 ps at an endpoint with over 100 ps to spare), and the routed
+blocks read at least about 9 ps in the router's timer, so recovery's hold
+band is raised from 12 to 15 ps, above the largest optimism measured.
+
+Memory clock plan. A memory's inputs are launched by the registers around
+it, and the abstracts ask for 50 ps of hold at every corner, so each
+picosecond by which a memory's clock follows its launchers at FF costs hold
+delay on all its pins. An earlier memory clock costs setup at its input pins
+and at its gate's enable instead, while the paths from read data have over
+400 ps to spare. The clock-tree hook therefore plans each memory's clock
+after the tree is built:
+
+- The gate is hung on the net above the leaf buffer nearest the memory's
+  clock pin, as in release 3.1, but a net takes one memory gate at most.
+  With four banks and a store on one net, that net's 28 fF of gate inputs
+  kept two banks 16 ps after their launchers at FF in the fastest flavor.
+- The hook tries the gate in each Vt flavor (RVT, LVT, SLVT), with the
+  driver of its net as built and in SLVT, on that net and on the net one
+  tree stage above it if that net has no memory gate yet. It keeps the
+  trial that brings the memory's clock at FF earliest against the median
+  arrival of the registers that launch into its pins, as long as setup at
+  SS in the placement estimate keeps 50 ps at the memory's pins and at the
+  gate's enable and the clock comes at most 8 ps before that median, which
+  bounds what the memory adds to the skew. Without such a trial it keeps
+  the one with the most setup and reports it. A flavor moves the clock by
+  finer steps than a tree stage (47 to 61 ps at SS).
+- Leakage recovery leaves the memory gates in the flavor that the plan gave
+  them.
+- The plan is written for each grade to the layout's
+  ``memory_clock_plan.tsv``.
+
+The groups that share launchers are planned against the same registers:
+banks 0 and 2 take one half of the write data and banks 1 and 3 the other,
+the loader's write address reaches all four, and the two current stores
+share theirs.
+
+Hold before the forks. Where one net drives input pins of two memories and
+nothing else (a write-data bit of a bank pair or of the current stores), the
+hook adds hold buffers on that net ahead of the fork, before the hold repair,
+until the pin with the most hold slack reaches the 18 ps margin or setup at
+the pins would fall under 70 ps. Repair then adds only what the later memory
+needs alone. These buffers are named ``hold_fork<N>`` and count as hold
+buffers everywhere.
+
+Spares. The spare step of release 2.0 keeps its rules: clusters on a 20 um
+grid, along the channels and at half the pitch beside the control and loader
+registers, about 2 % of the placed cells, and every register within 20 um of
+a cluster. Release 3.1's 1.125 GHz placement packed the control registers
+into four half-pitch columns instead of five and put the loader's registers
+in the control corner, the bank channels and over bank 0, where the step
+dropped clusters that found no spot without a message. From release 3.2:
+
+- A cluster with no free spot within 3 um is shifted up to 10 um. Where even
+  that finds none, the step stops with a message that names the cluster.
+  Lattice points over a memory and points inside a channel, which the
+  channel line serves, are counted in the log.
+- The control and the loader registers each get at least 14 clusters within
+  the planned reach of 18.5 um, at least one of them of their own region,
+  added on a 5 um lattice nearest the registers first.
+- The spare plan lists every intended cluster, and the spare check fails on
+  a planned cluster missing from the layout and on a group without a
+  cluster of its own region or with fewer than 14 within 20 um.

@@ -3,7 +3,9 @@
 POWER_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 POWER_REPORT ?= build/signoff/$(LEVEL)-power.txt
 POWER_WORK := build/power_work
-STD_CELL_BOUND_MW ?= $(if $(filter 1250,$(GRADE)),18.14,16.34)
+# The standard cells' part (power_mw less macro_power_mw) may exceed release 3.1's 15.087 and 16.630 mW by 2 %,
+# the layout's own noise between releases with the same RTL (specification, release 3.2).
+STD_CELL_BOUND_MW ?= $(if $(filter 1250,$(GRADE)),16.96,15.39)
 
 .PHONY: power-report power-report-case power-report-3.0
 

@@ -1,4 +1,4 @@
-# Amber-OFU at 1.125 GHz, compact outline with gated memory clocks (release 3.1)
+# Amber-OFU at 1.125 GHz, compact outline with gated memory clocks (releases 3.1 and 3.2)
 include = ["signoff/amber_ofu.limits.toml", "signoff/parts/block.toml", "signoff/parts/feed_compact.toml"]
 design = "design.json"
 
@@ -23,8 +23,8 @@ sdc = ["constraints/shift.sdc"]
 figure = "die_area_um2"
 max = 24500
 
-# Workload power: at least 15 % below release 3.0's 61.26 mW at this grade (15.1 % below). The gates in front of the
-# memories stop each macro's clock in the cycles in which its chip enable is low, which is where the saving comes from.
+# Workload power: at most release 3.1's 47.02 mW at this grade plus 1 %. Release 3.2 lays the block out again
+# to win back setup margin and hold-buffer area, and the memory and register gates of release 3.1 stay.
 [[goal]]
 figure = "power_mw"
-max = 52.0
+max = 47.5

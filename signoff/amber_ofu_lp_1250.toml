@@ -1,4 +1,4 @@
-# Amber-OFU at 1.25 GHz, compact outline with gated memory clocks (release 3.1)
+# Amber-OFU at 1.25 GHz, compact outline with gated memory clocks (releases 3.1 and 3.2)
 include = ["signoff/amber_ofu_1250.limits.toml", "signoff/parts/block.toml", "signoff/parts/feed_compact.toml"]
 design = "design.json"
 
@@ -27,8 +27,8 @@ workload = "test=workload +period_ns=0.8"
 figure = "die_area_um2"
 max = 24500
 
-# Workload power: at least 15 % below release 3.0's 65.72 mW at this grade (15.1 % below). The gates in front of the
-# memories stop each macro's clock in the cycles in which its chip enable is low, which is where the saving comes from.
+# Workload power: at most release 3.1's 49.77 mW at this grade plus 1 %. Release 3.2 lays the block out again
+# to win back setup margin and hold-buffer area, and the memory and register gates of release 3.1 stay.
 [[goal]]
 figure = "power_mw"
-max = 55.8
+max = 50.3
