@@ -1022,3 +1022,87 @@ covers each row (run respin-1 holds the figures).
        in the decimator's proof with reset free and ``scan_en`` low, which
        must fail on a bad variant.
      - The loader assertion case in CI; ``make mutant-proofs``
+
+Margin and area recovery layout review
+--------------------------------------
+
+The change as first built (the specification's section *Margin and area
+recovery (release 3.2)*, the clock-tree hook, recovery, the flow settings,
+the spare step and check, and run respin-1's diagnosis) got a second review,
+given only the statement of work and those, with read-only access to the
+layouts of attempt 3 of run respin-1. It recomputed the hold buffers by
+cause and by memory, the memory clock offsets, setup at the memory pins and
+the gates' enables, insertion, skew, the Vt mix and the spare figures from
+those layouts in the router's timer. Rows H6 to H12 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H6
+     - The 1.25 GHz layout had 2,573 hold buffers (limit 2,332) and 961 on
+       the memory inputs (limit 847): banks 0 and 1 hung on one net and
+       came 10.4 and 10.2 ps after their launchers at FF even in SLVT, and
+       no make target held the counts to their limits.
+     - high
+     - One memory gate a net, the driver's flavor as a further step, and
+       the earliest clock that keeps the setup guard and comes at most 8 ps
+       before the launchers (attempts 4 and 5): 2,235 and 623.
+       ``make check-hold-buffers`` holds both counts at each grade and
+       fails with limits one below the block's own.
+     - ``make check-hold-buffers`` at both grades
+   * - H7
+     - A repair margin of 30 ps rests on the 4.8 ps of optimism near the
+       worst paths, which holds at 1.25 GHz only; at 1.125 GHz it is
+       21.0 ps, so a path left at 30 ps could read 9 ps at sign-off.
+     - medium
+     - The margin is set per grade: 50 ps at 1.125 GHz and 30 ps at
+       1.25 GHz, each 25 ps plus the grade's optimism near the worst paths.
+     - Sign-off's setup at SS at both grades; ``make timer-spread``
+   * - H8
+     - Recovery kept a hold band of 12 ps while the measured hold optimism
+       reached 14.4 ps, and the specification argued from the repair's
+       18 ps, though the routed blocks read about 11 ps in the router.
+     - medium
+     - Recovery's hold band is 15 ps, and the specification argues from the
+       optimism near the worst endpoints (8.7 ps) and the routed slacks.
+     - Sign-off's hold at FF in both modes at both grades;
+       ``make timer-spread``
+   * - H9
+     - The clock plan kept ``u_cur_store1`` in RVT with 43.6 ps of setup,
+       under its 50 ps guard, without a message.
+     - low
+     - The plan prefers trials that keep the guard, warns (``FLW 944``)
+       when none does, and marks such a row in ``memory_clock_plan.tsv``.
+     - The tree stage's log and the plan table at both grades
+   * - H10
+     - The move one tree stage up did not count the gates already on that
+       net.
+     - low
+     - A net with a memory gate is no longer a trial for another, and the
+       counts follow the move.
+     - The plan table at both grades
+   * - H11
+     - The spare plan lists only placed clusters, so "intended but
+       missing" cannot fire for a point that got no cluster, and the log's
+       shift figure is measured to the cluster's box.
+     - low
+     - None beyond the documents: a cluster is placed only at a spot whose
+       centre lies within the 10 um shift limit of its point, or the step
+       stops, and the points that take no cluster (over a memory, inside a
+       channel) are counted by kind in the step's log.
+     - The spare step's log; ``make check-spares``
+   * - H12
+     - The documents disagreed with the scripts: the band was given as
+       30 ps in one comment, the specification allowed two gates a net, the
+       run record had no attempts, and the spares' share was counted against
+       the globally placed cells.
+     - low
+     - Fixed in the flow settings, the specification and run respin-1,
+       which counts the share against the final cells.
+     - Run respin-1

@@ -645,3 +645,68 @@ at 1.125 GHz and 1,744 each at 1.25 GHz. The new gates are not on a chain,
 and their test enable is ``scan_en``, so the memories are clocked in every
 shift cycle as before. Each chain's length and polarity come from the
 grade's own spare map and chain report in its views.
+
+Release 3.2: margin and area recovery
+-------------------------------------
+
+Release 3.2 is a new layout of both grades of release 3.1, with the same
+RTL, ports, registers, outline, pins, supply shapes and LEF abstract, so it
+drops into the same slot (``make check-grade-abstracts`` holds both grades'
+abstracts to release 3.0's). The levels keep their names, ``amber_ofu_lp``
+and ``amber_ofu_lp_1250``. Clocks, modes, constraints and port budgets are
+unchanged. Inside, each memory's clock is planned against the registers that
+launch into it, hold delay stands before the forks into two memories, and
+leakage recovery keeps more setup (run respin-1).
+
+What the top sees:
+
+============================== ============== ============== ============== ==============
+Figure                         3.2, 1.125 GHz 3.1, 1.125 GHz 3.2, 1.25 GHz  3.1, 1.25 GHz
+============================== ============== ============== ============== ==============
+Workload power                 47.09 mW       47.02 mW       50.06 mW       49.77 mW
+Standard cells                 15.16 mW       15.09 mW       16.92 mW       16.63 mW
+Energy per tile                78.9 nJ        78.8 nJ        75.5 nJ        75.1 nJ
+TT leakage after recovery      1,046.8 uW     1,045.1 uW     1,051.1 uW     1,048.4 uW
+Static drop VDD / VSS          0.87 / 1.04 %  0.59 / 0.87 %  0.67 / 0.98 %  0.84 / 0.94 %
+``clk_core`` insertion, SS     228.6 to 276.5 254.5 to 312.1 220.7 to 278.6 247.2 to 293.9
+``clk_core`` skew, SS / FF     47.9 / 22.6 ps 57.6 / 40.6 ps 57.9 / 41.3 ps 46.7 / 30.5 ps
+``clk_ctrl`` insertion, SS     260.4 to 263.9 268.7 to 271.0 246.1 to 252.3 289.8 to 296.5
+Mean clock arrival, SS         234.9 ps       247.5 ps       234.4 ps       255.0 ps
+============================== ============== ============== ============== ==============
+
+Power is within 1 % of release 3.1's and the drop stays well inside the
+block's share of the 2 % limit (estimates; the memory figures rest on the
+abstracts). Insertion and skew come from the project's clock check with the
+memories' clock pins counted through their gates. The clocks arrive earlier
+than in release 3.1 at both grades (the mean arrival at the registers by
+12.6 and 20.6 ps at SS): the top balances its clock to the block's mean arrival at the
+registers, as before, and sign-off's port skew check holds the port
+registers within its limits.
+
+Port hold at FF by group, the worse of both modes (``make port-hold``):
+
+=========================== ============ ============ ============ ============
+Ports                       3.2, 1.125   3.1, 1.125   3.2, 1.25    3.1, 1.25
+=========================== ============ ============ ============ ============
+``scan_in`` into the chains 8.4 ps       13.4 ps      10.3 ps      14.5 ps
+``csr_*`` inputs            17.4 ps      17.2 ps      19.6 ps      17.7 ps
+``pix_*`` inputs            12.6 ps      19.4 ps      25.5 ps      21.9 ps
+``vec_tready``              31.3 ps      36.0 ps      31.7 ps      32.3 ps
+``scan_out``                36.2 ps      41.3 ps      30.3 ps      43.1 ps
+``csr_*`` outputs           52.7 ps      53.8 ps      52.9 ps      53.9 ps
+``vec_*`` outputs           44.7 ps      50.8 ps      30.3 ps      39.8 ps
+``pix_tready``              103.5 ps     127.1 ps     76.2 ps      68.8 ps
+=========================== ============ ============ ============ ============
+
+The top's clock at the block's pins must now be balanced within 8.4 ps at
+1.125 GHz and 10.3 ps at 1.25 GHz, the smallest figures above, against 13.4
+and 14.5 ps for release 3.1. These figures are the router's extraction of
+the routed block; sign-off's hold at FF over the whole block is +9.7 and
++11.3 ps.
+
+Chains. Chain 0 holds the ``clk_ctrl`` flops with their spares (115 at
+1.125 GHz, 114 at 1.25 GHz), and chains 1 to 7 hold 1,744 or 1,745 flops at
+both grades. The spare clusters moved: 1,092 and 1,083 spares in 61 and 60
+clusters, with 120 spare gates within 20 um of the control block at both
+grades. Each chain's length and polarity and each spare's place come from
+the grade's own spare map and chain report in its views.

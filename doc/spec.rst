@@ -1222,18 +1222,19 @@ clusters. The levels keep their names, ``amber_ofu_lp`` (888.889 ps) and
 ``amber_ofu_lp_1250`` (800 ps). Run respin-1 gives the diagnosis on release
 3.1's layouts that the figures below come from.
 
-=============================== ============================ ============================
-Target, each grade              1.125 GHz                    1.25 GHz
-=============================== ============================ ============================
-Setup at SS by sign-off         at least +25 ps, the memory gates' enable checks included
-Hold at FF by sign-off          met in both modes
-Hold buffers in all             at most 2,397                at most 2,332
-Hold buffers, memory inputs     at most 894                  at most 847
-Workload power (goal)           at most 47.5 mW              at most 50.3 mW
-Standard cells' part            at most 15.39 mW             at most 16.96 mW
-Spares near ``u_csr``           at least 112 gates within 20 um, and a cluster in the
-                                loader's region
-=============================== ============================ ============================
+============================== ======================== ========================
+Target                         1.125 GHz                1.25 GHz
+============================== ======================== ========================
+Setup at SS by sign-off        at least +25 ps          at least +25 ps
+Memory gates' enable setup, SS at least +25 ps          at least +25 ps
+Hold at FF by sign-off         met in both modes        met in both modes
+Hold buffers in all            at most 2,397            at most 2,332
+Hold buffers, memory inputs    at most 894              at most 847
+Workload power (goal)          at most 47.5 mW          at most 50.3 mW
+Standard cells' part           at most 15.39 mW         at most 16.96 mW
+Spare gates near ``u_csr``     112 or more within 20 um 112 or more within 20 um
+Spare cluster, loader's region at least one             at least one
+============================== ======================== ========================
 
 The hold-buffer targets are release 3.0's counts, by cause, from
 ``scripts/hold_buffer_families.py``. The power goals are release 3.1's

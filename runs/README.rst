@@ -47,6 +47,16 @@ Run                                          Stage reached  WNS    TNS      Hold
 `compact-1 <compact-1.rst>`_ (1.25 GHz)      sign-off       +32.9  0        +12.6 31 tracks, 31 edges 0   8,213
 `release-3.0 <release-3.0.rst>`_ (1.125 GHz) sign-off       +28.9  0        +12.5 29 tracks, 29 edges 0   8,162
 `release-3.0 <release-3.0.rst>`_ (1.25 GHz)  sign-off       +32.9  0        +12.6 31 tracks, 31 edges 0   8,213
+`power-1 <power-1.rst>`_ (1.125 GHz)         sign-off       +14.6  0        +12.3 34 tracks, 34 edges 0   8,155
+`power-1 <power-1.rst>`_ (1.25 GHz)          sign-off       +29.2  0        +13.1 47 tracks, 47 edges 0   8,111
+`release-3.1 <release-3.1.rst>`_ (1.125 GHz) sign-off       +14.6  0        +12.3 34 tracks, 34 edges 0   8,155
+`release-3.1 <release-3.1.rst>`_ (1.25 GHz)  sign-off       +29.2  0        +13.1 47 tracks, 47 edges 0   8,111
+`respin-1 <respin-1.rst>`_ 1 (1.125 GHz)     GDS (slack)    +30.2  0        +10.2 5 tracks, 5 edges   0   not recorded
+`respin-1 <respin-1.rst>`_ 1 (1.25 GHz)      GDS (slack)    +23.1  0        +11.3 21 tracks, 21 edges 0   not recorded
+`respin-1 <respin-1.rst>`_ 2 (1.125 GHz)     GDS (slack)    +33.0  0        +12.3 9 tracks, 9 edges   0   not recorded
+`respin-1 <respin-1.rst>`_ 4 (1.125 GHz)     GDS (slack)    +52.9  0        +13.1 13 tracks, 13 edges 0   not recorded
+`respin-1 <respin-1.rst>`_ 5 (1.125 GHz)     sign-off       +54.0  0        +9.7  15 tracks, 15 edges 0   8,099
+`respin-1 <respin-1.rst>`_ 5 (1.25 GHz)      sign-off       +50.9  0        +11.3 35 tracks, 35 edges 0   8,160
 ============================================ ============== ====== ======== ===== =================== === ===============
 
 The recovery-1 row is the recovery stage's own timing by the router's
@@ -61,6 +71,12 @@ held, so no global-route overflow of the whole block applies.
 
 The spares-1 and release-2.0 rows are release 2.0's spare-cell base of each
 grade; their overflow is the last count of the global route, after repair.
+
+The respin-1 rows numbered 1 to 5 are its attempts; those marked "GDS
+(slack)" were judged by a sign-off of slack, clocks and electrical limits
+alone, and the two sign-off rows are the chosen layouts of release 3.2. Their
+overflow is the count of edges over the adjusted capacity after repair at
+global route, each with free tracks.
 
 The compact-1 rows are release 3.0's compact outline: the two corners rows
 are the arrangement laid out to global route and not taken, whose worst
