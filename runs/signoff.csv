@@ -84,30 +84,30 @@ amber_ofu_eco2,synth_cells,38918
 amber_ofu_eco2,timed_endpoints,51216
 amber_ofu_eco2,wire_length_um,406955
 amber_ofu_lp,bench_tile_cycles,1885
-amber_ofu_lp,cell_area_um2,8154.59
+amber_ofu_lp,cell_area_um2,8098.55
 amber_ofu_lp,core_area_um2,22681.3
 amber_ofu_lp,die_area_um2,24028.3
 amber_ofu_lp,excepted_endpoints,8
 amber_ofu_lp,exceptions,10
-amber_ofu_lp,hold_slack_ns,0.012306
+amber_ofu_lp,hold_slack_ns,0.009737
 amber_ofu_lp,max_delays_ns,7.66667
 amber_ofu_lp,period_ns,0.888889
-amber_ofu_lp,power_mw,47.018
-amber_ofu_lp,setup_slack_ns,0.014613
+amber_ofu_lp,power_mw,47.0857
+amber_ofu_lp,setup_slack_ns,0.053971
 amber_ofu_lp,synth_cells,38670
-amber_ofu_lp,timed_endpoints,51268
-amber_ofu_lp,wire_length_um,400768
+amber_ofu_lp,timed_endpoints,51286
+amber_ofu_lp,wire_length_um,396225
 amber_ofu_lp_1250,bench_tile_cycles,1885
-amber_ofu_lp_1250,cell_area_um2,8111.09
+amber_ofu_lp_1250,cell_area_um2,8159.59
 amber_ofu_lp_1250,core_area_um2,22681.3
 amber_ofu_lp_1250,die_area_um2,24028.3
 amber_ofu_lp_1250,excepted_endpoints,8
 amber_ofu_lp_1250,exceptions,10
-amber_ofu_lp_1250,hold_slack_ns,0.013102
+amber_ofu_lp_1250,hold_slack_ns,0.01129
 amber_ofu_lp_1250,max_delays_ns,7.4
 amber_ofu_lp_1250,period_ns,0.8
-amber_ofu_lp_1250,power_mw,49.77
-amber_ofu_lp_1250,setup_slack_ns,0.029232
+amber_ofu_lp_1250,power_mw,50.0551
+amber_ofu_lp_1250,setup_slack_ns,0.050927
 amber_ofu_lp_1250,synth_cells,38741
-amber_ofu_lp_1250,timed_endpoints,51278
-amber_ofu_lp_1250,wire_length_um,400056
+amber_ofu_lp_1250,timed_endpoints,51282
+amber_ofu_lp_1250,wire_length_um,401861
