@@ -57,6 +57,8 @@ Run                                          Stage reached  WNS    TNS      Hold
 `respin-1 <respin-1.rst>`_ 4 (1.125 GHz)     GDS (slack)    +52.9  0        +13.1 13 tracks, 13 edges 0   not recorded
 `respin-1 <respin-1.rst>`_ 5 (1.125 GHz)     sign-off       +54.0  0        +9.7  15 tracks, 15 edges 0   8,099
 `respin-1 <respin-1.rst>`_ 5 (1.25 GHz)      sign-off       +50.9  0        +11.3 35 tracks, 35 edges 0   8,160
+`release-3.2 <release-3.2.rst>`_ (1.125 GHz) sign-off       +54.0  0        +9.7  15 tracks, 15 edges 0   8,099
+`release-3.2 <release-3.2.rst>`_ (1.25 GHz)  sign-off       +50.9  0        +11.3 35 tracks, 35 edges 0   8,160
 ============================================ ============== ====== ======== ===== =================== === ===============
 
 The recovery-1 row is the recovery stage's own timing by the router's

@@ -292,6 +292,25 @@ Wire length                    396,225 um        400,768 um       401,861 um    
 DRC: router, stock markers     0, 29,915         0, 29,436        0, 29,761        0, 29,236
 ============================== ================= ================ ================ ================
 
+Power by group from ``make power-report`` on each sign-off run, in mW
+(estimates, since the memory figures rest on the abstracts):
+
+====================== ============== ============== ============== ==============
+Group                  3.2, 1.125 GHz 3.1, 1.125 GHz 3.2, 1.25 GHz  3.1, 1.25 GHz
+====================== ============== ============== ============== ==============
+Fixed memory figure    20.000         20.000         20.000         20.000
+Memory abstracts       11.930         11.931         13.139         13.140
+Sequential             7.511          7.477          8.502          8.364
+Combinational          4.271          4.345          4.818          4.758
+Clock network          3.373          3.264          3.597          3.508
+Total                  47.086         47.018         50.055         49.770
+====================== ============== ============== ============== ==============
+
+The clock network and the registers draw a little more than in release 3.1:
+more of the tree's drivers and of the memory gates are low-Vt, and repair
+left more low-Vt cells at 1.25 GHz. The hold buffers draw less (0.155 mW
+against 0.239 mW at 1.125 GHz).
+
 The hold buffers per memory (``make check-hold-buffers``; area from the
 LEF, power from sign-off's table of the instances):
 

@@ -40,6 +40,7 @@ same names as release 3.2's, is rebuilt from commit 3ed6146.
 | 2.1 | f9b07bd | `amber_ofu_eco2`, `amber_ofu_1250_eco2` (metal-only ECOs on 2.0's layouts) | `make signoff-grades ECO=1 RELEASE=1` | run release-2.1 ([runs/release-2.1.rst](runs/release-2.1.rst)) |
 | 3.0 | 01afcb2 | `amber_ofu_c`, `amber_ofu_c_1250` (compact outline, new full-layer base) | `make signoff-grades RELEASE=1` | run release-3.0 ([runs/release-3.0.rst](runs/release-3.0.rst)) |
 | 3.1 | 3ed6146 | `amber_ofu_lp`, `amber_ofu_lp_1250` (clock gates in front of the memories, in release 3.0's outline) | `make signoff-grades RELEASE=1` | run release-3.1 ([runs/release-3.1.rst](runs/release-3.1.rst)) |
+| 3.2 | 373cd14 | `amber_ofu_lp`, `amber_ofu_lp_1250` (release 3.1 laid out again for setup margin, hold-buffer area and spare reach) | `make signoff-grades RELEASE=1` | run release-3.2 ([runs/release-3.2.rst](runs/release-3.2.rst)) |
 
 ## Targets and results
 
@@ -91,12 +92,20 @@ run respin-1.
 
 ## Status
 
-Release 3.2 is not yet released: both levels gave SIGNOFF PASS with 28
-checks passed in the development build (run respin-1), with every target
-above met, and every own check, `make views` of both levels and the checks
-between the grades passed there. The release run on a clean checkout of the
-release commit follows. Release 3.1 stays signed off by run release-3.1 and
-is rebuilt from its commit 3ed6146. Nothing is listed in `signoff/pending`.
+Release 3.2 is signed off for both grades (run release-3.2, on commit
+373cd14, 2026-12-25, 1 h 6 min 20 s): `amber_ofu_lp` and `amber_ofu_lp_1250`
+each gave SIGNOFF PASS with 29 checks passed, in the normal run and under
+the release bars, with both power goals met. Every own check of both levels
+(among them the hold-buffer check against release 3.0's counts, the memory
+gate check, the power report with the standard cells' bound, the spare
+check with its plan and the control and loader groups, the timer spread,
+the memory clock plan, the scan shift, the halt bench and the loader
+assertion case), `make views` of both with its checks, the checks between
+the grades (the abstracts against release 3.0's among them), the mutant
+proofs (10 of 10) and the memory gate proofs passed. Both final DEFs equal
+run respin-1's byte for byte. Nothing is listed in `signoff/pending`.
+Release 3.1 stays signed off by run release-3.1 and is rebuilt from its
+commit 3ed6146.
 
 Closed in release 3.2: the diagnosis of release 3.1's layouts (the
 `tile_active` cone by stage, `make stage-cone`; the router's timer against
@@ -192,8 +201,9 @@ the loader assertion case.
 Last, `check-outline-rules` holds each outline's rule against the other
 outline. Each of the project's own checks is also run on a bad case of its
 own (in `tests/cases/`, or made from a built file), which it must reject.
-`.ci/run` took 309 s in a clean clone of commit 35a62df, with an empty
-home folder, on 15 cores (31 checks passed).
+`.ci/run` took 966 s in a clean clone of commit 373cd14, with an empty
+home folder, on 15 cores, beside the release run at the lowest priority
+(32 checks passed).
 
 The ECO scripts of releases 1.2 and 2.1 (`scripts/eco_*.py`,
 `flow/eco*.tcl`, `scripts/splice_routes.py`, `scripts/compare_*.py`) are
