@@ -324,8 +324,9 @@ repair_timing_helper -setup
 # Hold delay before the forks into two memories
 # A write-data bit of banks 0 and 2, of banks 1 and 3 or of the current stores reaches both memories from one net,
 # and hold repair would buffer each memory pin on its own. Where every pin of such a net is short of the hold
-# margin, buffers go on the net before the fork, until the pin with the most hold slack reaches the margin or setup
-# at the pins would fall under MEMORY_PLAN_SETUP_GUARD. Repair then adds what the later memory needs alone.
+# margin, buffers go on the net before the fork, until the pin with the most hold slack reaches the margin. A buffer
+# that takes setup at the pins under MEMORY_PLAN_SETUP_GUARD comes out again and ends the net's loop, since one
+# buffer took 24 to 48 ps of setup in release 3.2's layouts. Repair then adds what the later memory needs alone.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set fork_buffer $::env(MEMORY_FORK_BUFFER)
 set fork_nets 0
@@ -357,11 +358,16 @@ foreach net [$block getNets] {
     foreach pin $loads {
       set best_hold [expr {max($best_hold, [get_property $pin slack_min])}]
     }
-    if {$best_hold >= $hold_margin || [worst_slack_of $loads] < $plan_guard + 20} {
+    if {$best_hold >= $hold_margin} {
       break
     }
     set name "hold_fork[incr fork_buffers]"
-    insert_buffer -net [$net getName] -buffer_cell $fork_buffer -buffer_name $name -net_name ${name}_net
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $fork_buffer -buffer_name $name -net_name ${name}_net]
+    if {[worst_slack_of $loads] < $plan_guard} {
+      remove_buffers [$buffer getName]
+      incr fork_buffers -1
+      break
+    }
     incr count
   }
   if {$count > 0} {
@@ -371,7 +377,29 @@ foreach net [$block getNets] {
 utl::report "Hold delay before memory forks: $fork_buffers buffers on $fork_nets nets"
 detailed_placement
 estimate_parasitics -placement
+
+# Port paths get a hold target of their own
+# For the hold repair alone, the ports' minimum input and output delays are lowered by PORT_HOLD_EXTRA (ps), so that
+# the paths from and to the ports are repaired to the hold margin plus that figure. The constraints' own values are
+# set again before the database is written.
+proc port_min_delays {lower} {
+  set constraints [open $::env(FLOW_SDC_FILE)]
+  foreach line [split [read $constraints] "\n"] {
+    if {[regexp {^\s*set_(input|output)_delay\s.*\s-min\s+([-\d.]+)\s} $line -> kind value]} {
+      uplevel #0 [regsub {(\s-min\s+)[-\d.]+} $line "\\1[expr {$value - $lower}]"]
+    }
+  }
+  close $constraints
+}
+set port_hold_extra [expr {[info exists ::env(PORT_HOLD_EXTRA)] ? $::env(PORT_HOLD_EXTRA) : 0}]
+if {$port_hold_extra > 0} {
+  port_min_delays $port_hold_extra
+  utl::report "Port minimum delays lowered by $port_hold_extra ps for the hold repair"
+}
 repair_timing_helper -hold
+if {$port_hold_extra > 0} {
+  port_min_delays 0
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
