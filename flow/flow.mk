@@ -277,6 +277,9 @@ FIGURES_DIR := $(FLOW_FINAL_DIR)/figures
 figure_libs = $(foreach vt,$(SYNTH_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# A check's limit for the level in use, from a table of level=value words; $(1): name of the table
+level_setting = $(or $(patsubst $(LEVEL)=%,%,$(filter $(LEVEL)=%,$($(1)))),$(error $(1) has no entry for level $(LEVEL)))
+
 $(FIGURES_DIR)/clock_slow.tsv: FIGURES_LIBS = $(call figure_libs,SS)
 $(FIGURES_DIR)/clock_fast.tsv: FIGURES_LIBS = $(call figure_libs,FF)
 $(FIGURES_DIR)/clock_typical.tsv: FIGURES_LIBS = $(call figure_libs,TT)
@@ -293,10 +296,17 @@ $(FIGURES_DIR)/clock_%.tsv: $(FLOW_FINAL_DEF) scripts/block_figures.tcl $(FLOW_S
 	check-hold-buffers
 block-checks: check-clocks check-memory-gates check-utilization check-vt-mix report-leakage check-hold-buffers
 
-# Hold buffers by cause, in all and on the memory inputs, against release 3.0's counts at the grade (specification,
-# release 3.2), with the memory-input buffers by the memories that they reach. The check must also fail with
-# limits one below the block's own counts.
-HOLD_BUFFER_LIMITS := $(if $(filter 1250,$(GRADE)),2332 847,2397 894)
+# Hold buffers by cause, in all and on the memory inputs, against the level's limits, with the memory-input buffers
+# by the memories that they reach. The check must also fail with limits one below the block's own counts.
+# The compact levels keep release 3.0's counts (specification, release 3.2). The full levels take release 2.0's
+# counts in that outline in all, and on the memory inputs release 3.2's 424 and 623 plus 25 % for the layout's
+# spread, which stays below release 2.0's 615 and 870.
+HOLD_BUFFER_LIMITS_BY_LEVEL := \
+	amber_ofu_lp=2397/894 \
+	amber_ofu_lp_1250=2332/847 \
+	amber_ofu=2073/530 \
+	amber_ofu_1250=2501/779
+HOLD_BUFFER_LIMITS := $(subst /, ,$(call level_setting,HOLD_BUFFER_LIMITS_BY_LEVEL))
 
 check-hold-buffers: $(FLOW_FINAL_NETLIST)
 	python3 scripts/hold_buffer_families.py $(FLOW_FINAL_NETLIST) --memories $(FLOW_FINAL_DIR)/hold_buffers_by_memory.tsv \
@@ -318,9 +328,15 @@ check-clocks: $(FIGURES_DIR)/clock_slow.tsv $(FIGURES_DIR)/clock_fast.tsv
 	  echo "check_clocks.py passed a memory clocked 95 ps after the flops"; exit 1; fi
 	grep '^FAIL clk_core at slow: skew' $(FLOW_FINAL_DIR)/check_clocks_bad.txt
 
-# Each memory gate against the leaf buffer that drove the same memory in release 3.0 (tests/clocks, tables of
-# scripts/block_figures.tcl on release 3.0's routed blocks). Release 3.0's own table must fail, having no gates.
-MEMORY_CLOCKS_REFERENCE := tests/clocks/memory_clocks_release_3.0_$(GRADE)_slow.tsv
+# Each memory gate against the leaf buffer that drove the same memory before the gates, in the level's outline:
+# release 3.0's for the compact levels and release 2.0's for the full ones (tests/clocks, tables of
+# scripts/block_figures.tcl on those releases' routed blocks). The reference itself must fail, having no gates.
+MEMORY_CLOCKS_REFERENCE_BY_LEVEL := \
+	amber_ofu_lp=tests/clocks/memory_clocks_release_3.0_1125_slow.tsv \
+	amber_ofu_lp_1250=tests/clocks/memory_clocks_release_3.0_1250_slow.tsv \
+	amber_ofu=tests/clocks/memory_clocks_release_2.0_1125_slow.tsv \
+	amber_ofu_1250=tests/clocks/memory_clocks_release_2.0_1250_slow.tsv
+MEMORY_CLOCKS_REFERENCE := $(call level_setting,MEMORY_CLOCKS_REFERENCE_BY_LEVEL)
 
 $(FIGURES_DIR)/memory_clocks_slow.tsv: $(FIGURES_DIR)/clock_slow.tsv
 $(FIGURES_DIR)/memory_clocks_fast.tsv: $(FIGURES_DIR)/clock_fast.tsv
@@ -329,7 +345,7 @@ check-memory-gates: $(FIGURES_DIR)/memory_clocks_slow.tsv $(FIGURES_DIR)/memory_
 	python3 scripts/check_memory_gates.py $^ --reference $(MEMORY_CLOCKS_REFERENCE) | tee $(FLOW_FINAL_DIR)/check_memory_gates.txt
 	if python3 scripts/check_memory_gates.py $(MEMORY_CLOCKS_REFERENCE) $(MEMORY_CLOCKS_REFERENCE) \
 	  --reference $(MEMORY_CLOCKS_REFERENCE) > $(FLOW_FINAL_DIR)/check_memory_gates_bad.txt; then \
-	  echo "check_memory_gates.py passed release 3.0's leaf buffers"; exit 1; fi
+	  echo "check_memory_gates.py passed the leaf buffers of $(MEMORY_CLOCKS_REFERENCE)"; exit 1; fi
 	grep -q 'not by a clock gate' $(FLOW_FINAL_DIR)/check_memory_gates_bad.txt
 
 check-utilization: $(FLOW_FINAL_DEF)

@@ -3,9 +3,16 @@
 POWER_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 POWER_REPORT ?= build/signoff/$(LEVEL)-power.txt
 POWER_WORK := build/power_work
-# The standard cells' part (power_mw less macro_power_mw) may exceed release 3.1's 15.087 and 16.630 mW by 2 %,
-# the layout's own noise between releases with the same RTL (specification, release 3.2).
-STD_CELL_BOUND_MW ?= $(if $(filter 1250,$(GRADE)),16.96,15.39)
+# Bound of the standard cells' part (power_mw less macro_power_mw), by level. The compact levels may exceed release
+# 3.1's 15.087 and 16.630 mW by 2 %, the layout's own noise between releases with the same RTL (specification,
+# release 3.2). The full levels may exceed release 3.2's 15.155 and 16.917 mW by 3 %, because the longer wires of
+# the larger outline cost up to about 2 %.
+STD_CELL_BOUND_BY_LEVEL := \
+	amber_ofu_lp=15.39 \
+	amber_ofu_lp_1250=16.96 \
+	amber_ofu=15.61 \
+	amber_ofu_1250=17.42
+STD_CELL_BOUND_MW ?= $(call level_setting,STD_CELL_BOUND_BY_LEVEL)
 
 .PHONY: power-report power-report-case power-report-3.0
 

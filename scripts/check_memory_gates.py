@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Memory clock gates against the leaf buffers of release 3.0, from the memory clock tables of block_figures.tcl."""
+"""Memory clock gates against the leaf buffers that they replaced, from the memory clock tables of block_figures.tcl."""
 
 import argparse
 import csv
@@ -33,7 +33,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("slow", help="memory clock table at the slow corner")
     parser.add_argument("fast", help="memory clock table at the fast corner")
-    parser.add_argument("--reference", required=True, help="release 3.0's table at the slow corner")
+    parser.add_argument("--reference", required=True, help="table of the replaced leaf buffers at the slow corner")
     parser.add_argument("--margin-ps", type=float, default=14.0)
     args = parser.parse_args()
 

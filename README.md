@@ -174,14 +174,14 @@ the constraints.
 | `make mutant-proofs` | Unit proofs that the surviving mutants (15, 30, 101, 105 and 112 by their changes) cannot change an output, each also run on a variant that must fail |
 | `make loader-assertion-case` | The loader's assertions quiet from a random start before reset, and each seen firing after it on a forced grant or a mutated copy |
 | `make gate-proofs` | Unit proof that each memory's clock rises in exactly the cycles with its chip enable (or `scan_en`) high, and its failure on a gate enable a cycle late |
-| `make check-memory-gates` | Each memory gate against release 3.0's leaf buffer plus 14 ps, its slew and its clock-gating slacks at SS and FF |
+| `make check-memory-gates` | Each memory gate against the leaf buffer that it replaced plus 14 ps (release 3.0's for the compact levels, release 2.0's for the full ones), its slew and its clock-gating slacks at SS and FF |
 | `make power-report`, `make power-report-case` | The workload power by group, unit and memory, energy per tile and the standard cells against their bound, from the level's sign-off run; and its failures on a cut table and a figure over the bound |
 | `make enable-shares` | The listed register groups' enable shares on the workload run of the RTL |
 | `make worst-paths` | The ten worst setup endpoints at SS and hold endpoints at FF of the level's sign-off run |
 | `make timer-spread` | The router's timer against sign-off, endpoint by endpoint, setup at SS and hold at FF in both modes, on the level's sign-off layout |
 | `make memory-clock-plan` | Each memory's clock against the registers that launch into it at SS and FF, with the slacks at its pins, its read data and its gate's enable |
 | `make stage-cone` | Setup of the paths from one register (`CONE_FROM`, default `u_loader.tile_active`) at each layout stage, in the router's timer |
-| `make check-hold-buffers` | Hold buffers by cause and per memory against the grade's limits, and its failure with limits one below the block's own |
+| `make check-hold-buffers` | Hold buffers by cause and per memory against the level's limits, and its failure with limits one below the block's own |
 | `make sim TEST=workload` | One bench run on the RTL in the simulator |
 
 `make test` runs synthesis of both grades, then in five lanes side by side:
