@@ -367,23 +367,6 @@ report-leakage: $(FIGURES_DIR)/power_typical.txt
 	  echo "report_leakage.py read a power report without its memory row"; exit 1; fi
 	grep '^FAIL .*no leakage row for Macro' $(FLOW_FINAL_DIR)/leakage_bad.txt
 
-
-# Hold at the ports at the fast corner, by group, the worse of the two modes
-.PHONY: port-hold
-port-hold: $(FIGURES_DIR)/port_hold.tsv
-
-$(FIGURES_DIR)/port_hold_%.tsv: $(FLOW_FINAL_DEF) scripts/port_hold.tcl constraints/%.sdc
-	mkdir -p $(FIGURES_DIR)
-	PORTS_DEF=$(FLOW_FINAL_DEF) PORTS_LEFS='$(FLOW_LEFS)' PORTS_LIBS='$(call figure_libs,FF)' \
-	  PORTS_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PORTS_SDC=constraints/$*.sdc PORTS_MODE=$* \
-	  PORTS_OUT=$(FIGURES_DIR)/port_hold_$* \
-	  $(ROUTER_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/port_hold.tcl > $(FIGURES_DIR)/port_hold_$*.log 2>&1 \
-	  || { tail -20 $(FIGURES_DIR)/port_hold_$*.log; exit 1; }
-
-$(FIGURES_DIR)/port_hold.tsv: $(FIGURES_DIR)/port_hold_func.tsv $(FIGURES_DIR)/port_hold_shift.tsv
-	awk -F'\t' 'FNR == 1 {next} !($$1 in slack) || $$2 < slack[$$1] {slack[$$1] = $$2; line[$$1] = $$0; if (!($$1 in seen)) {order[++count] = $$1; seen[$$1] = 1}} \
-	  END {print "ports\tslack_ps\tmode\tstartpoint"; for (i = 1; i <= count; i++) print line[order[i]]}' $^ | tee $@
-
 # Spare cells against their map, and the map against the plan: placement, ties, scan chains, reach, every planned
 # cluster present, and the clusters beside the control and loader registers. The check must also reject a spare
 # moved by one site, a map and layout without one channel's clusters, a plan, map and layout without the loader's

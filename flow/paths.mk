@@ -87,6 +87,42 @@ memory-clock-plan:
 	exit $$status
 	column -t $(PATHS_DIR)/memory_clocks_SS.tsv $(PATHS_DIR)/memory_clocks_FF.tsv
 
+# Hold at FF of the paths from and to each port group in both modes, on sign-off's layout, parasitics and effective
+# constraints, against the level's floor. The judge must also reject a table with scan_in at 8.4 ps in func,
+# release 3.2's figure at 1.125 GHz by the router's own extraction.
+.PHONY: port-hold check-port-hold
+PORT_HOLD_DIR = build/signoff/$(PATHS_LEVEL)-ports
+PORT_HOLD_MIN_PS_BY_LEVEL := \
+	amber_ofu_lp=10 \
+	amber_ofu_lp_1250=10 \
+	amber_ofu=10 \
+	amber_ofu_1250=10
+PORT_HOLD_MIN_PS := $(call level_setting,PORT_HOLD_MIN_PS_BY_LEVEL)
+port_hold_run = PORTS_DEF=$(PATHS_SIGNOFF)/layout/final.def PORTS_LEFS='$(FLOW_LEFS)' PORTS_LIBS='$(call paths_libs,FF)' \
+	PORTS_SPEF=$(PATHS_SIGNOFF)/parasitics/FF.spef PORTS_SDC=$(PATHS_SIGNOFF)/timing/$(1)/FF/effective.sdc \
+	PORTS_MODE=$(1) PORTS_OUT=$(PORT_HOLD_DIR)/$(1).tsv PORTS_ROUTER_TCL='$(ROUTER_TIMING_TCL)' \
+	$(ROUTER_EXE) -exit -no_splash -threads $(PATHS_THREADS) scripts/port_hold.tcl > $(PORT_HOLD_DIR)/$(1).log 2>&1
+
+port-hold:
+	test -f $(PATHS_SIGNOFF)/report.json || { echo "FAIL $(PATHS_SIGNOFF) has no report.json"; exit 1; }
+	rm -rf $(PORT_HOLD_DIR)
+	mkdir -p $(PORT_HOLD_DIR)
+	@status=0; \
+	$(call port_hold_run,func) & func_job=$$!; \
+	$(call port_hold_run,shift) & shift_job=$$!; \
+	wait $$func_job || { status=1; tail -5 $(PORT_HOLD_DIR)/func.log; }; \
+	wait $$shift_job || { status=1; tail -5 $(PORT_HOLD_DIR)/shift.log; }; \
+	exit $$status
+	for mode in func shift; do sed "1d; s/^/$$mode\t/" $(PORT_HOLD_DIR)/$$mode.tsv; done | column -t
+
+check-port-hold: port-hold
+	python3 scripts/check_port_hold.py func=$(PORT_HOLD_DIR)/func.tsv shift=$(PORT_HOLD_DIR)/shift.tsv \
+	  --min-ps $(PORT_HOLD_MIN_PS) | tee $(PORT_HOLD_DIR)/check.txt
+	if python3 scripts/check_port_hold.py func=tests/cases/port_hold_scan_in_short.tsv shift=$(PORT_HOLD_DIR)/shift.tsv \
+	  --min-ps $(PORT_HOLD_MIN_PS) > $(PORT_HOLD_DIR)/check_scan_in_short.txt; then \
+	  echo "check_port_hold.py passed scan_in at 8.4 ps"; exit 1; fi
+	grep '^FAIL scan_in func: 8.4 ps' $(PORT_HOLD_DIR)/check_scan_in_short.txt
+
 # Every endpoint's slack in the router's timer, set up as leakage recovery sets it up, against sign-off's on the same
 # layout: setup at SS and hold at FF in both modes. The router reads the database of the DEF that sign-off read.
 # The comparison must reject sign-off tables without their hold section, with an unreadable slack and with a memory

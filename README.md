@@ -170,7 +170,7 @@ the constraints.
 | `make check-rails` | The longest rail run from a strap via to an open end, on a good grid and on release 2.0's fault made again |
 | `make check-spares`, `make check-spares-placed` | The layout against the spare map: spares present, unmoved, on their ties or their chains, the chain rules, and every register within 20 um of a cluster; also run on their bad cases |
 | `make halt-bench`, `make halt-bench-case` | The halt bench's three runs on the RTL, and on a loader that lets a first beat through during a halt, where each must fail |
-| `make port-hold` | Hold at FF by port group, for the integration notes |
+| `make port-hold`, `make check-port-hold` | Hold at FF of the paths from and to each port group in both modes, on the level's sign-off layout, parasitics and constraints; the check holds every group to the level's floor and must reject a table with `scan_in` at 8.4 ps |
 | `make mutant-proofs` | Unit proofs that the surviving mutants (15, 30, 101, 105 and 112 by their changes) cannot change an output, each also run on a variant that must fail |
 | `make loader-assertion-case` | The loader's assertions quiet from a random start before reset, and each seen firing after it on a forced grant or a mutated copy |
 | `make gate-proofs` | Unit proof that each memory's clock rises in exactly the cycles with its chip enable (or `scan_en`) high, and its failure on a gate enable a cycle late |
