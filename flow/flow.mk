@@ -293,8 +293,9 @@ $(FIGURES_DIR)/clock_%.tsv: $(FLOW_FINAL_DEF) scripts/block_figures.tcl $(FLOW_S
 	  || { tail -20 $(FIGURES_DIR)/$*.log; exit 1; }
 
 .PHONY: route-image feed-points block-checks check-clocks check-memory-gates check-utilization check-vt-mix report-leakage \
-	check-hold-buffers
-block-checks: check-clocks check-memory-gates check-utilization check-vt-mix report-leakage check-hold-buffers
+	check-hold-buffers check-memory-plan
+block-checks: check-clocks check-memory-gates check-utilization check-vt-mix report-leakage check-hold-buffers \
+	check-memory-plan
 
 # Hold buffers by cause, in all and on the memory inputs, against the level's limits, with the memory-input buffers
 # by the memories that they reach. The check must also fail with limits one below the block's own counts.
@@ -320,6 +321,19 @@ check-hold-buffers: $(FLOW_FINAL_NETLIST)
 	  echo "hold_buffer_families.py passed limits one below the block's counts"; exit 1; fi; \
 	grep "^FAIL $$total hold buffers in all, above the limit of $$((total - 1))" $(FLOW_FINAL_DIR)/check_hold_buffers_bad.txt; \
 	grep "^FAIL $$memory hold buffers on memory inputs" $(FLOW_FINAL_DIR)/check_hold_buffers_bad.txt
+
+# Every memory's clock plan from the tree stage kept its guard, for exactly the 8 memories. The check must also
+# reject a copy of the plan with its first memory short of the guard.
+MEMORY_PLAN := $(FLOW_WORK)/memory_clock_plan.tsv
+
+check-memory-plan: $(FLOW_RESULTS)/4_cts.odb
+	python3 scripts/check_memory_plan.py $(MEMORY_PLAN) | tee $(FLOW_FINAL_DIR)/check_memory_plan.txt
+	awk -F'\t' -v OFS='\t' 'NR == 2 {$$NF = "short"} {print}' $(MEMORY_PLAN) > $(FLOW_FINAL_DIR)/memory_plan_short.tsv
+	! cmp -s $(MEMORY_PLAN) $(FLOW_FINAL_DIR)/memory_plan_short.tsv
+	memory=$$(awk -F'\t' 'NR == 2 {print $$1}' $(MEMORY_PLAN)); \
+	if python3 scripts/check_memory_plan.py $(FLOW_FINAL_DIR)/memory_plan_short.tsv > $(FLOW_FINAL_DIR)/check_memory_plan_bad.txt; then \
+	  echo "check_memory_plan.py passed $$memory short of its guard"; exit 1; fi; \
+	grep "^FAIL $$memory: guard short" $(FLOW_FINAL_DIR)/check_memory_plan_bad.txt
 
 check-clocks: $(FIGURES_DIR)/clock_slow.tsv $(FIGURES_DIR)/clock_fast.tsv
 	python3 scripts/check_clocks.py slow=$(FIGURES_DIR)/clock_slow.tsv fast=$(FIGURES_DIR)/clock_fast.tsv \

@@ -182,6 +182,7 @@ the constraints.
 | `make memory-clock-plan` | Each memory's clock against the registers that launch into it at SS and FF, with the slacks at its pins, its read data and its gate's enable |
 | `make stage-cone` | Setup of the paths from one register (`CONE_FROM`, default `u_loader.tile_active`) at each layout stage, in the router's timer |
 | `make check-hold-buffers` | Hold buffers by cause and per memory against the level's limits, and its failure with limits one below the block's own |
+| `make check-memory-plan` | Every memory's clock plan from the tree stage kept its setup guard and early limit, for exactly the 8 memories, and its failure on a copy with one memory short |
 | `make sim TEST=workload` | One bench run on the RTL in the simulator |
 
 `make test` runs synthesis of both grades, then in five lanes side by side:
