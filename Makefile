@@ -120,16 +120,19 @@ $(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.sha256
 	touch $@
 
 # Equivalence of the placed netlist with the RTL, in functional mode: the scan outputs are left out and
-# scan_en is held at 0.
-.PHONY: equiv-placed
-equiv-placed: $(EQUIV_DIR)/placed/pass
+# scan_en is held at 0. Each level has its own folder, because a run empties its folder's inputs first and the two
+# outlines of a grade are checked side by side in CI.
+EQUIV_PLACED_DIR := $(GRADE_BUILD)/equiv/placed
 
-$(EQUIV_DIR)/placed/inputs.sha256: $(FLOW_PLACED_NETLIST) FORCE
+.PHONY: equiv-placed
+equiv-placed: $(EQUIV_PLACED_DIR)/pass
+
+$(EQUIV_PLACED_DIR)/inputs.sha256: $(FLOW_PLACED_NETLIST) FORCE
 	$(call stamp,$(FLOW_PLACED_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS),$(EQUIV_SETTINGS))
 
-$(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed/inputs.sha256
+$(EQUIV_PLACED_DIR)/pass: $(EQUIV_PLACED_DIR)/inputs.sha256
 	rm -f $@
-	$(call run_equivalence,$(EQUIV_DIR)/placed,$(FLOW_PLACED_NETLIST),$(SYNTH_DIR)/stages,scan_out,$(RTL_FILES))
+	$(call run_equivalence,$(EQUIV_PLACED_DIR),$(FLOW_PLACED_NETLIST),$(SYNTH_DIR)/stages,scan_out,$(RTL_FILES))
 	touch $@
 
 # Simulation of the testbench on the RTL, one run: make sim TEST=workload
@@ -186,8 +189,8 @@ xreset:
 	printf '%s\n' $(abspath $(RTL_FILES) $(wildcard sim/*.sv) tests/xreset/xreset_tb.sv) > $(XRESET_DIR)/files.f
 	FOUR_STATE_SIM=$(FOUR_STATE_SIM) tests/xreset/run.sh $(XRESET_DIR) $(XRESET_DIR)/files.f
 
-# Continuous integration: every check that needs no routed block. scripts/run_checks.sh runs the
-# steps in three lanes side by side and ends with a count of the steps passed and failed.
+# Continuous integration: every check that needs no routed block, on the four levels. scripts/run_checks.sh runs
+# the steps in lanes side by side and ends with a count of the steps passed and failed.
 SIGNOFF_SOURCES := lock,design,bench,coverage,mutants
 .PHONY: test signoff-sources signoff-early
 test:
@@ -301,4 +304,4 @@ views:
 
 .PHONY: clean
 clean:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(SIM_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(SIM_DIR)

@@ -1,10 +1,6 @@
 #!/usr/bin/env bash
-# The project's checks short of a routed block, in lanes side by side: the
-# sign-off of the sources (bench, coverage, mutants), the flow of each compact
-# level and of the full-size 1.125 GHz grade through placement with the checks
-# of the placed block, and the short simulations, then the outline rules across
-# both outlines. Each step is a make target of one grade and outline (such as
-# 1125 or 1125/full); the last line counts the steps.
+# CI's checks short of a routed block, in lanes side by side. A lane is a grade and an outline (1125, 1250,
+# 1125/full or 1250/full) and makes its targets in turn; the last line counts the steps.
 set -u
 log_dir=build/checks
 mkdir -p "$log_dir"
@@ -34,18 +30,25 @@ run_lane() {
   done
 }
 
-# Both outlines of a grade share its netlist, so synthesis comes first
+# Synthesis of each grade, which both outlines then read
 run_lane 1125 synth &
 run_lane 1250 synth &
 wait
+
+# Sources, placed blocks of the four levels and the short checks
+# The full-outline lanes run signoff-early right after placement and the compact lanes near their end, so that the
+# six timing runs of each early sign-off do not all fall together.
 run_lane 1125 signoff-sources &
 run_lane 1125 place check-floorplan check-rails check-spares-placed check-placed equiv-placed signoff-early scan-sim \
   scan-sim-case &
 run_lane 1250 place check-floorplan check-rails check-spares-placed check-placed equiv-placed signoff-early &
-run_lane 1125/full place check-floorplan check-rails &
+run_lane 1125/full place check-floorplan check-rails signoff-early equiv-placed check-spares-placed check-placed &
+run_lane 1250/full place check-floorplan check-rails signoff-early equiv-placed check-spares-placed check-placed &
 run_lane 1125 search-test xreset check-grade-limits halt-bench halt-bench-case capture-assertion-case gate-proofs \
   enable-shares-case loader-assertion-case &
 wait
+
+# Outline rules, on both 1.125 GHz placements
 run_lane 1125 check-outline-rules
 
 passed=$(cat "$log_dir"/*.result | grep -c '^PASS')

@@ -185,20 +185,22 @@ the constraints.
 | `make check-memory-plan` | Every memory's clock plan from the tree stage kept its setup guard and early limit, for exactly the 8 memories, and its failure on a copy with one memory short |
 | `make sim TEST=workload` | One bench run on the RTL in the simulator |
 
-`make test` runs synthesis of both grades, then in five lanes side by side:
+`make test` runs synthesis of both grades, then in six lanes side by side:
 `signoff run --only lock,design,bench,coverage,mutants` of `amber_ofu_lp`
-(the halt bench counts there as the extra bench); for each compact grade,
-the flow through placement, the floorplan and scan check under its rule,
-the rail check, the spare check with the chain rules on the placed layout,
-the placed-block check (unconstrained endpoints, constraints that match
-nothing, illegal macros, unconnected supplies), equivalence of the placed
-netlist with the RTL and `signoff run --early` on the placed DEF, with the
-scan shift through every chain for the 1.125 GHz grade; the full-size
-1.125 GHz grade through placement with its floorplan and rail checks; and
-the 16- and 20-lane search-pipeline test, the four-state reset run, the
-check of the grades' limits, the halt bench with its bad case, the
-capture-assertion case, the memory gate proofs, the enable-share case and
-the loader assertion case.
+(the halt bench counts there as the extra bench); for each of the four
+levels, compact and full-size at both grades, the flow through placement,
+the floorplan and scan check under its outline's rule, the rail check, the
+spare check with the chain rules on the placed layout, the placed-block
+check (unconstrained endpoints, constraints that match nothing, illegal
+macros, unconnected supplies), equivalence of the placed netlist with the
+RTL and `signoff run --early` on the placed DEF, with the scan shift
+through every chain for `amber_ofu_lp`; and the 16- and 20-lane
+search-pipeline test, the four-state reset run, the check of the grades'
+limits, the halt bench with its bad case, the capture-assertion case, the
+memory gate proofs, the enable-share case and the loader assertion case.
+The two outlines of a grade share its synthesis, which runs once before the
+lanes, and each level checks its placed netlist in its own folder
+(`equiv/placed` in the level's build folder).
 Last, `check-outline-rules` holds each outline's rule against the other
 outline. Each of the project's own checks is also run on a bad case of its
 own (in `tests/cases/`, or made from a built file), which it must reject.
