@@ -213,6 +213,7 @@ GRADE_1250_PERIOD := $(shell python3 scripts/grade_period.py signoff/amber_ofu_1
 GRADE_LEFS := $(if $(filter compact,$(OUTLINE)),build/amber_ofu_lp/views/$(TOP).lef build/amber_ofu_lp_1250/views/$(TOP).lef,\
 	build/views/$(TOP).lef build/amber_ofu_1250/views/$(TOP).lef)
 ABSTRACT_REFERENCE := $(if $(filter compact,$(OUTLINE)),tests/abstract/release-3.0.lef,tests/abstract/release-1.1.lef)
+ABSTRACT_CHECK_DIR := $(GRADE_CHECK_DIR)/$(OUTLINE)
 
 .PHONY: check-grade-limits check-grade-abstracts
 check-grade-limits:
@@ -228,16 +229,16 @@ check-grade-limits:
 check-grade-abstracts:
 	$(MAKE) --no-print-directory GRADE=1125 views-lef
 	$(MAKE) --no-print-directory GRADE=1250 views-lef
-	mkdir -p $(GRADE_CHECK_DIR)
+	mkdir -p $(ABSTRACT_CHECK_DIR)
 	for lef in $(GRADE_LEFS); do \
 	  python3 scripts/check_grade_abstracts.py --top $(TOP) $(ABSTRACT_REFERENCE) $$lef || exit 1; \
-	done | tee $(GRADE_CHECK_DIR)/check_abstracts_release.txt
-	python3 scripts/check_grade_abstracts.py --top $(TOP) $(GRADE_LEFS) | tee $(GRADE_CHECK_DIR)/check_abstracts.txt
-	sed '/^  PIN pix_tvalid/,/^  END pix_tvalid/ s/RECT  0 /RECT  0.2 /' $(lastword $(GRADE_LEFS)) > $(GRADE_CHECK_DIR)/pix_tvalid_moved.lef
-	if python3 scripts/check_grade_abstracts.py --top $(TOP) $(ABSTRACT_REFERENCE) $(GRADE_CHECK_DIR)/pix_tvalid_moved.lef \
-	  > $(GRADE_CHECK_DIR)/check_abstracts_bad.txt; then \
+	done | tee $(ABSTRACT_CHECK_DIR)/check_abstracts_release.txt
+	python3 scripts/check_grade_abstracts.py --top $(TOP) $(GRADE_LEFS) | tee $(ABSTRACT_CHECK_DIR)/check_abstracts.txt
+	sed '/^  PIN pix_tvalid/,/^  END pix_tvalid/ s/RECT  0 /RECT  0.2 /' $(lastword $(GRADE_LEFS)) > $(ABSTRACT_CHECK_DIR)/pix_tvalid_moved.lef
+	if python3 scripts/check_grade_abstracts.py --top $(TOP) $(ABSTRACT_REFERENCE) $(ABSTRACT_CHECK_DIR)/pix_tvalid_moved.lef \
+	  > $(ABSTRACT_CHECK_DIR)/check_abstracts_bad.txt; then \
 	  echo "check_grade_abstracts.py passed an abstract with pix_tvalid moved against the reference"; exit 1; fi
-	grep '^FAIL pin pix_tvalid shapes differ' $(GRADE_CHECK_DIR)/check_abstracts_bad.txt
+	grep '^FAIL pin pix_tvalid shapes differ' $(ABSTRACT_CHECK_DIR)/check_abstracts_bad.txt
 
 # Outline rules
 # Each outline's floorplan and utilization checks must reject the other outline's 1.125 GHz floorplan: the compact
@@ -263,6 +264,25 @@ check-outline-rules:
 	  grep '^FAIL the core is not the one sized at' $$report-utilization.txt; \
 	done
 
+# Compact layouts against release 3.2
+# The compact levels' final DEFs must equal those of release 3.2's release run byte for byte. The check must also
+# reject a copy of the list with its first digest changed.
+COMPACT_DIGESTS := tests/release/release-3.2-compact.sha256
+COMPACT_DIGEST_DIR := build/release
+COMPACT_FIRST_DEF := $(shell awk '!/^\#/ {print $$2; exit}' $(COMPACT_DIGESTS))
+
+.PHONY: check-compact-digests
+check-compact-digests:
+	mkdir -p $(COMPACT_DIGEST_DIR)
+	sha256sum --check --strict $(COMPACT_DIGESTS) | tee $(COMPACT_DIGEST_DIR)/check_compact_digests.txt
+	awk '!/^#/ && !changed {$$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); changed = 1} {print}' \
+	  $(COMPACT_DIGESTS) > $(COMPACT_DIGEST_DIR)/digest_changed.sha256
+	! cmp -s $(COMPACT_DIGESTS) $(COMPACT_DIGEST_DIR)/digest_changed.sha256
+	if sha256sum --check --strict $(COMPACT_DIGEST_DIR)/digest_changed.sha256 \
+	  > $(COMPACT_DIGEST_DIR)/check_compact_digests_bad.txt 2>&1; then \
+	  echo "sha256sum passed a list with the first digest changed"; exit 1; fi
+	grep -x '$(COMPACT_FIRST_DEF): FAILED' $(COMPACT_DIGEST_DIR)/check_compact_digests_bad.txt
+
 # Sign-off of the whole block, from the sources to the GDS
 .PHONY: signoff
 # The command runs first and the project's own checks after it, whatever its verdict; either
@@ -283,22 +303,33 @@ signoff: $(FLOW_FINAL_TARGETS) $(SYNTH_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-# Release of both grades
-# The two layouts are built side by side to the GDS, then each grade is signed off in turn, and every view of both
-# grades is built and checked, before the checks between the grades, the mutant proofs and the memory gate proofs.
-# RELEASE, OUTLINE and SIGNOFF_ARGS pass on to each sign-off.
+# Release of the four levels
+# The two layouts of each outline are built side by side to the GDS, compact first, then each level is signed off
+# in turn, and every view of the four levels is built and checked, before the checks between the grades of each
+# outline, the outline rules, the compact layouts against release 3.2's, the mutant proofs and the memory gate
+# proofs. RELEASE and SIGNOFF_ARGS pass on to each sign-off. A failing step fails the target, and the steps after
+# it still run.
+OUTLINES := compact full
+RELEASE_CHECKS := check-grade-limits check-outline-rules check-compact-digests mutant-proofs gate-proofs
+
 .PHONY: signoff-grades views
 signoff-grades:
 	status=0; \
-	$(MAKE) --no-print-directory GRADE=1125 final synth > build/final_1125.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory GRADE=1250 final synth > build/final_1250.log 2>&1 & second=$$!; \
-	wait $$first || { status=1; tail -20 build/final_1125.log; }; \
-	wait $$second || { status=1; tail -20 build/final_1250.log; }; \
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory check-grade-limits check-grade-abstracts mutant-proofs gate-proofs || status=1; \
+	for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory GRADE=1125 OUTLINE=$$outline final synth > build/final_1125_$$outline.log 2>&1 & first=$$!; \
+	  $(MAKE) --no-print-directory GRADE=1250 OUTLINE=$$outline final synth > build/final_1250_$$outline.log 2>&1 & second=$$!; \
+	  wait $$first || { status=1; echo "FAIL layout of 1125/$$outline"; tail -20 build/final_1125_$$outline.log; }; \
+	  wait $$second || { status=1; echo "FAIL layout of 1250/$$outline"; tail -20 build/final_1250_$$outline.log; }; \
+	done; \
+	for outline in $(OUTLINES); do for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade OUTLINE=$$outline signoff || status=1; \
+	done; done; \
+	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline views || status=1; done; \
+	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline check-grade-abstracts || status=1; done; \
+	for check in $(RELEASE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
+# Both grades of the outline in use
 views:
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade views-grade || exit 1; done
 

@@ -150,21 +150,23 @@ also says which tool runs each step.
 
 Every target builds one grade and one outline: `GRADE=1125` (default) or
 `GRADE=1250`, and `OUTLINE=compact` (default, levels `amber_ofu_lp` and
-`amber_ofu_lp_1250` in `build/amber_ofu_lp/` and `build/amber_ofu_lp_1250/`)
-or `OUTLINE=full` (the outline of releases 1.0 to 2.1, levels `amber_ofu`
-and `amber_ofu_1250` in `build/` and `build/amber_ofu_1250/`, kept for the
-outline rules). Both outlines of a grade share its synthesized netlist. The
-level's sign-off configuration in `signoff/` gives its core clock period to
-the constraints.
+`amber_ofu_lp_1250` in `build/amber_ofu_lp/` and
+`build/amber_ofu_lp_1250/`) or `OUTLINE=full` (the outline of releases 1.0
+to 2.1, levels `amber_ofu` and `amber_ofu_1250` in `build/` and
+`build/amber_ofu_1250/`, which CI and the release command build and check
+beside the compact levels). Both outlines of a grade share its synthesized
+netlist. The level's sign-off configuration in `signoff/` gives its core
+clock period to the constraints.
 
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks (see below); `.ci/run` calls it |
 | `make synth` | Synthesis, with a cell count per unit in `synth/cells_by_unit.txt` of the grade's build folder |
 | `make place`, `make final` | The layout through detailed placement, or to the GDS |
-| `make views` | The hand-off views of both grades, each checked: GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the spare map (`make views-grade` for one grade) |
+| `make views` | The hand-off views of both grades of the outline, each checked: GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the spare map (`make views-grade` for one grade) |
 | `make signoff` | Everything to the GDS, then the level's `signoff run` and the project's own checks; `RELEASE=1` adds a second run under the release bars (`--release`) |
-| `make signoff-grades` | The release command: both grades' layouts side by side to the GDS, each grade's `make signoff`, `make views`, then the checks between the grades (limits, LEF abstracts against each other and release 3.0's), the mutant proofs and the memory gate proofs |
+| `make signoff-grades` | The release command, for all four levels: the layouts to the GDS, the two grades of an outline side by side and the compact outline first, each level's `make signoff` in turn, `make views` of both outlines, then the checks between the grades (the limits, and for each outline the LEF abstracts against each other and against release 3.0's or 1.1's), the outline rules, the compact DEFs against release 3.2's, the mutant proofs and the memory gate proofs. A failing step fails the command, and the steps after it still run |
+| `make check-compact-digests` | The compact levels' final DEFs against the SHA-256 digests of release 3.2's, listed in `tests/release/`, and its failure on a copy of the list with one digest changed |
 | `make check-floorplan`, `make check-outline-rules` | The placed layout and settings against the outline's rule, arrangement, pins, layers and chains; each outline's rule against the other outline |
 | `make region-areas`, `make region-image` | Each floorplan region's cell area against its budget (`flow/region_budget_*.json`), and the picture |
 | `make check-rails` | The longest rail run from a strap via to an open end, on a good grid and on release 2.0's fault made again |
