@@ -206,9 +206,9 @@ lanes, and each level checks its placed netlist in its own folder
 Last, `check-outline-rules` holds each outline's rule against the other
 outline. Each of the project's own checks is also run on a bad case of its
 own (in `tests/cases/`, or made from a built file), which it must reject.
-`.ci/run` took 966 s in a clean clone of commit 373cd14, with an empty
-home folder, on 15 cores, beside the release run at the lowest priority
-(32 checks passed).
+`.ci/run` with the four levels took 697 s in a clean clone, with an empty
+home folder, on 15 cores, beside a sign-off run of `amber_ofu_1250` and
+other builds that held the load average near 30 (43 checks passed).
 
 The ECO scripts of releases 1.2 and 2.1 (`scripts/eco_*.py`,
 `flow/eco*.tcl`, `scripts/splice_routes.py`, `scripts/compare_*.py`) are
