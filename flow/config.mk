@@ -143,6 +143,9 @@ export MEMORY_PLAN_SETUP_GUARD = 50
 export MEMORY_PLAN_EARLY_LIMIT = 8
 export MEMORY_FORK_BUFFER = BUFx2_ASAP7_75t_R
 export MEMORY_GATES_PER_NET = 1
+ifeq ($(OUTLINE),full)
+export MEMORY_PLAN_BRANCH_BUFFERS = $(foreach size,BUFx4f BUFx8 BUFx12f,$(foreach flavor,R L SL,$(size)_ASAP7_75t_$(flavor)))
+endif
 
 # Repair after the tree
 # Setup is repaired to the specification's 25 ps at sign-off plus the router's largest optimism near the worst

@@ -188,6 +188,10 @@ set_false_path -setup -from [get_ports scan_en]
 # enable, and comes at most MEMORY_PLAN_EARLY_LIMIT (ps) before its launchers' median at FF, which bounds what it
 # adds to the skew. The steps are finer than a tree stage: the gate's Vt flavor, the flavor of the driver above it,
 # and last the net one stage up. Without a choice that keeps the guard, the one with the most setup is taken.
+# MEMORY_PLAN_BRANCH_BUFFERS adds trials finer than a stage where the outline needs them: the gate on a buffer of its
+# own, of each listed master, from the net one or two stages up. In the specification's outline bank 1's clock came
+# 9.4 ps after its launchers on its leaf and 20.1 ps before them one stage up, with no trial between (run outline-1,
+# attempt 0), and bank 2's stayed 8.6 ps late one stage up.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
@@ -278,13 +282,81 @@ foreach entry $memories {
       }
     }
   }
+  # Branch trials: the gate's net driven by a buffer of its own from a net one or two stages up
+  set branch ""
+  set branch_masters [expr {[info exists ::env(MEMORY_PLAN_BRANCH_BUFFERS)] ? $::env(MEMORY_PLAN_BRANCH_BUFFERS) : ""}]
+  if {[llength $branch_masters] > 0} {
+    set uppers {}
+    set upper [lindex $options 0]
+    for {set stage 0} {$stage < 2} {incr stage} {
+      set upper_driver ""
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set upper_driver [$iterm getInst]
+        }
+      }
+      if {$upper_driver eq ""} {
+        break
+      }
+      set upper [[$upper_driver findITerm A] getNet]
+      lappend uppers $upper
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set branch_name "[$gate getName]_branch"
+    set branch [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $branch_masters 0]] $branch_name]
+    $branch setLocation $gate_x $gate_y
+    $branch setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block ${branch_name}_net]
+    $branch_net setSigType CLOCK
+    [$branch findITerm Y] connect $branch_net
+    $clock_input disconnect
+    $clock_input connect $branch_net
+    foreach upper $uppers {
+      [$branch findITerm A] disconnect
+      [$branch findITerm A] connect $upper
+      estimate_parasitics -placement
+      foreach branch_master $branch_masters {
+        $branch swapMaster [[ord::get_db] findMaster $branch_master]
+        foreach flavor {R L SL} {
+          $gate swapMaster [[ord::get_db] findMaster ${stem}$flavor]
+          set launch [lsort -real [lmap pin $launch_pins {get_property $pin arrival_min_rise}]]
+          set median [lindex $launch [expr {[llength $launch] / 2}]]
+          set offset [expr {[get_property $clock_pin arrival_min_rise] - $median}]
+          set setup [worst_slack_of $checked]
+          set fits [expr {$setup >= $plan_guard && $offset >= -$early_limit}]
+          if {($fits && (!$best_fits || $offset < [lindex $best 1] - 1.0))
+              || (!$fits && !$best_fits && $setup > [lindex $best 2])} {
+            set best [list $flavor $offset $setup $branch_net "" "" $median $upper $branch_master]
+            set best_fits $fits
+          }
+        }
+      }
+    }
+    if {[llength $best] > 7} {
+      lassign [lrange $best 7 8] upper branch_master
+      [$branch findITerm A] disconnect
+      [$branch findITerm A] connect $upper
+      $branch swapMaster [[ord::get_db] findMaster $branch_master]
+      utl::report "$macro: gate on its own $branch_master from [$upper getName]"
+    } else {
+      $clock_input disconnect
+      odb::dbInst_destroy $branch
+      odb::dbNet_destroy $branch_net
+      set branch ""
+      $clock_input connect [lindex $options 0]
+    }
+    estimate_parasitics -placement
+  }
+
   lassign $best flavor offset setup net driver driver_master median
   $gate swapMaster [[ord::get_db] findMaster ${stem}$flavor]
   if {[$clock_input getNet] ne $net} {
     $clock_input disconnect
     $clock_input connect $net
   }
-  if {$net ne [lindex $options 0]} {
+  if {$branch ne ""} {
+    dict incr gate_counts [lindex $options 0] -1
+  } elseif {$net ne [lindex $options 0]} {
     dict incr gate_counts [lindex $options 0] -1
     dict incr gate_counts $net
   }
@@ -296,7 +368,7 @@ foreach entry $memories {
     $driver swapMaster [[ord::get_db] findMaster $driver_master]
     utl::report "$macro: driver [$driver getName] made $driver_master"
   }
-  if {$net ne [lindex $options 0]} {
+  if {$branch eq "" && $net ne [lindex $options 0]} {
     foreach iterm [$net getITerms] {
       set above [$iterm getInst]
       if {[$iterm isOutputSignal] && [regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} [[$above getMaster] getName] -> drive kind] \

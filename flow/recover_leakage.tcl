@@ -193,15 +193,21 @@ dict for {scene slack} [dict get $before hold] {
   dict set hold_floor $scene [expr {min($slack, $hold_guard)}]
 }
 
-# Memory gates keep the flavor that the clock plan gave them
+# Memory gates, and the buffers of their own that some stand on, keep the flavor that the clock plan gave them
 set planned {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set planned [[$iterm getInst] getName] 1
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set gate [$iterm getInst]
+    dict set planned [$gate getName] 1
+    set branch [$block findInst "[$gate getName]_branch"]
+    if {$branch ne "NULL"} {
+      dict set planned [$branch getName] 1
     }
   }
 }
