@@ -1,4 +1,4 @@
-# Amber-OFU at 1.125 GHz
+# Amber-OFU at 1.125 GHz, specification's outline (releases 1.0 to 2.1 and 4.0)
 include = ["signoff/amber_ofu.limits.toml", "signoff/parts/block.toml", "signoff/parts/feed_full.toml"]
 design = "design.json"
 
@@ -16,3 +16,9 @@ vars = { CORE_PERIOD_PS = "888.889" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Workload power: at most release 3.2's 47.09 mW at this grade plus 2 %, 21.6 % below release 2.0's 61.19 mW in
+# this outline. Release 4.0 lays release 3.2's block out in the specification's outline.
+[[goal]]
+figure = "power_mw"
+max = 48.0

@@ -1,4 +1,4 @@
-# Amber-OFU at 1.25 GHz
+# Amber-OFU at 1.25 GHz, specification's outline (releases 1.1 to 2.1 and 4.0)
 include = ["signoff/amber_ofu_1250.limits.toml", "signoff/parts/block.toml", "signoff/parts/feed_full.toml"]
 design = "design.json"
 
@@ -20,3 +20,9 @@ sdc = ["constraints/shift.sdc"]
 # The workload's activity is taken at the grade's own core period
 [power]
 workload = "test=workload +period_ns=0.8"
+
+# Workload power: at most release 3.2's 50.06 mW at this grade plus 2 %, 22.8 % below release 2.0's 66.06 mW in
+# this outline. Release 4.0 lays release 3.2's block out in the specification's outline.
+[[goal]]
+figure = "power_mw"
+max = 51.0
