@@ -436,6 +436,10 @@ foreach net [$block getNets] {
     set name "hold_fork[incr fork_buffers]"
     set buffer [insert_buffer -net [$net getName] -buffer_cell $fork_buffer -buffer_name $name -net_name ${name}_net]
     if {[worst_slack_of $loads] < $plan_guard} {
+      # remove_buffers with a name that matches nothing would take out every buffer
+      if {[$block findInst [$buffer getName]] eq "NULL"} {
+        utl::error FLW 947 "Fork buffer [$buffer getName] not found for removal"
+      }
       remove_buffers [$buffer getName]
       incr fork_buffers -1
       break
@@ -456,21 +460,39 @@ estimate_parasitics -placement
 # set again before the database is written.
 proc port_min_delays {lower} {
   set constraints [open $::env(FLOW_SDC_FILE)]
+  set count 0
   foreach line [split [read $constraints] "\n"] {
     if {[regexp {^\s*set_(input|output)_delay\s.*\s-min\s+([-\d.]+)\s} $line -> kind value]} {
       uplevel #0 [regsub {(\s-min\s+)[-\d.]+} $line "\\1[expr {$value - $lower}]"]
+      incr count
     }
   }
   close $constraints
+  return $count
 }
 set port_hold_extra [expr {[info exists ::env(PORT_HOLD_EXTRA)] ? $::env(PORT_HOLD_EXTRA) : 0}]
 if {$port_hold_extra > 0} {
-  port_min_delays $port_hold_extra
-  utl::report "Port minimum delays lowered by $port_hold_extra ps for the hold repair"
+  # The constraints as written out must come back exactly, so they are compared before and after.
+  set constraints_before $::env(RESULTS_DIR)/../port_hold_before.sdc
+  set constraints_after $::env(RESULTS_DIR)/../port_hold_after.sdc
+  write_sdc $constraints_before
+  set lowered [port_min_delays $port_hold_extra]
+  if {$lowered == 0} {
+    utl::error FLW 945 "PORT_HOLD_EXTRA is set, but no minimum port delay was found in $::env(FLOW_SDC_FILE)"
+  }
+  utl::report "Port minimum delays lowered by $port_hold_extra ps for the hold repair: $lowered constraints"
 }
 repair_timing_helper -hold
 if {$port_hold_extra > 0} {
   port_min_delays 0
+  write_sdc $constraints_after
+  set before [open $constraints_before]
+  set after [open $constraints_after]
+  if {[read $before] ne [read $after]} {
+    utl::error FLW 946 "Port delays differ after the hold repair: compare $constraints_before and $constraints_after"
+  }
+  close $before
+  close $after
 }
 detailed_placement
 check_placement -verbose
