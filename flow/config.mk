@@ -145,9 +145,26 @@ export MEMORY_FORK_BUFFER = BUFx2_ASAP7_75t_R
 export MEMORY_GATES_PER_NET = 1
 ifeq ($(OUTLINE),full)
 export MEMORY_PLAN_BRANCH_BUFFERS = $(foreach size,BUFx4f BUFx8 BUFx12f,$(foreach flavor,R L SL,$(size)_ASAP7_75t_$(flavor)))
+else
+export MEMORY_PLAN_BRANCH_BUFFERS =
 endif
 
 # Repair after the tree
+ifeq ($(OUTLINE),full)
+# Specification's outline: each setting is kept where the timer spread of its first layouts with release 3.2's flow
+# supports it (run outline-1, attempt 0, make timer-spread). Near the worst endpoints (sign-off under 60 ps) the
+# router read setup at most 6.1 ps (1.125 GHz) and 2.5 ps (1.25 GHz) more optimistic than sign-off, so 50 and
+# 30 ps keep 25 ps at sign-off. Hold read at most 8.3 and 10.1 ps optimistic at any endpoint (12.5 ps at
+# 1.125 GHz in attempt 1), so 18 ps keeps the 5 ps guard over each.
+# Hold on the paths from and to the ports is repaired to PORT_HOLD_EXTRA more (flow/cts.tcl). With the 18 ps margin
+# alone sign-off read 15.7 ps at scan_in at 1.125 GHz but 8.2 ps at 1.25 GHz, under the specification's 10 ps,
+# where the router read 6.9 ps after routing. Each picosecond of extra target costs about 20 to 50 hold buffers on
+# the port paths (trial layouts with 3 and 5 ps), so the extra is 3 ps at 1.125 GHz, where the count is tight, and
+# 5 ps at 1.25 GHz.
+export SETUP_SLACK_MARGIN = $(if $(filter 800,$(CORE_PERIOD_PS)),30,50)
+export HOLD_SLACK_MARGIN = 18
+export PORT_HOLD_EXTRA = $(if $(filter 800,$(CORE_PERIOD_PS)),5,3)
+else
 # Setup is repaired to the specification's 25 ps at sign-off plus the router's largest optimism near the worst
 # paths, measured endpoint by endpoint on release 3.1's layouts (run respin-1): 21.0 ps at 1.125 GHz, so 50 ps,
 # and 4.8 ps at 1.25 GHz, so 30 ps. A repair to 50 ps at 1.25 GHz also sped up the write-data paths into the
@@ -156,3 +173,5 @@ endif
 # repair to 10 ps left scan-in pins at +1.9 ps in run margin-1.
 export SETUP_SLACK_MARGIN = $(if $(filter 800,$(CORE_PERIOD_PS)),30,50)
 export HOLD_SLACK_MARGIN = 18
+export PORT_HOLD_EXTRA = 0
+endif

@@ -189,8 +189,15 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_WORK)/route.sha256
 # up to 14.4 ps. The extraction makes the difference: with sign-off's parasitics the two timers agree within 0.4 ps.
 # The setup band is the specification's sign-off target of 25 ps plus that 23.1 ps, rounded up to 50 ps, and the
 # hold band covers the 14.4 ps. Insertion and skew keep 10 ps below their limits of 350 and 80 ps.
+# In the specification's outline (run outline-1, attempts 0 and 1) setup read at most 6.1 ps (1.125 GHz) and
+# 2.5 ps (1.25 GHz) optimistic near the worst endpoints, which the 50 ps band covers with the 25 ps, and hold at
+# most 12.5 and 10.1 ps at any endpoint. With a guard of 5 ps the hold band is 18 and 16 ps there.
 RECOVER_SETUP_GUARD := 50
+ifeq ($(OUTLINE),full)
+RECOVER_HOLD_GUARD := $(if $(filter 800,$(CORE_PERIOD_PS)),16,18)
+else
 RECOVER_HOLD_GUARD := 15
+endif
 RECOVER_LATENCY_LIMIT := 340
 RECOVER_SKEW_LIMIT := 70
 RECOVER_SETTINGS = setup=$(RECOVER_SETUP_GUARD) hold=$(RECOVER_HOLD_GUARD) latency=$(RECOVER_LATENCY_LIMIT) skew=$(RECOVER_SKEW_LIMIT)
@@ -472,6 +479,7 @@ check-rails: $(RAILS_DEF)
 # Floorplan regions: each region's cell area against its budget, which no region may plan above the placement
 # density, and a picture of the regions over the placed cells. The full-size budget is release 2.0's routed cell
 # area by region, and the compact check must reject it, since the east pin channel cannot hold release 2.0's median.
+# The full-size check must reject release 2.0's budget with the band doubled, which plans the band over the density.
 REGION_BUDGET := flow/region_budget_$(OUTLINE).json
 FLOW_REGION_FIGURES := $(FLOW_WORK)/region_areas.json
 FLOW_REGION_IMAGE := $(FLOW_WORK)/amber_ofu_regions.png
@@ -489,6 +497,13 @@ ifeq ($(OUTLINE),compact)
 	  --density $(PLACE_DENSITY_SETTING) > $(FLOW_WORK)/region_areas_bad.txt; then \
 	  rm -f $@; echo "region_areas.py passed release 2.0's regions as the compact budget"; exit 1; fi
 	grep '^FAIL east' $(FLOW_WORK)/region_areas_bad.txt
+else
+	python3 -c 'import json, sys; budget = json.load(open(sys.argv[1])); budget["band"] *= 2; \
+	  json.dump(budget, open(sys.argv[2], "w"), indent=2)' $(REGION_BUDGET) $(FLOW_WORK)/region_budget_band_doubled.json
+	if python3 scripts/region_areas.py $(FLOW_PLACED_DEF) --lef $(FLOW_LEFS) --budget $(FLOW_WORK)/region_budget_band_doubled.json \
+	  --density $(PLACE_DENSITY_SETTING) > $(FLOW_WORK)/region_areas_bad.txt; then \
+	  rm -f $@; echo "region_areas.py passed a budget with the band doubled"; exit 1; fi
+	grep '^FAIL band' $(FLOW_WORK)/region_areas_bad.txt
 endif
 
 $(FLOW_REGION_IMAGE): $(FLOW_PLACED_DEF) $(FLOW_REGION_FIGURES) scripts/region_picture.py scripts/region_areas.py
