@@ -1106,3 +1106,248 @@ those layouts in the router's timer. Rows H6 to H12 are its findings.
      - Fixed in the flow settings, the specification and run respin-1,
        which counts the share against the final cells.
      - Run respin-1
+
+Specification's outline review
+------------------------------
+
+The proposal for release 4.0, release 3.2's RTL laid out at both grades in
+the specification's outline, got a reading review against ordinary operation,
+both grades, both outlines built from one commit, and the budgets. It read
+release 3.2's flow settings, make targets, own checks and run records, and
+release 2.0's records in the same outline. Nothing was built or run in that
+review, and the figures marked as estimates are arithmetic on the records.
+The last column names the test that covers each row once the layouts exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The proposal asked for at least 10 ps of port hold at FF, but nothing
+       reached or judged it. At 1.125 GHz in this outline releases 1.0, 2.0
+       and 2.1 left 8.4, 7.4 and 8.1 ps at ``scan_in`` with the same 18 ps
+       hold margin, and release 3.2 left 8.4 ps. ``make port-hold`` only
+       prints a table from the router's extraction, which reads hold up to
+       11.0 ps more optimistic than sign-off.
+     - high
+     - The repair gets a hold target of its own on the paths from and to
+       the ports. A project check judges each port group against 10 ps by
+       sign-off's parasitics and is seen failing on a layout that misses
+       it.
+     - ``make check-port-hold`` at both grades in the release run
+   * - F2
+     - The proposal set settings again by grade and let release 3.2's sign-off
+       stand for the compact levels. Every layout stage stamps the whole of
+       the flow settings, and the repair's setup margin is keyed by the
+       period alone. This outline's recorded setup optimism reaches 9.9 ps
+       at 1.25 GHz (run grade1250-2), and 25 + 9.9 ps is more than the
+       30 ps margin, so a change by grade would move ``amber_ofu_lp_1250``,
+       which has 0.04 mW left under its standard-cell bound. The design is
+       signed off only by one run that passes at every level.
+     - high
+     - Every setting that release 4.0 sets again is keyed by outline, the
+       compact levels' stamps and final DEFs are checked unchanged, and the
+       release run signs off all four levels.
+     - ``make check-compact-digests`` and four SIGNOFF PASS in one release
+       run
+   * - F3
+     - The own checks took their limits by grade, so release 3.2's
+       hold-buffer limits (2,397 and 894, 2,332 and 847) and standard-cell
+       bounds (15.39 and 16.96 mW) would judge the full-outline levels. At
+       1.25 GHz the outline's 7 % more hold buffers gives about 2,400
+       (estimate), which the proposal allows and the check rejects. At
+       1.125 GHz a count between 2,074 and 2,397 misses the proposal and still
+       passes.
+     - medium
+     - The checks take their limits by level, and each is seen failing on
+       a bad case at the new limits.
+     - ``make check-hold-buffers``, ``make power-report`` with
+       ``make power-report-case`` and ``make check-memory-gates``, each with
+       its bad cases at the new per-level limits, in CI and the release run
+   * - F4
+     - The memory-input limits came from the compact outline and were too
+       loose, and the clock plan's fallback only warned. Release 2.0 had 615
+       and 870 memory-input buffers in this outline and release 3.2's plan
+       gave 424 and 623, so a limit of 894 lets 470 more through. A memory
+       with no trial that keeps the 50 ps guard raised a warning and passed.
+       The 1.25 GHz power goal of 51.1 mW was 2.09 % above release 3.2.
+     - medium
+     - At most 530 and 779 buffers on the memory inputs (release 3.2's
+       plus 25 %, below release 2.0's). A plan that misses its guard fails
+       the plan's check, and the goal becomes 51.0 mW.
+     - ``make check-hold-buffers``, ``make check-memory-plan`` (which
+       fails a memory whose plan row falls short of its guard) and
+       sign-off's power goal of 51.0 mW
+   * - F5
+     - The proposal kept a carried setting where it still covered 25 ps plus
+       the optimism, which is a setup rule, and gave two settings the wrong
+       origin. An 18 ps hold margin never covers 25 ps. Read as "near the
+       worst", the rule allows about 10 ps, which left scan-in pins at
+       +1.9 ps in run margin-1, while endpoints read up to 11.0 ps
+       optimistic. The 18 ps margin was set in this outline in release 1.1,
+       and the 8 ps early limit came from run respin-1's attempts.
+     - medium
+     - Separate rules. A setup setting is at least 25 ps plus the largest
+       setup optimism among the endpoints that repair and recovery reach,
+       and a hold setting at least the largest hold optimism at any
+       endpoint plus a guard. The origins are corrected.
+     - ``make timer-spread`` on both new layouts, and sign-off's hold at FF
+       in both modes
+
+The review also worked through, and found sound, the die (30,272.6 um2),
+the band of 52.2 um above the banks and the pin channels, the arithmetic of
+the power goals and standard-cell bounds and the differences between the
+outlines, release 2.0's figures as the proposal quotes them, release 3.2's port
+hold, tile time and DEF digests, the abstract reference, the spare step's
+minimum of 14 clusters in both outlines, and the full level's sign-off feed
+and placement under the 52 % rule in CI. It did not check the 1.25 GHz
+netlist against the 52 % rule in this outline, IR drop, insertion and skew
+in this outline, whether the GDS stream repeats byte for byte, release
+2.0's split between memory and cell power, or CI's time with the full
+levels added.
+
+Specification's outline flow review
+-----------------------------------
+
+The flow changes of release 4.0 as first built (the memory clock plan's
+trials on a clock buffer of the gate's own, the port hold target of the
+hold repair, the fork loop's check after each buffer, and the settings set
+again from the timer spread) got a second review, given only the statement
+of work, a description of the change and its diff. It read the changed flow
+files and tried the commands' behaviour on a small netlist in the open
+timer, not in the router, and built nothing. Rows F6 to F17 are its
+findings, with what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F6
+     - The fork loop removes a buffer by the name that the insertion
+       returned. In the open timer the insertion returns an object without
+       a name, and a name that matches nothing makes the removal take out
+       every buffer. The removal also keeps the net made by the insertion,
+       so the write-data bit's own net name is lost.
+     - high
+     - In the router the insertion returns the database instance, whose
+       name carries the counter that the router appends, and removing it
+       by that name took out exactly one buffer (a trial on release 3.2's
+       database). The stage now stops with FLW 947 if no instance has that
+       name. The lost net name stays, since no check reads it. No layout of
+       this release removes a fork buffer.
+     - Run outline-1: the fork log line of each level, and the compact
+       DEF digests
+   * - F7
+     - Restoring the lowered port delays can leave them lowered. With
+       ``-add_delay`` the timer keeps the smaller of two minimum delays, so
+       the lowered value would pass into every later constraint file.
+     - high
+     - The tree stage writes the constraints out before the lowering and
+       after the restore and stops with FLW 946 if they differ. With the
+       project's constraints they are equal at both grades. A copy of the
+       functional constraints with ``-add_delay`` on the pixel inputs'
+       minimum delay stopped the stage with FLW 946, as it must.
+     - The FLW 946 comparison in every full-outline build, and the bad
+       copy's run in run outline-1
+   * - F8
+     - Reading the constraints as text skips a minimum delay written with
+       a variable or an expression, or split over lines, and the log still
+       says that the delays were lowered.
+     - medium
+     - The stage counts the constraints it lowered (12 at both grades) and
+       stops with FLW 945 if it finds none. A form that the reading skips
+       keeps its ports at the plain margin, and ``make check-port-hold``
+       then judges them. Recording the calls as the constraints are read
+       would be stronger and is not done.
+     - The count in the tree stage's log, and ``make check-port-hold``
+   * - F9
+     - The extra target does not follow the rule of the other settings. A
+       5 ps guard over the 8.2 ps that sign-off read at ``scan_in`` at
+       1.25 GHz asks for about 7 ps there, and 1.125 GHz needed none, while
+       every port group pays for it in hold buffers.
+     - medium
+     - Kept at 3 and 5 ps, because each picosecond costs 20 to 50 hold
+       buffers and 1.125 GHz has 128 left under its limit. The released
+       layouts give 13.5 and 12.9 ps at ``scan_in``, the smallest group,
+       3.5 and 2.9 ps above the 10 ps. The extra is not applied by group.
+     - ``make check-port-hold`` at both grades in the release run
+   * - F10
+     - The extra is applied on the placement estimate, before the loss, and
+       leakage recovery may take a port path down to its floor.
+     - medium
+     - Measured stage by stage in the router's timer (run outline-1): the
+       smallest ``scan_in`` hold read 22.1, 19.8, 13.1 and 13.1 ps after the
+       tree, at global route, routed and after recovery at 1.125 GHz, and
+       27.7, 20.3, 11.1 and 11.1 ps at 1.25 GHz. Recovery took nothing from
+       the ports, and most of the loss comes in detailed routing, which no
+       repair before it sees. A repair on the routed block is not done.
+     - The stage table in run outline-1, and ``make check-port-hold``
+   * - F11
+     - The tree stage reads the functional constraints only, so the shift
+       mode's port hold is not repaired on its own.
+     - medium
+     - Not changed. The shift mode's port constraints equal the functional
+       ones, and every port group gave the same figure in both modes at
+       both grades.
+     - The shift rows of ``make check-port-hold``
+   * - F12
+     - A branch buffer is not counted against the net it hangs from, so
+       several can share one upper net, and a memory planned earlier keeps
+       the figures written when it was chosen while later branches load its
+       net.
+     - medium
+     - Not changed. At 1.25 GHz banks 0 and 1 hang from one net and the
+       vector stores from another. Each memory's clock against its
+       launchers is measured again on the routed block with sign-off's
+       parasitics: from -14.1 to +2.7 ps against their launchers' median
+       at FF at 1.125 GHz and from -11.7 to +5.8 ps at 1.25 GHz. Four
+       memories sit further ahead than the plan's 8 ps early limit, which
+       the plan reads on the placement estimate. Hold and the skew limit
+       are met.
+     - ``make memory-clock-plan`` with every sign-off, and the hold
+       buffers per memory
+   * - F13
+     - The compact levels were claimed unchanged without a run, and the
+       branch and port settings could reach them from the shell.
+     - medium
+     - The compact outline sets both to nothing in the settings. Both
+       compact levels were rebuilt with every change, and their final DEFs
+       equal release 3.2's.
+     - ``make check-compact-digests`` in the release run
+   * - F14
+     - The extra also reaches ``scan_en`` and the resets.
+     - low
+     - Not changed. The resets' hold paths are false, and ``scan_en``
+       keeps 72 ps or more.
+     - The ``scan_en`` row of ``make check-port-hold``
+   * - F15
+     - The branch buffer is placed on top of its gate, and its new clock
+       net has no routing rule of the tree's.
+     - low
+     - Detailed placement after the plan moves it to a legal site, and the
+       spare check finds every spare where its map puts it. The net is a
+       few microns long.
+     - ``make check-spares`` and sign-off's clock slew
+   * - F16
+     - Recovery's hold band was keyed on the grade's name, where the other
+       settings use the period.
+     - low
+     - It is keyed on the period, like the repair's margins.
+     - The first lines of each level's recovery report
+   * - F17
+     - Recovery finds a branch buffer by its name, and the plan file does
+       not record it.
+     - low
+     - Not changed. The tree stage's log names each branch, its master and
+       its upper net.
+     - The tree stage's log

@@ -1319,3 +1319,255 @@ dropped clusters that found no spot without a message. From release 3.2:
 - The spare plan lists every intended cluster, and the spare check fails on
   a planned cluster missing from the layout and on a group without a
   cluster of its own region or with fewer than 14 within 20 um.
+
+The specification's outline again (release 4.0)
+-----------------------------------------------
+
+Release 4.0 lays out release 3.2's RTL at both grades in the outline that
+was fixed at RTL freeze (section *Outline*), a 3:2 die of 212.011 x
+142.788 um (30,273 um2), whose core the frozen netlist filled to 52 % at the
+start, with pixels in on the west, vectors out on the east, and control and
+clocks on the north. It is a new full-layer base for an SoC that keeps the
+original slot. Releases 3.0 to 3.2 were laid out in the compact outline
+alone, and this outline was last signed off by release 2.1, whose RTL had
+no memory or register clock gates. The levels are ``amber_ofu``
+(888.889 ps) and ``amber_ofu_1250`` (800 ps). Each includes its grade's
+limits, the locked ones at 1.125 GHz, and adds the die goal of at most
+30,273 um2 and a ``power_mw`` goal.
+
+The block is release 3.2's inside and release 2.0's at its boundary:
+
+- Function, registers, clocks, modes, constraints and port budgets are
+  release 3.2's, the memory and register clock gates included. No RTL
+  change is planned. One would need a reason under the freeze rule (section
+  *RTL freeze*) and would reopen the compact levels, which share the RTL.
+  The lock keeps release 2.1's bench and model.
+- Pins, supply shapes and the LEF abstract are release 2.0's. Each level's
+  abstract must equal the committed release 1.1 reference and the other
+  grade's (``make check-grade-abstracts``), so a top that holds release 2.1
+  keeps its floorplan.
+- The floorplan is release 2.0's arrangement (section *South macro row*):
+  the 35 um west strip, the current stores stacked on the south-west, the
+  two bank pairs along the south edge with their 20 um aligner channels, the
+  vector stores on the east, and a band of about 52 um above the banks for
+  the census registers, lanes, select stage and scheduler. It changes only
+  for a cause seen in the paths, the congestion map or the picture, and the
+  run record names that cause. Each memory gate stands at its macro's clock
+  pin, as in release 3.1.
+- The layout flow is release 3.2's, with its memory clock plan, hold before
+  the forks into two memories, and spare step (section *Margin and area
+  recovery (release 3.2)*). The settings that came from measured figures
+  are kept or set again by the rule in *Carried settings* below.
+
+Release 3.2's netlists are not the frozen netlist, so the run record gives
+the starting utilization of each grade's own netlist in this core against
+the 52 % rule, and the routed utilization. Both grades' netlists fill the
+core to 51.3 % (14,731 and 14,734 um2 of cells and memories).
+
+Targets
+~~~~~~~
+
+Both levels must give SIGNOFF PASS with every limit of their grade, among
+them the tile time on the workload (1,885 cycles against 2,200), the die,
+the static IR drop of each rail within 2 % with its worst point reported,
+signals on M1 to M7 and the ceiling of 80,000 cells. They must also meet
+the following.
+
+================================ ================== ================== ==========================================
+Target                           ``amber_ofu``      ``amber_ofu_1250`` Reason
+================================ ================== ================== ==========================================
+Setup at SS by sign-off          at least +25 ps    at least +25 ps    Release 3.2's target in ``func``, which
+                                                                       the same RTL met with +54.0 and +50.9 ps
+                                                                       (run respin-1)
+Memory gates' enable setup, SS   at least +25 ps    at least +25 ps    Counted with setup, as in release 3.2
+Hold at FF by sign-off           met in both modes  met in both modes  The grade's limits
+Workload power (goal)            at most 48.0 mW    at most 51.0 mW    Release 3.2's 47.086 and 50.055 mW plus
+                                                                       2 %
+Standard cells' part             at most 15.61 mW   at most 17.42 mW   Release 3.2's 15.155 and 16.917 mW plus
+                                                                       3 %
+Hold buffers in all              at most 2,073      at most 2,501      Release 2.0's counts in this outline
+Hold buffers, memory inputs      at most 530        at most 779        Release 3.2's 424 and 623 plus 25 %
+Port hold at FF, each group      at least 10 ps     at least 10 ps     What the top needs to balance its clock
+                                 in both modes      in both modes      at the block's pins, by sign-off's
+                                                                       parasitics
+Insertion and skew, both clocks  at most 350 ps,    at most 350 ps,    The specification's limits, with the
+                                 within 80 ps       within 80 ps       memories counted at their pins through
+                                                                       their gates, at SS and FF
+Vt mix                           at most 32 % SLVT, at most 32 % SLVT, The specification's limits, with TT
+                                 30 % RVT or more   30 % RVT or more   leakage reported before and after
+                                                                       recovery
+Spares                           release 3.2's      release 3.2's      The reach that release 3.2 won back
+                                 rules              rules
+================================ ================== ================== ==========================================
+
+Power. With the same RTL, releases 2.0 and 3.0 drew -0.1 % and +0.5 % apart
+in the two outlines, so 2 % over release 3.2 leaves room for the layout and
+still puts the goals 21.6 % and 22.8 % below release 2.0's 61.19 and
+66.06 mW in this outline (run release-2.0). The standard cells' part
+(``power_mw`` less ``macro_power_mw``) moved by +0.4 % and -1.9 % between
+the two outlines from release 2.0 to 3.0, and the longer wires of this
+outline can cost up to about 2 %, hence 3 %.
+
+Hold buffers. The count in all may not exceed release 2.0's in the same
+outline, 2,073 and 2,501 by ``scripts/hold_buffer_families.py`` (run
+compact-1). The memory inputs follow release 3.2's clock plan, so their
+bound is release 3.2's count plus 25 % for the layout's spread, which is
+still below release 2.0's 615 and 870 in this outline. Both are counted by
+cause and per memory.
+
+Spares. Release 3.2's rules hold in this outline too. The spares are about
+2 % of the placed cells, every register lies within 20 um of a cluster, at
+least 112 spare gates stand within 20 um of ``u_csr`` (release 2.0 had 72
+here), the loader's own region has a cluster, and each dense group has 14
+clusters within reach. Chain 0 keeps ``clk_ctrl`` with its spare flops,
+chains 1 to 7 stay within one flop of each other, and the spare flops keep
+the rules of section *Scan chains of the compact outline*.
+
+Memory clock plan. A memory for which no trial keeps the plan's setup guard
+now fails the plan's check (``make check-memory-plan``), where release 3.2
+only warned.
+
+Carried settings
+~~~~~~~~~~~~~~~~
+
+The flow's margins and bands were each set from a measured spread between
+the router's timer and sign-off, and not all of them in this outline.
+
+================================ ============ =============================================
+Setting                          Release 3.2  Set from
+================================ ============ =============================================
+Recovery's setup band            50 ps        Timer spread on release 3.1's compact layouts
+                                              (run respin-1)
+Repair's setup margin            50 and 30 ps Timer spread near the worst paths, the same
+                                              layouts
+Repair's hold margin             18 ps        Run margin-1, release 1.1 in this outline
+Recovery's hold band             15 ps        Timer spread on release 3.1's compact layouts
+Memory plan's early limit        8 ps         Run respin-1's attempts
+================================ ============ =============================================
+
+``make timer-spread`` measures the spread endpoint by endpoint on the first
+layouts of both grades in this outline. A setup setting is kept where it is
+at least 25 ps plus the largest setup optimism among the endpoints that
+repair and recovery reach, which we take as the endpoints that sign-off puts
+under 60 ps. A hold setting is kept where it is at least the largest hold
+optimism at any endpoint plus a guard of 5 ps. A setting that misses its
+rule is set again for this outline and grade alone, with its figure in the
+settings' comment. The early limit bounds what a memory adds to the skew
+and is kept.
+
+The spread was measured on the first layouts (run outline-1, attempt 0) and
+again on the released ones (attempt 1). Figures in ps, the released
+layouts' in brackets:
+
+======================== ========================== ==========================
+Figure                   ``amber_ofu``              ``amber_ofu_1250``
+======================== ========================== ==========================
+Setup optimism, near     6.1 (1.3)                  2.5 (1.1)
+worst
+Setup optimism, any      13.7 (13.7)                8.4 (10.3)
+endpoint
+Hold optimism, any       8.3 (12.5)                 10.1 (9.6)
+endpoint
+Recovery's setup band    50, kept                   50, kept
+Repair's setup margin    50, kept                   30, kept
+Repair's hold margin     18, kept                   18, kept
+Recovery's hold band     18, set again              16, set again
+======================== ========================== ==========================
+
+The hold band at 1.125 GHz follows the released layout's 12.5 ps. The band
+only acts where the block's worst hold before recovery is above it, and in
+this outline the routed block comes to recovery with 10 to 11 ps, so the
+band changes no cell of either layout.
+
+Memory clock plan in this outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's trials (the gate's flavor, the flavor of the driver above it and
+the net one stage up) left gaps here. At 1.125 GHz bank 1 came 9.4 ps after
+its launchers on its leaf net and 20.1 ps before them one stage up, and
+bank 2 stayed 8.6 ps late even one stage up, so the write data shared by
+the bank pairs needed 548 hold buffers on the memory inputs. In this
+outline the plan also tries the gate on a clock buffer of its own
+(``BUFx4f``, ``BUFx8`` or ``BUFx12f`` in each flavor) hung from the net one
+or two stages above the gate's leaf, and keeps the earliest trial within
+the guard and the early limit as before. Leakage recovery keeps such a
+buffer in its planned flavor, as it keeps the gates. The compact levels take
+no such trial.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+The top balances its clock at the block's pins within the smallest port
+hold at FF, so release 4.0 gives it at least 10 ps in every port group
+(``pix_*``, ``vec_*``, ``csr_*``, ``scan_in`` and ``scan_out``), in both
+modes, at both grades. At 1.125 GHz in this outline, releases 1.0, 2.0 and
+2.1 missed that figure at ``scan_in`` with 8.4, 7.4 and 8.1 ps, with the
+same 18 ps hold margin, and release 3.2 left 8.4 ps in the compact outline.
+Those figures came from the router's own extraction, which read hold up to
+11.0 ps more optimistic than sign-off (run respin-1). The figure therefore
+needs a mechanism of its own, not a lucky layout.
+
+The repair has a hold target of its own on the paths from and to the ports.
+During the hold repair after the tree only, the minimum input and output
+delays of the constraints are lowered by 3 ps at 1.125 GHz and 5 ps at
+1.25 GHz. The repair then buffers the port paths to its hold margin plus
+that figure, while every other path keeps the margin alone. The constraints
+are written out before and after, and the stage stops if they differ
+(FLW 946) or if no minimum delay was found (FLW 945), so the constraints
+that later stages, sign-off, the views and the top read are unchanged. On
+the first layouts sign-off read 15.7 ps at ``scan_in`` at 1.125 GHz, where
+no extra was needed, and 8.2 ps at 1.25 GHz. Each picosecond of extra costs
+about 20 to 50 hold buffers on the port paths, so the extra is small and
+the check below is what holds the figure. Most of the loss comes in
+detailed routing: at 1.25 GHz the smallest ``scan_in`` hold read 27.7 ps
+after the tree, 20.3 ps at global route and 11.1 ps routed, in the router's
+timer (run outline-1).
+
+``make check-port-hold`` judges the smallest hold at FF of each port group,
+in both modes, by sign-off's parasitics against 10 ps. It runs with every
+sign-off and in the release run, fails on a group without a path or on a
+missing table, and is seen to fail on a layout or table that misses the
+figure.
+
+Checks by level
+~~~~~~~~~~~~~~~
+
+The project's own checks take their limits by level, not by grade, so the
+compact levels keep release 3.2's limits and the full-outline levels get the
+targets above. Each check is seen to fail on a bad case at its new limits.
+
+================================ ============================= ==============================
+Check                            ``amber_ofu_lp``,             ``amber_ofu``,
+                                 ``amber_ofu_lp_1250``         ``amber_ofu_1250``
+================================ ============================= ==============================
+Hold buffers in all              2,397 and 2,332               2,073 and 2,501
+Hold buffers, memory inputs      894 and 847                   530 and 779
+Standard cells' part             15.39 and 16.96 mW            15.61 and 17.42 mW
+Memory gate check's reference    Release 3.0's leaf buffers    Release 2.0's leaf buffers
+Spare check, each dense group    14 clusters within 20 um      14 clusters within 20 um
+Region budgets                   Section *Regions*             Release 2.0's regions
+Floorplan and utilization        65 % and the compact row's    52 % and release 2.0's row
+                                 floors                        (section *South macro row*)
+================================ ============================= ==============================
+
+The memory gate check's reference is the leaf buffer that drove each memory
+in the outline's last layout without memory gates, which is release 3.0's
+in the compact outline and release 2.0's in this one. A gate's delay at SS
+may exceed it by at most 14 ps.
+
+Both outlines from one commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One commit builds all four levels (``OUTLINE=compact`` for
+``amber_ofu_lp`` and ``amber_ofu_lp_1250``, ``OUTLINE=full`` for
+``amber_ofu`` and ``amber_ofu_1250``). Every layout stage stamps the whole
+of the flow settings, and the repair's setup margin was keyed by the period
+alone, so a setting changed for the 800 ps grade of this outline would also
+have moved ``amber_ofu_lp_1250``. Every setting that release 4.0 sets again
+is therefore keyed by outline. The compact levels' stages are stamped anew,
+since the settings file changed, but their final DEFs stay release 3.2's
+byte for byte (sha256 beginning 81bb3bb472aa7267 at
+1.125 GHz and 1e123eead8787491 at 1.25 GHz), which
+``make check-compact-digests`` holds in the release run. The release run
+still signs off all four levels, because the design is signed off only by a
+run that passes at every level.
