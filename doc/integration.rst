@@ -710,3 +710,138 @@ both grades. The spare clusters moved: 1,092 and 1,083 spares in 61 and 60
 clusters, with 120 spare gates within 20 um of the control block at both
 grades. Each chain's length and polarity and each spare's place come from
 the grade's own spare map and chain report in its views.
+
+Release 4.0: the specification's outline
+----------------------------------------
+
+Release 4.0 lays out release 3.2's RTL at both grades in the outline of
+releases 1.0 to 2.1, as a new full-layer base (run outline-1). The
+levels are ``amber_ofu`` (1.125 GHz) and ``amber_ofu_1250`` (1.25 GHz), and
+the cell in the views is ``amber_ofu`` as before. A top that holds release
+2.1 keeps its slot. The die (212.011 x 142.788 um), the pins, the supply
+shapes and the LEF abstract are release 2.0's, which release 2.1 kept, and
+each level's abstract equals the committed release 1.1 reference and the
+other grade's (``make check-grade-abstracts``). Ports, registers, clocks,
+modes, constraints and port budgets are those of release 2.1 too. Inside,
+everything is new: the netlist with the memory and register clock gates of
+release 3.1, the clock trees, the scan chains and the spare cells.
+
+Views. Every view but the LEF abstract is new: the GDS, the netlist, the
+SPEF, the Liberty views, both SDCs and the spare map. The top's floorplan,
+placement and routing stay, and its merge, DRC and LVS must run again. The
+spare map lists new clusters placed by release 3.2's rules, with every spare
+on its ties, since ``CTRL.HALT_ON_ERROR`` is now in the RTL and release
+2.1's 17 used spares are gone. A metal-only fix planned on release 2.1's
+map must be planned again on the new one.
+
+Timing and clock balance. Each grade has a new tree, and the memories are
+now clocked through their gates. Insertion and skew come from the project's
+clock check, with the memories' clock pins counted through their gates, and
+the mean arrival at the registers, which the Liberty views carry, from
+sign-off. Release 2.1's setup and hold are from run release-2.1. It kept
+release 2.0's trees, so its skew and mean arrivals below are release 2.0's
+(run spares-1) and its insertion its own (run metal-eco-1).
+
+============================= ================= ================= ================= =================
+Figure                        4.0, 1.125 GHz    4.0, 1.25 GHz     2.1, 1.125 GHz    2.1, 1.25 GHz
+============================= ================= ================= ================= =================
+Setup at SS, sign-off         +48.7 ps          +46.3 ps          +30.6 ps          +22.8 ps
+Hold at FF, both modes        +10.5 ps          +11.9 ps          +8.7 ps           +9.0 ps
+``clk_core`` insertion, SS    237.4 to 291.3 ps 239.0 to 286.9 ps 233.9 to 288.8 ps 241.3 to 291.1 ps
+``clk_core`` skew, SS         53.9 ps           47.9 ps           54.9 ps           49.6 ps
+``clk_core`` skew, FF         34.5 ps           36.3 ps           28.9 ps           28.8 ps
+``clk_ctrl`` insertion, SS    274.8 to 279.4 ps 273.4 to 283.2 ps 257.6 to 259.9 ps 274.2 to 275.8 ps
+``clk_core`` mean arrival, SS 249.5 ps          247.0 ps          233.2 ps          242.8 ps
+``clk_ctrl`` mean arrival, SS 256.0 ps          253.7 ps          239.2 ps          253.4 ps
+``clk_core`` mean arrival, FF 152.5 ps          148.6 ps          141.8 ps          142.5 ps
+``clk_ctrl`` mean arrival, FF 147.5 ps          143.4 ps          137.4 ps          143.7 ps
+============================= ================= ================= ================= =================
+
+Port hold. Release 4.0 holds the smallest hold at FF of every port group to
+at least 10 ps, in both modes, by sign-off's parasitics
+(``make check-port-hold``). Release 2.1's figures came from the router's
+extraction (``make ECO=1 port-hold``, run metal-eco-1), which reads hold up
+to 11.0 ps more optimistic than sign-off, and are given below as the
+smallest of each group.
+
+============ ============== ============= ========== =========
+Ports        4.0, 1.125 GHz 4.0, 1.25 GHz 2.1, 1.125 2.1, 1.25
+============ ============== ============= ========== =========
+``pix_*``    24.0 ps        22.4 ps       21.4 ps    28.7 ps
+``vec_*``    40.1 ps        32.9 ps       41.2 ps    30.7 ps
+``csr_*``    20.0 ps        18.9 ps       17.3 ps    18.8 ps
+``scan_in``  13.5 ps        12.9 ps       8.1 ps     15.2 ps
+``scan_out`` 41.6 ps        47.8 ps       39.2 ps    42.3 ps
+============ ============== ============= ========== =========
+
+The top's clock at the block's pins must be balanced to the mean arrival in
+the new Liberty views, within the smallest figure of its grade above. That
+is at least 10 ps at both grades, against 8.1 ps at 1.125 GHz in release
+2.1, but it can be less than release 2.1's 15.2 ps at 1.25 GHz.
+
+Scan. The chains are new. Chain 0 keeps the ``clk_ctrl`` flops with their
+spare flops, and the ``clk_core`` spare flops are spread over chains 1 to 7,
+each where a chain passes from one clock branch to another, where release
+2.0 put them all on chains 6 and 7. Every chain's length changes, and so
+does the polarity of some (a chain inverts when it holds an odd number of
+flops). The RTL has 128 clock gates against release 2.1's 84, the eight
+memory gates and 36 register gates of release 3.1 among them, and each has
+``scan_en`` on its test enable, so every register and every memory is still
+clocked in each shift cycle.
+
+============================ ======================== ========================= ===================== =====================
+Chains                       4.0, 1.125 GHz           4.0, 1.25 GHz             2.1, 1.125 GHz        2.1, 1.25 GHz
+============================ ======================== ========================= ===================== =====================
+Chain 0, flops               114                      115                       107                   109
+Chains 1 to 7, flops         1,745 to 1,746           1,745 to 1,746            1,744 to 1,745        1,744 to 1,745
+Spare flops on chains 1 to 7 10, 10, 10, 10, 10, 9, 9 10, 10, 10, 10, 10, 10, 9 0, 0, 0, 0, 0, 52, 10 0, 0, 0, 0, 0, 51, 12
+Inverting chains             1, 2, 3, 5 and 6         0, 1, 2, 4 and 6          0, 4 and 7            0, 3, 5 and 6
+============================ ======================== ========================= ===================== =====================
+
+Each chain's length and polarity come from the chain report and the spare
+map in the grade's own views.
+
+Power. The memory and register clock gates of release 3.1 lower the
+workload power, and the goals of 48.0 and 51.0 mW lie 21.6 % and 22.8 %
+below release 2.1's figures. The supply current that the top provides falls
+with it. The figures are estimates, since the memory figures rest on
+abstracts that charge a clock edge's energy whatever the chip enable says,
+and a macro that stops its own clock would save less. The static drop is
+judged with the specification's fixed memory figures and the top's M8
+straps as before. Release 2.1's leakage is release 2.0's (run spares-1), and
+its drop is release 2.0's as sign-off read it (run release-2.0).
+
+============================= =================== =================== =============== ===============
+Figure                        4.0, 1.125 GHz      4.0, 1.25 GHz       2.1, 1.125 GHz  2.1, 1.25 GHz
+============================= =================== =================== =============== ===============
+Workload power                47.23 mW            50.29 mW            61.19 mW        66.07 mW
+Memories, with the fixed part 31.92 mW (estimate) 33.14 mW (estimate) not split       not split
+Standard cells                15.31 mW            17.16 mW            not split       not split
+Energy per tile               79.13 nJ            75.84 nJ            not recorded    not recorded
+TT leakage after recovery     1,046.2 uW          1,048.4 uW          1,044.8 uW      1,048.4 uW
+Static drop, VDD / VSS        1.08 % / 1.25 %     0.54 % / 0.77 %     0.94 % / 0.89 % 1.43 % / 1.11 %
+============================= =================== =================== =============== ===============
+
+Function. The function is release 3.2's, which at the ports is release
+2.1's. The registers, ``CTRL.HALT_ON_ERROR`` with its cycles and the
+outcome of each order of writes (specification, section *Halt on error
+(release 2.1)*), ``ERRORS`` holding at 65,535, the 1,885-cycle tile and the
+16-cycle group latency all stay. Release 3.0 moved the halt from a patch
+into the RTL with the same behaviour. The clock gates of release 3.1 change
+nothing at the ports either (interface specification, section *Memory
+clocks (release 3.1)*). A macro is now clocked only in the cycles in which
+its chip enable is high, and in every shift cycle, and no unit takes its
+read data in any other cycle. Software needs no change.
+
+What the top must redo for release 4.0:
+
+- Replace the GDS, netlist, SPEF, Liberty views, SDCs and spare map of the
+  grade it takes, and run the merge, DRC and LVS again. The LEF abstract is
+  unchanged, so the top's floorplan, placement and routing stay.
+- Time the top again with the new views, balance its clocks to the new mean
+  arrivals, and judge its balance against the new port hold of its grade.
+- Regenerate the scan patterns and the shift test from the new chain report
+  and spare map, with the new clock gates in the test model.
+- Take the new power figures into the SoC's power and supply budgets.
+- Simulate the top's tests with the new netlist. They need no change, since
+  the function at the ports is release 2.1's.
