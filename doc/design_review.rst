@@ -1310,7 +1310,7 @@ findings, with what was done about each.
        vector stores from another. Each memory's clock against its
        launchers is measured again on the routed block with sign-off's
        parasitics: from -14.1 to +2.7 ps against their launchers' median
-       at FF at 1.125 GHz and from -11.7 to +5.8 ps at 1.25 GHz. Four
+       at FF at 1.125 GHz and from -11.7 to +5.8 ps at 1.25 GHz. Five
        memories sit further ahead than the plan's 8 ps early limit, which
        the plan reads on the placement estimate. Hold and the skew limit
        are met.

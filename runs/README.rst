@@ -59,6 +59,10 @@ Run                                          Stage reached  WNS    TNS      Hold
 `respin-1 <respin-1.rst>`_ 5 (1.25 GHz)      sign-off       +50.9  0        +11.3 35 tracks, 35 edges 0   8,160
 `release-3.2 <release-3.2.rst>`_ (1.125 GHz) sign-off       +54.0  0        +9.7  15 tracks, 15 edges 0   8,099
 `release-3.2 <release-3.2.rst>`_ (1.25 GHz)  sign-off       +50.9  0        +11.3 35 tracks, 35 edges 0   8,160
+`outline-1 <outline-1.rst>`_ 0 (1.125 GHz)   sign-off       +46.6  0        +11.1 not recorded        0   8,159
+`outline-1 <outline-1.rst>`_ 0 (1.25 GHz)    sign-off       +46.9  0        +7.5  not recorded        0   8,149
+`outline-1 <outline-1.rst>`_ 1 (1.125 GHz)   sign-off       +48.7  0        +10.5 7 tracks, 7 edges   0   8,133
+`outline-1 <outline-1.rst>`_ 1 (1.25 GHz)    sign-off       +46.3  0        +11.9 17 tracks, 17 edges 0   8,175
 ============================================ ============== ====== ======== ===== =================== === ===============
 
 The recovery-1 row is the recovery stage's own timing by the router's
@@ -79,6 +83,12 @@ The respin-1 rows numbered 1 to 5 are its attempts; those marked "GDS
 alone, and the two sign-off rows are the chosen layouts of release 3.2. Their
 overflow is the count of edges over the adjusted capacity after repair at
 global route, each with free tracks.
+
+The outline-1 rows are release 3.2's block in the specification's outline:
+attempt 0 with release 3.2's flow as it stands, and attempt 1, the layouts of
+release 4.0. Their overflow is the count of edges over the adjusted capacity
+after repair at global route, each with free tracks; attempt 0's was not
+kept.
 
 The compact-1 rows are release 3.0's compact outline: the two corners rows
 are the arrangement laid out to global route and not taken, whose worst
