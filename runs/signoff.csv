@@ -1,32 +1,32 @@
 name,figure,value
 amber_ofu,bench_tile_cycles,1885
-amber_ofu,cell_area_um2,8155.15
+amber_ofu,cell_area_um2,8132.84
 amber_ofu,core_area_um2,28710.2
 amber_ofu,die_area_um2,30272.6
 amber_ofu,excepted_endpoints,8
 amber_ofu,exceptions,10
-amber_ofu,hold_slack_ns,0.00866
+amber_ofu,hold_slack_ns,0.010458
 amber_ofu,max_delays_ns,7.66667
 amber_ofu,period_ns,0.888889
-amber_ofu,power_mw,61.1877
-amber_ofu,setup_slack_ns,0.036028
-amber_ofu,synth_cells,39154
-amber_ofu,timed_endpoints,51212
-amber_ofu,wire_length_um,406602
+amber_ofu,power_mw,47.2272
+amber_ofu,setup_slack_ns,0.048676
+amber_ofu,synth_cells,38670
+amber_ofu,timed_endpoints,51298
+amber_ofu,wire_length_um,411127
 amber_ofu_1250,bench_tile_cycles,1885
-amber_ofu_1250,cell_area_um2,8238.39
+amber_ofu_1250,cell_area_um2,8174.82
 amber_ofu_1250,core_area_um2,28710.2
 amber_ofu_1250,die_area_um2,30272.6
 amber_ofu_1250,excepted_endpoints,8
 amber_ofu_1250,exceptions,10
-amber_ofu_1250,hold_slack_ns,0.009169
+amber_ofu_1250,hold_slack_ns,0.011939
 amber_ofu_1250,max_delays_ns,7.4
 amber_ofu_1250,period_ns,0.8
-amber_ofu_1250,power_mw,66.0646
-amber_ofu_1250,setup_slack_ns,0.03306
-amber_ofu_1250,synth_cells,40016
-amber_ofu_1250,timed_endpoints,51218
-amber_ofu_1250,wire_length_um,411523
+amber_ofu_1250,power_mw,50.292
+amber_ofu_1250,setup_slack_ns,0.046273
+amber_ofu_1250,synth_cells,38741
+amber_ofu_1250,timed_endpoints,51302
+amber_ofu_1250,wire_length_um,412314
 amber_ofu_1250_eco2,bench_tile_cycles,1885
 amber_ofu_1250_eco2,cell_area_um2,8238.39
 amber_ofu_1250_eco2,core_area_um2,28710.2

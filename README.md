@@ -7,15 +7,21 @@ level with a 5x5 census and a 20-lane Hamming-cost array, filters the coarse
 fields with a 3x3 median, and returns one motion vector per pixel on a
 64-bit AXI4-Stream. It is hardened flat on ASAP7 with eight SRAM macros, in
 two speed grades from the same RTL and flow: 1.125 GHz and 1.25 GHz. It is
-configured over AXI4-Lite at half the core clock. Release 3.1 (`amber_ofu_lp`,
-`amber_ofu_lp_1250`) put a clock gate in front of each memory and of 36
-register groups, which cut the workload power by about a quarter, in
-release 3.0's compact outline of 24,028 um2, pins and abstract. Release 3.2
-lays both levels out again to win back the setup margin, hold-buffer area
-and spare reach that release 3.1 gave away, with the same RTL, pins and
-abstract.
+configured over AXI4-Lite at half the core clock.
 
-![Routed block of release 3.2 at 1.125 GHz (run respin-1)](runs/amber_ofu_lp_respin_routed.png)
+Release 4.0 (`amber_ofu`, `amber_ofu_1250`) is the block in the
+specification's own outline, the 212.011 x 142.788 um die of releases 1.0
+to 2.1 with their pins, supply shapes and LEF abstract, for an SoC that
+keeps that slot. It lays out release 3.2's RTL, with a clock gate in front
+of each memory and of 36 register groups, at both grades, and draws about a
+quarter less workload power than release 2.0 in the same outline.
+
+![Routed block of release 4.0 at 1.125 GHz (run outline-1)](runs/amber_ofu_outline_routed.png)
+
+Releases 3.0 to 3.2 (`amber_ofu_lp`, `amber_ofu_lp_1250`) are a compact
+derivative of 24,028 um2 with the same RTL from release 3.1, built from the
+same commit, and release 4.0 keeps release 3.2's compact layouts byte for
+byte.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review record is in
@@ -41,8 +47,51 @@ same names as release 3.2's, is rebuilt from commit 3ed6146.
 | 3.0 | 01afcb2 | `amber_ofu_c`, `amber_ofu_c_1250` (compact outline, new full-layer base) | `make signoff-grades RELEASE=1` | run release-3.0 ([runs/release-3.0.rst](runs/release-3.0.rst)) |
 | 3.1 | 3ed6146 | `amber_ofu_lp`, `amber_ofu_lp_1250` (clock gates in front of the memories, in release 3.0's outline) | `make signoff-grades RELEASE=1` | run release-3.1 ([runs/release-3.1.rst](runs/release-3.1.rst)) |
 | 3.2 | 373cd14 | `amber_ofu_lp`, `amber_ofu_lp_1250` (release 3.1 laid out again for setup margin, hold-buffer area and spare reach) | `make signoff-grades RELEASE=1` | run release-3.2 ([runs/release-3.2.rst](runs/release-3.2.rst)) |
+| 4.0 | see run release-4.0 | `amber_ofu`, `amber_ofu_1250` (release 3.2's RTL in the specification's outline, new full-layer base), with the compact levels of release 3.2 signed off in the same run | `make signoff-grades RELEASE=1` | run release-4.0 ([runs/release-4.0.rst](runs/release-4.0.rst)) |
 
 ## Targets and results
+
+Release 4.0 keeps release 3.2's RTL, memory and register gates, clocks,
+modes, constraints, port budgets and flow, and release 2.0's outline, pins,
+abstract and floorplan arrangement (specification, section *The
+specification's outline again (release 4.0)*; design review, rows F1 to
+F17; run record [runs/outline-1.rst](runs/outline-1.rst)). Its figures are
+from run outline-1, attempt 1, the development build of the release
+sources. Release 2.0's are from its sign-off folders read again with this
+commit's scripts (run release-2.0), and release 3.2's from run respin-1.
+
+| Target | Limit | 4.0, 1.125 GHz (`amber_ofu`) | 4.0, 1.25 GHz (`amber_ofu_1250`) | 2.0, 1.125 GHz | 2.0, 1.25 GHz | 3.2, 1.125 GHz (compact) | 3.2, 1.25 GHz (compact) |
+|---|---|---|---|---|---|---|---|
+| `clk_core` setup, SS | +25 ps or more by sign-off, memory gates' enables included | +48.7 ps; gates' enables 101.6 ps or more | +46.3 ps; 53.0 ps | +36.0 ps | +33.1 ps | +54.0 ps; 60.8 ps | +50.9 ps; 101.8 ps |
+| Hold, FF | met in both modes | +10.5 ps | +11.9 ps | +8.7 ps | +9.2 ps | +9.7 ps | +11.3 ps |
+| Port hold, FF, each group | at least 10 ps in both modes by sign-off's parasitics | 13.5 ps (`scan_in`) | 12.9 ps (`scan_in`) | 8.7 ps (`scan_in`) | 15.8 ps (`scan_in`) | 10.7 ps | 11.3 ps |
+| Hold buffers | at most 2,073 and 2,501 in all, 530 and 779 on memory inputs | 1,945, of which 427 on memory inputs | 2,369, 349 | 2,073, 615 | 2,501, 870 | 1,684, 424 | 2,235, 623 |
+| Workload power | at most 48.0 and 51.0 mW (goals) | 47.23 mW, memories 31.92 mW (estimate) | 50.29 mW, 33.14 mW | 61.19 mW | 66.07 mW | 47.09 mW | 50.06 mW |
+| Standard cells' power | at most 15.61 and 17.42 mW | 15.31 mW | 17.16 mW | 15.79 mW | 17.95 mW | 15.16 mW | 16.92 mW |
+| Energy per tile | reported | 79.13 nJ, 25.65 nJ in the standard cells | 75.84 nJ, 25.87 nJ | 102.52 nJ, 26.46 nJ | 99.63 nJ, 27.07 nJ | 78.89 nJ, 25.4 nJ | 75.48 nJ, 25.5 nJ |
+| Spares | about 2 % of the placed cells; every register within 20 um of a cluster; 112 gates or more within 20 um of `u_csr` and a loader cluster | 1,195 in 68 clusters, 2.59 %; 17.66 um; 112 gates near `u_csr`; 1 loader cluster | 1,220 in 69, 2.62 %; 17.77 um; 120; 1 | 1,045 in 62, 2.24 %; 17.50 um; 72; 1 | 1,087 in 63, 2.27 %; 17.60 um; 72; 2 | 1,092 in 61; 120; 1 | 1,083 in 60; 120; 3 |
+| Die area | at most 30,273 um2 (compact: 24,500) | 212.011 x 142.788 um, 30,273 um2; 51.3 % at the start, 58.1 % routed | the same outline and abstract; 51.3 %, 58.3 % | the same; 52.1 %, 58.2 % | the same; 52.2 %, 58.5 % | 24,028 um2; 73.4 % routed | 73.6 % |
+| Throughput | at most 2,200 cycles a tile | 1,885 | 1,885 | 1,885 | 1,885 | 1,885 | 1,885 |
+| Insertion delay | at most 350 ps, both clocks | `clk_core` 237.4 to 291.3 ps, `clk_ctrl` 274.8 to 279.4 ps | 239.0 to 286.9 ps, 273.4 to 283.2 ps | 233.9 to 288.8 ps, 257.6 to 259.9 ps | 241.2 to 290.9 ps, 274.1 to 275.8 ps | 228.6 to 276.5 ps | 220.7 to 278.6 ps |
+| Skew | at most 80 ps, both clocks | `clk_core` 53.9 ps (SS), 34.5 ps (FF); sign-off 30.3 ps | 47.9 ps, 36.3 ps; 42.2 ps | 54.9 ps, 28.9 ps; 33.2 ps | 49.6 ps, 28.8 ps; 30.0 ps | 47.9 ps, 22.6 ps; 27.6 ps | 57.9 ps, 41.3 ps; 48.2 ps |
+| Static IR drop | at most 2 % per rail | VDD 1.08 %, VSS 1.25 % (estimate) | 0.54 %, 0.77 % | 0.94 %, 0.89 % | 1.43 %, 1.11 % | 0.87 %, 1.04 % | 0.67 %, 0.98 % |
+| Vt mix, routed block | SLVT at most 32 %, RVT at least 30 % | SLVT 0.6 %, RVT 96.6 % of 46,145 cells | SLVT 1.1 %, RVT 95.0 % of 46,652 | SLVT 0.5 %, RVT 96.8 % | SLVT 1.1 %, RVT 95.7 % | SLVT 0.6 %, RVT 96.8 % | SLVT 1.6 %, RVT 95.5 % |
+| TT leakage | reported before and after recovery | 1,055.0 to 1,046.2 uW (standard cells 23.83 to 14.96 uW) | 1,060.7 to 1,048.4 uW (29.52 to 17.18 uW) | 1,044.8 uW after | 1,048.4 uW after | 1,061.1 to 1,046.8 uW | 1,078.0 to 1,051.1 uW |
+| Scan shift mode | 5 ns | setup +2,621 ps; all 8 chains shift | +2,663 ps; all 8 chains shift | +2,593 ps | +2,667 ps | +2,641 ps | +2,691 ps |
+| DRC, LVS | no class of error beyond a stock block's | 0 router violations; 33,828 stock markers; traced | 0; 35,527; traced | 0; 33,964 | 0; 33,729 | 0; 29,915 | 0; 29,761 |
+| Wire length | reported | 411,127 um | 412,314 um | 406,602 um | 411,523 um | 396,225 um | 401,861 um |
+
+Release 2.0's port hold is read by this commit's check on its sign-off
+folders (`scan_in` 8.7 ps at 1.125 GHz, under the 10 ps that release 4.0
+adds); release 3.2's by the same check on its own (the compact levels are
+held to 10 ps as well). Insertion and skew come from the project's own clock
+check at SS and FF, which counts the memories' clock pins through their
+gates, and from sign-off's skew over the flops. The worst paths of each grade
+are in [runs/worst-paths-outline-1-1125.rst](runs/worst-paths-outline-1-1125.rst)
+and [runs/worst-paths-outline-1-1250.rst](runs/worst-paths-outline-1-1250.rst).
+
+### Compact derivative (release 3.2)
+
 
 Release 3.2 keeps release 3.1's RTL, outline (188.946 x 127.17 um), pins, LEF
 abstract, memory and register gates, clocks, modes, constraints and port
@@ -92,53 +141,60 @@ run respin-1.
 
 ## Status
 
-Release 3.2 is signed off for both grades (run release-3.2, on commit
-373cd14, 2026-12-25, 1 h 6 min 20 s): `amber_ofu_lp` and `amber_ofu_lp_1250`
-each gave SIGNOFF PASS with 29 checks passed, in the normal run and under
-the release bars, with both power goals met. Every own check of both levels
-(among them the hold-buffer check against release 3.0's counts, the memory
-gate check, the power report with the standard cells' bound, the spare
-check with its plan and the control and loader groups, the timer spread,
-the memory clock plan, the scan shift, the halt bench and the loader
-assertion case), `make views` of both with its checks, the checks between
-the grades (the abstracts against release 3.0's among them), the mutant
-proofs (10 of 10) and the memory gate proofs passed. Both final DEFs equal
-run respin-1's byte for byte. Nothing is listed in `signoff/pending`.
-Release 3.1 stays signed off by run release-3.1 and is rebuilt from its
-commit 3ed6146.
+Release 4.0's layouts (run outline-1, attempt 1) gave SIGNOFF PASS at both
+grades in their development build, `amber_ofu` with 28 checks passed and
+`amber_ofu_1250` likewise, with the runs' figures recorded in
+`runs/signoff.csv`, and every target above met. Every own check of both
+levels passed on them, among them the hold-buffer check at the level's own
+limits, the port-hold check, the memory clock plan's check, the memory gate
+check against release 2.0's leaf buffers, the power report with the
+standard cells' bound, the spare check with its plan and dense groups, the
+region budgets, the timer spread, the scan shift of all 8 chains, the halt
+bench and the loader assertion case. `make views` of both built and checked,
+and both LEF abstracts equal release 1.1's and each other. The compact
+levels were rebuilt with every change and keep release 3.2's final DEFs
+byte for byte. The release run of all four levels is recorded in run
+release-4.0. Nothing is listed in `signoff/pending`. Releases 3.2 and 3.1
+stay signed off by their own runs and are rebuilt from their commits.
 
-Closed in release 3.2: the diagnosis of release 3.1's layouts (the
-`tile_active` cone by stage, `make stage-cone`; the router's timer against
-sign-off endpoint by endpoint, `make timer-spread`; each memory's clock
-against its launchers, `make memory-clock-plan`; hold buffers per memory);
-recovery's setup band of 50 ps and repair's setup margins from the measured
-spread; a clock plan for each memory gate and hold delay before the forks
-into two memories, with the counts held by `make check-hold-buffers`; a
-spare step that shifts or reports every cluster and keeps 14 clusters near
-the control and loader registers, with its check; the proof of mutant 112
-in `make mutant-proofs`; the loader assertions from a random start, with
-each seen firing (`make loader-assertion-case`); review rows H1 to H12.
+Closed in release 4.0: the compact levels' own checks and the full levels'
+take their limits by level; a port-hold check per group and mode by
+sign-off's parasitics (`make check-port-hold`) and a hold target of the
+repair's own on the port paths; the memory clock plan's check
+(`make check-memory-plan`), which fails a memory that kept no trial within
+its guard; trials of the plan on a clock buffer of the gate's own, which
+took the memory-input hold buffers at 1.125 GHz from 548 to 427; the fork
+loop's unexplained 20 ps reserve replaced by a check after each buffer;
+guards on the tree stage's changes to the port delays (FLW 945 to 947); the
+repair and recovery settings kept or set again from the timer spread of
+both new layouts; a bad case for the full outline's region budgets; CI on
+all four levels; review rows F1 to F17.
 
 Open and known weaknesses:
 
+- Port hold at FF rests on a small extra target on the placement estimate
+  and on the check: detailed routing took 7 to 9 ps from the port paths
+  after the last repair, and no repair runs on the routed block. The
+  smallest group keeps 13.5 and 12.9 ps (`scan_in`), 3.5 and 2.9 ps above
+  the 10 ps.
+- The memory clock plan reads the placement estimate, and a clock buffer of
+  a gate's own is not counted against the net it hangs from: once routed,
+  five memories sit 9.0 to 14.1 ps before their launchers' median at FF,
+  past the plan's 8 ps early limit (review row F12). Hold and skew are met.
+- The spare gates within 20 um of `u_csr` at 1.125 GHz are exactly the 112
+  asked for.
 - The memory power saving of release 3.1 rests on abstracts that charge a
   clock edge's energy whatever the chip enable says; a macro that stops its
   own clock would save less. All memory figures are estimates.
-- At 1.25 GHz the standard cells draw 16.92 mW against their bound of
-  16.96 mW, 0.04 mW to spare.
-- Hold at FF at 1.125 GHz fell from +12.3 to +9.7 ps, and the top's clock
-  balance at the block's pins must now be within 8.4 ps (integration
-  notes).
-- The memory clock plan reads the placement estimate: after routing, some
-  memories' clocks sit up to 5 ps off the plan's figure, and bank 3 at
-  1.25 GHz stays 5.5 ps after its launchers.
+- Compact derivative: at 1.25 GHz its standard cells draw 16.92 mW against
+  their bound of 16.96 mW, and the memory clock plan's offsets there are
+  those of release 3.2.
 - The locked bench and the halt bench check the loader's assertions from
   their first reset because they hold reset from time zero; a run of them
   from a random start would need the case bench's hold, which lives in
   `tests/loader/`, not in the locked bench.
 - The 16-lane configuration has no layout, the median proof's bound rests
-  on an argument, the kit has one set of RC rules, and the full-size
-  outline (`OUTLINE=full`) was laid out only to placement.
+  on an argument, and the kit has one set of RC rules.
 
 ## Building
 
@@ -151,10 +207,11 @@ also says which tool runs each step.
 Every target builds one grade and one outline: `GRADE=1125` (default) or
 `GRADE=1250`, and `OUTLINE=compact` (default, levels `amber_ofu_lp` and
 `amber_ofu_lp_1250` in `build/amber_ofu_lp/` and
-`build/amber_ofu_lp_1250/`) or `OUTLINE=full` (the outline of releases 1.0
-to 2.1, levels `amber_ofu` and `amber_ofu_1250` in `build/` and
-`build/amber_ofu_1250/`, which CI and the release command build and check
-beside the compact levels). Both outlines of a grade share its synthesized
+`build/amber_ofu_lp_1250/`, the compact derivative of releases 3.0 to 3.2)
+or `OUTLINE=full` (the specification's outline of releases 1.0 to 2.1 and
+4.0, levels `amber_ofu` and `amber_ofu_1250` in `build/` and
+`build/amber_ofu_1250/`). CI and the release command build and check all
+four levels. Both outlines of a grade share its synthesized
 netlist. The level's sign-off configuration in `signoff/` gives its core
 clock period to the constraints.
 
