@@ -1296,9 +1296,9 @@ findings, with what was done about each.
      - The tree stage reads the functional constraints only, so the shift
        mode's port hold is not repaired on its own.
      - medium
-     - Not changed. The shift mode's port constraints equal the functional
-       ones, and every port group gave the same figure in both modes at
-       both grades.
+     - Not changed. The shift mode's minimum port delays (0 ps from the
+       mean clock arrival) and hold uncertainty equal the functional mode's, and
+       every port group gave the same figure in both modes at both grades.
      - The shift rows of ``make check-port-hold``
    * - F12
      - A branch buffer is not counted against the net it hangs from, so

@@ -17,10 +17,13 @@ Attempts
 --------
 
 Each attempt ran both grades from the floorplan to the GDS, about five
-minutes a grade, and was judged at global route first, then by the hold
-buffers in the routed netlist and a whole sign-off. No global route
-overflowed in any attempt: the final congestion report had 7 and 17 edges
-over their adjusted capacity on M6, each with free tracks.
+minutes a grade, so detailed routing was not held back for a global route
+verdict. Each was judged by the memory clock plan's trials in the tree
+stage's log, the router's setup and hold after routing (the recovery
+report), the hold buffers in the routed netlist, and a whole sign-off for
+attempts 0 and 1. Attempt 1's final global route had 7 and 17 edges over
+their adjusted capacity on M6, each with free tracks, and no overflow;
+attempt 0's and the trials' congestion reports were not kept.
 
 ========= ======================================= ================== ==================
 Attempt   Change                                  1.125 GHz          1.25 GHz

@@ -47,7 +47,7 @@ same names as release 3.2's, is rebuilt from commit 3ed6146.
 | 3.0 | 01afcb2 | `amber_ofu_c`, `amber_ofu_c_1250` (compact outline, new full-layer base) | `make signoff-grades RELEASE=1` | run release-3.0 ([runs/release-3.0.rst](runs/release-3.0.rst)) |
 | 3.1 | 3ed6146 | `amber_ofu_lp`, `amber_ofu_lp_1250` (clock gates in front of the memories, in release 3.0's outline) | `make signoff-grades RELEASE=1` | run release-3.1 ([runs/release-3.1.rst](runs/release-3.1.rst)) |
 | 3.2 | 373cd14 | `amber_ofu_lp`, `amber_ofu_lp_1250` (release 3.1 laid out again for setup margin, hold-buffer area and spare reach) | `make signoff-grades RELEASE=1` | run release-3.2 ([runs/release-3.2.rst](runs/release-3.2.rst)) |
-| 4.0 | see run release-4.0 | `amber_ofu`, `amber_ofu_1250` (release 3.2's RTL in the specification's outline, new full-layer base), with the compact levels of release 3.2 signed off in the same run | `make signoff-grades RELEASE=1` | run release-4.0 ([runs/release-4.0.rst](runs/release-4.0.rst)) |
+| 4.0 | 21f5daf | `amber_ofu`, `amber_ofu_1250` (release 3.2's RTL in the specification's outline, new full-layer base), with the compact levels of release 3.2 signed off in the same run | `make signoff-grades RELEASE=1` | run release-4.0 ([runs/release-4.0.rst](runs/release-4.0.rst)) |
 
 ## Targets and results
 
@@ -141,21 +141,22 @@ run respin-1.
 
 ## Status
 
-Release 4.0's layouts (run outline-1, attempt 1) gave SIGNOFF PASS at both
-grades in their development build, `amber_ofu` with 28 checks passed and
-`amber_ofu_1250` likewise, with the runs' figures recorded in
-`runs/signoff.csv`, and every target above met. Every own check of both
-levels passed on them, among them the hold-buffer check at the level's own
-limits, the port-hold check, the memory clock plan's check, the memory gate
-check against release 2.0's leaf buffers, the power report with the
-standard cells' bound, the spare check with its plan and dense groups, the
-region budgets, the timer spread, the scan shift of all 8 chains, the halt
-bench and the loader assertion case. `make views` of both built and checked,
-and both LEF abstracts equal release 1.1's and each other. The compact
-levels were rebuilt with every change and keep release 3.2's final DEFs
-byte for byte. The release run of all four levels is recorded in run
-release-4.0. Nothing is listed in `signoff/pending`. Releases 3.2 and 3.1
-stay signed off by their own runs and are rebuilt from their commits.
+Release 4.0 is signed off at all four levels (run release-4.0, on commit
+21f5daf, 2026-12-25, 1 h 54 min 17 s): `amber_ofu`, `amber_ofu_1250`,
+`amber_ofu_lp` and `amber_ofu_lp_1250` each gave SIGNOFF PASS with 29
+checks passed, in the normal run and under the release bars, with every
+power goal met. Every own check of the four levels passed, among them the
+hold-buffer check at the level's own limits, the port-hold check at 10 ps,
+the memory clock plan's check, the memory gate check, the power report with
+the standard cells' bound, the spare check with its plan and dense groups,
+the region budgets, the timer spread, the scan shift of all 8 chains, the
+halt bench and the loader assertion case. `make views` of all four levels
+with its checks, the checks between the grades (each outline's abstracts
+against release 3.0's or release 1.1's and each other), the outline rules,
+the compact DEFs against release 3.2's digests, the mutant proofs (10 of
+10) and the memory gate proofs passed. The full-outline final DEFs equal
+run outline-1's byte for byte. Nothing is listed in `signoff/pending`.
+Releases 3.2 and 3.1 stay signed off by their own runs.
 
 Closed in release 4.0: the compact levels' own checks and the full levels'
 take their limits by level; a port-hold check per group and mode by
@@ -263,9 +264,9 @@ lanes, and each level checks its placed netlist in its own folder
 Last, `check-outline-rules` holds each outline's rule against the other
 outline. Each of the project's own checks is also run on a bad case of its
 own (in `tests/cases/`, or made from a built file), which it must reject.
-`.ci/run` with the four levels took 697 s in a clean clone, with an empty
-home folder, on 15 cores, beside a sign-off run of `amber_ofu_1250` and
-other builds that held the load average near 30 (43 checks passed).
+`.ci/run` with the four levels passed 43 checks in 603 s in a clean clone
+of commit 21f5daf, with an empty home folder, on 15 cores, at the lowest
+priority beside the release run of the same commit.
 
 The ECO scripts of releases 1.2 and 2.1 (`scripts/eco_*.py`,
 `flow/eco*.tcl`, `scripts/splice_routes.py`, `scripts/compare_*.py`) are
