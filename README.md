@@ -264,9 +264,10 @@ lanes, and each level checks its placed netlist in its own folder
 Last, `check-outline-rules` holds each outline's rule against the other
 outline. Each of the project's own checks is also run on a bad case of its
 own (in `tests/cases/`, or made from a built file), which it must reject.
-`.ci/run` with the four levels passed 43 checks in 603 s in a clean clone
-of commit 21f5daf, with an empty home folder, on 15 cores, at the lowest
-priority beside the release run of the same commit.
+`.ci/run` with the four levels passed 43 checks in 401 s in a clean clone
+of commit 918509f, with an empty home folder, on 15 cores, and in 603 s on
+the release commit 21f5daf, at the lowest priority beside its release run.
+The commit after 918509f changed only this paragraph.
 
 The ECO scripts of releases 1.2 and 2.1 (`scripts/eco_*.py`,
 `flow/eco*.tcl`, `scripts/splice_routes.py`, `scripts/compare_*.py`) are
