@@ -882,7 +882,8 @@ Write of ``0xFFFF_FFFE`` to CTRL  Reads back 0                             Reads
                                                                            are both set, and a write of one is
                                                                            overridden
 First beat after a dropped tile   Taken when ENABLE is set and a slot is   Also held while HALT_ON_ERROR is set,
-                                  free                                     until the loader has seen ENABLE low
+                                  free                                     until the loader has seen ENABLE or
+                                                                           HALT_ON_ERROR low
 ================================= ======================================== ==========================================
 
 The error interrupt, ``ERRORS`` and its saturation are unchanged, and so is
@@ -894,8 +895,10 @@ release 2.0 would load, ANDed with NOT (HALT_ON_ERROR AND
 first-beat room is ANDed with NOT (HALT_ON_ERROR AND (``tile_drop`` OR the
 halt flag)). The halt flag is a ``clk_core`` register, set at a core edge
 where ``tile_drop`` and HALT_ON_ERROR are both high, held while the loader
-sees ENABLE high, and cleared at the first core edge where it sees ENABLE
-low. A core reset clears it. HALT_ON_ERROR reaches the loader as a level
+sees ENABLE and HALT_ON_ERROR high, and cleared at the first core edge where
+it sees either low. A core reset clears it. A halt therefore ends once
+ERROR has been cleared and ENABLE set, whatever HALT_ON_ERROR did in
+between. HALT_ON_ERROR reaches the loader as a level
 from its ``clk_ctrl`` register and is timed in one core period, as ENABLE
 is.
 
@@ -940,9 +943,11 @@ Writes ``CTRL`` = 1 while ERROR is still set    HALT_ON_ERROR is cleared, but EN
 Writes ``CTRL`` = 3 while ERROR is set and      ENABLE is set for one ``clk_ctrl`` cycle and cleared at the next
 HALT_ON_ERROR is clear                          edge, so a first beat can be taken in that cycle. Clear ERROR
                                                 first
-Clears HALT_ON_ERROR within the cycles between  First beats are no longer held, even with the halt flag set. The
-the drop and ENABLE low                         flag stays set until the loader sees ENABLE low, so setting
-                                                HALT_ON_ERROR again before that holds first beats again
+Clears HALT_ON_ERROR within the cycles between  First beats are no longer held, and the halt flag clears at the
+the drop and ENABLE low                         next core edge. ENABLE stays set, since the override reads
+                                                HALT_ON_ERROR clear. Setting HALT_ON_ERROR again holds first
+                                                beats only after a new drop, or from the ``clk_ctrl`` edge
+                                                after the write if ERROR is still set, as in the row above
 =============================================== ================================================================
 
 A reset of the control side clears HALT_ON_ERROR and ENABLE. A reset of the

@@ -470,13 +470,13 @@ module ofu_loader (
   logic       halt_first;
 
   // Halt after a dropped tile: set by a drop while HALT_ON_ERROR is set, and
-  // cleared once ENABLE is seen low. First beats wait while the halt is set
-  // and either the drop is in this cycle or the flag holds it.
+  // cleared once ENABLE or HALT_ON_ERROR is seen low. First beats wait while
+  // the halt is set and either the drop is in this cycle or the flag holds it.
   always_ff @(posedge clk) begin
     if (rst) begin
       halt_flag <= 1'b0;
     end else begin
-      halt_flag <= (ctrl_halt_on_error && tile_drop) || (halt_flag && ctrl_enable);
+      halt_flag <= (ctrl_halt_on_error && tile_drop) || (halt_flag && ctrl_enable && ctrl_halt_on_error);
     end
   end
 
