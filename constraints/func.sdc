@@ -43,7 +43,7 @@ if {!([info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE))} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # The layout flow leaves scan_en free for hold repair only. It switches in the shift mode alone, whose
-    # constraints time its setup at 5 ns, so its setup at the functional period is left out here.
+    # constraints time its setup and hold at the shift period, so its setup at the functional period is left out.
     set_false_path -setup -from [get_ports scan_en]
 }
 

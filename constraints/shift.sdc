@@ -33,8 +33,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
 # Test
-# Scan shift is on in this mode: every flop loads from its chain and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en switches in this mode, so its paths into every SE pin and clock-gate test enable are timed here, setup
+# and hold, at the shift period. The shift paths (scan_en high) and the capture paths (scan_en low) are timed at
+# the same period; the functional mode times the capture paths at its own.
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -113,9 +113,10 @@ each layout has its own tree. A top that was balanced for release 1.0, or
 for the other grade, must be timed and balanced again with the views of the
 grade it takes before it can rely on these figures.
 
-The reset inputs are false paths for hold, and ``scan_en`` is held by the
-modes (0 in ``func``, 1 in ``shift``). The Liberty views still carry a setup
-and a hold check for ``scan_en``, for the top's own shift mode.
+The reset inputs are false paths for hold. ``scan_en`` is held at 0 in
+``func`` and switches in ``shift``, where its setup and hold are timed at
+5 ns. The Liberty views carry a setup and a hold check for ``scan_en``, for
+the top's own shift mode.
 
 Power
 -----
@@ -151,7 +152,8 @@ registers, so no chain crosses clocks. Because the ASAP7 scan flop has only
 an inverted output, a chain with an odd number of inverting stages inverts
 the shifted data. The stitch step reports the length and inversion of each
 chain. In shift, ``scan_en`` is 1 and both clocks run at 5 ns. ``scan_en``
-also opens every clock gate, through the gates' test enable.
+also opens every clock gate, through the gates' test enable. The block's
+``shift`` mode times ``scan_en`` itself at 5 ns, setup and hold.
 
 Hand-off views
 --------------

@@ -177,8 +177,8 @@ utl::report [format "Mean insertion at the slow corner: clk_core %.1f ps, clk_ct
 # The SDC counts the port delays from the mean clock arrival at the registers, which exists only now.
 source $::env(FLOW_SDC_FILE)
 
-# The SDC leaves scan_en switching here for the hold repair of the shift paths. Its setup paths belong to the
-# shift mode at 5 ns, and the functional period would only pull repair onto them.
+# The SDC leaves scan_en switching here for the hold repair of the shift paths. Its setup paths are timed in the
+# shift mode at the shift period, and the functional period would only pull repair onto them.
 set_false_path -setup -from [get_ports scan_en]
 
 # Memory clock plan

@@ -83,14 +83,14 @@ proc worst_hold {name inputs outputs} {
   return $worst
 }
 
-# Sign-off's constraints hold scan_en at its mode's value, which leaves it no path in either mode. Its own row is
-# timed with that case analysis removed, as the layout flow leaves it switching for hold repair, and after every
-# other group, so that theirs stay as sign-off reads them.
+# The functional constraints hold scan_en at 0, which leaves it no path in that mode. Its own row there is timed
+# with that case analysis removed, as the layout flow leaves it switching for hold repair, and after every other
+# group, so that theirs stay as sign-off reads them. The shift mode's constraints leave it switching.
 set table [open $::env(PORTS_OUT) w]
 puts $table [join {group slack_ps startpoint endpoint} \t]
 foreach group $groups {
   lassign $group name inputs outputs
-  if {$name eq "scan_en"} {
+  if {$name eq "scan_en" && $::env(PORTS_MODE) eq "func"} {
     unset_case_analysis [get_ports scan_en]
   }
   lassign [worst_hold $name $inputs $outputs] slack start end
