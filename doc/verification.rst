@@ -150,22 +150,29 @@ used spares declared, ``eco-slack`` and ``scan-sim``) each reject a bad case
 of their own; run metal-eco-1 lists them.
 
 The locked bench does not drive ``CTRL`` = 3 or 1 written while ERROR is
-still set, ``CTRL`` = 3 with ERROR set and HALT_ON_ERROR clear,
-HALT_ON_ERROR cleared between the drop and ENABLE low, or either reset
-during a halt. The halt bench below does.
+still set, ``CTRL`` = 3 with ERROR set and HALT_ON_ERROR clear, or either
+reset during a halt. Its halt phase writes ``CTRL`` only before the error
+tile is sent and after ``CTRL`` has been read as 2, and the register run
+sets HALT_ON_ERROR only before any tile is offered, so HALT_ON_ERROR is
+never cleared between a drop and ENABLE low. Its own model of the halt flag
+(``halted``) still clears only when ENABLE goes low, and it does not
+exercise that order. The halt bench below drives all of these.
 
 Halt bench (release 3.0)
 ------------------------
 
 The locked bench already has the twelve runs that the sign-off allows, so
-the three halt orders are a second bench of the same top,
+the halt orders are a second bench of the same top,
 ``tests/halt/amber_ofu_halt_tb.sv`` (top ``amber_ofu_halt_tb``), written
 from the specification's section *Halt on error (release 2.1)*. It reuses
 the bench package and the model. One monitor keeps ENABLE, HALT_ON_ERROR,
 ERROR and the loader's halt flag as the specification defines them, and at
 every core edge fails a first beat offered or taken while first beats are
 held, ``pix_tready`` or ``vec_tvalid`` high during a core reset, and any
-vector that differs from the model.
+vector that differs from the model. Its flag clears at a core edge that
+sees ENABLE or HALT_ON_ERROR low. Its ERROR is not set at a ``clk_ctrl``
+edge where ``u_csr`` sees a core reset, which is from the third core edge
+after ``rst_core_n`` falls.
 
 ======================== ===================================================================
 Run                      What it covers
@@ -173,23 +180,54 @@ Run                      What it covers
 ``ctrl_while_error``     ``CTRL`` = 3 and 1 written while ERROR is set, with HALT_ON_ERROR set
                          and clear; read-back of ``CTRL``; the waiting tile held until ERROR
                          is cleared and ENABLE set, then taken two core edges later
-``clear_before_disable`` ``CTRL`` = 1 swept around the drop in both clock phases, each write
-                         classed as before the drop, between the drop and ENABLE low, or after
-``reset_in_halt``        core reset, control reset and both, each during a halt with ENABLE
-                         low and during a hold by the flag alone
+``clear_before_disable`` ``CTRL`` = 1 swept around a one-beat drop at edge E in both clock
+                         phases, with ``IRQ_MASK`` = 2. Each write is classed as before the
+                         drop, between the drop and ENABLE low, or after ENABLE low, and the
+                         second class must be seen at E+2 (drop at a ``clk_ctrl`` edge) and at
+                         E+1 and E+3 (drop between edges). After such a write ``CTRL`` reads
+                         1 and the tile behind the drop is taken. Software then clears ERROR
+                         and writes ``CTRL`` = 3, and with ``CTRL`` reading 3, ``STATUS`` 0
+                         and ``csr_irq`` low, a new tile's first beat must be taken one or
+                         two core edges after ``pix_tvalid`` rises
+``reset_in_halt``        Core reset, control reset and both, each during a halt with ENABLE
+                         low, and with the pins falling one and a half core cycles after a
+                         drop, while the flag alone holds first beats, in both clock phases
 ======================== ===================================================================
+
+Every tile taken in these runs has its vectors checked against the model.
+The bound in ``clear_before_disable`` holds because the loader is idle with
+a free slot and has seen ENABLE, and ``pix_tready`` is a register that is
+never high two cycles running (interface specification, section *Pixel
+stream*). It is therefore set at the edge where ``pix_tvalid`` rises or at
+the next one, and the beat is taken one edge later.
+
+The flag can hold first beats with ENABLE and HALT_ON_ERROR set only from
+the drop until ENABLE falls at E+4 or E+5, because clearing HALT_ON_ERROR
+clears the flag. A lasting hold by the flag alone, with ENABLE and
+HALT_ON_ERROR set and ERROR clear, cannot be reached, so a reset cannot be
+applied in one at leisure. The reset run times those resets from the drop
+instead. The core reset then acts at E+4, no later than the edge that
+clears ENABLE, after ERROR has been set. The control reset acts at the
+third ``clk_ctrl`` edge after its pin falls, when ENABLE is already low.
 
 The sign-off lists it as its extra bench, which counts for coverage and
 mutants outside a release. ``make halt-bench`` runs it in CI and in the
-release command, and ``make halt-bench-case`` runs it on a copy of the
-loader whose halt flag no longer holds while ENABLE is high
-(``tests/cases/halt_first_beat.patch``): every run fails there with
-``pix_tready raised for a first beat while first beats are held``.
+release command. ``make halt-bench-case`` runs it on a copy of the loader
+whose halt flag lasts one cycle (``tests/cases/halt_first_beat.patch``):
+every run fails there with ``pix_tready raised for a first beat while first
+beats are held``. ``make halt-bench-flag-case`` runs
+``clear_before_disable`` on a copy whose flag clears only where the loader
+sees ENABLE low (``tests/cases/halt_flag_kept.patch``). It must fail with
+``first beat not taken within 2 core cycles of pix_tvalid ... after ERROR
+cleared and ENABLE set``. On that copy the tile stays at the port for more
+than 3,000 core cycles with ``CTRL`` reading 3, ``IRQ_STATUS`` 1,
+``STATUS`` 0 and ``csr_irq`` low, after writes at E+1, E+2 and E+3.
 
-Not covered by it: a drop close to a reset, AXI back-pressure on the
-pixel side and ``vec_tready`` low during a halt, and random seeds. It reads
-"no vector during a halt" as no vector from the dropped or the waiting
-tile, since every halt in it starts with the block idle.
+Not covered by it: resets whose pins fall before a drop or at other
+offsets from it, AXI back-pressure on the pixel side and ``vec_tready`` low
+during a halt, and random seeds. It reads "no vector during a halt" as no
+vector from the dropped or the waiting tile, since every halt in it starts
+with the block idle.
 
 Clock gates (release 3.1)
 -------------------------

@@ -128,6 +128,7 @@ module amber_ofu_halt_tb;
   logic [4:0] spec_limit;
   bit error_event_pending;
   int unsigned error_event_edge;
+  bit [1:0] core_reset_sync;
   bit first_allowed;
   bit drop_at_last_edge;
 
@@ -285,8 +286,11 @@ module amber_ofu_halt_tb;
     bit clear_error;
     bit error_event;
     bit enable_next;
+    bit csr_in_core_reset;
 
     ctrl_edge = (core_edges % 2 == 1);
+    csr_in_core_reset = core_reset_sync[1];
+    core_reset_sync = {core_reset_sync[0], !rst_core_n};
     drop_in_cycle = drop_at_last_edge;
     drop_at_last_edge = 1'b0;
     boundary = beat_count == 0 && !discarding;
@@ -331,7 +335,7 @@ module amber_ofu_halt_tb;
     // loader: room for a first beat in the cycle ending now, then the flag
     allowed_now = spec_enable && !(spec_halt && (drop_in_cycle || spec_flag)) && rst_core_n && !core_quiet;
     if (core_reset_age == 0)
-      spec_flag = (spec_halt && drop_in_cycle) || (spec_flag && spec_enable);
+      spec_flag = (spec_halt && drop_in_cycle) || (spec_flag && spec_enable && spec_halt);
     first_allowed = allowed_now;
 
     // control side
@@ -346,7 +350,10 @@ module amber_ofu_halt_tb;
         write_taken = csr_awvalid && csr_awready && csr_wvalid && csr_wready && csr_wstrb[0];
         write_ctrl = write_taken && csr_awaddr[7:2] == ADDR_CTRL[7:2];
         clear_error = write_taken && csr_awaddr[7:2] == ADDR_IRQ_STATUS[7:2] && csr_wdata[1];
-        error_event = error_event_pending && core_edges > error_event_edge && rst_core_n && core_reset_age == 0;
+        // u_csr sees the core reset through its synchronizer, from the third
+        // core edge after the pin falls, so an error counted just before
+        // still sets ERROR.
+        error_event = error_event_pending && core_edges > error_event_edge && !csr_in_core_reset;
         if (error_event)
           error_event_pending = 1'b0;
         enable_next = (write_ctrl ? csr_wdata[0] : spec_enable) && !(spec_halt && spec_error);
@@ -568,6 +575,11 @@ module amber_ofu_halt_tb;
   // synchronizers before the next access.
   task automatic apply_reset(input bit core, input bit ctrl);
     @(negedge clk_core);
+    pull_reset(core, ctrl);
+  endtask
+
+  // As apply_reset, from the present falling edge of clk_core
+  task automatic pull_reset(input bit core, input bit ctrl);
     note($sformatf("reset of the %s asserted", (core && ctrl) ? "core and control side" : core ? "core" : "control side"));
     if (core)
       rst_core_n = 1'b0;
@@ -661,10 +673,9 @@ module amber_ofu_halt_tb;
   // One drop with HALT_ON_ERROR set and a good tile behind it, and a write
   // of CTRL = 1 near the drop. The edges that set ERROR and clear ENABLE
   // follow from the drop's edge, and the outcome from where the write lands.
-  // Returns the drop's phase (0 with a clk_ctrl edge) and 1 when the write
-  // landed between the drop and ENABLE low.
-  task automatic clear_trial(input int delay, input bit with_tile, output int phase, output bit in_window,
-                             output int unsigned write_edge);
+  // Returns the write's edge less the drop's, and 1 when the write landed
+  // between the drop and the edge that sets ERROR.
+  task automatic clear_trial(input int delay, output int offset, output bit in_window);
     int errors_before;
     int started;
     int unsigned drop_edge;
@@ -678,8 +689,7 @@ module amber_ofu_halt_tb;
         wait_core(4);
         @(negedge clk_core);
         queue_short_tile(1);
-        if (with_tile)
-          queue_tile();
+        queue_tile();
       end
       begin
         wait_core(delay);
@@ -688,137 +698,207 @@ module amber_ofu_halt_tb;
     join
     wait_drop(errors_before, "clear trial");
     drop_edge = last_drop_edge;
-    write_edge = taken;
-    phase = (drop_edge % 2 == 1) ? 0 : 1;
+    offset = int'(taken) - int'(drop_edge);
     error_edge = drop_edge + ((drop_edge % 2 == 1) ? 2 : 3);
     in_window = taken > drop_edge && taken <= error_edge;
     note($sformatf("clear trial: drop at edge %0d, ERROR at %0d, ENABLE low due at %0d, CTRL = 1 written at %0d",
                    drop_edge, error_edge, error_edge + 2, taken));
     if (taken <= drop_edge) begin
-      if (with_tile)
-        check_released(started, drop_edge, "HALT_ON_ERROR cleared before the drop");
+      check_released(started, drop_edge, "HALT_ON_ERROR cleared before the drop");
       check_ctrl(32'h1, "HALT_ON_ERROR cleared before the drop");
     end else if (in_window) begin
-      if (with_tile)
-        check_released(started, taken, "HALT_ON_ERROR cleared between the drop and ENABLE low");
+      check_released(started, taken, "HALT_ON_ERROR cleared between the drop and ENABLE low");
       check_ctrl(32'h1, "HALT_ON_ERROR cleared between the drop and ENABLE low");
     end else begin
       check_ctrl(32'h0, "HALT_ON_ERROR cleared after ENABLE low");
-      if (with_tile) begin
-        check_held(started, "HALT_ON_ERROR cleared after ENABLE low");
-        axi_write(ADDR_CTRL, 32'h1, taken);
-        check_released(started, taken, "second CTRL = 1 after ENABLE low");
-      end
+      check_held(started, "HALT_ON_ERROR cleared after ENABLE low");
+      axi_write(ADDR_CTRL, 32'h1, taken);
+      check_released(started, taken, "second CTRL = 1 after ENABLE low");
     end
     check_register(ADDR_IRQ_STATUS, 32'h2, "clear trial");
     wait_idle("clear trial");
     check_counts("clear trial");
   endtask
 
-  // With the flag left set by a trial in the window, HALT_ON_ERROR set again
-  // with ERROR clear holds a new tile while CTRL reads 3.
-  task automatic flag_hold(input string what);
+  // ERROR cleared and CTRL = 3 written with the loader idle, then a new tile.
+  // pix_tvalid rises at the edge after the tile is queued. With ENABLE and a
+  // free slot seen by the loader, pix_tready is set at that edge or the next,
+  // since it is a register that is never high two cycles running, so the first
+  // beat is due one or two core edges after pix_tvalid rises.
+  task automatic clear_and_enable(input string what);
+    logic [31:0] data[3];
     int started;
-    write_register(ADDR_IRQ_STATUS, 32'h3);
+    int unsigned offer_edge;
+    int waited;
+    if (csr_irq !== 1'b1)
+      fail($sformatf("%s: csr_irq %b with ERROR set and unmasked", what, csr_irq));
+    write_register(ADDR_IRQ_STATUS, 32'h2);
     write_register(ADDR_CTRL, 32'h3);
     check_ctrl(32'h3, what);
-    check_register(ADDR_IRQ_STATUS, 32'h0, what);
+    check_register(ADDR_IRQ_STATUS, 32'h1, what);
+    check_register(ADDR_STATUS, 32'h0, what);
+    if (csr_irq !== 1'b0)
+      fail($sformatf("%s: csr_irq %b with ERROR cleared", what, csr_irq));
+
+    // Checked after each falling edge, once the monitor has seen the rising one
     started = tiles_started;
     @(negedge clk_core);
     queue_tile();
-    check_held(started, what);
-    if (!spec_flag)
-      fail($sformatf("%s: the bench's halt flag is clear", what));
-    check_ctrl(32'h3, what);
-  endtask
-
-  // A halt flag left set, with HALT_ON_ERROR and ENABLE set and ERROR clear,
-  // and a tile held by the flag alone. The write lands by search over the
-  // delays.
-  task automatic enter_flag_hold(input string what);
-    int phase;
-    bit in_window;
-    int unsigned write_edge;
-    for (int delay = 0; delay < 10; delay++) begin
-      settle(32'h3);
-      clear_trial(delay, 1'b0, phase, in_window, write_edge);
-      if (in_window) begin
-        flag_hold(what);
-        return;
+    offer_edge = core_edges + 1;
+    while (tiles_started == started && core_edges < offer_edge + 2)
+      @(negedge clk_core);
+    if (tiles_started != started) begin
+      note($sformatf("%s: first beat %0d core cycles after pix_tvalid rose", what, last_first_edge - offer_edge));
+    end else begin
+      fail($sformatf("%s: first beat not taken within 2 core cycles of pix_tvalid at edge %0d after ERROR cleared and ENABLE set",
+                     what, offer_edge));
+      waited = 0;
+      while (tiles_started == started && waited < 3000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (tiles_started == started) begin
+        axi_read(ADDR_CTRL, data[0]);
+        axi_read(ADDR_IRQ_STATUS, data[1]);
+        axi_read(ADDR_STATUS, data[2]);
+        fail($sformatf("%s: first beat still not taken after 3000 core cycles (CTRL %h, IRQ_STATUS %h, STATUS %h, csr_irq %b)",
+                       what, data[0], data[1], data[2], csr_irq));
+        // The run goes on after ENABLE low and high again.
+        write_register(ADDR_CTRL, 32'h0);
+        write_register(ADDR_CTRL, 32'h3);
       end
     end
-    fail($sformatf("%s: no write of CTRL = 1 landed between a drop and ENABLE low", what));
+    wait_idle(what);
+    check_ctrl(32'h3, what);
+    check_counts(what);
   endtask
 
+  // A two-beat error tile with HALT_ON_ERROR clear moves the idle loader's
+  // phase against clk_ctrl, and so the phase of a one-beat drop after it.
+  // ERROR and CTRL are left as for a trial.
+  task automatic prepare_trial(input int shift, input logic [31:0] ctrl);
+    int errors_before;
+    settle(32'h1);
+    if (shift > 0) begin
+      errors_before = expected_errors;
+      @(negedge clk_core);
+      queue_short_tile(shift + 1);
+      wait_drop(errors_before, "phase shift");
+      wait_idle("phase shift");
+      write_register(ADDR_IRQ_STATUS, 32'h2);
+    end
+    write_register(ADDR_CTRL, ctrl);
+    check_ctrl(ctrl, "before a trial");
+  endtask
+
+  // Offsets 1 and 3 come from a drop between clk_ctrl edges, offset 2 from a
+  // drop at one.
   task automatic test_clear_before_disable();
-    bit window_seen[2];
+    bit window_seen[3];
     bit late_seen;
     bit early_seen;
-    bit hold_seen[2];
-    int phase;
+    int offset;
     bit in_window;
-    int unsigned write_edge;
-    int unsigned taken;
-    int started;
     watchdog_edges = 150000;
     start_up();
-    window_seen = '{1'b0, 1'b0};
-    hold_seen = '{1'b0, 1'b0};
+    write_register(ADDR_IRQ_MASK, 32'h2);
+    window_seen = '{1'b0, 1'b0, 1'b0};
     late_seen = 1'b0;
     early_seen = 1'b0;
 
-    // A short error tile with HALT_ON_ERROR clear moves the loader's phase.
     for (int shift = 0; shift < 4; shift++)
       for (int delay = 0; delay < 8; delay++) begin
-        int errors_before;
-        if (window_seen[0] && window_seen[1] && hold_seen[0] && hold_seen[1] && early_seen && late_seen)
+        if (window_seen[0] && window_seen[1] && window_seen[2] && early_seen && late_seen)
           break;
-        settle(32'h1);
-        if (shift > 0) begin
-          errors_before = expected_errors;
-          @(negedge clk_core);
-          queue_short_tile(shift + 1);
-          wait_drop(errors_before, "phase shift");
-          wait_idle("phase shift");
-          write_register(ADDR_IRQ_STATUS, 32'h2);
-        end
-        write_register(ADDR_CTRL, 32'h3);
-        check_ctrl(32'h3, "before a clear trial");
-        clear_trial(delay, 1'b1, phase, in_window, write_edge);
+        prepare_trial(shift, 32'h3);
+        clear_trial(delay, offset, in_window);
         if (in_window) begin
-          window_seen[phase] = 1'b1;
-          if (!hold_seen[phase]) begin
-            flag_hold("HALT_ON_ERROR set again with the halt flag left set");
-            write_register(ADDR_CTRL, 32'h2);
-            check_ctrl(32'h2, "ENABLE low to clear the halt flag");
-            started = tiles_started;
-            check_held(started, "ENABLE low to clear the halt flag");
-            axi_write(ADDR_CTRL, 32'h3, taken);
-            check_released(started, taken, "ENABLE set after the halt flag cleared");
-            wait_idle("tile after the halt flag cleared");
-            check_counts("tile after the halt flag cleared");
-            hold_seen[phase] = 1'b1;
-          end
-        end else if (write_edge <= last_drop_edge) begin
+          window_seen[offset - 1] = 1'b1;
+          clear_and_enable($sformatf("CTRL = 1 at E+%0d of a drop at E, then ERROR cleared and CTRL = 3", offset));
+        end else if (offset <= 0) begin
           early_seen = 1'b1;
         end else begin
           late_seen = 1'b1;
         end
       end
-    for (int p = 0; p < 2; p++)
-      if (!window_seen[p])
-        fail($sformatf("no write of CTRL = 1 landed between a drop and ENABLE low, drop %s",
-                       p == 0 ? "with a clk_ctrl edge" : "between clk_ctrl edges"));
+    for (int o = 1; o <= 3; o++)
+      if (!window_seen[o - 1])
+        fail($sformatf("no write of CTRL = 1 landed %0d core cycles after a drop", o));
     if (!late_seen || !early_seen)
       fail("the writes did not land both before the drop and after ENABLE low");
     check_counts("clear_before_disable");
   endtask
 
-  // Each reset during a halt with ENABLE low, and during a hold by the flag alone
-  task automatic test_reset_in_halt();
-    int started;
+  // After a reset in a halt: the waiting tile held until ERROR is clear and
+  // ENABLE set, then taken
+  task automatic finish_after_reset(input bit ctrl, input int started, input string what);
     int unsigned taken;
+    if (ctrl) begin
+      write_register(ADDR_COST_LIMIT, 32'(TILE_LIMIT));
+      check_ctrl(32'h0, what);
+      check_register(ADDR_IRQ_STATUS, 32'h0, what);
+    end else begin
+      check_ctrl(32'h2, what);
+      check_register(ADDR_IRQ_STATUS, 32'h2, what);
+    end
+    check_register(ADDR_STATUS, 32'h0, what);
+    check_counts(what);
+    check_held(started, what);
+    if (!ctrl) begin
+      write_register(ADDR_IRQ_STATUS, 32'h2);
+      check_ctrl(32'h2, {what, ", ERROR cleared"});
+      check_held(started, {what, ", ERROR cleared"});
+    end
+    axi_write(ADDR_CTRL, 32'h3, taken);
+    check_released(started, taken, {what, ", then CTRL = 3"});
+    wait_idle(what);
+    check_ctrl(32'h3, {what, ", tile done"});
+    check_counts({what, ", tile done"});
+  endtask
+
+  // The reset pins fall at the falling edge after the flag is set (E+1),
+  // while ENABLE is still high and ERROR still clear. The core reset acts
+  // through its synchronizer at E+4, no later than ENABLE low, and ERROR is
+  // set before u_csr sees it. The control reset acts only after ENABLE low.
+  // Returns the drop's phase (0 with a clk_ctrl edge).
+  task automatic reset_in_flag_hold(input bit core, input bit ctrl, input string what, output int phase);
+    int errors_before;
+    int started;
     int waited;
+    phase = -1;
+    errors_before = expected_errors;
+    started = tiles_started + 1;
+    @(negedge clk_core);
+    queue_short_tile(1);
+    queue_tile();
+    waited = 0;
+    while (expected_errors == errors_before && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (expected_errors == errors_before) begin
+      fail($sformatf("%s: the error tile was not taken", what));
+      return;
+    end
+    @(negedge clk_core);
+    phase = (last_drop_edge % 2 == 1) ? 0 : 1;
+    if (core_edges != last_drop_edge + 1 || !(spec_flag && spec_enable && spec_halt && !spec_error))
+      fail($sformatf("%s: reset at edge %0d, drop at %0d, not in a hold by the flag alone (ENABLE %b, HALT_ON_ERROR %b, ERROR %b, halt flag %b)",
+                     what, core_edges, last_drop_edge, spec_enable, spec_halt, spec_error, spec_flag));
+    note($sformatf("%s: drop at edge %0d %s", what, last_drop_edge,
+                   phase == 0 ? "with a clk_ctrl edge" : "between clk_ctrl edges"));
+    pull_reset(core, ctrl);
+    finish_after_reset(ctrl, started, what);
+  endtask
+
+  // Each reset during a halt with ENABLE low, and during the hold by the
+  // flag alone. That hold lasts only from the drop to ENABLE low, three or
+  // four cycles after the flag is set, since clearing HALT_ON_ERROR clears
+  // the flag, so those resets are timed from the drop.
+  task automatic test_reset_in_halt();
+    bit phase_seen[2];
+    int started;
+    int phase;
     watchdog_edges = 150000;
     start_up();
     for (int kind = 0; kind < 3; kind++) begin
@@ -834,54 +914,20 @@ module amber_ofu_halt_tb;
       started = tiles_started + 1;
       enter_halt(1, {name, " during a halt"});
       apply_reset(core, ctrl);
-      if (ctrl) begin
-        write_register(ADDR_COST_LIMIT, 32'(TILE_LIMIT));
-        check_ctrl(32'h0, {name, " during a halt"});
-        check_register(ADDR_IRQ_STATUS, 32'h0, {name, " during a halt"});
-      end else begin
-        check_ctrl(32'h2, {name, " during a halt"});
-        check_register(ADDR_IRQ_STATUS, 32'h2, {name, " during a halt"});
-      end
-      check_register(ADDR_STATUS, 32'h0, {name, " during a halt"});
-      check_counts({name, " during a halt"});
-      check_held(started, {name, " during a halt"});
-      if (!ctrl) begin
-        write_register(ADDR_IRQ_STATUS, 32'h2);
-        check_ctrl(32'h2, {name, " during a halt, ERROR cleared"});
-        check_held(started, {name, " during a halt, ERROR cleared"});
-      end
-      axi_write(ADDR_CTRL, 32'h3, taken);
-      check_released(started, taken, {name, " during a halt, then CTRL = 3"});
-      wait_idle({name, " during a halt"});
-      check_ctrl(32'h3, {name, " during a halt, tile done"});
-      check_counts({name, " during a halt, tile done"});
+      finish_after_reset(ctrl, started, {name, " during a halt"});
 
-      // hold by the flag alone
-      enter_flag_hold({name, " during a hold by the halt flag"});
-      started = tiles_started;
-      apply_reset(core, ctrl);
-      if (ctrl) begin
-        write_register(ADDR_COST_LIMIT, 32'(TILE_LIMIT));
-        check_ctrl(32'h0, {name, " during a hold by the halt flag"});
-        check_register(ADDR_IRQ_STATUS, 32'h0, {name, " during a hold by the halt flag"});
-        check_counts({name, " during a hold by the halt flag"});
-        check_held(started, {name, " during a hold by the halt flag"});
-        // ENABLE went low, so the flag is clear and CTRL = 3 lets the tile in
-        axi_write(ADDR_CTRL, 32'h3, taken);
-        check_released(started, taken, {name, " during a hold by the halt flag, then CTRL = 3"});
-      end else begin
-        // The core reset clears the flag and leaves CTRL = 3, so the tile loads.
-        waited = 0;
-        while (tiles_started == started && waited < 200) begin
-          @(posedge clk_core);
-          waited++;
-        end
-        if (tiles_started == started)
-          fail({name, " during a hold by the halt flag: the waiting tile was not taken"});
-        check_ctrl(32'h3, {name, " during a hold by the halt flag"});
+      // hold by the flag alone, in both phases
+      phase_seen = '{1'b0, 1'b0};
+      for (int shift = 0; shift < 4 && !(phase_seen[0] && phase_seen[1]); shift++) begin
+        prepare_trial(shift, 32'h3);
+        reset_in_flag_hold(core, ctrl, {name, " during a hold by the halt flag"}, phase);
+        if (phase >= 0)
+          phase_seen[phase] = 1'b1;
       end
-      wait_idle({name, " during a hold by the halt flag"});
-      check_counts({name, " during a hold by the halt flag, tile done"});
+      for (int p = 0; p < 2; p++)
+        if (!phase_seen[p])
+          fail($sformatf("%s during a hold by the halt flag: no drop %s", name,
+                         p == 0 ? "with a clk_ctrl edge" : "between clk_ctrl edges"));
     end
     check_counts("reset_in_halt");
   endtask
@@ -916,6 +962,7 @@ module amber_ofu_halt_tb;
     spec_limit = COST_LIMIT_RESET[4:0];
     error_event_pending = 1'b0;
     error_event_edge = 0;
+    core_reset_sync = 2'b11;
     first_allowed = 1'b0;
     drop_at_last_edge = 1'b0;
     judging = 1'b0;

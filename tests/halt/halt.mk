@@ -1,10 +1,12 @@
-# Halt on error testbench: its three runs on the RTL of design.json, and on a copy with a first beat let through
+# Halt on error testbench: its three runs on the RTL of design.json, and on copies with a broken halt flag
 
 HALT_TOP := amber_ofu_halt_tb
 HALT_TESTS := ctrl_while_error clear_before_disable reset_in_halt
 HALT_DIR := build/halt
 HALT_BAD_DIR := build/halt_bad
 HALT_BAD_PATCH := tests/cases/halt_first_beat.patch
+HALT_FLAG_DIR := build/halt_flag_kept
+HALT_FLAG_PATCH := tests/cases/halt_flag_kept.patch
 HALT_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # $(1): folder, $(2): RTL files
@@ -21,7 +23,29 @@ define halt_run
 	  && echo 0 || echo $$?; } > $(1)/$(2).status
 endef
 
-.PHONY: halt-bench halt-bench-case
+# The runs on a patched copy of the RTL, each of which must fail with the given message
+# $(1): folder, $(2): patch, $(3): tests, $(4): message (grep pattern), $(5): what the copy does wrong
+define halt_case
+	rm -rf $(1)
+	mkdir -p $(1)/rtl
+	cp $(HALT_RTL_FILES) $(1)/rtl/
+	patch -d $(1) -p1 --forward --no-backup-if-mismatch < $(2)
+	$(call halt_file_list,$(1),$(addprefix $(1)/,$(HALT_RTL_FILES)))
+	status=0; \
+	for test in $(3); do \
+	  $(call halt_run,$(1),$$test); \
+	  if [ "$$(cat $(1)/$$test.status)" != 0 ] && grep -q '^BENCH FAIL' $(1)/$$test.log \
+	    && grep -q '$(4)' $(1)/$$test.log; then \
+	    grep -m1 '$(4)' $(1)/$$test.log; \
+	    echo "halt bench case, $$test: failed as it must"; \
+	  else \
+	    tail -20 $(1)/$$test.log; echo "halt bench case, $$test: did not fail as it must on a loader that $(5)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: halt-bench halt-bench-case halt-bench-flag-case
 
 halt-bench:
 	$(call halt_file_list,$(HALT_DIR),$(HALT_RTL_FILES))
@@ -36,22 +60,11 @@ halt-bench:
 	done; \
 	exit $$status
 
-# Every run must fail on the copy, with a first beat taken or offered while first beats are held.
+# Every run must fail on a flag that lasts one cycle, with a first beat taken or offered while first beats are held.
 halt-bench-case:
-	rm -rf $(HALT_BAD_DIR)
-	mkdir -p $(HALT_BAD_DIR)/rtl
-	cp $(HALT_RTL_FILES) $(HALT_BAD_DIR)/rtl/
-	patch -d $(HALT_BAD_DIR) -p1 --forward --no-backup-if-mismatch < $(HALT_BAD_PATCH)
-	$(call halt_file_list,$(HALT_BAD_DIR),$(addprefix $(HALT_BAD_DIR)/,$(HALT_RTL_FILES)))
-	status=0; \
-	for test in $(HALT_TESTS); do \
-	  $(call halt_run,$(HALT_BAD_DIR),$$test); \
-	  if [ "$$(cat $(HALT_BAD_DIR)/$$test.status)" != 0 ] && grep -q '^BENCH FAIL' $(HALT_BAD_DIR)/$$test.log \
-	    && grep -q 'ERROR .* while first beats are held' $(HALT_BAD_DIR)/$$test.log; then \
-	    grep -m1 'ERROR .* while first beats are held' $(HALT_BAD_DIR)/$$test.log; \
-	    echo "halt bench case, $$test: failed as it must"; \
-	  else \
-	    tail -20 $(HALT_BAD_DIR)/$$test.log; echo "halt bench case, $$test: passed a loader that lets a first beat through"; status=1; \
-	  fi; \
-	done; \
-	exit $$status
+	$(call halt_case,$(HALT_BAD_DIR),$(HALT_BAD_PATCH),$(HALT_TESTS),ERROR .* while first beats are held,lets a first beat through)
+
+# The flag that only ENABLE low clears: after CTRL = 1 between a drop and ENABLE low, then ERROR cleared and
+# CTRL = 3, the next tile must stay out. Only clear_before_disable writes CTRL = 1 in that window.
+halt-bench-flag-case:
+	$(call halt_case,$(HALT_FLAG_DIR),$(HALT_FLAG_PATCH),clear_before_disable,ERROR .*first beat not taken .* after ERROR cleared and ENABLE set,keeps its halt flag with HALT_ON_ERROR clear)
