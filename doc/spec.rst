@@ -884,23 +884,27 @@ Write of ``0xFFFF_FFFE`` to CTRL  Reads back 0                             Reads
                                                                            are both set, and a write of one is
                                                                            overridden
 First beat after a dropped tile   Taken when ENABLE is set and a slot is   Also held while HALT_ON_ERROR is set,
-                                  free                                     until the loader has seen ENABLE or
-                                                                           HALT_ON_ERROR low
+                                  free                                     until the loader has seen ENABLE low
 ================================= ======================================== ==========================================
 
 The error interrupt, ``ERRORS`` and its saturation are unchanged, and so is
 every behaviour with HALT_ON_ERROR clear.
 
+Release 4.1 changes both parts of the halt, so that a halt ends once ERROR
+has been cleared and ENABLE set, whatever HALT_ON_ERROR did in between, and
+setting HALT_ON_ERROR while ERROR is set never lets a first beat through.
+Releases 2.1 to 4.0 clear the flag only where the loader sees ENABLE low, and
+their override reads HALT_ON_ERROR as it was before a write.
+
 Two parts make the halt. In ``u_csr`` the next ENABLE is the value that
 release 2.0 would load, ANDed with NOT (HALT_ON_ERROR AND
-``IRQ_STATUS.ERROR``), both taken from their registers. In the loader the
+``IRQ_STATUS.ERROR``), with HALT_ON_ERROR as written at that edge and ERROR
+from its register. In the loader the
 first-beat room is ANDed with NOT (HALT_ON_ERROR AND (``tile_drop`` OR the
 halt flag)). The halt flag is a ``clk_core`` register, set at a core edge
 where ``tile_drop`` and HALT_ON_ERROR are both high, held while the loader
 sees ENABLE and HALT_ON_ERROR high, and cleared at the first core edge where
-it sees either low. A core reset clears it. A halt therefore ends once
-ERROR has been cleared and ENABLE set, whatever HALT_ON_ERROR did in
-between. HALT_ON_ERROR reaches the loader as a level
+it sees either low. A core reset clears it. HALT_ON_ERROR reaches the loader as a level
 from its ``clk_ctrl`` register and is timed in one core period, as ENABLE
 is.
 
@@ -936,20 +940,17 @@ Software                                        Outcome
 =============================================== ================================================================
 Writes 1 to ``IRQ_STATUS.ERROR``, then writes   ENABLE is set by the second write, and the waiting tile loads.
 ``CTRL`` = 3 or 1                               HALT_ON_ERROR stays as written
-Writes ``CTRL`` = 3 while ERROR is still set    ENABLE stays low: the write of one is overridden. HALT_ON_ERROR
-                                                stays set
-Writes ``CTRL`` = 1 while ERROR is still set    HALT_ON_ERROR is cleared, but ENABLE stays low at that edge,
-                                                since the override reads the HALT_ON_ERROR register as it was
-                                                before the write. A second write of 1 sets ENABLE, and the
-                                                waiting tile loads. ERROR stays set until it is cleared
-Writes ``CTRL`` = 3 while ERROR is set and      ENABLE is set for one ``clk_ctrl`` cycle and cleared at the next
-HALT_ON_ERROR is clear                          edge, so a first beat can be taken in that cycle. Clear ERROR
-                                                first
-Clears HALT_ON_ERROR within the cycles between  First beats are no longer held, and the halt flag clears at the
-the drop and ENABLE low                         next core edge. ENABLE stays set, since the override reads
-                                                HALT_ON_ERROR clear. Setting HALT_ON_ERROR again holds first
-                                                beats only after a new drop, or from the ``clk_ctrl`` edge
-                                                after the write if ERROR is still set, as in the row above
+Writes ``CTRL`` = 3 while ERROR is still set,    ENABLE is low from that edge on: the write of one is overridden,
+whatever HALT_ON_ERROR was                      also where HALT_ON_ERROR was clear and ENABLE set. HALT_ON_ERROR
+                                                is set
+Writes ``CTRL`` = 1 while ERROR is still set    HALT_ON_ERROR is cleared and ENABLE set at that edge, since the
+                                                override reads HALT_ON_ERROR as written, and the waiting tile
+                                                loads. ERROR stays set until it is cleared
+Clears HALT_ON_ERROR between the drop and the   First beats are no longer held, the halt flag clears at the next
+edge at which ENABLE would fall                 core edge, and ENABLE stays set. Setting HALT_ON_ERROR again
+                                                while ERROR is still set clears ENABLE at that edge, as in the
+                                                second row. Once ERROR is cleared, only a new drop holds first
+                                                beats
 =============================================== ================================================================
 
 A reset of the control side clears HALT_ON_ERROR and ENABLE. A reset of the

@@ -5,8 +5,9 @@
 // the loader's saturation flag is set. Every AXI4-Lite input is registered
 // before use except the two response ready inputs, which clear their valid
 // registers directly because a registered ready would repeat a response.
-// Release 2.1: CTRL.HALT_ON_ERROR (bit 1). While it and IRQ_STATUS.ERROR are
-// both set, ENABLE is cleared at every edge and a write of one is overridden.
+// CTRL.HALT_ON_ERROR (bit 1): while it, with a write at this edge taken into
+// account, and IRQ_STATUS.ERROR are both set, ENABLE is cleared and a write of
+// one is overridden.
 
 module ofu_csr (
   input  logic        clk,
@@ -121,6 +122,7 @@ module ofu_csr (
   logic [1:0]  status_clear;
   logic        any_reset;
   logic        enable_next;
+  logic        halt_next;
 
   assign write_low_byte = write_taken && write_strobe;
   assign any_reset = rst || core_reset;
@@ -141,13 +143,17 @@ module ofu_csr (
     error_copy <= errors;
   end
 
-  // ENABLE as written, then held low while the halt and the error are both set
+  // ENABLE as written, then held low while the halt and the error are both set.
+  // The halt is taken as written, so that setting it while ERROR is set never
+  // lets ENABLE through for a cycle.
   always_comb begin
     enable_next = ctrl_enable;
+    halt_next = ctrl_halt_on_error;
     if (write_low_byte && (write_address[7:2] == ADDR_CTRL)) begin
       enable_next = write_data[0];
+      halt_next = write_data[1];
     end
-    enable_next = enable_next && !(ctrl_halt_on_error && irq_status[1]);
+    enable_next = enable_next && !(halt_next && irq_status[1]);
   end
 
   always_ff @(posedge clk) begin

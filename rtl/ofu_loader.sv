@@ -4,8 +4,8 @@
 // the coarse levels from the same words, and its finished words are written
 // here too. pix_tready is raised at most every other cycle and only when the
 // next beat is sure to find room, so a beat is never held back once taken.
-// Release 2.1: with CTRL.HALT_ON_ERROR set, no first beat is taken after a
-// dropped tile until the loader has seen ENABLE low.
+// With CTRL.HALT_ON_ERROR set, no first beat is taken after a dropped tile
+// until the loader has seen ENABLE or HALT_ON_ERROR low.
 
 module ofu_loader (
   input  logic         clk,
