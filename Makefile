@@ -292,8 +292,8 @@ SIGNOFF_ARGS ?=
 RELEASE ?= 0
 SIGNOFF_RELEASE_DIR := build/signoff/$(LEVEL).release
 OWN_CHECKS := block-checks check-vt-twins check-spares spare-figures scan-sim scan-sim-case check-floorplan check-placed check-views \
-	check-rails check-spares-bunched region-areas search-test xreset halt-bench halt-bench-case halt-bench-flag-case capture-assertion-case \
-	power-report power-report-case worst-paths worst-paths-case timer-spread memory-clock-plan loader-assertion-case check-port-hold
+	check-rails check-spares-bunched region-areas search-test xreset halt-bench halt-bench-case halt-bench-flag-case halt-bench-override-case \
+	capture-assertion-case power-report power-report-case worst-paths worst-paths-case timer-spread memory-clock-plan loader-assertion-case check-port-hold
 signoff: $(FLOW_FINAL_TARGETS) $(SYNTH_DIR)/$(TOP).v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \

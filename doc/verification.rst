@@ -149,14 +149,15 @@ The ECO's own checks (``make ECO=1`` with ``check-wiring``,
 used spares declared, ``eco-slack`` and ``scan-sim``) each reject a bad case
 of their own; run metal-eco-1 lists them.
 
-The locked bench does not drive ``CTRL`` = 3 or 1 written while ERROR is
-still set, ``CTRL`` = 3 with ERROR set and HALT_ON_ERROR clear, or either
-reset during a halt. Its halt phase writes ``CTRL`` only before the error
-tile is sent and after ``CTRL`` has been read as 2, and the register run
-sets HALT_ON_ERROR only before any tile is offered, so HALT_ON_ERROR is
-never cleared between a drop and ENABLE low. Its own model of the halt flag
-(``halted``) still clears only when ENABLE goes low, and it does not
-exercise that order. The halt bench below drives all of these.
+The locked bench does not drive a write of ``CTRL`` while ERROR is set, nor
+either reset during a halt. Its halt phase writes ``CTRL`` only before the
+error tile is sent and after ERROR has been cleared, and the register run
+sets HALT_ON_ERROR only before any tile is offered, so HALT_ON_ERROR is never
+cleared between a drop and ENABLE low. Its own model of the halt flag
+(``halted``) clears only when ENABLE goes low, and its model of the ENABLE
+override reads HALT_ON_ERROR as it was before a write. Both differ from the
+RTL only in orders that it does not drive. The halt bench below drives all
+of these.
 
 Halt bench (release 3.0)
 ------------------------
@@ -169,30 +170,67 @@ the bench package and the model. One monitor keeps ENABLE, HALT_ON_ERROR,
 ERROR and the loader's halt flag as the specification defines them, and at
 every core edge fails a first beat offered or taken while first beats are
 held, ``pix_tready`` or ``vec_tvalid`` high during a core reset, and any
-vector that differs from the model. Its flag clears at a core edge that
-sees ENABLE or HALT_ON_ERROR low. Its ERROR is not set at a ``clk_ctrl``
-edge where ``u_csr`` sees a core reset, which is from the third core edge
-after ``rst_core_n`` falls.
+vector that differs from the model. Its ENABLE override takes
+HALT_ON_ERROR as written at the same edge, and its flag clears at a core
+edge that sees ENABLE or HALT_ON_ERROR low. Its ERROR is not set at a
+``clk_ctrl`` edge where ``u_csr`` sees a core reset, which is from the third
+core edge after ``rst_core_n`` falls.
 
-======================== ===================================================================
-Run                      What it covers
-======================== ===================================================================
-``ctrl_while_error``     ``CTRL`` = 3 and 1 written while ERROR is set, with HALT_ON_ERROR set
-                         and clear; read-back of ``CTRL``; the waiting tile held until ERROR
-                         is cleared and ENABLE set, then taken two core edges later
-``clear_before_disable`` ``CTRL`` = 1 swept around a one-beat drop at edge E in both clock
-                         phases, with ``IRQ_MASK`` = 2. Each write is classed as before the
-                         drop, between the drop and ENABLE low, or after ENABLE low, and the
-                         second class must be seen at E+2 (drop at a ``clk_ctrl`` edge) and at
-                         E+1 and E+3 (drop between edges). After such a write ``CTRL`` reads
-                         1 and the tile behind the drop is taken. Software then clears ERROR
-                         and writes ``CTRL`` = 3, and with ``CTRL`` reading 3, ``STATUS`` 0
-                         and ``csr_irq`` low, a new tile's first beat must be taken one or
-                         two core edges after ``pix_tvalid`` rises
-``reset_in_halt``        Core reset, control reset and both, each during a halt with ENABLE
-                         low, and with the pins falling one and a half core cycles after a
-                         drop, while the flag alone holds first beats, in both clock phases
-======================== ===================================================================
+A second check holds the design to the rule of the interface specification
+(section *Pixel stream*) and shares nothing with the monitor's registers or
+flag. It follows the ports and the register writes only, and keeps a hold
+that opens at a drop taken with HALT_ON_ERROR set, or at a write that sets
+HALT_ON_ERROR while the ERROR of a drop is set and not yet cleared. ERROR
+counts as set from E+4 on, and a write of 1 to it counts as a clear only
+from then on. The hold closes at a write of ENABLE = 1 after ERROR has been
+cleared, or after a control reset. A first beat taken in a hold fails the
+run when HALT_ON_ERROR was set as the loader saw it for that beat, that is
+after the core edge two edges before the beat. We read the rule this way
+because of the specification's table of write orders. First beats are not
+held while HALT_ON_ERROR is clear, so a beat whose ``pix_tready`` was set
+before a write of ``CTRL`` = 3 may still be taken. HALT_ON_ERROR set after a
+drop taken with it clear, but before ERROR is set, opens no hold either,
+since first beats go on until ENABLE falls at the ``clk_ctrl`` edge after
+ERROR.
+
+========================== =================================================================
+Run                        What it covers
+========================== =================================================================
+``ctrl_while_error``       Read-back of ``CTRL``. ``CTRL`` = 3 written while ERROR is set in
+                           four states: after a drop with HALT_ON_ERROR set and ENABLE low,
+                           with ENABLE set and HALT_ON_ERROR clear after a write of
+                           ``CTRL`` = 1, with ``CTRL`` at 0, and after a drop taken with
+                           HALT_ON_ERROR clear. ``CTRL`` then reads 2, and the waiting tile
+                           stays at the port until ERROR is cleared and ENABLE set, and is
+                           taken two or three core edges after that write. ``CTRL`` = 1
+                           written while ERROR is set reads back 1, and the waiting tile is
+                           taken two or three core edges after it
+``clear_before_disable``   ``CTRL`` = 1 swept around a one-beat drop at edge E in both clock
+                           phases, with ``IRQ_MASK`` = 2. Each write is classed as before
+                           the drop, between the drop and the edge that sets ERROR, at the
+                           edge where ENABLE would fall (E+4 or E+5), or after ENABLE fell,
+                           and every class must be seen. The second class must be seen at
+                           E+2 (drop at a ``clk_ctrl`` edge) and at E+1 and E+3 (drop
+                           between edges). In every class ``CTRL`` reads 1 and the tile
+                           behind the drop is taken two or three core edges after the write
+                           or the drop, whichever is later. After a write of the second
+                           class, software clears ERROR and writes ``CTRL`` = 3, and with
+                           ``CTRL`` reading 3, ``STATUS`` 0 and ``csr_irq`` low, a new
+                           tile's first beat must be taken one or two core edges after
+                           ``pix_tvalid`` rises
+``reset_in_halt``          Core reset, control reset and both, each during a halt with ENABLE
+                           low, and with the pins falling one and a half core cycles after a
+                           drop, while the flag alone holds first beats, in both clock phases
+``rearm_after_window``     ``CTRL`` = 1 at E+1, E+2 and E+3 of a drop with HALT_ON_ERROR set,
+                           so in both clock phases, and the tile behind taken. With ERROR
+                           still set, ``CTRL`` = 3 is then written at edge W, and a new tile
+                           is offered with ``pix_tvalid`` rising at W-2 to W+3, each offset
+                           after each of the three writes (18 trials). No first beat may be
+                           taken from W+2 on until ERROR is cleared and ``CTRL`` = 3 written
+                           again, and the tile is then taken two or three core edges after
+                           that write. A tile taken before W+2 is followed by another that
+                           must wait in the same way
+========================== =================================================================
 
 Every tile taken in these runs has its vectors checked against the model.
 The bound in ``clear_before_disable`` holds because the loader is idle with
@@ -210,24 +248,50 @@ instead. The core reset then acts at E+4, no later than the edge that
 clears ENABLE, after ERROR has been set. The control reset acts at the
 third ``clk_ctrl`` edge after its pin falls, when ENABLE is already low.
 
-The sign-off lists it as its extra bench, which counts for coverage and
-mutants outside a release. ``make halt-bench`` runs it in CI and in the
-release command. ``make halt-bench-case`` runs it on a copy of the loader
-whose halt flag lasts one cycle (``tests/cases/halt_first_beat.patch``):
-every run fails there with ``pix_tready raised for a first beat while first
-beats are held``. ``make halt-bench-flag-case`` runs
-``clear_before_disable`` on a copy whose flag clears only where the loader
-sees ENABLE low (``tests/cases/halt_flag_kept.patch``). It must fail with
-``first beat not taken within 2 core cycles of pix_tvalid ... after ERROR
-cleared and ENABLE set``. On that copy the tile stays at the port for more
-than 3,000 core cycles with ``CTRL`` reading 3, ``IRQ_STATUS`` 1,
-``STATUS`` 0 and ``csr_irq`` low, after writes at E+1, E+2 and E+3.
+The sign-off lists the bench as its extra bench with ``ctrl_while_error``,
+``clear_before_disable`` and ``reset_in_halt``, which count for coverage and
+mutants outside a release. ``make halt-bench`` runs all four runs in CI and
+in the release command. Each bad case below runs the bench on a patched
+copy of the RTL (patches in ``tests/cases/``) and passes only when every
+listed run fails with its message.
+
+================================= ========================================== ==============================================
+Target                            What the copy does wrong                   Runs, and the message each must fail with
+================================= ========================================== ==============================================
+``make halt-bench-case``          The loader's halt flag lasts one cycle     All four, ``pix_tready raised for a first
+                                  (``halt_first_beat.patch``)                beat while first beats are held``
+``make halt-bench-flag-case``     The flag clears only where the loader      ``clear_before_disable``, ``first beat not
+                                  sees ENABLE low (``halt_flag_kept.patch``) taken within 2 core cycles of pix_tvalid ...
+                                                                             after ERROR cleared and ENABLE set``
+``make halt-bench-override-case`` The ENABLE override of ``u_csr`` reads     ``rearm_after_window``, ``interface rule:
+                                  HALT_ON_ERROR as before a write            first beat taken with HALT_ON_ERROR set``
+                                  (``halt_override_before_write.patch``)
+================================= ========================================== ==============================================
+
+On the first copy the interface rule check fails in all four runs as well.
+On the second the tile stays at the port for more than 3,000 core cycles
+with ``CTRL`` reading 3, ``IRQ_STATUS`` 1, ``STATUS`` 0 and ``csr_irq`` low,
+after writes at E+1, E+2 and E+3. ``rearm_after_window`` passes there,
+because its write of ``CTRL`` = 3 with ERROR set clears ENABLE and so the
+flag. On the third, ``CTRL`` = 3 sets ENABLE for one ``clk_ctrl`` cycle, and
+a tile offered with ``pix_tvalid`` rising at W is taken at W+2, where the
+monitor fails it too. The target's run stops at its twentieth error, after
+the offers at W following writes of ``CTRL`` = 1 at E+1 and E+2. In a run
+with the bench's error limit raised, the offers at W and W+1 were taken at
+W+2 after all three writes of ``CTRL`` = 1, and those from W+2 on waited.
+``ctrl_while_error`` and ``clear_before_disable`` fail on that copy too, at
+their writes of ``CTRL`` = 1 with ERROR set, which leave ENABLE low there,
+but the target does not run them.
 
 Not covered by it: resets whose pins fall before a drop or at other
-offsets from it, AXI back-pressure on the pixel side and ``vec_tready`` low
-during a halt, and random seeds. It reads "no vector during a halt" as no
-vector from the dropped or the waiting tile, since every halt in it starts
-with the block idle.
+offsets from it, HALT_ON_ERROR set between a drop taken with it clear and
+the edge that sets ERROR, AXI back-pressure on the pixel side and
+``vec_tready`` low during a halt, and random seeds. In every trial of
+``rearm_after_window`` ``pix_tready`` is high at W and W+2, so a beat let
+through would be taken at W+2, and the other phase, with the beat at W+3,
+is not driven. The bench reads "no vector during a halt" as no vector from
+the dropped or the waiting tile, since every halt in it starts with the
+block idle.
 
 Clock gates (release 3.1)
 -------------------------

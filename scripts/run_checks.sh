@@ -44,8 +44,8 @@ run_lane 1125 place check-floorplan check-rails check-spares-placed check-placed
 run_lane 1250 place check-floorplan check-rails check-spares-placed check-placed equiv-placed signoff-early &
 run_lane 1125/full place check-floorplan check-rails signoff-early equiv-placed check-spares-placed check-placed &
 run_lane 1250/full place check-floorplan check-rails signoff-early equiv-placed check-spares-placed check-placed &
-run_lane 1125 search-test xreset check-grade-limits halt-bench halt-bench-case halt-bench-flag-case capture-assertion-case \
-  gate-proofs enable-shares-case loader-assertion-case &
+run_lane 1125 search-test xreset check-grade-limits halt-bench halt-bench-case halt-bench-flag-case halt-bench-override-case \
+  capture-assertion-case gate-proofs enable-shares-case loader-assertion-case &
 wait
 
 # Outline rules, on both 1.125 GHz placements

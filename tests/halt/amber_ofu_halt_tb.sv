@@ -11,6 +11,10 @@ module amber_ofu_halt_tb;
   localparam int RESET_CYCLES = 20;
   localparam int HOLD_CYCLES = 60;
   localparam logic [4:0] TILE_LIMIT = 5'd14;
+  localparam int REARM_LEAD_FIRST = 3;
+  localparam int REARM_LEAD_LAST = 8;
+  localparam int REARM_FIRST = -2;
+  localparam int REARM_LAST = 3;
 
   // clocks
 
@@ -132,6 +136,25 @@ module amber_ofu_halt_tb;
   bit first_allowed;
   bit drop_at_last_edge;
 
+  // The interface rule, kept from the ports and register writes alone. A hold
+  // opens at a drop taken with HALT_ON_ERROR set, or at a write that sets
+  // HALT_ON_ERROR while a drop's ERROR is set (later than E+3) and not yet
+  // cleared. It closes at a write of ENABLE = 1 once ERROR has been cleared,
+  // by a write of 1 later than E+3 of the last drop or by a control reset.
+  // A first beat taken in a hold fails if HALT_ON_ERROR was set as the loader
+  // saw it, two core edges before the beat. We read the rule that way because
+  // first beats are not held while HALT_ON_ERROR is clear, so a beat whose
+  // pix_tready was set before a write of CTRL = 3 can still be taken. Setting
+  // HALT_ON_ERROR after a drop taken with it clear and before ERROR is set
+  // opens no hold, since ENABLE then falls only at the clk_ctrl edge after
+  // ERROR.
+  bit rule_halt;
+  bit rule_hold;
+  bit rule_error_cleared;
+  int unsigned rule_drop_edge;
+  int unsigned rule_hold_edge;
+  bit [1:0] rule_armed;
+
   // reset tracking
   bit judging;
   int core_reset_age;
@@ -182,6 +205,10 @@ module amber_ofu_halt_tb;
       end_bench();
   endfunction
 
+  function automatic string signed_text(int value);
+    return (value < 0) ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
   function automatic void note(string message);
     $display("[%0t] core edge %0d: %s", $time, core_edges, message);
   endfunction
@@ -230,6 +257,9 @@ module amber_ofu_halt_tb;
       if (!first_allowed)
         fail($sformatf("first beat taken while first beats are held (ENABLE %b, HALT_ON_ERROR %b, halt flag %b)",
                        spec_enable, spec_halt, spec_flag));
+      if (rule_armed[1])
+        fail($sformatf("interface rule: first beat taken with HALT_ON_ERROR set, in the hold opened at edge %0d, before ERROR was cleared and ENABLE set again",
+                       rule_hold_edge));
       tile_limit = spec_limit;
       last_first_edge = core_edges;
       tiles_started++;
@@ -356,15 +386,45 @@ module amber_ofu_halt_tb;
         error_event = error_event_pending && core_edges > error_event_edge && !csr_in_core_reset;
         if (error_event)
           error_event_pending = 1'b0;
-        enable_next = (write_ctrl ? csr_wdata[0] : spec_enable) && !(spec_halt && spec_error);
+        // ENABLE override, with HALT_ON_ERROR as written at this edge
         if (write_ctrl)
           spec_halt = csr_wdata[1];
+        enable_next = (write_ctrl ? csr_wdata[0] : spec_enable) && !(spec_halt && spec_error);
         if (write_taken && csr_awaddr[7:2] == ADDR_COST_LIMIT[7:2])
           spec_limit = csr_wdata[4:0];
         spec_error = (spec_error && !clear_error) || error_event;
         spec_enable = enable_next;
       end
     end
+
+    // interface rule
+    if (ctrl_edge) begin
+      if (!rst_ctrl_n) begin
+        rule_halt = 1'b0;
+        rule_error_cleared = 1'b1;
+      end else begin
+        if (clear_error && core_edges > rule_drop_edge + 3)
+          rule_error_cleared = 1'b1;
+        if (write_ctrl) begin
+          rule_halt = csr_wdata[1];
+          if (csr_wdata[0] && rule_error_cleared)
+            rule_hold = 1'b0;
+          if (csr_wdata[1] && !rule_error_cleared && core_edges > rule_drop_edge + 3 && !rule_hold) begin
+            rule_hold = 1'b1;
+            rule_hold_edge = core_edges;
+          end
+        end
+      end
+    end
+    if (drop_at_last_edge) begin
+      rule_drop_edge = core_edges;
+      rule_error_cleared = 1'b0;
+      if (rule_halt && !rule_hold) begin
+        rule_hold = 1'b1;
+        rule_hold_edge = core_edges;
+      end
+    end
+    rule_armed = {rule_armed[0], rule_hold && rule_halt};
   end
 
   // AXI4-Lite. Inputs change at the falling edge of clk_core.
@@ -594,11 +654,35 @@ module amber_ofu_halt_tb;
     repeat (4) @(posedge clk_ctrl);
   endtask
 
+  // With ENABLE held low by ERROR, a waiting tile (a new one with offer set)
+  // stays at the port until ERROR is cleared and CTRL = 3 written.
+  task automatic hold_until_cleared(input bit offer, input string what);
+    int started;
+    int unsigned taken;
+    started = tiles_started;
+    if (offer) begin
+      @(negedge clk_core);
+      queue_tile();
+    end
+    check_held(started, what);
+    check_register(ADDR_IRQ_STATUS, 32'h3, what);
+    write_register(ADDR_IRQ_STATUS, 32'h2);
+    check_register(ADDR_IRQ_STATUS, 32'h1, {what, ", ERROR cleared"});
+    check_ctrl(32'h2, {what, ", ERROR cleared"});
+    check_held(started, {what, ", ERROR cleared"});
+    axi_write(ADDR_CTRL, 32'h3, taken);
+    check_released(started, taken, {what, ", then CTRL = 3"});
+    wait_idle(what);
+    check_ctrl(32'h3, {what, ", tile done"});
+    check_counts({what, ", tile done"});
+  endtask
+
   // tests
 
   // CTRL written while ERROR is set, with HALT_ON_ERROR set and clear
   task automatic test_ctrl_while_error();
     int started;
+    int errors_before;
     int unsigned taken;
     watchdog_edges = 40000;
     start_up();
@@ -629,52 +713,68 @@ module amber_ofu_halt_tb;
     check_register(ADDR_IRQ_STATUS, 32'h1, "tile after CTRL = 3");
     check_counts("tile after CTRL = 3");
 
-    // CTRL = 1 while ERROR is set: HALT_ON_ERROR clears, ENABLE stays low
-    // at that write, and a second write of one sets it
+    // CTRL = 1 while ERROR is set: HALT_ON_ERROR clears and ENABLE is set
+    // at that edge
     settle(32'h3);
     started = tiles_started + 1;
     enter_halt(1, "halt before CTRL = 1");
-    write_register(ADDR_CTRL, 32'h1);
-    check_ctrl(32'h0, "CTRL = 1 written while ERROR is set");
-    check_register(ADDR_IRQ_STATUS, 32'h2, "CTRL = 1 written while ERROR is set");
-    check_held(started, "CTRL = 1 written while ERROR is set");
     axi_write(ADDR_CTRL, 32'h1, taken);
-    check_released(started, taken, "second CTRL = 1 with ERROR set");
-    check_ctrl(32'h1, "second CTRL = 1 with ERROR set");
-    check_register(ADDR_IRQ_STATUS, 32'h2, "ERROR still set after the second CTRL = 1");
-    wait_idle("tile after the second CTRL = 1");
-    check_register(ADDR_IRQ_STATUS, 32'h3, "tile after the second CTRL = 1");
-    check_counts("tile after the second CTRL = 1");
+    check_released(started, taken, "CTRL = 1 written while ERROR is set");
+    check_ctrl(32'h1, "CTRL = 1 written while ERROR is set");
+    check_register(ADDR_IRQ_STATUS, 32'h2, "ERROR still set after CTRL = 1");
+    wait_idle("tile after CTRL = 1");
+    check_register(ADDR_IRQ_STATUS, 32'h3, "tile after CTRL = 1");
+    check_counts("tile after CTRL = 1");
 
-    // CTRL = 3 while ERROR is set and HALT_ON_ERROR is clear: ENABLE for one
-    // clk_ctrl cycle, in which the first of two waiting tiles is taken
+    // CTRL = 3 with ERROR still set, ENABLE set and HALT_ON_ERROR clear
+    write_register(ADDR_CTRL, 32'h3);
+    check_ctrl(32'h2, "CTRL = 3 with ERROR set, ENABLE set and HALT_ON_ERROR clear");
+    hold_until_cleared(1, "CTRL = 3 with ERROR set, ENABLE set and HALT_ON_ERROR clear");
+
+    // CTRL = 3 with ERROR set and both bits clear: ENABLE stays low, and
+    // both waiting tiles wait for ERROR cleared and ENABLE set
     settle(32'h3);
     started = tiles_started + 1;
     enter_halt(2, "halt before CTRL = 0");
     write_register(ADDR_CTRL, 32'h0);
     check_ctrl(32'h0, "CTRL = 0 written while ERROR is set");
     check_held(started, "CTRL = 0 written while ERROR is set");
-    axi_write(ADDR_CTRL, 32'h3, taken);
-    check_released(started, taken, "CTRL = 3 with ERROR set and HALT_ON_ERROR clear");
-    check_ctrl(32'h2, "CTRL = 3 with ERROR set and HALT_ON_ERROR clear");
-    while (beat_count > 0)
-      @(posedge clk_core);
-    check_held(started + 1, "tile behind the one taken in the single ENABLE cycle");
-    check_ctrl(32'h2, "tile behind the one taken in the single ENABLE cycle");
-    check_register(ADDR_IRQ_STATUS, 32'h2, "tile behind the one taken in the single ENABLE cycle");
+    write_register(ADDR_CTRL, 32'h3);
+    check_ctrl(32'h2, "CTRL = 3 with ERROR set and CTRL 0");
+    check_held(started, "CTRL = 3 with ERROR set and CTRL 0");
+    check_register(ADDR_IRQ_STATUS, 32'h2, "CTRL = 3 with ERROR set and CTRL 0");
     write_register(ADDR_IRQ_STATUS, 32'h2);
+    check_ctrl(32'h2, "ERROR cleared after CTRL = 3");
+    check_held(started, "ERROR cleared after CTRL = 3");
     axi_write(ADDR_CTRL, 32'h1, taken);
-    check_released(started + 1, taken, "ERROR cleared, then CTRL = 1");
+    check_released(started, taken, "ERROR cleared, then CTRL = 1");
     check_ctrl(32'h1, "ERROR cleared, then CTRL = 1");
     wait_idle("tiles after ERROR cleared, then CTRL = 1");
+    check_register(ADDR_IRQ_STATUS, 32'h1, "tiles after ERROR cleared, then CTRL = 1");
+    check_counts("tiles after ERROR cleared, then CTRL = 1");
+
+    // A drop with HALT_ON_ERROR clear, then CTRL = 3 once ERROR is set
+    settle(32'h1);
+    errors_before = expected_errors;
+    @(negedge clk_core);
+    queue_short_tile(1);
+    queue_tile();
+    wait_drop(errors_before, "drop with HALT_ON_ERROR clear");
+    wait_idle("drop with HALT_ON_ERROR clear");
+    check_ctrl(32'h1, "drop with HALT_ON_ERROR clear");
+    check_register(ADDR_IRQ_STATUS, 32'h3, "drop with HALT_ON_ERROR clear");
+    write_register(ADDR_CTRL, 32'h3);
+    check_ctrl(32'h2, "CTRL = 3 after a drop with HALT_ON_ERROR clear");
+    hold_until_cleared(1, "CTRL = 3 after a drop with HALT_ON_ERROR clear");
     check_counts("ctrl_while_error");
   endtask
 
   // One drop with HALT_ON_ERROR set and a good tile behind it, and a write
-  // of CTRL = 1 near the drop. The edges that set ERROR and clear ENABLE
-  // follow from the drop's edge, and the outcome from where the write lands.
-  // Returns the write's edge less the drop's, and 1 when the write landed
-  // between the drop and the edge that sets ERROR.
+  // of CTRL = 1 near the drop. The edge that sets ERROR follows from the
+  // drop's edge. Wherever the write lands, it sets ENABLE and the tile behind
+  // is taken two or three core edges after the write or the drop, whichever
+  // is later. Returns the write's edge less the drop's, and 1 when the write
+  // landed between the drop and the edge that sets ERROR.
   task automatic clear_trial(input int delay, output int offset, output bit in_window);
     int errors_before;
     int started;
@@ -707,13 +807,11 @@ module amber_ofu_halt_tb;
       check_released(started, drop_edge, "HALT_ON_ERROR cleared before the drop");
       check_ctrl(32'h1, "HALT_ON_ERROR cleared before the drop");
     end else if (in_window) begin
-      check_released(started, taken, "HALT_ON_ERROR cleared between the drop and ENABLE low");
-      check_ctrl(32'h1, "HALT_ON_ERROR cleared between the drop and ENABLE low");
+      check_released(started, taken, "HALT_ON_ERROR cleared between the drop and ERROR");
+      check_ctrl(32'h1, "HALT_ON_ERROR cleared between the drop and ERROR");
     end else begin
-      check_ctrl(32'h0, "HALT_ON_ERROR cleared after ENABLE low");
-      check_held(started, "HALT_ON_ERROR cleared after ENABLE low");
-      axi_write(ADDR_CTRL, 32'h1, taken);
-      check_released(started, taken, "second CTRL = 1 after ENABLE low");
+      check_released(started, taken, "CTRL = 1 written while ERROR is set");
+      check_ctrl(32'h1, "CTRL = 1 written while ERROR is set");
     end
     check_register(ADDR_IRQ_STATUS, 32'h2, "clear trial");
     wait_idle("clear trial");
@@ -792,10 +890,11 @@ module amber_ofu_halt_tb;
   endtask
 
   // Offsets 1 and 3 come from a drop between clk_ctrl edges, offset 2 from a
-  // drop at one.
+  // drop at one. ERROR is set at E+2 or E+3, so a write at E+4 or E+5 lands
+  // at the edge where ENABLE would fall, and a later one after it has fallen.
   task automatic test_clear_before_disable();
     bit window_seen[3];
-    bit late_seen;
+    bit late_seen[2];
     bit early_seen;
     int offset;
     bit in_window;
@@ -803,12 +902,12 @@ module amber_ofu_halt_tb;
     start_up();
     write_register(ADDR_IRQ_MASK, 32'h2);
     window_seen = '{1'b0, 1'b0, 1'b0};
-    late_seen = 1'b0;
+    late_seen = '{1'b0, 1'b0};
     early_seen = 1'b0;
 
     for (int shift = 0; shift < 4; shift++)
       for (int delay = 0; delay < 8; delay++) begin
-        if (window_seen[0] && window_seen[1] && window_seen[2] && early_seen && late_seen)
+        if (window_seen[0] && window_seen[1] && window_seen[2] && early_seen && late_seen[0] && late_seen[1])
           break;
         prepare_trial(shift, 32'h3);
         clear_trial(delay, offset, in_window);
@@ -818,15 +917,110 @@ module amber_ofu_halt_tb;
         end else if (offset <= 0) begin
           early_seen = 1'b1;
         end else begin
-          late_seen = 1'b1;
+          late_seen[offset >= 6] = 1'b1;
         end
       end
     for (int o = 1; o <= 3; o++)
       if (!window_seen[o - 1])
         fail($sformatf("no write of CTRL = 1 landed %0d core cycles after a drop", o));
-    if (!late_seen || !early_seen)
-      fail("the writes did not land both before the drop and after ENABLE low");
+    if (!early_seen)
+      fail("no write of CTRL = 1 landed before the drop");
+    if (!late_seen[0])
+      fail("no write of CTRL = 1 landed at the edge where ENABLE would fall");
+    if (!late_seen[1])
+      fail("no write of CTRL = 1 landed after ENABLE fell");
     check_counts("clear_before_disable");
+  endtask
+
+  // CTRL = 3 with ERROR set after a write of CTRL = 1 between a drop and
+  // ERROR, with a tile offered lead core cycles after the write starts.
+  // Returns the edge at which pix_tvalid rose less the write's edge.
+  task automatic rearm_trial(input int lead, input string what, output int placed);
+    int started;
+    int unsigned taken;
+    int unsigned offer_edge;
+    check_ctrl(32'h1, what);
+    check_register(ADDR_IRQ_STATUS, 32'h3, what);
+    started = tiles_started;
+    @(posedge clk_ctrl);
+    fork
+      axi_write(ADDR_CTRL, 32'h3, taken);
+      begin
+        wait_core(lead);
+        @(negedge clk_core);
+        queue_tile();
+        offer_edge = core_edges + 1;
+      end
+    join
+    placed = int'(offer_edge) - int'(taken);
+    wait_core(4);
+
+    // A beat whose pix_tready was set before the write reached the loader
+    // may still be taken. Another tile is then offered.
+    if (tiles_started != started) begin
+      note($sformatf("%s: pix_tvalid rose at W%s, first beat at W%s (CTRL = 3 at W = %0d)", what, signed_text(placed),
+                     signed_text(int'(last_first_edge) - int'(taken)), taken));
+      wait_idle(what);
+      hold_until_cleared(1, $sformatf("%s, pix_tvalid at W%s, next tile", what, signed_text(placed)));
+    end else begin
+      note($sformatf("%s: pix_tvalid rose at W%s, tile held (CTRL = 3 at W = %0d)", what, signed_text(placed), taken));
+      hold_until_cleared(0, $sformatf("%s, pix_tvalid at W%s", what, signed_text(placed)));
+    end
+  endtask
+
+  // The offers fall from before the write to after it. A tile whose pix_tvalid
+  // rises from W to W+2 can only be taken from W+2 on, where a single cycle
+  // of ENABLE after the write would let it through, depending on the phase
+  // of pix_tready.
+  task automatic test_rearm_after_window();
+    bit placed_seen[3][REARM_FIRST:REARM_LAST];
+    int known[3];
+    bit late_shift[4];
+    int offset;
+    bit in_window;
+    bit landed;
+    int placed;
+    int pair;
+    watchdog_edges = 400000;
+    start_up();
+    write_register(ADDR_IRQ_MASK, 32'h2);
+    known = '{-1, -1, -1};
+    for (int o = 0; o < 3; o++)
+      for (int p = REARM_FIRST; p <= REARM_LAST; p++)
+        placed_seen[o][p] = 1'b0;
+
+    for (int lead = REARM_LEAD_FIRST; lead <= REARM_LEAD_LAST; lead++)
+      for (int o = 1; o <= 3; o++) begin
+        landed = 1'b0;
+        late_shift = '{1'b0, 1'b0, 1'b0, 1'b0};
+        // The shift and delay that gave this offset before, then all in turn.
+        // A longer delay than one that landed after ERROR lands later still,
+        // so the rest of that shift is skipped.
+        for (int attempt = -1; attempt < 32 && !landed; attempt++) begin
+          pair = (attempt < 0) ? known[o - 1] : attempt;
+          if (pair < 0 || late_shift[pair / 8])
+            continue;
+          prepare_trial(pair / 8, 32'h3);
+          clear_trial(pair % 8, offset, in_window);
+          if (!in_window && offset > 0)
+            late_shift[pair / 8] = 1'b1;
+          if (in_window && offset == o) begin
+            landed = 1'b1;
+            known[o - 1] = pair;
+            rearm_trial(lead, $sformatf("CTRL = 1 at E+%0d, CTRL = 3 with ERROR set", o), placed);
+            if (placed >= REARM_FIRST && placed <= REARM_LAST)
+              placed_seen[o - 1][placed] = 1'b1;
+          end
+        end
+        if (!landed)
+          fail($sformatf("no write of CTRL = 1 landed %0d core cycles after a drop", o));
+      end
+
+    for (int o = 0; o < 3; o++)
+      for (int p = REARM_FIRST; p <= REARM_LAST; p++)
+        if (!placed_seen[o][p])
+          fail($sformatf("CTRL = 1 at E+%0d: no tile offered with pix_tvalid rising at W%s", o + 1, signed_text(p)));
+    check_counts("rearm_after_window");
   endtask
 
   // After a reset in a halt: the waiting tile held until ERROR is clear and
@@ -965,6 +1159,12 @@ module amber_ofu_halt_tb;
     core_reset_sync = 2'b11;
     first_allowed = 1'b0;
     drop_at_last_edge = 1'b0;
+    rule_halt = 1'b0;
+    rule_hold = 1'b0;
+    rule_error_cleared = 1'b1;
+    rule_drop_edge = 0;
+    rule_hold_edge = 0;
+    rule_armed = 2'b00;
     judging = 1'b0;
     core_reset_age = 0;
     core_release_age = 0;
@@ -995,6 +1195,8 @@ module amber_ofu_halt_tb;
       test_clear_before_disable();
     else if (test_name == "reset_in_halt")
       test_reset_in_halt();
+    else if (test_name == "rearm_after_window")
+      test_rearm_after_window();
     else
       fail($sformatf("unknown test %s", test_name));
     wait_core(20);

@@ -1,12 +1,14 @@
-# Halt on error testbench: its three runs on the RTL of design.json, and on copies with a broken halt flag
+# Halt on error testbench: its runs on the RTL of design.json, and on copies with a broken halt
 
 HALT_TOP := amber_ofu_halt_tb
-HALT_TESTS := ctrl_while_error clear_before_disable reset_in_halt
+HALT_TESTS := ctrl_while_error clear_before_disable reset_in_halt rearm_after_window
 HALT_DIR := build/halt
 HALT_BAD_DIR := build/halt_bad
 HALT_BAD_PATCH := tests/cases/halt_first_beat.patch
 HALT_FLAG_DIR := build/halt_flag_kept
 HALT_FLAG_PATCH := tests/cases/halt_flag_kept.patch
+HALT_OVERRIDE_DIR := build/halt_override
+HALT_OVERRIDE_PATCH := tests/cases/halt_override_before_write.patch
 HALT_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # $(1): folder, $(2): RTL files
@@ -24,7 +26,7 @@ define halt_run
 endef
 
 # The runs on a patched copy of the RTL, each of which must fail with the given message
-# $(1): folder, $(2): patch, $(3): tests, $(4): message (grep pattern), $(5): what the copy does wrong
+# $(1): folder, $(2): patch, $(3): tests, $(4): message (grep pattern), $(5): the broken copy
 define halt_case
 	rm -rf $(1)
 	mkdir -p $(1)/rtl
@@ -39,13 +41,13 @@ define halt_case
 	    grep -m1 '$(4)' $(1)/$$test.log; \
 	    echo "halt bench case, $$test: failed as it must"; \
 	  else \
-	    tail -20 $(1)/$$test.log; echo "halt bench case, $$test: did not fail as it must on a loader that $(5)"; status=1; \
+	    tail -20 $(1)/$$test.log; echo "halt bench case, $$test: did not fail as it must on $(5)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
 endef
 
-.PHONY: halt-bench halt-bench-case halt-bench-flag-case
+.PHONY: halt-bench halt-bench-case halt-bench-flag-case halt-bench-override-case
 
 halt-bench:
 	$(call halt_file_list,$(HALT_DIR),$(HALT_RTL_FILES))
@@ -62,9 +64,15 @@ halt-bench:
 
 # Every run must fail on a flag that lasts one cycle, with a first beat taken or offered while first beats are held.
 halt-bench-case:
-	$(call halt_case,$(HALT_BAD_DIR),$(HALT_BAD_PATCH),$(HALT_TESTS),ERROR .* while first beats are held,lets a first beat through)
+	$(call halt_case,$(HALT_BAD_DIR),$(HALT_BAD_PATCH),$(HALT_TESTS),ERROR .* while first beats are held,a loader that lets a first beat through)
 
 # The flag that only ENABLE low clears: after CTRL = 1 between a drop and ENABLE low, then ERROR cleared and
 # CTRL = 3, the next tile must stay out. Only clear_before_disable writes CTRL = 1 in that window.
 halt-bench-flag-case:
-	$(call halt_case,$(HALT_FLAG_DIR),$(HALT_FLAG_PATCH),clear_before_disable,ERROR .*first beat not taken .* after ERROR cleared and ENABLE set,keeps its halt flag with HALT_ON_ERROR clear)
+	$(call halt_case,$(HALT_FLAG_DIR),$(HALT_FLAG_PATCH),clear_before_disable,ERROR .*first beat not taken .* after ERROR cleared and ENABLE set,a loader that keeps its halt flag with HALT_ON_ERROR clear)
+
+# The override that reads HALT_ON_ERROR as before a write: CTRL = 3 written with ERROR set after CTRL = 1
+# between a drop and ERROR sets ENABLE for one clk_ctrl cycle, and the interface rule must catch the
+# first beat that it lets through.
+halt-bench-override-case:
+	$(call halt_case,$(HALT_OVERRIDE_DIR),$(HALT_OVERRIDE_PATCH),rearm_after_window,ERROR interface rule: first beat taken with HALT_ON_ERROR set,an ENABLE override that reads HALT_ON_ERROR as before a write)

@@ -229,7 +229,7 @@ clock period to the constraints.
 | `make region-areas`, `make region-image` | Each floorplan region's cell area against its budget (`flow/region_budget_*.json`), and the picture |
 | `make check-rails` | The longest rail run from a strap via to an open end, on a good grid and on release 2.0's fault made again |
 | `make check-spares`, `make check-spares-placed` | The layout against the spare map: spares present, unmoved, on their ties or their chains, the chain rules, and every register within 20 um of a cluster; also run on their bad cases |
-| `make halt-bench`, `make halt-bench-case`, `make halt-bench-flag-case` | The halt bench's three runs on the RTL; each run again on a loader that lets a first beat through during a halt, and `clear_before_disable` on a loader whose halt flag outlasts a cleared HALT_ON_ERROR, where each must fail |
+| `make halt-bench`, `make halt-bench-case`, `make halt-bench-flag-case`, `make halt-bench-override-case` | The halt bench's four runs on the RTL; each run again on a loader that lets a first beat through during a halt, `clear_before_disable` on a loader whose halt flag outlasts a cleared HALT_ON_ERROR, and `rearm_after_window` on an ENABLE override that reads HALT_ON_ERROR as before a write, where each must fail |
 | `make port-hold`, `make check-port-hold` | Hold at FF of the paths from and to each port group in both modes, on the level's sign-off layout, parasitics and constraints; the check holds every group to the level's floor and must reject a table with `scan_in` at 8.4 ps |
 | `make mutant-proofs` | Unit proofs that the surviving mutants (15, 30, 101, 105 and 112 by their changes) cannot change an output, each also run on a variant that must fail |
 | `make loader-assertion-case` | The loader's assertions quiet from a random start before reset, and each seen firing after it on a forced grant or a mutated copy |
@@ -256,7 +256,7 @@ macros, unconnected supplies), equivalence of the placed netlist with the
 RTL and `signoff run --early` on the placed DEF, with the scan shift
 through every chain for `amber_ofu_lp`; and the 16- and 20-lane
 search-pipeline test, the four-state reset run, the check of the grades'
-limits, the halt bench with its two bad cases, the capture-assertion case, the
+limits, the halt bench with its three bad cases, the capture-assertion case, the
 memory gate proofs, the enable-share case and the loader assertion case.
 The two outlines of a grade share its synthesis, which runs once before the
 lanes, and each level checks its placed netlist in its own folder
