@@ -1107,7 +1107,10 @@ order and each is put where the functional order changes clock branch, or
 inside a run of ungated flops, so that no gated run is split. They are
 shared out over chains 1 to 7 by least detour, with the seven counts within
 one flop, and no hop to or from a spare may be longer than the longest hop
-between functional flops on its chain, which is kept functional. The order
+between functional flops on its chain, which is kept functional. At the
+stitch a spare's hop keeps 5 um under that hop, since legalization and
+repair still move the flops (section *Halt and scan enable (release
+4.1)*). The order
 is then cut into seven chains of equal length within one flop. The spare
 check holds the layout to these rules.
 
@@ -1288,9 +1291,11 @@ after the tree is built:
   arrival of the registers that launch into its pins, as long as setup at
   SS in the placement estimate keeps 50 ps at the memory's pins and at the
   gate's enable and the clock comes at most 8 ps before that median, which
-  bounds what the memory adds to the skew. Without such a trial it keeps
-  the one with the most setup and reports it. A flavor moves the clock by
-  finer steps than a tree stage (47 to 61 ps at SS).
+  bounds what the memory adds to the skew. A memory without such a trial
+  is left as built and planned again after a first setup repair, and only
+  then keeps the trial with the most setup (section *Halt and scan enable
+  (release 4.1)*). A flavor moves the clock by finer steps than a tree
+  stage (47 to 61 ps at SS).
 - Leakage recovery leaves the memory gates in the flavor that the plan gave
   them.
 - The plan is written for each grade to the layout's
@@ -1498,7 +1503,8 @@ the bank pairs needed 548 hold buffers on the memory inputs. In this
 outline the plan also tries the gate on a clock buffer of its own
 (``BUFx4f``, ``BUFx8`` or ``BUFx12f`` in each flavor) hung from the net one
 or two stages above the gate's leaf, and keeps the earliest trial within
-the guard and the early limit as before. Leakage recovery keeps such a
+the guard and the early limit as before. Such a buffer counts as a memory
+gate on the net it hangs from, so that net takes no other. Leakage recovery keeps such a
 buffer in its planned flavor, as it keeps the gates. The compact levels take
 no such trial.
 
@@ -1572,10 +1578,61 @@ One commit builds all four levels (``OUTLINE=compact`` for
 of the flow settings, and the repair's setup margin was keyed by the period
 alone, so a setting changed for the 800 ps grade of this outline would also
 have moved ``amber_ofu_lp_1250``. Every setting that release 4.0 sets again
-is therefore keyed by outline. The compact levels' stages are stamped anew,
-since the settings file changed, but their final DEFs stay release 3.2's
-byte for byte (sha256 beginning 81bb3bb472aa7267 at
+is therefore keyed by outline. The compact levels' stages were stamped
+anew, since the settings file changed, but in release 4.0 their final DEFs
+stayed release 3.2's byte for byte (sha256 beginning 81bb3bb472aa7267 at
 1.125 GHz and 1e123eead8787491 at 1.25 GHz), which
-``make check-compact-digests`` holds in the release run. The release run
+``make check-compact-digests`` held in that release's run. The release run
 still signs off all four levels, because the design is signed off only by a
 run that passes at every level.
+
+Halt and scan enable (release 4.1)
+----------------------------------
+
+Release 4.1 changes the halt on error and the shift mode's constraints, and
+lays out all four levels again from the new RTL, in both outlines and at
+both grades. Outlines, pins, abstracts, clocks, port budgets and every
+target of release 4.0 stay.
+
+============================== ================================== ======================================
+Item                           Release 4.0                        Release 4.1
+============================== ================================== ======================================
+Halt flag cleared              Where the loader sees ENABLE low   Where it sees ENABLE or HALT_ON_ERROR
+                                                                  low
+ENABLE override in ``u_csr``   HALT_ON_ERROR register as before   HALT_ON_ERROR as written at that edge
+                               the write
+``scan_en`` in ``shift``       Held at 1 by case analysis         Switches, so its setup and hold into
+                                                                  every scan enable and clock-gate test
+                                                                  enable are timed at 5 ns
+============================== ================================== ======================================
+
+With release 4.0's flag, a write of ``CTRL`` = 1 between a drop and the
+edge that sets ERROR left the flag set with ENABLE high, so after ERROR was
+cleared and ``CTRL`` = 3 written the loader held every first beat until
+ENABLE was written low. With the new flag alone, ``CTRL`` = 3 written later
+while ERROR was still set let one first beat through before ENABLE fell,
+which the override as written closes. Section *Halt on error (release 2.1)*
+gives the cycles and the outcome of each order of writes.
+
+The layout flow keeps release 4.0's settings, with three changes that the
+first layouts of the new RTL called for:
+
+- A memory whose plan trials all miss the setup guard in the placement
+  estimate is left as built and planned again after a first setup repair.
+  At 1.125 GHz in the specification's outline the current stores read
+  -19.5 and -35.1 ps before repair and +116.6 and +120.1 ps after it, and
+  the latest clock taken on the first reading cost 122 hold buffers on
+  their pins.
+- A branch buffer counts as a memory gate on the net it hangs from. Two on
+  one leaf net put bank 1's clock 43 ps after its launchers at 1.25 GHz,
+  where its plan, made before bank 3's branch joined the net, read it
+  6.2 ps before them.
+- A spare flop's scan hop keeps 5 um under its chain's longest functional
+  hop at the stitch. At 1.25 GHz chain 3 had 94.9 against 96.2 um there and
+  95.3 against 94.3 um once routed, which the spare check fails. The two
+  hops changed by 1.9 and 0.4 um between the stitch and the routed block,
+  so 5 um leaves more than twice their sum.
+
+The run record is run relayout-1. The compact levels are laid out again as
+well, so their DEFs are no longer release 3.2's and ``make
+check-compact-digests`` is release 4.0's check alone.

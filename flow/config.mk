@@ -124,6 +124,9 @@ export SPARE_HIGH_KINDS = nand2 nand2-lvt ao22
 export SPARE_CONTROL_REGISTERS = u_csr.*
 export SPARE_LOADER_REGISTERS = u_loader.error_* u_loader.tile_active* u_loader.pix_tready* u_loader.in_reference* \
 	u_loader.finishing* u_loader.beat_last* u_loader.discard* u_loader.ready_seen*
+# A spare flop's scan hop stays this far (um) under its chain's longest functional hop at the stitch. At 1.25 GHz
+# in the specification's outline chain 3 had 94.9 against 96.2 um there and 95.3 against 94.3 um once routed.
+export SPARE_HOP_MARGIN = 5
 
 # Clock trees
 # Low-Vt buffers bring the insertion of the 12,249 registers under the limit at the slow corner.

@@ -191,7 +191,13 @@ set_false_path -setup -from [get_ports scan_en]
 # MEMORY_PLAN_BRANCH_BUFFERS adds trials finer than a stage where the outline needs them: the gate on a buffer of its
 # own, of each listed master, from the net one or two stages up. In the specification's outline bank 1's clock came
 # 9.4 ps after its launchers on its leaf and 20.1 ps before them one stage up, with no trial between (run outline-1,
-# attempt 0), and bank 2's stayed 8.6 ps late one stage up.
+# attempt 0), and bank 2's stayed 8.6 ps late one stage up. A branch buffer counts as a memory gate on the net it
+# hangs from: two on one leaf net put bank 1's clock 43 ps after its launchers at 1.25 GHz, where its plan, made
+# before bank 3's branch joined the net, read it 6.2 ps before them.
+# A memory with no trial that keeps the guard is left as built and planned again after a setup repair, since the
+# unrepaired paths mislead the plan: at 1.125 GHz in the specification's outline the current stores read -19.5 and
+# -35.1 ps before repair and +116.6 and +120.1 ps after it, and the latest clock taken on the first reading cost
+# 122 hold buffers on their pins.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
@@ -212,111 +218,63 @@ set plan_guard $::env(MEMORY_PLAN_SETUP_GUARD)
 set early_limit $::env(MEMORY_PLAN_EARLY_LIMIT)
 set plan [open $::env(RESULTS_DIR)/../memory_clock_plan.tsv w]
 puts $plan [join {memory gate_cell launchers launch_median_ps clock_fast_ps offset_ps setup_ps guard} \t]
-foreach entry $memories {
-  lassign $entry memory gate clock
-  set macro [$memory getName]
-  set clock_pin [get_pins $macro/clk]
-  set inputs [lsearch -all -inline -not -exact [get_pins $macro/* -filter "direction == input"] $clock_pin]
-  set launch_pins {}
-  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-    if {![get_property $start is_port] && [string match *DF* [get_property [get_cells -of_objects $start] ref_name]]} {
-      lappend launch_pins [get_pins -of_objects [get_cells -of_objects $start] -filter "lib_pin_name == CLK"]
+set plan_entries $memories
+set plan_pass 1
+while {[llength $plan_entries] > 0} {
+  set deferred {}
+  foreach entry $plan_entries {
+    lassign $entry memory gate clock
+    set macro [$memory getName]
+    set clock_pin [get_pins $macro/clk]
+    set inputs [lsearch -all -inline -not -exact [get_pins $macro/* -filter "direction == input"] $clock_pin]
+    set launch_pins {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {![get_property $start is_port] && [string match *DF* [get_property [get_cells -of_objects $start] ref_name]]} {
+        lappend launch_pins [get_pins -of_objects [get_cells -of_objects $start] -filter "lib_pin_name == CLK"]
+      }
     }
-  }
-  if {[llength $launch_pins] == 0} {
-    utl::error FLW 943 "$macro has no launching register"
-  }
-  set checked [concat $inputs [get_pins [$gate getName]/ENA]]
+    if {[llength $launch_pins] == 0} {
+      utl::error FLW 943 "$macro has no launching register"
+    }
+    set checked [concat $inputs [get_pins [$gate getName]/ENA]]
 
-  # Trials: the gate's net or the net one tree stage above it, the flavor of that net's driver as built or SLVT, and
-  # the gate's own flavor. The launchers' median is taken again in each trial, since the driver may clock some.
-  set clock_input [$gate findITerm CLK]
-  set options [list [$clock_input getNet]]
-  foreach iterm [[$clock_input getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set above [[[$iterm getInst] findITerm A] getNet]
-      if {![dict exists $gate_counts $above] || [dict get $gate_counts $above] < $::env(MEMORY_GATES_PER_NET)} {
-        lappend options $above
-      }
-    }
-  }
-  set best ""
-  regexp {^(.*_ASAP7_75t_)} [[$gate getMaster] getName] -> stem
-  foreach net $options {
-    if {[$clock_input getNet] ne $net} {
-      $clock_input disconnect
-      $clock_input connect $net
-      estimate_parasitics -placement
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
+    # Trials: the gate's net or the net one tree stage above it, the flavor of that net's driver as built or SLVT, and
+    # the gate's own flavor. The launchers' median is taken again in each trial, since the driver may clock some.
+    set clock_input [$gate findITerm CLK]
+    set built_gate [[$gate getMaster] getName]
+    set options [list [$clock_input getNet]]
+    foreach iterm [[$clock_input getNet] getITerms] {
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set driver [$iterm getInst]
-      }
-    }
-    set driver_masters [list ""]
-    if {$driver ne ""} {
-      set built [[$driver getMaster] getName]
-      regsub {_ASAP7_75t_\w+$} $built {_ASAP7_75t_SL} fastest
-      set driver_masters [lsort -unique [list $built $fastest]]
-    }
-    foreach driver_master $driver_masters {
-      if {$driver ne ""} {
-        $driver swapMaster [[ord::get_db] findMaster $driver_master]
-      }
-      foreach flavor {R L SL} {
-        $gate swapMaster [[ord::get_db] findMaster ${stem}$flavor]
-        set launch [lsort -real [lmap pin $launch_pins {get_property $pin arrival_min_rise}]]
-        set median [lindex $launch [expr {[llength $launch] / 2}]]
-        set offset [expr {[get_property $clock_pin arrival_min_rise] - $median}]
-        set setup [worst_slack_of $checked]
-        set fits [expr {$setup >= $plan_guard && $offset >= -$early_limit}]
-        if {$best eq "" || ($fits && (!$best_fits || $offset < [lindex $best 1] - 1.0))
-            || (!$fits && !$best_fits && $setup > [lindex $best 2])} {
-          set best [list $flavor $offset $setup $net $driver $driver_master $median]
-          set best_fits $fits
+        set above [[[$iterm getInst] findITerm A] getNet]
+        if {![dict exists $gate_counts $above] || [dict get $gate_counts $above] < $::env(MEMORY_GATES_PER_NET)} {
+          lappend options $above
         }
       }
-      if {$driver ne ""} {
-        $driver swapMaster [[ord::get_db] findMaster $built]
-      }
     }
-  }
-  # Branch trials: the gate's net driven by a buffer of its own from a net one or two stages up
-  set branch ""
-  set branch_masters [expr {[info exists ::env(MEMORY_PLAN_BRANCH_BUFFERS)] ? $::env(MEMORY_PLAN_BRANCH_BUFFERS) : ""}]
-  if {[llength $branch_masters] > 0} {
-    set uppers {}
-    set upper [lindex $options 0]
-    for {set stage 0} {$stage < 2} {incr stage} {
-      set upper_driver ""
-      foreach iterm [$upper getITerms] {
+    set best ""
+    regexp {^(.*_ASAP7_75t_)} [[$gate getMaster] getName] -> stem
+    foreach net $options {
+      if {[$clock_input getNet] ne $net} {
+        $clock_input disconnect
+        $clock_input connect $net
+        estimate_parasitics -placement
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set upper_driver [$iterm getInst]
+          set driver [$iterm getInst]
         }
       }
-      if {$upper_driver eq ""} {
-        break
+      set driver_masters [list ""]
+      if {$driver ne ""} {
+        set built [[$driver getMaster] getName]
+        regsub {_ASAP7_75t_\w+$} $built {_ASAP7_75t_SL} fastest
+        set driver_masters [lsort -unique [list $built $fastest]]
       }
-      set upper [[$upper_driver findITerm A] getNet]
-      lappend uppers $upper
-    }
-    lassign [$gate getLocation] gate_x gate_y
-    set branch_name "[$gate getName]_branch"
-    set branch [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $branch_masters 0]] $branch_name]
-    $branch setLocation $gate_x $gate_y
-    $branch setPlacementStatus PLACED
-    set branch_net [odb::dbNet_create $block ${branch_name}_net]
-    $branch_net setSigType CLOCK
-    [$branch findITerm Y] connect $branch_net
-    $clock_input disconnect
-    $clock_input connect $branch_net
-    foreach upper $uppers {
-      [$branch findITerm A] disconnect
-      [$branch findITerm A] connect $upper
-      estimate_parasitics -placement
-      foreach branch_master $branch_masters {
-        $branch swapMaster [[ord::get_db] findMaster $branch_master]
+      foreach driver_master $driver_masters {
+        if {$driver ne ""} {
+          $driver swapMaster [[ord::get_db] findMaster $driver_master]
+        }
         foreach flavor {R L SL} {
           $gate swapMaster [[ord::get_db] findMaster ${stem}$flavor]
           set launch [lsort -real [lmap pin $launch_pins {get_property $pin arrival_min_rise}]]
@@ -324,69 +282,149 @@ foreach entry $memories {
           set offset [expr {[get_property $clock_pin arrival_min_rise] - $median}]
           set setup [worst_slack_of $checked]
           set fits [expr {$setup >= $plan_guard && $offset >= -$early_limit}]
-          if {($fits && (!$best_fits || $offset < [lindex $best 1] - 1.0))
+          if {$best eq "" || ($fits && (!$best_fits || $offset < [lindex $best 1] - 1.0))
               || (!$fits && !$best_fits && $setup > [lindex $best 2])} {
-            set best [list $flavor $offset $setup $branch_net "" "" $median $upper $branch_master]
+            set best [list $flavor $offset $setup $net $driver $driver_master $median]
             set best_fits $fits
           }
         }
+        if {$driver ne ""} {
+          $driver swapMaster [[ord::get_db] findMaster $built]
+        }
       }
     }
-    if {[llength $best] > 7} {
-      lassign [lrange $best 7 8] upper branch_master
-      [$branch findITerm A] disconnect
-      [$branch findITerm A] connect $upper
-      $branch swapMaster [[ord::get_db] findMaster $branch_master]
-      utl::report "$macro: gate on its own $branch_master from [$upper getName]"
-    } else {
+    # Branch trials: the gate's net driven by a buffer of its own from a net one or two stages up
+    set branch ""
+    set branch_masters [expr {[info exists ::env(MEMORY_PLAN_BRANCH_BUFFERS)] ? $::env(MEMORY_PLAN_BRANCH_BUFFERS) : ""}]
+    if {[llength $branch_masters] > 0} {
+      set uppers {}
+      set upper [lindex $options 0]
+      for {set stage 0} {$stage < 2} {incr stage} {
+        set upper_driver ""
+        foreach iterm [$upper getITerms] {
+          if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set upper_driver [$iterm getInst]
+          }
+        }
+        if {$upper_driver eq ""} {
+          break
+        }
+        set upper [[$upper_driver findITerm A] getNet]
+        if {![dict exists $gate_counts $upper] || [dict get $gate_counts $upper] < $::env(MEMORY_GATES_PER_NET)} {
+          lappend uppers $upper
+        }
+      }
+      lassign [$gate getLocation] gate_x gate_y
+      set branch_name "[$gate getName]_branch"
+      set branch [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $branch_masters 0]] $branch_name]
+      $branch setLocation $gate_x $gate_y
+      $branch setPlacementStatus PLACED
+      set branch_net [odb::dbNet_create $block ${branch_name}_net]
+      $branch_net setSigType CLOCK
+      [$branch findITerm Y] connect $branch_net
       $clock_input disconnect
-      odb::dbInst_destroy $branch
-      odb::dbNet_destroy $branch_net
-      set branch ""
-      $clock_input connect [lindex $options 0]
+      $clock_input connect $branch_net
+      foreach upper $uppers {
+        [$branch findITerm A] disconnect
+        [$branch findITerm A] connect $upper
+        estimate_parasitics -placement
+        foreach branch_master $branch_masters {
+          $branch swapMaster [[ord::get_db] findMaster $branch_master]
+          foreach flavor {R L SL} {
+            $gate swapMaster [[ord::get_db] findMaster ${stem}$flavor]
+            set launch [lsort -real [lmap pin $launch_pins {get_property $pin arrival_min_rise}]]
+            set median [lindex $launch [expr {[llength $launch] / 2}]]
+            set offset [expr {[get_property $clock_pin arrival_min_rise] - $median}]
+            set setup [worst_slack_of $checked]
+            set fits [expr {$setup >= $plan_guard && $offset >= -$early_limit}]
+            if {($fits && (!$best_fits || $offset < [lindex $best 1] - 1.0))
+                || (!$fits && !$best_fits && $setup > [lindex $best 2])} {
+              set best [list $flavor $offset $setup $branch_net "" "" $median $upper $branch_master]
+              set best_fits $fits
+            }
+          }
+        }
+      }
+      if {[llength $best] > 7} {
+        lassign [lrange $best 7 8] upper branch_master
+        [$branch findITerm A] disconnect
+        [$branch findITerm A] connect $upper
+        $branch swapMaster [[ord::get_db] findMaster $branch_master]
+        utl::report "$macro: gate on its own $branch_master from [$upper getName]"
+      } else {
+        $clock_input disconnect
+        odb::dbInst_destroy $branch
+        odb::dbNet_destroy $branch_net
+        set branch ""
+        $clock_input connect [lindex $options 0]
+      }
+      estimate_parasitics -placement
+    }
+
+    if {!$best_fits && $plan_pass == 1} {
+      if {$branch ne ""} {
+        $clock_input disconnect
+        odb::dbInst_destroy $branch
+        odb::dbNet_destroy $branch_net
+      }
+      if {[$clock_input getNet] ne [lindex $options 0]} {
+        $clock_input disconnect
+        $clock_input connect [lindex $options 0]
+      }
+      $gate swapMaster [[ord::get_db] findMaster $built_gate]
+      estimate_parasitics -placement
+      utl::report [format "%s: no trial keeps %.1f ps of setup and %.1f ps of early limit before repair; planned again after it" \
+        $macro $plan_guard $early_limit]
+      lappend deferred $entry
+      continue
+    }
+    lassign $best flavor offset setup net driver driver_master median
+    $gate swapMaster [[ord::get_db] findMaster ${stem}$flavor]
+    if {[$clock_input getNet] ne $net} {
+      $clock_input disconnect
+      $clock_input connect $net
+    }
+    if {$branch ne ""} {
+      dict incr gate_counts [lindex $options 0] -1
+      dict incr gate_counts $upper
+    } elseif {$net ne [lindex $options 0]} {
+      dict incr gate_counts [lindex $options 0] -1
+      dict incr gate_counts $net
+    }
+    if {!$best_fits} {
+      utl::warn FLW 944 [format "%s: no trial keeps %.1f ps of setup and comes at most %.1f ps early; kept %s with %.1f ps" \
+        $macro $plan_guard $early_limit ${stem}$flavor $setup]
+    }
+    if {$driver ne "" && [[$driver getMaster] getName] ne $driver_master} {
+      $driver swapMaster [[ord::get_db] findMaster $driver_master]
+      utl::report "$macro: driver [$driver getName] made $driver_master"
+    }
+    if {$branch eq "" && $net ne [lindex $options 0]} {
+      foreach iterm [$net getITerms] {
+        set above [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} [[$above getMaster] getName] -> drive kind] \
+            && $drive < $strong_drive} {
+          $above swapMaster [[ord::get_db] findMaster BUFx${strong_drive}f_ASAP7_75t_$kind]
+        }
+      }
+      utl::report "$macro: gate moved up to [$net getName]"
     }
     estimate_parasitics -placement
+    set launch [lsort -real [lmap pin $launch_pins {get_property $pin arrival_min_rise}]]
+    set median [lindex $launch [expr {[llength $launch] / 2}]]
+    set offset [expr {[get_property $clock_pin arrival_min_rise] - $median}]
+    puts $plan [join [list $macro ${stem}$flavor [llength $launch_pins] [format %.1f $median] \
+      [format %.1f [get_property $clock_pin arrival_min_rise]] [format %.1f $offset] [format %.1f $setup] \
+      [expr {$best_fits ? "kept" : "short"}]] \t]
+    utl::report [format "%s: gate %s, fast clock %.1f ps from its launchers' median, setup %.1f ps" $macro \
+      ${stem}$flavor $offset $setup]
   }
-
-  lassign $best flavor offset setup net driver driver_master median
-  $gate swapMaster [[ord::get_db] findMaster ${stem}$flavor]
-  if {[$clock_input getNet] ne $net} {
-    $clock_input disconnect
-    $clock_input connect $net
+  set plan_entries $deferred
+  if {[llength $deferred] > 0} {
+    incr plan_pass
+    repair_timing_helper -setup
+    estimate_parasitics -placement
   }
-  if {$branch ne ""} {
-    dict incr gate_counts [lindex $options 0] -1
-  } elseif {$net ne [lindex $options 0]} {
-    dict incr gate_counts [lindex $options 0] -1
-    dict incr gate_counts $net
-  }
-  if {!$best_fits} {
-    utl::warn FLW 944 [format "%s: no trial keeps %.1f ps of setup and comes at most %.1f ps early; kept %s with %.1f ps" \
-      $macro $plan_guard $early_limit ${stem}$flavor $setup]
-  }
-  if {$driver ne "" && [[$driver getMaster] getName] ne $driver_master} {
-    $driver swapMaster [[ord::get_db] findMaster $driver_master]
-    utl::report "$macro: driver [$driver getName] made $driver_master"
-  }
-  if {$branch eq "" && $net ne [lindex $options 0]} {
-    foreach iterm [$net getITerms] {
-      set above [$iterm getInst]
-      if {[$iterm isOutputSignal] && [regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} [[$above getMaster] getName] -> drive kind] \
-          && $drive < $strong_drive} {
-        $above swapMaster [[ord::get_db] findMaster BUFx${strong_drive}f_ASAP7_75t_$kind]
-      }
-    }
-    utl::report "$macro: gate moved up to [$net getName]"
-  }
-  estimate_parasitics -placement
-  set launch [lsort -real [lmap pin $launch_pins {get_property $pin arrival_min_rise}]]
-  set median [lindex $launch [expr {[llength $launch] / 2}]]
-  set offset [expr {[get_property $clock_pin arrival_min_rise] - $median}]
-  puts $plan [join [list $macro ${stem}$flavor [llength $launch_pins] [format %.1f $median] \
-    [format %.1f [get_property $clock_pin arrival_min_rise]] [format %.1f $offset] [format %.1f $setup] \
-    [expr {$best_fits ? "kept" : "short"}]] \t]
-  utl::report [format "%s: gate %s, fast clock %.1f ps from its launchers' median, setup %.1f ps" $macro \
-    ${stem}$flavor $offset $setup]
 }
 close $plan
 

@@ -198,7 +198,9 @@ lassign $orders ctrl_order core_order
 # A spare may go only where the functional order changes clock branch, or inside a run of ungated flops, so that
 # no gated run is split. The spares are shared out among the core chains at the cheapest such places by detour,
 # with counts within one of each other, and no hop to or from a spare may exceed the longest functional hop of
-# its chain. The order is then cut so that the core chains are of equal length within one.
+# its chain less SPARE_HOP_MARGIN (um), since legalization and repair still move the flops after this step. The
+# order is then cut so that the core chains are of equal length within one.
+set hop_margin [expr {round($::env(SPARE_HOP_MARGIN) * [$block getDbUnitsPerMicron])}]
 set count [llength $core_order]
 set spare_count [llength $core_spares]
 set total [expr {$count + $spare_count}]
@@ -386,7 +388,7 @@ for {set round 0} {$round < 12 && !$placed} {incr round} {
     if {[dict exists $tight $chain]} {
       set limit [expr {min($limit, [dict get $tight $chain])}]
     }
-    lappend limits $limit
+    lappend limits [expr {$limit - $hop_margin}]
   }
   spare_costs $starts $limits
   set reachable {}
