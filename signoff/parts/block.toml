@@ -32,6 +32,12 @@ from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer in its own domain"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["shift"]
+reason = "the same synchronizers in the shift mode, whose scan_en switches, so that the capture paths from the reset pins are searched there too"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
