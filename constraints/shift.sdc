@@ -34,8 +34,7 @@ set_load 8 [all_outputs]
 
 # Test
 # scan_en switches in this mode, so its paths into every SE pin and clock-gate test enable are timed here, setup
-# and hold, at the shift period. The shift paths (scan_en high) and the capture paths (scan_en low) are timed at
-# the same period; the functional mode times the capture paths at its own.
+# and hold, at the shift period.
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

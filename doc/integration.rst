@@ -151,9 +151,9 @@ Chain 0 holds the ``clk_ctrl`` registers and chains 1 to 7 the ``clk_core``
 registers, so no chain crosses clocks. Because the ASAP7 scan flop has only
 an inverted output, a chain with an odd number of inverting stages inverts
 the shifted data. The stitch step reports the length and inversion of each
-chain. In shift, ``scan_en`` is 1 and both clocks run at 5 ns. ``scan_en``
-also opens every clock gate, through the gates' test enable. The block's
-``shift`` mode times ``scan_en`` itself at 5 ns, setup and hold.
+chain. During shift cycles ``scan_en`` is 1 and both clocks run at 5 ns.
+``scan_en`` also opens every clock gate, through the gates' test enable. The
+block's ``shift`` mode times ``scan_en`` itself at 5 ns, setup and hold.
 
 Hand-off views
 --------------

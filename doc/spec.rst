@@ -449,8 +449,7 @@ global placement: chain 0 holds the ``clk_ctrl`` registers and chains 1 to 7
 the ``clk_core`` registers, so no chain crosses clocks. The macros are not on
 a chain. In the ``shift`` mode both clocks run at 5 ns and ``scan_en``
 switches, so its paths into every scan enable and clock-gate test enable are
-timed there, setup and hold, with the shift and capture paths. In ``func`` it
-is held at 0.
+timed there, setup and hold. In ``func`` it is held at 0.
 
 Floorplan
 ---------
