@@ -48,4 +48,4 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[extra_bench]]
 top = "amber_ofu_halt_tb"
 files = ["model/ofu_model.sv", "tb/ofu_tb_pkg.sv", "tests/halt/amber_ofu_halt_tb.sv"]
-plusargs = ["+test=ctrl_while_error", "+test=clear_before_disable", "+test=reset_in_halt"]
+plusargs = ["+test=ctrl_while_error", "+test=clear_before_disable", "+test=reset_in_halt", "+test=rearm_after_window"]
