@@ -265,8 +265,9 @@ check-outline-rules:
 	done
 
 # Compact layouts against release 3.2
-# The compact levels' final DEFs must equal those of release 3.2's release run byte for byte. The check must also
-# reject a copy of the list with its first digest changed.
+# Release 4.0's check: the compact levels' final DEFs must equal those of release 3.2's release run byte for byte,
+# and a copy of the list with its first digest changed must be rejected. From release 4.1 the compact levels are
+# laid out from new RTL, so it holds at commit 21f5daf only and is left out of the release run.
 COMPACT_DIGESTS := tests/release/release-3.2-compact.sha256
 COMPACT_DIGEST_DIR := build/release
 COMPACT_FIRST_DEF := $(shell awk '!/^\#/ {print $$2; exit}' $(COMPACT_DIGESTS))
@@ -306,11 +307,10 @@ signoff: $(FLOW_FINAL_TARGETS) $(SYNTH_DIR)/$(TOP).v
 # Release of the four levels
 # The two layouts of each outline are built side by side to the GDS, compact first, then each level is signed off
 # in turn, and every view of the four levels is built and checked, before the checks between the grades of each
-# outline, the outline rules, the compact layouts against release 3.2's, the mutant proofs and the memory gate
-# proofs. RELEASE and SIGNOFF_ARGS pass on to each sign-off. A failing step fails the target, and the steps after
+# outline, the outline rules, the mutant proofs and the memory gate proofs. RELEASE and SIGNOFF_ARGS pass on to each sign-off. A failing step fails the target, and the steps after
 # it still run.
 OUTLINES := compact full
-RELEASE_CHECKS := check-grade-limits check-outline-rules check-compact-digests mutant-proofs gate-proofs
+RELEASE_CHECKS := check-grade-limits check-outline-rules mutant-proofs gate-proofs
 
 .PHONY: signoff-grades views
 signoff-grades:
