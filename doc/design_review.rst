@@ -613,10 +613,10 @@ column names the test or run that now covers each row.
    * - M1
      - The plan stopped new tiles only by clearing ``ENABLE`` in ``u_csr``.
        At an early ``pix_tlast`` taken at edge E the loader raises
-       ``pix_tready`` at E+1 and takes the next beat at E+2 as a first beat,
-       while ``IRQ_STATUS.ERROR`` is set at E+2 or E+3 and ``ENABLE`` falls
-       at E+4 or E+5. With input waiting, the tile behind every early-last
-       error would load.
+       ``pix_tready`` at E+1 to E+3 and takes the next beat one cycle later
+       as a first beat, while ``IRQ_STATUS.ERROR`` is set at E+2 or E+3 and
+       ``ENABLE`` falls at E+4 or E+5. With input waiting, the tile behind
+       every early-last error would load.
      - high
      - The loader also holds first beats: its first-beat room is ANDed with
        NOT (HALT_ON_ERROR AND (``tile_drop`` OR a ``clk_core`` halt flag)),

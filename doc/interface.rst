@@ -46,7 +46,7 @@ Port                Dir   Width Clock      Edge   Description
 ``csr_rresp``       out   2     clk_ctrl   north  Always OKAY
 ``csr_rvalid``      out   1     clk_ctrl   north
 ``csr_rready``      in    1     clk_ctrl   north
-``csr_irq``         out   1     clk_ctrl   north  Level, high while a masked status bit is set
+``csr_irq``         out   1     clk_ctrl   north  Level, follows the masked status bits one cycle later
 ``scan_en``         in    1                north  Scan shift enable
 ``scan_in``         in    8                north  Chain inputs
 ``scan_out``        out   8                north  Chain outputs, tied low in the RTL
@@ -61,10 +61,19 @@ The tile proper is rows and columns 2 to 33 of the current window and 16 to
 47 of the reference window.
 
 A first beat is taken only while ``CTRL.ENABLE`` is set and a tile slot is
-free. From release 2.1, with ``CTRL.HALT_ON_ERROR`` set, no first beat is
-taken after a dropped tile until ``IRQ_STATUS.ERROR`` has been cleared and
-ENABLE set again (specification, section Halt on error). ``pix_tready`` is never high in two consecutive cycles. In the
-reference phase it also falls while the loader waits for bank write cycles.
+free. Once both hold, ``pix_tready`` rises for it at the next core edge, or
+up to three edges later while finished level 1 or level 2 current words are
+still to be written. From release 2.1, with ``CTRL.HALT_ON_ERROR`` set, no
+first beat is taken after a dropped tile until ``IRQ_STATUS.ERROR`` has been
+cleared and ENABLE set again (specification, section Halt on error).
+
+``pix_tready`` is never high in two consecutive cycles. While a tile loads it
+is high at least once in every four cycles of the current phase, where the
+finished level 1 and level 2 words take write cycles of the current store.
+In the reference phase it also falls while the loader waits for bank write
+cycles, which come after the reads of the group in flight and serve level 1
+and level 2 rows first. There it is high at least once in every 11 cycles
+at 20 lanes and every 9 cycles at 16 lanes.
 
 Two framing errors are detected. A beat with ``pix_tlast`` before beat 337
 ends and drops the tile, and the next beat starts a new tile. A beat 337
@@ -79,7 +88,9 @@ Vector stream
 
 Each beat is one 2x2 group: pixels (0,0), (1,0), (0,1) and (1,1) in bits 15:0
 upward. Groups leave in raster order of the 16x16 group grid, and
-``vec_tlast`` marks the 256th beat of a tile.
+``vec_tlast`` marks the 256th beat of a tile. The vectors have no latency
+bound of their own beyond what the scheduler's rules and the cycle budget
+give (specification, sections Scheduler and Cycle budget).
 
 ===== ======== =======================================================
 Bits  Field    Meaning
@@ -110,7 +121,13 @@ Address Name           Access Reset        Fields
 0x1C    ``COST_LIMIT`` RW     24           Bits 4:0, sampled by a tile on its first beat
 ======= ============== ====== ============ ===============================================
 
-BUSY is set while a slot is in use or a vector word of a tile has not left.
+SLOTS counts a slot from the core edge after its tile's first beat is taken
+to the core edge after the beat that drops the tile, or to the edge at which
+the slot is free again (specification, sections Framing errors and
+Scheduler). BUSY is a register, loaded at every core edge with whether a
+slot is in use or a vector word of a tile has not left, so it follows SLOTS
+one core cycle later. A read just after a first beat can therefore return
+SLOTS at 1 with BUSY clear (0x00000002).
 ``ERRORS`` counts framing errors since the core's reset and, from release
 1.2, holds at 65,535 (release 1.1 wraps to 0); the specification's section
 Saturating error count gives both behaviours side by side.
@@ -120,17 +137,23 @@ from release 3.0, with the same behaviour; the compact outline of release
 ``TILES_DONE``, ``ERRORS``, BUSY and SLOTS are counts and levels kept in
 ``clk_core`` and read across as they stand. ``csr_irq`` is the OR of the
 bits of ``IRQ_STATUS`` AND ``IRQ_MASK``, registered, so a mask bit of 1
-enables its status bit.
+enables its status bit and ``csr_irq`` follows both registers one
+``clk_ctrl`` cycle later.
 
 AXI4-Lite
 ---------
 
 A write is taken when ``csr_awvalid`` and ``csr_wvalid`` are both high and no
-write response is waiting: ``csr_awready`` and ``csr_wready`` rise together for
-one cycle, and ``csr_bvalid`` follows in the next cycle. A read is taken when
-``csr_arvalid`` is high and no read response is waiting, and ``csr_rvalid``
-follows in the next cycle. Reads and writes are independent, and each has one
-transaction in flight.
+write response is waiting. ``csr_awready`` and ``csr_wready`` rise together for
+one cycle, at the second ``clk_ctrl`` edge at which both valids are high, or at
+the edge after a waiting write response is taken, whichever is later. The
+register takes the written value at the edge that takes the write, and
+``csr_bvalid`` rises at that edge. A read is taken when ``csr_arvalid`` is high
+and no read response is waiting. ``csr_arready`` rises for one cycle in the
+same way, at the second edge at which ``csr_arvalid`` is high or at the edge
+after a waiting read response is taken, whichever is later, and
+``csr_rvalid`` rises at the edge that takes the read. Reads and writes are
+independent, and each has one transaction in flight.
 
 Collisions
 ----------
@@ -146,8 +169,8 @@ bit                                                         after it
 ``COST_LIMIT`` or ``CTRL`` written while the core samples   A first beat taken at core edge E needs ENABLE set
 it on a first beat                                          before edge E-1 (``pix_tready`` is a register) and
                                                             takes ``COST_LIMIT`` as held before E. A write
-                                                            that completes at E-1 (ENABLE) or at E
-                                                            (``COST_LIMIT``) is not seen by that tile
+                                                            taken at E-1 (ENABLE) or at E (``COST_LIMIT``) is
+                                                            not seen by that tile
 Two framing errors as close as the loader allows (two        ``ERRORS`` rises by two, up to 65,535, and ERROR is
 core cycles apart)                                          set, in either phase of the clocks. Errors in
                                                             consecutive cycles cannot occur, since
@@ -168,10 +191,12 @@ reset of the core alone drops the tiles in flight, clears the counts and
 holds ``pix_tready`` and ``vec_tvalid`` low. A reset of the control side
 alone returns the registers to their reset values, holds the AXI4-Lite ready
 and valid outputs and ``csr_irq`` low, and lets the core finish the tiles it
-has taken. Neither reset alone raises an interrupt status bit. The reset
-synchronizer releases the control logic two ``clk_ctrl`` cycles after
-``rst_ctrl_n`` rises, so an access presented in the first cycle after the
-rise waits with its ready low for those cycles and is then served normally.
+has taken. Neither reset alone raises an interrupt status bit. After a core
+reset the next beat is a first beat, so the rest of a tile cut by the reset
+is dropped at its ``pix_tlast`` as a framing error. The reset synchronizer
+releases the control logic two ``clk_ctrl`` cycles after ``rst_ctrl_n``
+rises, so an access presented in the first cycle after the rise waits with
+its ready low for those cycles and is then served normally.
 
 Memory clocks (release 3.1)
 ---------------------------

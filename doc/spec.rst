@@ -332,7 +332,9 @@ Framing errors
   then starts a new tile.
 
 Either error adds one to the 16-bit error count, which is kept in
-``clk_core``. A dropped tile frees its slot and nothing of it is searched.
+``clk_core``. A dropped tile frees its slot at the core edge after the beat
+that drops it, and nothing of it is searched. A tile dropped on its first
+beat never takes a slot.
 
 Scheduler
 ---------
@@ -867,10 +869,11 @@ Halt on error (release 2.1)
 Release 2.1 adds ``CTRL.HALT_ON_ERROR`` (bit 1) as a metal-only ECO on the
 release 2.0 layout of each grade. Without it, the tile behind a framing
 error loads before software can react: at an early ``pix_tlast`` the loader
-raises ``pix_tready`` for the next first beat one cycle after the drop,
-while ``IRQ_STATUS.ERROR`` is set two to five core cycles after the drop.
-With the bit set, the loader takes no first beat after a dropped tile until
-software has cleared ``IRQ_STATUS.ERROR`` and set ``CTRL.ENABLE`` again.
+raises ``pix_tready`` for the next first beat one to three cycles after the
+drop, while ``IRQ_STATUS.ERROR`` is set two to five core cycles after the
+drop. With the bit set, the loader takes no first beat after a dropped tile
+until software has cleared ``IRQ_STATUS.ERROR`` and set ``CTRL.ENABLE``
+again.
 
 ================================= ======================================== ==========================================
 Item                              Release 2.0                              Release 2.1
@@ -914,8 +917,12 @@ Cycles. Let the beat that drops its tile be taken at core edge E (an early
 Event                                 Release 2.0, or HALT_ON_ERROR 0   HALT_ON_ERROR 1
 ===================================== ================================= =====================================
 ``tile_drop`` high                    Between E and E+1                 Between E and E+1
-``pix_tready`` for the next first     Rises at E+1, beat taken at E+2   Stays low from E+1 on
-beat (early ``pix_tlast``)
+``pix_tready`` for the next first     Rises at E+2 (E+1 after a         Stays low from E+1 on
+beat (early ``pix_tlast``)            one-beat tile), or up to E+3
+                                      while finished level 1 or 2
+                                      current words are still to be
+                                      written. Beat taken one cycle
+                                      later
 Halt flag                             Not used                          Set at E+1
 ``ERRORS`` counts the error           E+1                               E+1
 ``IRQ_STATUS.ERROR`` set              E+2 or E+3 (next ``clk_ctrl``     E+2 or E+3
