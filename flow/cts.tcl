@@ -197,7 +197,9 @@ set_false_path -setup -from [get_ports scan_en]
 # A memory with no trial that keeps the guard is left as built and planned again after a setup repair, since the
 # unrepaired paths mislead the plan: at 1.125 GHz in the specification's outline the current stores read -19.5 and
 # -35.1 ps before repair and +116.6 and +120.1 ps after it, and the latest clock taken on the first reading cost
-# 122 hold buffers on their pins.
+# 122 hold buffers on their pins. The second plan also tries a branch buffer from the gate's own net, which comes
+# later than the gate alone, and in the compact outline the tree's buffers in each flavor as branch buffers: at
+# 1.25 GHz there every trial put the second current store 11.7 ps or more before its launchers.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
@@ -296,9 +298,19 @@ while {[llength $plan_entries] > 0} {
     # Branch trials: the gate's net driven by a buffer of its own from a net one or two stages up
     set branch ""
     set branch_masters [expr {[info exists ::env(MEMORY_PLAN_BRANCH_BUFFERS)] ? $::env(MEMORY_PLAN_BRANCH_BUFFERS) : ""}]
+    if {$plan_pass > 1 && [llength $branch_masters] == 0} {
+      foreach master $::env(CTS_BUFFERS) {
+        foreach flavor {R L SL} {
+          lappend branch_masters [regsub {_ASAP7_75t_\w+$} $master _ASAP7_75t_$flavor]
+        }
+      }
+    }
     if {[llength $branch_masters] > 0} {
       set uppers {}
       set upper [lindex $options 0]
+      if {$plan_pass > 1} {
+        lappend uppers $upper
+      }
       for {set stage 0} {$stage < 2} {incr stage} {
         set upper_driver ""
         foreach iterm [$upper getITerms] {
