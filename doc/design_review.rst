@@ -1351,3 +1351,157 @@ findings, with what was done about each.
      - Not changed. The tree stage's log names each branch, its master and
        its upper net.
      - The tree stage's log
+
+Halt and scan enable review (release 4.1)
+-----------------------------------------
+
+The change of release 4.1 as first built (the halt flag cleared by
+HALT_ON_ERROR low, ``scan_en`` left switching in the shift mode, a memory
+planned again after a first setup repair, and a margin on spare flops' scan
+hops) got a review given only the statement of work and the change's diffs.
+It simulated the halt cases on copies of the RTL and of the halt bench, with
+a check of the interface's rule taken word for word, and read the rest. It
+laid nothing out and ran no sign-off. Rows G1 to G18 are its findings, with
+what was done about each. Two flow changes came after the review, from the
+first layouts, and were not reviewed: a branch buffer counts as a memory
+gate on its net, and the second plan also tries branch buffers from the
+gate's own net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A drop with HALT_ON_ERROR set, ``CTRL`` = 1 taken at E+1 to E+3,
+       the tile behind taken, then ``CTRL`` = 3 while ERROR is still set:
+       the new flag is already clear, ENABLE falls only at the next
+       ``clk_ctrl`` edge, and a first beat is taken two core edges after
+       the write (28 of 56 trials; never with the old flag).
+     - high
+     - The ENABLE override in ``u_csr`` reads HALT_ON_ERROR as written at
+       that edge, so ``CTRL`` = 3 while ERROR is set keeps ENABLE low from
+       that edge.
+     - Halt bench run ``rearm_after_window`` and
+       ``make halt-bench-override-case``
+   * - G2
+     - ``CTRL`` = 0 and then ``CTRL`` = 3 while ERROR is set let one first
+       beat through with the old RTL too. The write-order table documented
+       it; the interface's rule forbids it.
+     - medium
+     - Closed by G1's fix. The table's row now says ENABLE is low from the
+       write on.
+     - Halt bench run ``ctrl_while_error``
+   * - G3
+     - The new rule stood in the column of release 2.1, and the interface
+       and integration notes said the halt behaves as in release 2.1,
+       while releases 2.1 to 4.0 keep the old flag and override.
+     - high
+     - The specification's section *Halt and scan enable (release 4.1)*
+       gives both rules by release, the release 2.1 column is release
+       2.1's again, and the integration notes tell a top that holds
+       release 4.0 what changes.
+     - Documents only
+   * - G4
+     - The loader's header comment still gave the old clearing rule.
+     - low
+     - Corrected.
+     - None
+   * - G5
+     - The halt bench judged first beats by the specification's own flag
+       model, so it passed G1.
+     - medium
+     - A check of the interface's rule from the ports and register writes
+       alone, apart from the monitor's model.
+     - Every run of the halt bench
+   * - G6
+     - A halt that never ends, and the other write orders against the
+       table.
+     - holds
+     - None found in simulation. Not run: G1's order with a reset between
+       the two writes.
+     - Halt bench runs
+   * - G7
+     - With ``scan_en`` switching in the shift mode, the sign-off's
+       crossing search reaches the reset pins' synchronizers there, and
+       their only entry named the functional mode.
+     - high
+     - An entry of their own for the shift mode.
+     - Sign-off's crossings check at every level
+   * - G8
+     - The shift mode's exception count and timed endpoints change, so the
+       record's figures move.
+     - expected
+     - The record is written again by the development build of each level.
+     - Sign-off's record check in the release run
+   * - G9
+     - The shift constraints and the specification said that the change
+       also times the capture paths in the shift mode. The scan flops'
+       data checks were timed there already.
+     - low
+     - Both now name only ``scan_en``'s own paths.
+     - None
+   * - G10
+     - The integration notes said both that ``scan_en`` is 1 in shift and
+       that it switches.
+     - low
+     - They speak of shift cycles.
+     - None
+   * - G11
+     - ``scan_en``'s setup and hold at 5 ns, the exceptions' reasons, the
+       port-hold script and the views.
+     - holds
+     - Read only: 2,000 ps of input delay against 5,000 ps, hold equal to
+       the port-hold script's ``scan_en`` row, and the false path's reason
+       now true.
+     - Sign-off's timing at every level
+   * - G12
+     - The specification still gave the plan's old fallback, and the
+       figures in the new comments had no run record.
+     - medium
+     - The specification's plan and scan-chain sections and its release 4.1
+       section give the rules, and run relayout-1 the figures.
+     - Documents only
+   * - G13
+     - The deferral also takes a memory that misses only the early limit,
+       and misses a memory that fits only with a late clock before repair,
+       which then keeps that clock.
+     - low
+     - The log names both limits. The second case is not changed.
+     - ``make check-memory-plan`` and the hold buffers per memory
+   * - G14
+     - Deferred memories are planned last, after the others have taken
+       the upper nets, and the plan's table mixes figures read before and
+       after the first repair.
+     - low
+     - Not changed.
+     - The hold buffers per memory
+   * - G15
+     - A deferred memory's clock might not return to its built state.
+     - holds
+     - Read: the branch buffer and its net are removed, the gate returns
+       to its net and master, and no count or driver is changed.
+     - None
+   * - G16
+     - The margin holds at the stitch only, not between two spares in one
+       slot, and not in the spare check, which keeps the plain rule.
+     - low
+     - Not changed. The check's plain rule is the requirement.
+     - ``make check-spares``
+   * - G17
+     - The margin can leave a spare with no slot, and the stitch then
+       stops (FLW 928) without relaxing it.
+     - low
+     - Not changed. The stop is loud.
+     - The stitch's log of each level
+   * - G18
+     - The margin also reaches the compact levels.
+     - low
+     - Kept for every level. The compact levels are laid out again from
+       the new RTL in any case, and ``make check-compact-digests`` is
+       release 4.0's check alone.
+     - Every level's spare check

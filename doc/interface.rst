@@ -132,8 +132,9 @@ SLOTS at 1 with BUSY clear (0x00000002).
 1.2, holds at 65,535 (release 1.1 wraps to 0); the specification's section
 Saturating error count gives both behaviours side by side.
 HALT_ON_ERROR came with release 2.1 as a metal-only ECO and is in the RTL
-from release 3.0, with the same behaviour; the compact outline of release
-3.0 changes no register.
+from release 3.0. Release 4.1 changes two write orders around a drop
+(specification, section *Halt and scan enable (release 4.1)*). The compact
+outline of release 3.0 changes no register.
 ``TILES_DONE``, ``ERRORS``, BUSY and SLOTS are counts and levels kept in
 ``clk_core`` and read across as they stand. ``csr_irq`` is the OR of the
 bits of ``IRQ_STATUS`` AND ``IRQ_MASK``, registered, so a mask bit of 1

@@ -870,7 +870,7 @@ Release 2.1 adds ``CTRL.HALT_ON_ERROR`` (bit 1) as a metal-only ECO on the
 release 2.0 layout of each grade. Without it, the tile behind a framing
 error loads before software can react: at an early ``pix_tlast`` the loader
 raises ``pix_tready`` for the next first beat one to three cycles after the
-drop, while ``IRQ_STATUS.ERROR`` is set two to five core cycles after the
+drop, while ``IRQ_STATUS.ERROR`` is set two or three core cycles after the
 drop. With the bit set, the loader takes no first beat after a dropped tile
 until software has cleared ``IRQ_STATUS.ERROR`` and set ``CTRL.ENABLE``
 again.

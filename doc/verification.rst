@@ -56,6 +56,15 @@ Other tests
 - ``make scan-sim`` shifts a pattern through every scan chain of the placed
   or final netlist, with the chain lengths traced from the netlist.
 
+No committed check holds the pixel stream's timing bounds in the interface
+specification (section Pixel stream): a first beat within three core edges,
+and ``pix_tready`` high at least once in every 4 cycles of the current phase
+and every 11 (20 lanes) or 9 (16 lanes) of the reference phase. They were
+proved once, with a formal harness over the loader, decimator and scheduler
+that frees the scheduler's group starts, slot states and port inputs, and
+each was seen to fail one cycle lower. The harness is not in the
+repository. The workload and random runs only reach the figures.
+
 Saturation test (release 1.2 on)
 --------------------------------
 
