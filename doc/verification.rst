@@ -63,7 +63,7 @@ and every 11 (20 lanes) or 9 (16 lanes) of the reference phase. They were
 proved once, with a formal harness over the loader, decimator and scheduler
 that frees the scheduler's group starts, slot states and port inputs, and
 each was seen to fail one cycle lower. The harness is not in the
-repository. The workload and random runs only reach the figures.
+repository, and no bench run checks the figures.
 
 Saturation test (release 1.2 on)
 --------------------------------
