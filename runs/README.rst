@@ -63,6 +63,10 @@ Run                                          Stage reached  WNS    TNS      Hold
 `outline-1 <outline-1.rst>`_ 0 (1.25 GHz)    sign-off       +46.9  0        +7.5  not recorded        0   8,149
 `outline-1 <outline-1.rst>`_ 1 (1.125 GHz)   sign-off       +48.7  0        +10.5 7 tracks, 7 edges   0   8,133
 `outline-1 <outline-1.rst>`_ 1 (1.25 GHz)    sign-off       +46.3  0        +11.9 17 tracks, 17 edges 0   8,175
+`relayout-1 <relayout-1.rst>`_ (1.125 GHz)   sign-off       +51.6  0        +13.9 12 tracks, 12 edges 0   8,137
+`relayout-1 <relayout-1.rst>`_ (1.25 GHz)    sign-off       +27.0  0        +10.9 1 track, 1 edge     0   8,178
+`relayout-1 <relayout-1.rst>`_ compact 1.125 sign-off       +52.9  0        +11.6 53 tracks, 52 edges 0   8,130
+`relayout-1 <relayout-1.rst>`_ compact 1.25  sign-off       +51.3  0        +14.2 65 tracks, 60 edges 0   8,165
 ============================================ ============== ====== ======== ===== =================== === ===============
 
 The recovery-1 row is the recovery stage's own timing by the router's
@@ -89,6 +93,11 @@ attempt 0 with release 3.2's flow as it stands, and attempt 1, the layouts of
 release 4.0. Their overflow is the count of edges over the adjusted capacity
 after repair at global route, each with free tracks; attempt 0's was not
 kept.
+
+The relayout-1 rows are release 4.1's four levels, the two without a note
+in the specification's outline. Their overflow is the count of tracks over
+the adjusted capacity on gcell edges at the last global route, none of them
+short of tracks.
 
 The compact-1 rows are release 3.0's compact outline: the two corners rows
 are the arrangement laid out to global route and not taken, whose worst
