@@ -847,3 +847,90 @@ What the top must redo for release 4.0:
 - Take the new power figures into the SoC's power and supply budgets.
 - Simulate the top's tests with the new netlist. They need no change, since
   the function at the ports is release 2.1's.
+
+Release 4.1: halt and scan enable
+---------------------------------
+
+Release 4.1 changes the halt on error in the RTL and the shift mode's
+constraints, and lays out all four levels again (run relayout-1). The level
+names, outlines, pins, supply shapes and LEF abstracts stay those of release
+4.0 and of the compact derivative, and each level's abstract equals its
+outline's reference and the other grade's (``make check-grade-abstracts``).
+Ports, registers, clocks, the functional constraints and the port budgets
+stay as well.
+
+Function. Three orders of writes around a tile dropped with HALT_ON_ERROR
+set change (specification, section *Halt and scan enable (release 4.1)*).
+Software that clears ERROR before it writes ``CTRL``, as the specification
+advises, sees no change.
+
+=============================================== ================================ ================================
+Order                                           Release 4.0                      Release 4.1
+=============================================== ================================ ================================
+``CTRL`` = 1 between the drop and the edge that The next tile waits at the port  The next tile is taken
+sets ERROR, ERROR cleared, ``CTRL`` = 3         until ENABLE is written 0 and 1
+``CTRL`` = 3 while ERROR is set and             ENABLE set for one ``clk_ctrl``  ENABLE low from that edge
+HALT_ON_ERROR clear                             cycle, in which a first beat can
+                                                be taken
+``CTRL`` = 1 while ERROR is set and             ENABLE stays low, and a second   ENABLE set by that write
+HALT_ON_ERROR set                               write of 1 sets it
+=============================================== ================================ ================================
+
+Shift mode. ``amber_ofu_shift.sdc`` no longer holds ``scan_en`` at 1, so
+the block's shift mode times ``scan_en`` into every scan enable and
+clock-gate test enable at 5 ns, setup and hold. The Liberty views carry
+both checks for ``scan_en`` as before.
+
+Views. Every view but the LEF abstract is new at every level: the GDS, the
+netlist, the SPEF, the Liberty views, both SDCs and the spare map. The
+top's floorplan, placement and routing stay, and its merge, DRC and LVS
+must run again. A metal-only fix planned on release 4.0's spare map must be
+planned again on the new one.
+
+Timing and clock balance. Each level has a new tree. Setup, hold and the
+mean arrivals are sign-off's; insertion and skew come from the project's
+clock check, with the memories' clock pins counted through their gates.
+
+============================= ============== ============== ============== ============== ==============
+Figure                        ``amber_ofu``  ``amber_ofu_   ``amber_ofu_   ``amber_ofu_   4.0,
+                                             1250``         lp``           lp_1250``      1.125/1.25 GHz
+============================= ============== ============== ============== ============== ==============
+Setup at SS, sign-off         +51.6 ps       +27.0 ps       +52.9 ps       +51.3 ps       +48.7/+46.3
+Hold at FF, both modes        +13.9 ps       +10.9 ps       +11.6 ps       +14.2 ps       +10.5/+11.9
+``clk_core`` insertion, SS    249.8-286.3 ps 253.7-299.5 ps 235.5-290.8 ps 215.1-273.9 ps 237.4-291.3,
+                                                                                          239.0-286.9
+``clk_core`` skew, SS / FF    36.4 / 22.6 ps 45.8 / 27.0 ps 55.2 / 38.7 ps 58.8 / 41.2 ps 53.9/34.5,
+                                                                                          47.9/36.3
+``clk_ctrl`` insertion, SS    266.8-271.7 ps 278.9-282.3 ps 296.4-306.2 ps 244.3-250.2 ps 274.8-279.4,
+                                                                                          273.4-283.2
+``clk_core`` mean arrival, SS 247.6 ps       258.4 ps       248.8 ps       228.4 ps       249.5/247.0
+``clk_ctrl`` mean arrival, SS 247.5 ps       258.6 ps       275.2 ps       228.3 ps       256.0/253.7
+``clk_core`` mean arrival, FF 147.4 ps       153.0 ps       146.6 ps       137.8 ps       152.5/148.6
+``clk_ctrl`` mean arrival, FF 141.4 ps       148.6 ps       154.6 ps       130.8 ps       147.5/143.4
+Smallest port hold at FF      16.6 ps        18.3 ps        11.6 ps        18.7 ps        13.5/12.9
+(``scan_in``)
+============================= ============== ============== ============== ============== ==============
+
+The top's clock at the block's pins must be balanced to the mean arrival in
+the new Liberty views of the level it takes, within the smallest port hold
+of that level, which is at least 10 ps at every level.
+
+Scan. The chains are new at every level, and so are their lengths and
+polarities, from the chain report and spare map of each level.
+
+Power. Workload power is 47.23, 50.27, 47.05 and 49.86 mW at the four
+levels in the order of the table (release 4.0: 47.23 and 50.29 mW), and the
+memories' part is an estimate.
+
+What the top must redo for release 4.1:
+
+- Replace the GDS, netlist, SPEF, Liberty views, SDCs and spare map of the
+  level it takes, and run the merge, DRC and LVS again. The LEF abstract is
+  unchanged.
+- Time the top again with the new views, balance its clocks to the new mean
+  arrivals, and judge its balance against the new port hold of its level.
+- Regenerate the scan patterns and the shift test from the new chain report
+  and spare map.
+- Check any driver code that writes ``CTRL`` while ERROR may be set
+  against the table above.
+- Simulate the top's tests with the new netlist.

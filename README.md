@@ -9,19 +9,16 @@ fields with a 3x3 median, and returns one motion vector per pixel on a
 two speed grades from the same RTL and flow: 1.125 GHz and 1.25 GHz. It is
 configured over AXI4-Lite at half the core clock.
 
-Release 4.0 (`amber_ofu`, `amber_ofu_1250`) is the block in the
-specification's own outline, the 212.011 x 142.788 um die of releases 1.0
-to 2.1 with their pins, supply shapes and LEF abstract, for an SoC that
-keeps that slot. It lays out release 3.2's RTL, with a clock gate in front
-of each memory and of 36 register groups, at both grades, and draws about a
-quarter less workload power than release 2.0 in the same outline.
+Release 4.1 mends the halt on error and times `scan_en` in the shift mode,
+and lays out all four levels again from its RTL with one flow. `amber_ofu`
+and `amber_ofu_1250` are the block in the specification's own outline, the
+212.011 x 142.788 um die of releases 1.0 to 2.1 and 4.0 with their pins,
+supply shapes and LEF abstract. `amber_ofu_lp` and `amber_ofu_lp_1250` are
+the compact derivative of releases 3.0 to 3.2, 188.946 x 127.17 um (24,028
+um2), with its own pins and abstract. Every level has a clock gate in front
+of each memory and of 36 register groups.
 
-![Routed block of release 4.0 at 1.125 GHz (run outline-1)](runs/amber_ofu_outline_routed.png)
-
-Releases 3.0 to 3.2 (`amber_ofu_lp`, `amber_ofu_lp_1250`) are a compact
-derivative of 24,028 um2 with the same RTL from release 3.1, built from the
-same commit, and release 4.0 keeps release 3.2's compact layouts byte for
-byte.
+![Routed block of release 4.1 at 1.125 GHz in the specification's outline (run relayout-1)](runs/amber_ofu_relayout_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review record is in
@@ -35,7 +32,9 @@ figures are those of the run named. The lock holds release 2.1's bench and
 model; from release 3.1 the RTL is the project's own again, so releases 1.0
 to 3.1, release 3.0's levels `amber_ofu_c` and `amber_ofu_c_1250` among them,
 are rebuilt only from their own commits. Release 3.1, whose levels have the
-same names as release 3.2's, is rebuilt from commit 3ed6146.
+same names as release 3.2's, is rebuilt from commit 3ed6146, and releases
+3.2 and 4.0, whose levels have the same names as release 4.1's, from
+commits 373cd14 and 21f5daf.
 
 | Release | Commit | Levels | Command | Signed off by |
 |---|---|---|---|---|
@@ -51,149 +50,109 @@ same names as release 3.2's, is rebuilt from commit 3ed6146.
 
 ## Targets and results
 
-Release 4.0 keeps release 3.2's RTL, memory and register gates, clocks,
-modes, constraints, port budgets and flow, and release 2.0's outline, pins,
-abstract and floorplan arrangement (specification, section *The
-specification's outline again (release 4.0)*; design review, rows F1 to
-F17; run record [runs/outline-1.rst](runs/outline-1.rst)). Its figures are
-from run outline-1, attempt 1, the development build of the release
-sources. Release 2.0's are from its sign-off folders read again with this
-commit's scripts (run release-2.0), and release 3.2's from run respin-1.
-
-| Target | Limit | 4.0, 1.125 GHz (`amber_ofu`) | 4.0, 1.25 GHz (`amber_ofu_1250`) | 2.0, 1.125 GHz | 2.0, 1.25 GHz | 3.2, 1.125 GHz (compact) | 3.2, 1.25 GHz (compact) |
-|---|---|---|---|---|---|---|---|
-| `clk_core` setup, SS | +25 ps or more by sign-off, memory gates' enables included | +48.7 ps; gates' enables 101.6 ps or more | +46.3 ps; 53.0 ps | +36.0 ps | +33.1 ps | +54.0 ps; 60.8 ps | +50.9 ps; 101.8 ps |
-| Hold, FF | met in both modes | +10.5 ps | +11.9 ps | +8.7 ps | +9.2 ps | +9.7 ps | +11.3 ps |
-| Port hold, FF, each group | at least 10 ps in both modes by sign-off's parasitics | 13.5 ps (`scan_in`) | 12.9 ps (`scan_in`) | 8.7 ps (`scan_in`) | 15.8 ps (`scan_in`) | 10.7 ps | 11.3 ps |
-| Hold buffers | at most 2,073 and 2,501 in all, 530 and 779 on memory inputs | 1,945, of which 427 on memory inputs | 2,369, 349 | 2,073, 615 | 2,501, 870 | 1,684, 424 | 2,235, 623 |
-| Workload power | at most 48.0 and 51.0 mW (goals) | 47.23 mW, memories 31.92 mW (estimate) | 50.29 mW, 33.14 mW | 61.19 mW | 66.07 mW | 47.09 mW | 50.06 mW |
-| Standard cells' power | at most 15.61 and 17.42 mW | 15.31 mW | 17.16 mW | 15.79 mW | 17.95 mW | 15.16 mW | 16.92 mW |
-| Energy per tile | reported | 79.13 nJ, 25.65 nJ in the standard cells | 75.84 nJ, 25.87 nJ | 102.52 nJ, 26.46 nJ | 99.63 nJ, 27.07 nJ | 78.89 nJ, 25.4 nJ | 75.48 nJ, 25.5 nJ |
-| Spares | about 2 % of the placed cells; every register within 20 um of a cluster; 112 gates or more within 20 um of `u_csr` and a loader cluster | 1,195 in 68 clusters, 2.59 %; 17.66 um; 112 gates near `u_csr`; 1 loader cluster | 1,220 in 69, 2.62 %; 17.77 um; 120; 1 | 1,045 in 62, 2.24 %; 17.50 um; 72; 1 | 1,087 in 63, 2.27 %; 17.60 um; 72; 2 | 1,092 in 61; 120; 1 | 1,083 in 60; 120; 3 |
-| Die area | at most 30,273 um2 (compact: 24,500) | 212.011 x 142.788 um, 30,273 um2; 51.3 % at the start, 58.1 % routed | the same outline and abstract; 51.3 %, 58.3 % | the same; 52.1 %, 58.2 % | the same; 52.2 %, 58.5 % | 24,028 um2; 73.4 % routed | 73.6 % |
-| Throughput | at most 2,200 cycles a tile | 1,885 | 1,885 | 1,885 | 1,885 | 1,885 | 1,885 |
-| Insertion delay | at most 350 ps, both clocks | `clk_core` 237.4 to 291.3 ps, `clk_ctrl` 274.8 to 279.4 ps | 239.0 to 286.9 ps, 273.4 to 283.2 ps | 233.9 to 288.8 ps, 257.6 to 259.9 ps | 241.2 to 290.9 ps, 274.1 to 275.8 ps | 228.6 to 276.5 ps | 220.7 to 278.6 ps |
-| Skew | at most 80 ps, both clocks | `clk_core` 53.9 ps (SS), 34.5 ps (FF); sign-off 30.3 ps | 47.9 ps, 36.3 ps; 42.2 ps | 54.9 ps, 28.9 ps; 33.2 ps | 49.6 ps, 28.8 ps; 30.0 ps | 47.9 ps, 22.6 ps; 27.6 ps | 57.9 ps, 41.3 ps; 48.2 ps |
-| Static IR drop | at most 2 % per rail | VDD 1.08 %, VSS 1.25 % (estimate) | 0.54 %, 0.77 % | 0.94 %, 0.89 % | 1.43 %, 1.11 % | 0.87 %, 1.04 % | 0.67 %, 0.98 % |
-| Vt mix, routed block | SLVT at most 32 %, RVT at least 30 % | SLVT 0.6 %, RVT 96.6 % of 46,145 cells | SLVT 1.1 %, RVT 95.0 % of 46,652 | SLVT 0.5 %, RVT 96.8 % | SLVT 1.1 %, RVT 95.7 % | SLVT 0.6 %, RVT 96.8 % | SLVT 1.6 %, RVT 95.5 % |
-| TT leakage | reported before and after recovery | 1,055.0 to 1,046.2 uW (standard cells 23.83 to 14.96 uW) | 1,060.7 to 1,048.4 uW (29.52 to 17.18 uW) | 1,044.8 uW after | 1,048.4 uW after | 1,061.1 to 1,046.8 uW | 1,078.0 to 1,051.1 uW |
-| Scan shift mode | 5 ns | setup +2,621 ps; all 8 chains shift | +2,663 ps; all 8 chains shift | +2,593 ps | +2,667 ps | +2,641 ps | +2,691 ps |
-| DRC, LVS | no class of error beyond a stock block's | 0 router violations; 33,828 stock markers; traced | 0; 35,527; traced | 0; 33,964 | 0; 33,729 | 0; 29,915 | 0; 29,761 |
-| Wire length | reported | 411,127 um | 412,314 um | 406,602 um | 411,523 um | 396,225 um | 401,861 um |
-
-Release 2.0's port hold is read by this commit's check on its sign-off
-folders (`scan_in` 8.7 ps at 1.125 GHz, under the 10 ps that release 4.0
-adds); release 3.2's by the same check on its own (the compact levels are
-held to 10 ps as well). Insertion and skew come from the project's own clock
-check at SS and FF, which counts the memories' clock pins through their
-gates, and from sign-off's skew over the flops. The worst paths of each grade
-are in [runs/worst-paths-outline-1-1125.rst](runs/worst-paths-outline-1-1125.rst)
-and [runs/worst-paths-outline-1-1250.rst](runs/worst-paths-outline-1-1250.rst).
-
-### Compact derivative (release 3.2)
-
-
-Release 3.2 keeps release 3.1's RTL, outline (188.946 x 127.17 um), pins, LEF
-abstract, memory and register gates, clocks, modes, constraints and port
-budgets, and lays both grades out again (specification, section *Margin and
-area recovery (release 3.2)*; design review, rows H1 to H12; run record
-[runs/respin-1.rst](runs/respin-1.rst)). It adds targets: setup at SS of at
-least +25 ps by sign-off, at most release 3.0's hold buffers (in all and on
-the memory inputs), power goals of release 3.1's figure plus 1 % with the
-standard cells' part within release 3.1's plus 2 %, and release 3.0's spare
-reach near the control block and the loader. The release 3.2 figures are
-from run respin-1, the development build of the release sources; the
-release 3.1 columns are from run power-1.
+Release 4.1 keeps release 4.0's clocks, modes, port budgets, outlines, pins,
+abstracts and flow settings, and every target of release 4.0 and of the
+compact derivative (specification, section *Halt and scan enable (release
+4.1)*; design review, rows G1 to G18; run record
+[runs/relayout-1.rst](runs/relayout-1.rst)). Its figures are from run
+relayout-1, the development build of the release sources, and release
+4.0's from run outline-1. Where a limit has two values, the first is the
+1.125 GHz level's and the second the 1.25 GHz level's; "compact" marks the
+compact levels' own limits.
 
 Setup is at the slow corner (SS, 0.63 V, 100 C, 5 % OCV), hold at the fast
 corner (FF). Memory figures rest on the fakeram abstracts, which have a
 typical view only and charge their clock energy on every edge, and are
 estimates.
 
-| Target | Limit | 3.2, 1.125 GHz (`amber_ofu_lp`) | 3.2, 1.25 GHz (`amber_ofu_lp_1250`) | 3.1, 1.125 GHz | 3.1, 1.25 GHz |
-|---|---|---|---|---|---|
-| `clk_core` setup, SS | +25 ps or more by sign-off (release 3.2), memory gates' enables included | +54.0 ps; gates' enables 60.8 ps or more | +50.9 ps; 101.8 ps | +14.6 ps; 33.0 ps | +29.2 ps; 32.0 ps |
-| Hold, FF | met in both modes | +9.7 ps | +11.3 ps | +12.3 ps | +13.1 ps |
-| Hold buffers | at most 2,397 and 2,332 in all, 894 and 847 on memory inputs | 1,684, of which 424 on memory inputs | 2,235, 623 | 2,733, 1,303 | 2,070, 686 |
-| Workload power | at most 47.5 and 50.3 mW (goals) | 47.09 mW, memories 31.93 mW (estimate) | 50.06 mW, 33.14 mW | 47.02 mW | 49.77 mW |
-| Standard cells' power | at most 15.39 and 16.96 mW | 15.16 mW | 16.92 mW | 15.09 mW | 16.63 mW |
-| Energy per tile | reported | 78.9 nJ, 25.4 nJ of it in the standard cells | 75.5 nJ, 25.5 nJ | 78.8 nJ, 25.3 nJ | 75.1 nJ, 25.1 nJ |
-| Spares | about 2 % of the placed cells; every register within 20 um of a cluster; 112 gates or more within 20 um of `u_csr` and a loader cluster | 1,092 in 61 clusters, 2.38 %; 18.85 um; 120 gates near `u_csr`; 1 loader cluster | 1,083 in 60, 2.34 %; 18.90 um; 120; 3 | 968 in 56, 2.07 %; 88; none | 1,058 in 59, 2.28 %; 112; 3 |
-| Die area | at most 24,500 um2 | 188.946 x 127.17 um, 24,028 um2; core 73.4 % routed | the same outline and LEF abstract; 73.6 % | the same; 73.6 % | the same; 73.4 % |
-| `clk_ctrl` | 1,777.778 or 1,600 ps, divided by two, synchronous | timed with `clk_core` | the same | the same | the same |
-| Scan shift mode | 5 ns | setup +2,641 ps; all 8 chains shift | setup +2,691 ps; all 8 chains shift | +2,616 ps | +2,650 ps |
-| Throughput | at most 2,200 cycles a tile | 1,885 | 1,885 | 1,885 | 1,885 |
-| Insertion delay | at most 350 ps, both clocks | `clk_core` 228.6 to 276.5 ps, `clk_ctrl` 260.4 to 263.9 ps (SS, own check, memory clock pins through their gates) | 220.7 to 278.6 ps, 246.1 to 252.3 ps | 254.5 to 312.1 ps, 268.7 to 271.0 ps | 247.2 to 293.9 ps, 289.8 to 296.5 ps |
-| Skew | at most 80 ps, both clocks | `clk_core` 47.9 ps (SS), 22.6 ps (FF); sign-off 27.6 ps | 57.9 ps, 41.3 ps; sign-off 48.2 ps | 57.6 ps, 40.6 ps; 26.8 ps | 46.7 ps, 30.5 ps; 42.3 ps |
-| Static IR drop | at most 2 % per rail | VDD 0.87 %, VSS 1.04 % (estimate); longest rail run to a via 5.32 um | VDD 0.67 %, VSS 0.98 % | 0.59 %, 0.87 % | 0.84 %, 0.94 % |
-| Vt mix, routed block | SLVT at most 32 %, RVT at least 30 % | SLVT 0.6 %, RVT 96.8 %, LVT 2.5 % of 45,908 cells | SLVT 1.6 %, RVT 95.5 %, LVT 2.9 % of 46,287 | SLVT 0.5 %, RVT 96.9 % | SLVT 1.1 %, RVT 95.4 % |
-| TT leakage | reported before and after recovery | 1,061.1 to 1,046.8 uW (standard cells 29.88 to 15.61 uW); band 50 ps | 1,078.0 to 1,051.1 uW (46.77 to 19.89 uW) | 1,055.4 to 1,045.1 uW | 1,057.0 to 1,048.4 uW |
-| Routing layers | signals on M1 to M7 | M2 to M7; supply pins on M7 | the same | the same | the same |
-| DRC, LVS | no class of error beyond a stock block's | 0 router violations; 29,915 stock markers; traced | 0; 29,761; traced | 0; 29,436 | 0; 29,236 |
-| Cells | ceiling 80,000 | 38,670 synthesized, 45,908 placed; 128 clock gates | 38,741, 46,287 | 38,670, 46,722 | 38,741, 46,328 |
-| Coverage, mutants | 90 % lines and branches; 26 of 30 and 14 of 20 | 99.9 % and 99.4 %; 29 of 30 and 18 of 20; survivors 30, 107, 112, each proved harmless | the same RTL and bench | the same | the same |
-| Wire length | reported | 396,225 um | 401,861 um | 400,768 um | 400,056 um |
+| Target | Limit | 4.1 `amber_ofu` | 4.1 `amber_ofu_1250` | 4.1 `amber_ofu_lp` | 4.1 `amber_ofu_lp_1250` | 4.0 `amber_ofu` | 4.0 `amber_ofu_1250` |
+|---|---|---|---|---|---|---|---|
+| `clk_core` setup, SS | +25 ps or more by sign-off, memory gates' enables included | +51.6 ps; gates' enables 86.7 ps or more | +27.0 ps (reset input; next +52.2 ps); 100.3 ps | +52.9 ps; 77.7 ps | +51.3 ps; 55.3 ps | +48.7 ps; 101.6 ps | +46.3 ps; 53.0 ps |
+| Hold, FF | met in both modes | +13.9 ps | +10.9 ps | +11.6 ps | +14.2 ps | +10.5 ps | +11.9 ps |
+| Port hold, FF, each group | at least 10 ps in both modes by sign-off's parasitics | 16.6 ps (`scan_in`) | 18.3 ps (`scan_in`) | 11.6 ps (`scan_in`) | 18.7 ps (`scan_in`) | 13.5 ps | 12.9 ps |
+| Hold buffers | at most 2,073 and 2,501 in all, 530 and 779 on memory inputs; compact 2,397 and 2,332, 894 and 847 | 1,653, of which 264 on memory inputs | 1,910, 305 | 2,139, 711 | 2,250, 364 | 1,945, 427 | 2,369, 349 |
+| Workload power | at most 48.0 and 51.0 mW (goals); compact 47.5 and 50.3 mW | 47.23 mW, memories 31.92 mW (estimate) | 50.27 mW, 33.14 mW | 47.05 mW, 31.92 mW | 49.86 mW, 33.14 mW | 47.23 mW | 50.29 mW |
+| Standard cells' power | at most 15.61 and 17.42 mW; compact 15.39 and 16.96 mW | 15.31 mW | 17.13 mW | 15.13 mW | 16.72 mW | 15.31 mW | 17.16 mW |
+| Energy per tile | reported | 79.14 nJ, 25.65 nJ in the standard cells | 75.81 nJ, 25.84 nJ | 78.84 nJ, 25.35 nJ | 75.19 nJ, 25.21 nJ | 79.13 nJ | 75.84 nJ |
+| Spares | about 2 % of the placed cells; every register within 20 um of a cluster; 112 gates or more within 20 um of `u_csr` and a loader cluster | 1,268 in 70 clusters, 2.75 %; 17.39 um; 120 gates near `u_csr`; 5 loader clusters | 1,228 in 69, 2.66 %; 17.60 um; 112; 2 | 1,059 in 59, 2.29 %; 17.98 um; 120; 2 | 1,219 in 65, 2.61 %; 17.60 um; 120; 10 | 1,195 in 68; 112; 1 | 1,220 in 69; 120; 1 |
+| Die area | at most 30,273 um2; compact 24,500 um2 | 212.011 x 142.788 um, 30,273 um2; 58.2 % routed | the same outline and abstract; 58.3 % | 188.946 x 127.17 um, 24,028 um2; 73.5 % | the same; 73.7 % | 30,273 um2; 58.1 % | 58.3 % |
+| Throughput | at most 2,200 cycles a tile | 1,885 | 1,885 | 1,885 | 1,885 | 1,885 | 1,885 |
+| Insertion delay | at most 350 ps, both clocks | `clk_core` 249.8 to 286.3 ps, `clk_ctrl` 266.8 to 271.7 ps | 253.7 to 299.5 ps, 278.9 to 282.3 ps | 235.5 to 290.8 ps, 296.4 to 306.2 ps | 215.1 to 273.9 ps, 244.3 to 250.2 ps | 237.4 to 291.3 ps | 239.0 to 286.9 ps |
+| Skew | at most 80 ps, both clocks | `clk_core` 36.4 ps (SS), 22.6 ps (FF); sign-off 26.2 ps | 45.8 ps, 27.0 ps; 39.7 ps | 55.2 ps, 38.7 ps; 41.0 ps | 58.8 ps, 41.2 ps; 48.8 ps | 53.9 ps, 34.5 ps; 30.3 ps | 47.9 ps, 36.3 ps; 42.2 ps |
+| Static IR drop | at most 2 % per rail | VDD 0.63 %, VSS 0.72 % (estimate) | 0.67 %, 0.89 % | 0.63 %, 0.90 % | 1.11 %, 1.08 % | 1.08 %, 1.25 % | 0.54 %, 0.77 % |
+| Vt mix, routed block | SLVT at most 32 %, RVT at least 30 % | SLVT 0.6 %, RVT 96.6 % of 46,130 cells | SLVT 1.4 %, RVT 95.7 % of 46,151 | SLVT 0.6 %, RVT 96.7 % of 46,307 | SLVT 1.1 %, RVT 95.5 % of 46,733 | SLVT 0.6 %, RVT 96.6 % | SLVT 1.1 %, RVT 95.0 % |
+| TT leakage | reported before and after recovery | 1,058.4 to 1,046.2 uW (standard cells 27.22 to 15.02 uW) | 1,094.9 to 1,049.2 uW (63.72 to 18.04 uW) | 1,057.4 to 1,046.3 uW (26.18 to 15.05 uW) | 1,059.1 to 1,049.0 uW (27.94 to 17.77 uW) | 1,055.0 to 1,046.2 uW | 1,060.7 to 1,048.4 uW |
+| Scan shift mode | 5 ns, `scan_en` timed | setup +2,132 ps; all 8 chains shift | +2,081 ps; all 8 chains shift | +2,084 ps; all 8 | +2,136 ps; all 8 | +2,621 ps, `scan_en` held at 1 | +2,663 ps, held at 1 |
+| DRC, LVS | no class of error beyond a stock block's | 0 router violations; 34,383 stock markers; traced | 0; 35,475; traced | 0; 30,012; traced | 0; 29,833; traced | 0; 33,828 | 0; 35,527 |
+| Cells | ceiling 80,000 | 38,660 synthesized, 46,130 placed; 128 clock gates | 38,709, 46,151 | 38,660, 46,307 | 38,709, 46,733 | 46,145 placed | 46,652 placed |
+| Coverage, mutants | 90 % lines and branches; 26 of 30 and 14 of 20 | 99.9 % and 99.4 %; 29 of 30 and 18 of 20 | the same RTL and bench | the same | the same | the same | the same |
+| Wire length | reported | 403,696 um | 409,772 um | 393,146 um | 399,633 um | 411,127 um | 412,314 um |
 
+Port hold is read by the project's check with sign-off's parasitics.
 Insertion and skew come from the project's own clock check at SS and FF,
 which counts the memories' clock pins through their gates, and from
-sign-off's skew over the flops. The worst paths of each grade are listed in
-run respin-1.
+sign-off's skew over the flops. The worst paths of the full-outline levels
+are in [runs/worst-paths-relayout-1-1125.rst](runs/worst-paths-relayout-1-1125.rst)
+and [runs/worst-paths-relayout-1-1250.rst](runs/worst-paths-relayout-1-1250.rst).
+The compact derivative's earlier figures (releases 3.0 to 3.2) are in runs
+respin-1 and release-3.2, and release 2.0's in the specification's outline
+in run release-2.0.
 
 ## Status
 
-Release 4.0 is signed off at all four levels (run release-4.0, on commit
-21f5daf, 2026-12-25, 1 h 54 min 17 s): `amber_ofu`, `amber_ofu_1250`,
-`amber_ofu_lp` and `amber_ofu_lp_1250` each gave SIGNOFF PASS with 29
-checks passed, in the normal run and under the release bars, with every
-power goal met. Every own check of the four levels passed, among them the
-hold-buffer check at the level's own limits, the port-hold check at 10 ps,
-the memory clock plan's check, the memory gate check, the power report with
-the standard cells' bound, the spare check with its plan and dense groups,
-the region budgets, the timer spread, the scan shift of all 8 chains, the
-halt bench and the loader assertion case. `make views` of all four levels
-with its checks, the checks between the grades (each outline's abstracts
-against release 3.0's or release 1.1's and each other), the outline rules,
-the compact DEFs against release 3.2's digests, the mutant proofs (10 of
-10) and the memory gate proofs passed. The full-outline final DEFs equal
-run outline-1's byte for byte. Nothing is listed in `signoff/pending`.
-Releases 3.2 and 3.1 stay signed off by their own runs.
+Release 4.1's development build is signed off at all four levels (run
+relayout-1): `amber_ofu`, `amber_ofu_1250`, `amber_ofu_lp` and
+`amber_ofu_lp_1250` each gave SIGNOFF PASS with 28 checks passed (the
+record check is not applicable in a run that writes the record), and every
+own check of each level passed. The release run of this commit's sources,
+`make signoff-grades RELEASE=1` in a clean checkout, is recorded in run
+release-4.1 once made. Nothing is listed in `signoff/pending`. Releases 4.0
+and 3.2 stay signed off by their own runs.
 
-Closed in release 4.0: the compact levels' own checks and the full levels'
-take their limits by level; a port-hold check per group and mode by
-sign-off's parasitics (`make check-port-hold`) and a hold target of the
-repair's own on the port paths; the memory clock plan's check
-(`make check-memory-plan`), which fails a memory that kept no trial within
-its guard; trials of the plan on a clock buffer of the gate's own, which
-took the memory-input hold buffers at 1.125 GHz from 548 to 427; the fork
-loop's unexplained 20 ps reserve replaced by a check after each buffer;
-guards on the tree stage's changes to the port delays (FLW 945 to 947); the
-repair and recovery settings kept or set again from the timer spread of
-both new layouts; a bad case for the full outline's region budgets; CI on
-all four levels; review rows F1 to F17.
+Closed in release 4.1: the halt ends once ERROR has been cleared and ENABLE
+set, whatever HALT_ON_ERROR did in between (the loader's flag clears where
+it sees HALT_ON_ERROR low), and setting HALT_ON_ERROR while ERROR is set no
+longer lets a first beat through (the ENABLE override reads HALT_ON_ERROR as
+written); the halt bench's runs for both orders and an interface-rule check
+apart from its model, each seen failing on the RTL before the change;
+`scan_en` timed at 5 ns, setup and hold, in the shift mode, so the written
+reason of the flow's setup false path on it is true; the memory clock plan
+plans a memory again after a first setup repair where no trial kept its
+guard, and counts a branch buffer against the net it hangs from (review row
+F12 of release 4.0); spare flops' scan hops keep 5 um under the chain's
+limit at the stitch; review rows G1 to G18.
 
 Open and known weaknesses:
 
+- At 1.25 GHz in the specification's outline the worst setup path is the
+  reset input's one-cycle bound into the core reset's first stage, at
+  +27.0 ps, 2.0 ps over the +25 ps target; the router read it 6.2 ps more
+  optimistic than sign-off, beyond the 2.5 ps that set that grade's 30 ps
+  repair margin. The next path has +52.2 ps.
 - Port hold at FF rests on a small extra target on the placement estimate
-  and on the check: detailed routing took 7 to 9 ps from the port paths
-  after the last repair, and no repair runs on the routed block. The
-  smallest group keeps 13.5 and 12.9 ps (`scan_in`), 3.5 and 2.9 ps above
-  the 10 ps.
-- The memory clock plan reads the placement estimate, and a clock buffer of
-  a gate's own is not counted against the net it hangs from: once routed,
-  five memories sit 9.0 to 14.1 ps before their launchers' median at FF,
-  past the plan's 8 ps early limit (review row F12). Hold and skew are met.
-- The spare gates within 20 um of `u_csr` at 1.125 GHz are exactly the 112
-  asked for.
+  and on the check: no repair runs on the routed block. The smallest group
+  keeps 11.6 ps (`scan_in`, compact 1.125 GHz), 1.6 ps above the 10 ps.
+- The memory clock plan reads the placement estimate: a memory that fits
+  only with a late clock before the first repair keeps it, deferred
+  memories are planned after the others have taken the upper nets, and the
+  plan's table mixes setup read before and after that repair (rows G13,
+  G14).
+- The spare gates within 20 um of `u_csr` at 1.25 GHz in the specification's
+  outline are exactly the 112 asked for. The spare hop margin holds at the
+  stitch only (row G16).
+- The compact level at 1.125 GHz has 711 hold buffers on its memory inputs,
+  against 424 in release 3.2 and its limit of 894.
+- The pixel stream's timing bounds in the interface (first beat within
+  three core edges, gaps of 4, 11 and 9 cycles) were proved once with a
+  harness that is not in the repository, and no committed check holds them.
 - The memory power saving of release 3.1 rests on abstracts that charge a
   clock edge's energy whatever the chip enable says; a macro that stops its
   own clock would save less. All memory figures are estimates.
-- Compact derivative: at 1.25 GHz its standard cells draw 16.92 mW against
-  their bound of 16.96 mW, and the memory clock plan's offsets there are
-  those of release 3.2.
-- The locked bench and the halt bench check the loader's assertions from
-  their first reset because they hold reset from time zero; a run of them
-  from a random start would need the case bench's hold, which lives in
-  `tests/loader/`, not in the locked bench.
+- The locked bench's halt belief keeps release 2.1's rule; none of its runs
+  drives the write orders that release 4.1 changes, which the halt bench
+  covers. The locked bench and the halt bench check the loader's assertions
+  from their first reset; a run from a random start lives in
+  `tests/loader/`.
 - The 16-lane configuration has no layout, the median proof's bound rests
   on an argument, and the kit has one set of RC rules.
 
@@ -223,8 +182,8 @@ clock period to the constraints.
 | `make place`, `make final` | The layout through detailed placement, or to the GDS |
 | `make views` | The hand-off views of both grades of the outline, each checked: GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the spare map (`make views-grade` for one grade) |
 | `make signoff` | Everything to the GDS, then the level's `signoff run` and the project's own checks; `RELEASE=1` adds a second run under the release bars (`--release`) |
-| `make signoff-grades` | The release command, for all four levels: the layouts to the GDS, the two grades of an outline side by side and the compact outline first, each level's `make signoff` in turn, `make views` of both outlines, then the checks between the grades (the limits, and for each outline the LEF abstracts against each other and against release 3.0's or 1.1's), the outline rules, the compact DEFs against release 3.2's, the mutant proofs and the memory gate proofs. A failing step fails the command, and the steps after it still run |
-| `make check-compact-digests` | The compact levels' final DEFs against the SHA-256 digests of release 3.2's, listed in `tests/release/`, and its failure on a copy of the list with one digest changed |
+| `make signoff-grades` | The release command, for all four levels: the layouts to the GDS, the two grades of an outline side by side and the compact outline first, each level's `make signoff` in turn, `make views` of both outlines, then the checks between the grades (the limits, and for each outline the LEF abstracts against each other and against release 3.0's or 1.1's), the outline rules, the mutant proofs and the memory gate proofs. A failing step fails the command, and the steps after it still run |
+| `make check-compact-digests` | Release 4.0's check, which holds at commit 21f5daf only: the compact levels' final DEFs against the SHA-256 digests of release 3.2's, listed in `tests/release/`, and its failure on a copy of the list with one digest changed. From release 4.1 the compact levels are laid out from new RTL, and the release run leaves it out |
 | `make check-floorplan`, `make check-outline-rules` | The placed layout and settings against the outline's rule, arrangement, pins, layers and chains; each outline's rule against the other outline |
 | `make region-areas`, `make region-image` | Each floorplan region's cell area against its budget (`flow/region_budget_*.json`), and the picture |
 | `make check-rails` | The longest rail run from a strap via to an open end, on a good grid and on release 2.0's fault made again |
