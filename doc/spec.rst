@@ -892,13 +892,8 @@ First beat after a dropped tile   Taken when ENABLE is set and a slot is   Also 
 The error interrupt, ``ERRORS`` and its saturation are unchanged, and so is
 every behaviour with HALT_ON_ERROR clear.
 
-Release 4.1 changes both parts of the halt, so that a halt ends once ERROR
-has been cleared and ENABLE set, whatever HALT_ON_ERROR did in between, and
-setting HALT_ON_ERROR while ERROR is set never lets a first beat through.
-Releases 2.1 to 4.0 clear the flag only where the loader sees ENABLE low, and
-their override reads HALT_ON_ERROR as it was before a write.
-
-Two parts make the halt. In ``u_csr`` the next ENABLE is the value that
+Two parts make the halt, as release 4.1 has them (section *Halt and scan
+enable (release 4.1)* gives those of releases 2.1 to 4.0). In ``u_csr`` the next ENABLE is the value that
 release 2.0 would load, ANDed with NOT (HALT_ON_ERROR AND
 ``IRQ_STATUS.ERROR``), with HALT_ON_ERROR as written at that edge and ERROR
 from its register. In the loader the
@@ -1115,8 +1110,7 @@ shared out over chains 1 to 7 by least detour, with the seven counts within
 one flop, and no hop to or from a spare may be longer than the longest hop
 between functional flops on its chain, which is kept functional. At the
 stitch a spare's hop keeps 5 um under that hop, since legalization and
-repair still move the flops (section *Halt and scan enable (release
-4.1)*). The order
+repair still move the flops. The order
 is then cut into seven chains of equal length within one flop. The spare
 check holds the layout to these rules.
 
@@ -1298,9 +1292,10 @@ after the tree is built:
   SS in the placement estimate keeps 50 ps at the memory's pins and at the
   gate's enable and the clock comes at most 8 ps before that median, which
   bounds what the memory adds to the skew. A memory without such a trial
-  is left as built and planned again after a first setup repair, and only
-  then keeps the trial with the most setup (section *Halt and scan enable
-  (release 4.1)*). A flavor moves the clock by finer steps than a tree
+  is left as built and planned again after a first setup repair, with a
+  branch buffer from the gate's own net among the trials (the tree's
+  buffers in each flavor where the outline lists no branch buffers), and
+  only then keeps the trial with the most setup. A flavor moves the clock by finer steps than a tree
   stage (47 to 61 ps at SS).
 - Leakage recovery leaves the memory gates in the flavor that the plan gave
   them.
@@ -1601,7 +1596,7 @@ both grades. Outlines, pins, abstracts, clocks, port budgets and every
 target of release 4.0 stay.
 
 ============================== ================================== ======================================
-Item                           Release 4.0                        Release 4.1
+Item                           Releases 2.1 to 4.0                Release 4.1
 ============================== ================================== ======================================
 Halt flag cleared              Where the loader sees ENABLE low   Where it sees ENABLE or HALT_ON_ERROR
                                                                   low
@@ -1612,33 +1607,25 @@ ENABLE override in ``u_csr``   HALT_ON_ERROR register as before   HALT_ON_ERROR 
                                                                   enable are timed at 5 ns
 ============================== ================================== ======================================
 
-With release 4.0's flag, a write of ``CTRL`` = 1 between a drop and the
-edge that sets ERROR left the flag set with ENABLE high, so after ERROR was
-cleared and ``CTRL`` = 3 written the loader held every first beat until
-ENABLE was written low. With the new flag alone, ``CTRL`` = 3 written later
-while ERROR was still set let one first beat through before ENABLE fell,
-which the override as written closes. Section *Halt on error (release 2.1)*
+A halt thus ends once ERROR has been cleared and ENABLE set, whatever
+HALT_ON_ERROR did in between, and setting HALT_ON_ERROR while ERROR is set
+never lets a first beat through. Section *Halt on error (release 2.1)*
 gives the cycles and the outcome of each order of writes.
 
-The layout flow keeps release 4.0's settings, with three changes that the
-first layouts of the new RTL called for:
+The layout flow keeps release 4.0's settings and adds three rules, each
+stated where its stage is described (run relayout-1 gives the layouts that
+called for them):
 
-- A memory whose plan trials all miss the setup guard in the placement
-  estimate is left as built and planned again after a first setup repair.
-  At 1.125 GHz in the specification's outline the current stores read
-  -19.5 and -35.1 ps before repair and +116.6 and +120.1 ps after it, and
-  the latest clock taken on the first reading cost 122 hold buffers on
-  their pins.
-- A branch buffer counts as a memory gate on the net it hangs from. Two on
-  one leaf net put bank 1's clock 43 ps after its launchers at 1.25 GHz,
-  where its plan, made before bank 3's branch joined the net, read it
-  6.2 ps before them.
+- A memory whose plan trials all miss the guard is planned again after a
+  first setup repair, with branch buffers from its gate's own net among the
+  trials (section *Margin and area recovery (release 3.2)*, Memory clock
+  plan).
+- A branch buffer counts as a memory gate on the net it hangs from
+  (section *Memory clock plan in this outline*).
 - A spare flop's scan hop keeps 5 um under its chain's longest functional
-  hop at the stitch. At 1.25 GHz chain 3 had 94.9 against 96.2 um there and
-  95.3 against 94.3 um once routed, which the spare check fails. The two
-  hops changed by 1.9 and 0.4 um between the stitch and the routed block,
-  so 5 um leaves more than twice their sum.
+  hop at the stitch, since legalization and repair still move the flops
+  (section *Scan chains of the compact outline*).
 
-The run record is run relayout-1. The compact levels are laid out again as
-well, so their DEFs are no longer release 3.2's and ``make
-check-compact-digests`` is release 4.0's check alone.
+The compact levels are laid out again as well, so their DEFs are no longer
+release 3.2's and ``make check-compact-digests`` is release 4.0's check
+alone.

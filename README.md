@@ -230,8 +230,9 @@ The commit after 918509f changed only this paragraph.
 
 The ECO scripts of releases 1.2 and 2.1 (`scripts/eco_*.py`,
 `flow/eco*.tcl`, `scripts/splice_routes.py`, `scripts/compare_*.py`) are
-kept; no build mode of this commit runs them, and release 2.1 is rebuilt
-from its own commit.
+kept; no build mode or CI step of this commit runs them. They run at the
+commits of those releases, 6435d6e and f9b07bd, and so does release 4.0's
+`make check-compact-digests` at 21f5daf.
 
 `build/` may be a link to a cache folder; the Makefile creates a plain one
 when it is absent. Each stage is redone when the content of its inputs
