@@ -47,6 +47,7 @@ commits 373cd14 and 21f5daf.
 | 3.1 | 3ed6146 | `amber_ofu_lp`, `amber_ofu_lp_1250` (clock gates in front of the memories, in release 3.0's outline) | `make signoff-grades RELEASE=1` | run release-3.1 ([runs/release-3.1.rst](runs/release-3.1.rst)) |
 | 3.2 | 373cd14 | `amber_ofu_lp`, `amber_ofu_lp_1250` (release 3.1 laid out again for setup margin, hold-buffer area and spare reach) | `make signoff-grades RELEASE=1` | run release-3.2 ([runs/release-3.2.rst](runs/release-3.2.rst)) |
 | 4.0 | 21f5daf | `amber_ofu`, `amber_ofu_1250` (release 3.2's RTL in the specification's outline, new full-layer base), with the compact levels of release 3.2 signed off in the same run | `make signoff-grades RELEASE=1` | run release-4.0 ([runs/release-4.0.rst](runs/release-4.0.rst)) |
+| 4.1 | ec9abee | `amber_ofu`, `amber_ofu_1250`, `amber_ofu_lp`, `amber_ofu_lp_1250` (the halt mended and `scan_en` timed in the shift mode, all four levels laid out again) | `make signoff-grades RELEASE=1` | run release-4.1 ([runs/release-4.1.rst](runs/release-4.1.rst)) |
 
 ## Targets and results
 
@@ -100,14 +101,20 @@ in run release-2.0.
 
 ## Status
 
-Release 4.1's development build is signed off at all four levels (run
-relayout-1): `amber_ofu`, `amber_ofu_1250`, `amber_ofu_lp` and
-`amber_ofu_lp_1250` each gave SIGNOFF PASS with 28 checks passed (the
-record check is not applicable in a run that writes the record), and every
-own check of each level passed. The release run of this commit's sources,
-`make signoff-grades RELEASE=1` in a clean checkout, is recorded in run
-release-4.1 once made. Nothing is listed in `signoff/pending`. Releases 4.0
-and 3.2 stay signed off by their own runs.
+Release 4.1 is signed off at all four levels (run release-4.1, on commit
+ec9abee, 2026-12-26, 2 h 28 min 54 s): `amber_ofu`, `amber_ofu_1250`,
+`amber_ofu_lp` and `amber_ofu_lp_1250` each gave SIGNOFF PASS with 29
+checks passed, in the normal run and under the release bars, with every
+power goal met and the record of the development build (run relayout-1)
+matched. Every own check of the four levels passed, among them the
+hold-buffer check at the level's own limits, the port-hold check at 10 ps,
+the memory clock plan's check, the power report with the standard cells'
+bound, the spare check with its plan and dense groups, the halt bench with
+its three bad cases and the loader assertion case. `make views` of all four
+levels with its checks, the checks between the grades, the outline rules,
+the mutant proofs (10 of 10) and the memory gate proofs passed. Every final
+DEF equals run relayout-1's byte for byte. Nothing is listed in
+`signoff/pending`. Releases 4.0 and 3.2 stay signed off by their own runs.
 
 Closed in release 4.1: the halt ends once ERROR has been cleared and ENABLE
 set, whatever HALT_ON_ERROR did in between (the loader's flag clears where
@@ -223,10 +230,9 @@ lanes, and each level checks its placed netlist in its own folder
 Last, `check-outline-rules` holds each outline's rule against the other
 outline. Each of the project's own checks is also run on a bad case of its
 own (in `tests/cases/`, or made from a built file), which it must reject.
-`.ci/run` with the four levels passed 43 checks in 401 s in a clean clone
-of commit 918509f, with an empty home folder, on 15 cores, and in 603 s on
-the release commit 21f5daf, at the lowest priority beside its release run.
-The commit after 918509f changed only this paragraph.
+`.ci/run` with the four levels passed 45 checks in 579 s in a clean clone
+of the release commit ec9abee, with an empty home folder, on 15 cores, at
+the lowest priority beside its release run.
 
 The ECO scripts of releases 1.2 and 2.1 (`scripts/eco_*.py`,
 `flow/eco*.tcl`, `scripts/splice_routes.py`, `scripts/compare_*.py`) are
