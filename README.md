@@ -230,9 +230,10 @@ lanes, and each level checks its placed netlist in its own folder
 Last, `check-outline-rules` holds each outline's rule against the other
 outline. Each of the project's own checks is also run on a bad case of its
 own (in `tests/cases/`, or made from a built file), which it must reject.
-`.ci/run` with the four levels passed 45 checks in 579 s in a clean clone
-of the release commit ec9abee, with an empty home folder, on 15 cores, at
-the lowest priority beside its release run.
+`.ci/run` with the four levels passed 45 checks in 551 s in a clean clone
+of commit 0573d63, with an empty home folder, on 15 cores, and in 579 s on
+the release commit ec9abee, at the lowest priority beside its release run.
+The commit after 0573d63 changed only this paragraph.
 
 The ECO scripts of releases 1.2 and 2.1 (`scripts/eco_*.py`,
 `flow/eco*.tcl`, `scripts/splice_routes.py`, `scripts/compare_*.py`) are
